@@ -1,0 +1,579 @@
+Markdorf-RFE specification
+==========================
+
+Markdorf-RFE is the retry engine of an enterprise tape drive controller. When a
+sub data set fails, the drive reads it again up to four times. The engine
+places each read (a pass) by its sync anchors, fuses the passes symbol by
+symbol into one array with erasure flags, and corrects that array in place with
+an iterated C1/C2 Reed-Solomon product-code decoder. The corrected user data
+leaves on a valid/ready link to the buffer manager.
+
+The block is one flat level, ``rfe``, in IHP SG13G2. It runs at 120 MHz from
+``clk_core`` and has a register port in its own 50 MHz clock ``clk_reg``. It
+holds twelve single-port SRAMs and about 31,000 standard cells. The engine is
+built once at full size.
+
+This document is the plan of record. The port and register tables, the link
+handshakes and the outcome of colliding requests are in the interface
+specification (doc/interface.rst). Figures in this document are targets
+unless a run is named.
+
+Set format
+----------
+
+A sub data set (a set) is 32 rows of 128 symbols of 8 bits, 4,096 symbols in
+all. Every store of the block holds one set as 512 words of 8 lanes. Row ``r``,
+column ``c`` is kept at word address ``16r + c/8`` (integer division), lane
+``l = c mod 8``. A lane holds symbol bits ``[8l+7:8l]`` of a 64-bit word and
+4-bit fields ``[4l+3:4l]`` of a 32-bit word.
+
+Both codes use GF(256) with the field polynomial
+p(x) = x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and primitive element alpha = 0x02.
+
+* C1 is RS(128,120) on each row. Columns 120 to 127 are parity. Column ``c``
+  is the coefficient of x^(127-c), so the first symbol in stream order is the
+  highest-degree coefficient, and column ``c`` has the error locator
+  alpha^(127-c).
+* C2 is RS(32,26) on each column. Rows 26 to 31 are parity. Row ``r`` is the
+  coefficient of x^(31-r) and has the locator alpha^(31-r).
+* The generator of C1 has the roots alpha^0 to alpha^7 and that of C2 the
+  roots alpha^0 to alpha^5. Syndrome ``S_i`` of a codeword is its value at
+  alpha^i.
+
+User data is rows 0 to 25, columns 0 to 119 (390 words). Only user data is
+sent on the output link.
+
+Lanes
+-----
+
+``LANES`` is the number of symbols that fusion and the C1 syndrome units
+process per cycle. The plan sets 8, and 4 is accepted if the first synthesis
+is too large. Only 4 and 8 are legal. Cycle counts scale by ``8/LANES``. The
+sizing decision and its cell counts are recorded in runs/. The ID register
+reports ``LANES``.
+
+Read channel and passes
+-----------------------
+
+The read channel sends one beat per cycle at most. A beat carries 8 symbols
+(``rc_data``, lane 0 first in stream order), 8 reliabilities of 4 bits
+(``rc_rel``), 8 anchor marks (``rc_anchor``), the pass index ``rc_pass`` and
+the framing marks ``rc_first``, ``rc_last`` and ``rc_final``. A beat is
+accepted in a cycle in which ``rc_valid`` and ``rc_ready`` are both high.
+
+Framing
+~~~~~~~
+
+* A pass begins with an accepted beat that carries ``rc_first``. Its lane 0 is
+  row 0, column 0, and ``rc_pass`` of that beat names the pass. ``rc_pass`` is
+  taken from the first beat only.
+* A pass ends with the beat that carries ``rc_last``. A beat with both
+  ``rc_first`` and ``rc_last`` is a pass of one beat.
+* A beat with ``rc_first`` while a pass is open first ends the open pass, as if
+  the previous beat had carried ``rc_last`` without ``rc_final``.
+* A set opens with the first pass after the previous set closed (or after a
+  core reset). It closes at the end of a pass whose last beat carries both
+  ``rc_last`` and ``rc_final``. ``rc_final`` without ``rc_last`` has no effect.
+* Beats while no pass is open (after a core reset, or between passes, before
+  the next ``rc_first``) are accepted and dropped. They are counted nowhere.
+* A pass whose index is already stored in the open set overwrites that pass.
+  Its counters restart at zero.
+* The pass mask of a set is the set of pass indices that began in it.
+
+Configuration of a set
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block captures its current configuration (confidence threshold, split
+margin and iteration limit) when the beat that opens a set is accepted. The set
+is fused and decoded with that copy, whatever is written later. A change of
+configuration therefore applies to the next set to open.
+
+Flow control
+~~~~~~~~~~~~
+
+``rc_ready`` comes from a register, and a two-entry skid buffer stands behind
+it, so a beat presented in the cycle that ``rc_ready`` falls is still taken.
+``rc_ready`` is low:
+
+* during a core reset, and after it until the core holds a configuration
+  received from the register side,
+* while the aligner writes fill words,
+* from the close of a set until fusion has read that set from the pass stores,
+* while the ``enable`` bit is 0 and no set is open.
+
+Anchor aligner
+--------------
+
+The aligner places each pass into its own pass store, so that a slip of the
+symbol count stays inside the row where it happened. It works on the symbols
+of a pass in stream order. For each pass it keeps a row index ``row``, a count
+``count`` of symbols placed in the current row, and whether the current row was
+started by an anchor. Row 0 counts as started by an anchor.
+
+Anchors
+~~~~~~~
+
+``rc_anchor[l]`` marks lane ``l`` as the first symbol of a C1 codeword. Only
+the lowest set bit of a beat is honoured. Every other set bit of the beat is an
+ignored anchor. An anchor on lane 0 of the beat that begins the pass is the
+start of row 0. For an honoured anchor on any other symbol the aligner applies
+the first rule that fits:
+
+#. ``count`` is 64 or more. The current row ends and the anchor's symbol starts
+   the next row, which is started by an anchor.
+#. ``count`` is below 64, the current row was started by count, and an anchor
+   was ignored in the row before it at exactly the column ``count``. That
+   earlier anchor was real and symbols had been lost before it, so the data
+   from it onward was placed one row too early. Every position from the
+   ignored anchor's column to the end of its row, and every position of the
+   current row, is filled. The anchor's symbol then starts the row after the
+   current row, which is started by an anchor.
+#. ``count`` is below 64 and the current row was started by count. Symbols
+   were inserted. The current row restarts at column 0 with the anchor's
+   symbol, and it is now started by an anchor.
+#. ``count`` is below 64 and the current row was started by an anchor. The
+   anchor is spurious and is ignored. The aligner remembers its column (only
+   the latest one of each row) for rule 2.
+
+When ``count`` reaches 128 without an anchor, the next symbol starts the next
+row by count, so a lost anchor costs nothing. An anchor that falls on the
+first symbol of a row started by count (``count`` = 0) takes rule 3 and only
+marks the row as started by an anchor.
+
+Rule 2 is the fix for a row that lost more than 64 symbols. Without it, the
+next anchor falls below 64 in a row started by an anchor, is taken as spurious,
+and every later row of the pass lands one row early with full reliability.
+
+Placement and fill
+~~~~~~~~~~~~~~~~~~
+
+* A symbol is placed at (``row``, ``count``) with its reliability, and
+  ``count`` then rises by one.
+* Symbols for row 32 and later are dropped.
+* When a row ends before column 128, its positions from ``count`` to 127 are
+  filled. When a pass ends, the rest of its current row and every later row up
+  to row 31 are filled.
+* A filled position holds symbol 0 with reliability 0. Fill is written one word
+  per cycle and stalls ``rc_ready``.
+
+Counters
+~~~~~~~~
+
+For each pass of the set the aligner counts, with saturation at 65,535:
+
+* ignored anchors (rule 4, and every extra set bit of a beat),
+* dropped symbols (rows 32 and later),
+* filled symbols (every position written with fill, rule 2's refills
+  included).
+
+Pass stores
+-----------
+
+Each pass index has one store, ``u_pass0`` to ``u_pass3``, of one 512x64 SRAM
+for symbols and one 512x32 SRAM for reliabilities. The aligner writes whole
+words. A read capture register sits beside each macro's outputs. Each store
+has its own clock gate. A core reset clears the pass mask, so that no pass of
+an earlier set takes part in fusion.
+
+Fusion
+------
+
+Fusion reads the 512 words of a closed set from all four pass stores at once,
+one address per cycle at 8 lanes, and writes the fused word into the decode
+bank that holds the fill role. For each symbol position the passes of the
+set's pass mask whose reliability ``rel_p`` is not zero are the voters, so
+filled and lost symbols take no part. Let ``N`` be the number of voters, and
+for each value ``v`` held by a voter let ``n(v)`` be the number of voters that
+hold it and ``sum(v)`` the sum of their reliabilities.
+
+* With no voter (``N`` = 0) the fused symbol is 0, its confidence is 0, and it
+  is flagged.
+* If a value has ``2 n(v) > N``, it wins (majority).
+* Otherwise the value of the voter with the highest reliability wins. A tie
+  goes to the lower pass index.
+* ``best`` is ``sum`` of the winner. ``other`` is the largest ``sum(v)`` over
+  the other values held by voters, or 0 if there is none.
+* ``margin`` is ``best - other``, clamped at 0. It lies between 0 and 60.
+* The confidence is ``min(7, margin / 4)`` (integer division), 3 bits.
+* The erasure flag is set when ``N`` = 0, when the confidence is below the
+  set's confidence threshold, or when ``other`` is not zero and
+  ``best <= other + split margin``.
+
+The map word of a decode bank keeps ``{flag, confidence[2:0]}`` of lane ``l``
+in bits ``[4l+3:4l]``.
+
+From the read of the pass stores to the write of the decode bank, fusion takes
+5 cycles:
+
+===== ===========================================================
+edge  stage
+===== ===========================================================
+0     the eight pass macros sample the read address
+1     read data captured beside each macro
+2     384 bits registered at the fusion inputs in the spine
+3     pairwise compares, agreement counts and reliability sums
+4     winner, confidence and flag; write data registered
+5     decode bank macros sample the write
+===== ===========================================================
+
+The fusion cycle count of a set is the number of cycles from its first
+pass-store read to its last, both included (512 at 8 lanes).
+
+Decode banks
+------------
+
+The decode array is double-buffered in ``u_bank0`` and ``u_bank1``. Each bank
+holds one 512x64 SRAM of fused symbols and one 512x32 SRAM of map words. A
+bank has one of four roles at a time, in this order: fill (fusion writes it),
+decode (C1 and C2 read and correct it), output (the output stage reads it), and
+free. Fusion of set n+1 can therefore run while set n decodes or leaves. The
+banks' write masks are set by lane group. The map is written by fusion only.
+Symbol reads return data two cycles after the address is presented, and map
+reads three cycles after, through one more register stage on the way to the
+C1 decoder.
+
+Decoding
+--------
+
+Decoding iterates a C1 pass over the 32 rows and a C2 pass over the 128
+columns, up to the set's iteration limit (1 to 4). Each correction is a
+read-modify-write of one symbol word, and all corrections to one word within a
+pass are merged into one write.
+
+C1 pass
+~~~~~~~
+
+* The erasures of a row are its flagged symbols in the first iteration. In
+  later iterations they are its flagged symbols in the columns that the
+  previous C2 pass left failed.
+* A row with more than 8 erasures is not decoded and counts as failed.
+* Otherwise the row is decoded with errors and erasures. With ``f`` erasures
+  it is corrected when a codeword of C1 differs from it in ``e`` non-erased
+  positions with ``2e + f <= 8``. That codeword is unique, and the row is
+  replaced by it. If no such codeword exists, the row fails and is left
+  unchanged.
+* A decoder computes a locator and finds its roots by a search over the 128
+  columns. A row's corrections are written only after the search over the
+  whole row has found exactly as many roots as the locator's degree, all in
+  columns 0 to 127, so a row that fails is never changed.
+* In terms of the decoder, a row with ``f`` erasures is corrected when the
+  errata locator of its errors has a degree ``d`` with ``2d + f <= 8`` and
+  exactly ``d`` distinct roots, all in non-erased columns 0 to 127. Any other
+  outcome is a failure. This is the same as the codeword rule above.
+* A row has zero syndrome when all eight syndromes of the row as read are zero.
+* A word is written only when it has at least one non-zero correction. The
+  count of words written by a pass counts exactly these writes.
+
+C2 pass
+~~~~~~~
+
+* The erasures of every column are the rows that failed in the C1 pass of the
+  same iteration, if there are at most 6 of them. With more, C2 decodes errors
+  only.
+* A column is corrected when a codeword of C2 differs from it in ``e``
+  non-erased positions with ``2e + f <= 6``. Otherwise it fails and is left
+  unchanged. The decoder's test is as for C1, with ``2d + f <= 6`` and roots
+  in non-erased rows 0 to 31.
+* C2 works on groups of 8 columns (one word column, ``g`` = 0 to 15). For each
+  group it reads the 32 rows, solves the 8 columns, and then sweeps the 32
+  rows, so that the corrections of one row in all 8 columns leave as one
+  merged write. Corrections are written only after a first sweep of all 32
+  rows has confirmed each column's root count. A failed column is never
+  changed.
+* A column's failure is known once its group's first sweep ends. The failed
+  columns of the latest C2 pass are kept for the next C1 pass and for the
+  status of the output.
+
+Iteration control
+~~~~~~~~~~~~~~~~~
+
+* A C1 pass is clean when every row had zero syndrome, no row failed, and the
+  previous C2 pass (if any) left no failed column.
+* A C2 pass is clean when every column had zero syndrome and none failed.
+* Decoding stops after a clean pass, or after the C2 pass of the iteration
+  that reaches the limit.
+* The iteration count of a set is the number of C1 passes that ran.
+
+Word interlocks
+~~~~~~~~~~~~~~~
+
+A pass may start reading before the previous pass has finished, but a read
+waits for the words it needs.
+
+* C2 reads row ``r`` of any group only once C1 has written (or left unchanged)
+  row ``r`` in the same iteration.
+* In iterations 2 to 4, C1 reads word (``r``, ``g``) only once the previous C2
+  pass has written (or left unchanged) row ``r`` of group ``g``.
+* A pass starts only once the pass before it is known to be unclean (the
+  first row or column with a non-zero syndrome or a failure shows it), and
+  never beyond the iteration limit.
+
+Unresolved symbols
+~~~~~~~~~~~~~~~~~~
+
+A symbol is reported unresolved on ``cd_status`` when its column failed in the
+latest C2 pass of its set, whatever its row's result. A zero-syndrome C1 pass
+is not clean while such columns remain. If decoding stopped after a clean C1
+pass in the first iteration, no symbol is unresolved.
+
+Cycle budget
+~~~~~~~~~~~~
+
+=============================================== =============
+part of one iteration at 8 lanes                 cycles
+=============================================== =============
+C1 reads, 32 rows x 16 words                     512
+C1 to C2 wait (row 31 through solve and search)  about 4
+C2 reads, 16 groups x 32 rows                    512
+C2 to C1 wait (group 15 through both sweeps)     about 48
+start and control                                at most 16
+total, before 2 cycles per corrected word        about 1,092
+=============================================== =============
+
+The iteration cycle count of an iteration runs from the first read of its C1
+pass to the first read of the next C1 pass, or to the last write of the set's
+decoding for the last iteration. It is taken less two cycles for each word
+written by C1 or C2 in that iteration. The requirement is at most 1,100 at
+8 lanes.
+
+Output
+------
+
+When decoding of a set ends, its bank takes the output role. The output stage
+reads the 390 user words in order (row 0 to 25, word 0 to 14 of each row) and
+sends each on ``cd_data`` with its unresolved flags on ``cd_status`` (bit
+``l`` for lane ``l``). The bank is free once all 390 words have been read from
+it. ``cd_ready`` drives the load enables of the output and skid registers
+through one gate, because a sender must see the ready of the same cycle. No
+path runs from an input port to an output port.
+
+Configuration and status
+------------------------
+
+The register file lives in ``clk_reg`` and holds the configuration (enable,
+confidence threshold, split margin, iteration limit) and the status of the
+latest set.
+
+Status is one snapshot, taken when the decoding of a set ends. It contains the
+pass mask, iteration count, whether decoding stopped on a clean pass, rows
+failed in the last C1 pass, columns failed in the last C2 pass, words written
+by C1 and by C2 over all iterations, the fusion cycle count, the decoding cycle
+count, the largest iteration cycle count, and the three aligner counters of
+each pass. Each snapshot takes the next sequence number (8 bits, the first set
+after reset is 1), and every status register carries it, so software can
+detect a read that spans two sets.
+
+Crossings
+~~~~~~~~~
+
+Configuration crosses from ``clk_reg`` to ``clk_core``, and status from
+``clk_core`` to ``clk_reg``, in held registers qualified by a four-phase
+request/acknowledge through two-flop synchronizers.
+
+* The sending side loads its held register only while its request is low and
+  the synchronized acknowledge is low. It then raises the request. The
+  receiving side copies the held register when it sees the synchronized request
+  high, then raises its acknowledge. The request falls when the acknowledge is
+  seen, and the acknowledge falls when the request is seen low.
+* Each side sends again as soon as a transfer ends, so configuration and
+  status are resent continuously. A reset of either side therefore needs no
+  extra handshake, and a short reset can't be missed.
+* The held registers are not reset. Only the handshake controls are reset, to
+  idle. A reset of one side can't change data that the other side may be
+  sampling, and after the reset the held register is reloaded only once the
+  acknowledge has been seen low.
+
+Resets
+~~~~~~
+
+Each domain has its own reset synchronizer, asserted asynchronously and
+released on its clock, and bypassed when ``test_mode`` is 1. No port accepts a
+transfer while the logic behind it is in reset.
+
+* A core reset alone clears the pass mask, the set in progress, the bank roles
+  and the decoders. ``rc_ready`` and ``cd_valid`` are held low, and beats are
+  dropped until the next ``rc_first``. The next set holds only passes that
+  arrive after the reset, and its status shows them. The core's copy of the
+  configuration returns to the defaults and is not used. ``rc_ready`` stays low
+  until a configuration has arrived from the register side. The register file
+  is untouched, and the last status is sent to it again.
+* A register reset alone returns the configuration to its defaults and clears
+  the status registers until the core's last status arrives again. The core
+  takes the defaults for the next set that opens. A set in flight keeps the
+  configuration it captured.
+
+Clocks and modes
+----------------
+
+============ ============ ==========================================
+clock        period       use
+============ ============ ==========================================
+``clk_core`` 8.333 ns     every unit but the register file
+``clk_reg``  20 ns        register port, asynchronous to clk_core
+============ ============ ==========================================
+
+In the ``shift`` mode both clocks run at 40 ns from the tester, with
+``test_mode`` and ``scan_en`` at 1. In ``func`` both are 0. Full scan uses
+eight chains. Chain 0 holds the ``clk_reg`` domain and chains 1 to 7 split
+``clk_core`` by placement, so no chain mixes clocks. No chain ends on the first
+stage of a synchronizer. Clock gates (``sg13g2_slgcp_1``, test enable from
+``scan_en``) serve each pass store, each decode bank, and the C1 and C2
+datapaths.
+
+Timing budgets
+--------------
+
+* Period 8.333 ns, setup uncertainty 0.25 ns, hold 0.05 ns, 5% derate early
+  and late on cells and nets. Setup at the slow corner (1.08 V, 125 C), hold at
+  the fast and slow corners.
+* Port budgets (base): ``rc_*`` and ``cd_*`` 3.3 ns in and out, ``reg_*``
+  9 ns, ``scan_*`` 10 ns at the 40 ns shift clock. The final budgets for the
+  ECO are ``rc_*`` 4.2 ns and ``cd_*`` 4.0 ns, and the base already closes the
+  ``rc_*`` inputs at 4.2 ns.
+* Every output is driven from a register, and every data input goes straight
+  into a register, except ``cd_ready`` (above). Clock, reset, ``test_mode``
+  and ``scan_en`` are not registered.
+* An SRAM read is the tightest stage. Clock-to-output is up to 7.07 ns with
+  derate, which leaves 0.67 ns at 8.333 ns with 0.25 ns of uncertainty and
+  0.34 ns of setup. Each macro output therefore goes straight into a capture
+  register within about 100 um of its pins.
+* The C1 key-equation solver completes one iteration a cycle. Its GF(256)
+  multiply-and-sum loop is never split across cycles.
+* Insertion delay is at most 3.0 ns and skew at most 0.7 ns. We budget 2.7 ns
+  and 0.5 ns.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.5:1 at 54% utilization, counted as
+standard cells plus macros over the core area. The macros and their placement
+follow the data flow:
+
+* The twelve macros are six ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+  (784.48 x 191.34 um) and six ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+  (416.64 x 191.34 um), 1.379 mm2 together. They are never rotated, because
+  their Metal4 supply pins must be crossed by Metal5 stripes. Halos are 10 um,
+  shared between neighbours, with none on pin edges.
+* A west strip of about 80 um holds the ``rc_*`` pins level with channels A and
+  B, the link registers and the aligner.
+* The pass cluster (1,231 um wide) has four rows of one symbol and one
+  reliability macro. Rows 0 and 1 face channel A, rows 2 and 3 face channel B,
+  and rows 1 and 2 stand back to back 20 um apart. The 140 um channels hold the
+  write distribution and the read capture registers.
+* A spine of about 190 um carries the transport registers, fusion and the clock
+  trunk.
+* The decode cluster (863 um) has D0 sym and D1 sym facing channel E (C1,
+  correction, bank muxes), and the map row back to back with D1 sym, facing
+  north toward C2 and the output stage.
+* The north band holds C2 and, in the north-east corner, the output stage with
+  the ``cd_*`` pins at the east end of the north edge. The upper east edge (y
+  about 930 to 1,570 um) is kept free for the moved ``cd_*`` pins of the ECO.
+* The south band holds the register file, the crossings, the reset
+  synchronizers, and the clock, reset, register and scan pins.
+* Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 stripes over
+  the macros and TopMetal1 stripes, which are also the block's supply pins.
+  TopMetal2 is left to the top.
+* Static IR drop is at most 3% of the supply per rail. We budget 32 mV, 3% of
+  the slow corner's 1.08 V.
+
+ECO
+---
+
+The ECO moves the ``cd_*`` bus (74 pins) from the north edge to the upper east
+edge in a pin order written at its start, and tightens ``rc_*`` to 4.2 ns and
+``cd_*`` to 4.0 ns. The logic is unchanged and proved equivalent to the frozen
+RTL. The clock buffers, clock gates, sink assignments, SRAMs and outline stay
+as placed, and at most 4% of the standard cells are added or moved. The
+``cd_*`` registers may move, on their own leaf buffers.
+
+Unit boundaries
+---------------
+
+The units and their instances are:
+
+============================================ ======================= =========================================
+unit                                         instance                file
+============================================ ======================= =========================================
+anchor aligner and link registers            ``u_align``             rtl/rfe_align.v
+pass store                                   ``u_pass0`` .. ``3``    rtl/rfe_pass_store.v
+fusion                                       ``u_fuse``              rtl/rfe_fuse.v
+decode bank                                  ``u_bank0``, ``1``      rtl/rfe_decode_bank.v
+C1 decoder                                   ``u_c1``                rtl/rfe_c1*.v
+C2 decoder                                   ``u_c2``                rtl/rfe_c2*.v
+iteration control and decode-port arbiter    ``u_iter``              rtl/rfe_iter.v
+output stage                                 ``u_out``               rtl/rfe_out.v
+register file and crossings                  ``u_regs``              rtl/rfe_regs*.v
+wrappers                                     inside the units        rtl/rfe_sram_512x64.v, rfe_sram_512x32.v,
+                                                                     rfe_clock_gate.v, rfe_sync.v,
+                                                                     rfe_reset_sync.v, rfe_gf_mul.v
+============================================ ======================= =========================================
+
+Timing convention between units: a memory client presents an address in cycle
+``t`` from its own registers (through the bank or store multiplexer), the macro
+samples it at the end of cycle ``t``, and the symbol read data is valid from a
+capture register in cycle ``t+2``. Map data from a decode bank is valid in
+cycle ``t+3``. Every signal between units below is driven from a register
+unless it is named a grant.
+
+Aligner to pass stores
+  ``pass_write[3:0]`` (one-hot), ``pass_address[8:0]``, ``pass_symbols[63:0]``,
+  ``pass_reliability[31:0]``.
+
+Aligner to fusion
+  ``set_ready`` (a closed set waits in the pass stores), ``set_mask[3:0]``,
+  ``set_threshold[2:0]``, ``set_split[5:0]``, ``set_limit[2:0]``, and the
+  counters ``set_filled``, ``set_dropped``, ``set_ignored`` (16 bits for each
+  pass). Fusion answers ``set_taken`` (one cycle) when it starts, and
+  ``stores_free`` (one cycle) after its last pass-store read, which lets the
+  aligner accept beats again.
+
+Fusion to pass stores
+  ``store_read``, ``store_address[8:0]``, the same for all four. Read data
+  ``store_symbols[63:0]`` and ``store_reliability[31:0]`` of each store.
+
+Fusion and iteration control
+  Fusion raises ``fill_request`` with a set waiting. Iteration control answers
+  ``fill_grant`` (one cycle) and ``fill_bank`` once a bank is free and gives it
+  the fill role. Fusion writes through ``fill_write``, ``fill_address[8:0]``,
+  ``fill_symbols[63:0]``, ``fill_map[31:0]`` and ``fill_lanes[7:0]``, and
+  pulses ``fill_done`` after the last write with the set's record (pass mask,
+  limit, counters, fusion cycle count).
+
+Decode bank ports
+  ``role[1:0]`` (0 free, 1 fill, 2 decode, 3 output) selects the client. Fill
+  port as above. Decode port ``decode_enable``, ``decode_write``,
+  ``decode_address[8:0]``, ``decode_symbols[63:0]``, ``decode_lanes[7:0]``.
+  Output port ``output_enable``, ``output_address[8:0]``. Read data
+  ``read_symbols[63:0]`` (cycle t+2) and ``read_map[31:0]`` (t+3).
+
+Decoders and iteration control
+  Each decoder requests the decode port with ``request``, ``write``,
+  ``address[8:0]``, ``symbols[63:0]`` and ``lanes[7:0]``, and may use it in a
+  cycle in which iteration control asserts its ``grant``, which is decided in
+  the same cycle. The read data of the bank in the decode role goes to both
+  decoders. Iteration control starts a pass with ``start`` (one cycle). C1
+  also receives
+  ``first_iteration`` and ``failed_columns[127:0]``. C2 also receives
+  ``failed_rows[31:0]`` of C1.
+
+Interlock signals
+  C1 reports ``rows_done[5:0]``, the number of rows from row 0 whose
+  corrections are written (or which need none), and ``unclean`` once any row
+  of the pass has a non-zero syndrome or fails. Iteration control adds the
+  failed columns of the previous C2 pass to C1's result. C2 reports ``written_group[4:0]`` and
+  ``written_row[5:0]``: every group below ``written_group`` is finished, and
+  rows below ``written_row`` of group ``written_group`` are finished. It also
+  reports ``unclean``, and ``failed_columns[127:0]``, whose bits of group ``g``
+  are final once ``written_group`` passes ``g`` or ``written_row`` leaves 0 in
+  group ``g``. Both report ``done`` (one cycle) and ``words_written[15:0]`` of
+  the pass, and C1 reports ``failed_rows[31:0]``.
+
+Iteration control and output
+  ``output_start`` with ``output_bank`` and ``output_unresolved[119:0]`` (the
+  failed user columns), and ``output_done`` from the output stage once it has
+  read the last word.
+
+Register file and core
+  Core side: ``config_valid``, ``config_enable``, ``config_threshold[2:0]``,
+  ``config_split[5:0]``, ``config_limit[2:0]``, and the status snapshot with a
+  load strobe from iteration control.
