@@ -140,6 +140,10 @@ row by count, so a lost anchor costs nothing. An anchor that falls on the
 first symbol of a row started by count (``count`` = 0) takes rule 3 and only
 marks the row as started by an anchor.
 
+A spurious anchor at a count of 64 or more can't be told from a real one. It
+moves the rest of its pass one row late, and the pass's last row is dropped.
+Fusion outvotes such a pass when the other passes hold the rows.
+
 Rule 2 is the fix for a row that lost more than 64 symbols. Without it, the
 next anchor falls below 64 in a row started by an anchor, is taken as spurious,
 and every later row of the pass lands one row early with full reliability.
