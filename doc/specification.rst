@@ -261,9 +261,12 @@ C1 pass
   whole row has found exactly as many roots as the locator's degree, all in
   columns 0 to 127, so a row that fails is never changed.
 * In terms of the decoder, a row with ``f`` erasures is corrected when the
-  errata locator of its errors has a degree ``d`` with ``2d + f <= 8`` and
-  exactly ``d`` distinct roots, all in non-erased columns 0 to 127. Any other
-  outcome is a failure. This is the same as the codeword rule above.
+  error locator found by the key equation has a degree ``d`` equal to its
+  register length, with ``2d + f <= 8``, and exactly ``d`` distinct roots, all
+  in non-erased columns 0 to 127. Any other outcome is a failure. This is the
+  same as the codeword rule above. The test on the register length is needed,
+  because a locator of lower degree can pass the root count while the result
+  is not a codeword.
 * A row has zero syndrome when all eight syndromes of the row as read are zero.
 * A word is written only when it has at least one non-zero correction. The
   count of words written by a pass counts exactly these writes.

@@ -1,0 +1,73 @@
+// Column syndromes of C2 for one group, with a held copy for the solvers.
+module rfe_c2_syndrome #(
+  parameter LANES = 8
+) (
+  input  wire               clk,
+  input  wire               accumulate,
+  input  wire               first,
+  input  wire               last,
+  input  wire [8*LANES-1:0] data,
+  input  wire [1:0]         pair,
+  output wire [47:0]        even_syndromes,
+  output wire [47:0]        odd_syndromes,
+  output wire [LANES-1:0]   zero
+);
+
+  // multiply by alpha^power, power constant: sum of the matrix columns alpha^(power + bit)
+  function [7:0] times_alpha;
+    input [7:0] value;
+    input integer power;
+    integer bit_index;
+    integer n;
+    reg [7:0] column;
+    reg [7:0] product;
+    begin
+      product = 8'h00;
+      for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin
+        column = 8'h01 << bit_index;
+        for (n = 0; n < power; n = n + 1)
+          column = {column[6:0], 1'b0} ^ (column[7] ? 8'h1D : 8'h00);
+        product = product ^ (value[bit_index] ? column : 8'h00);
+      end
+      times_alpha = product;
+    end
+  endfunction
+
+  wire [48*LANES-1:0] held_all;
+  reg  [LANES-1:0]    held_zero;
+
+  genvar lane;
+  genvar index;
+  generate
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
+      reg  [47:0] sums;
+      reg  [47:0] held;
+      wire [47:0] next_sums;
+      wire [7:0]  symbol = data[8*lane +: 8];
+
+      // HORNER STEP
+      for (index = 0; index < 6; index = index + 1) begin : g_index
+        wire [7:0] previous = first ? 8'h00 : sums[8*index +: 8];
+        assign next_sums[8*index +: 8] = times_alpha(previous, index) ^ symbol;
+      end
+
+      always @(posedge clk) begin
+        if (accumulate) begin
+          sums <= next_sums;
+        end
+        if (accumulate && last) begin
+          held <= next_sums;
+          held_zero[lane] <= next_sums == 48'd0;
+        end
+      end
+
+      assign held_all[48*lane +: 48] = held;
+    end
+  endgenerate
+
+  // COLUMN PAIR FOR THE SOLVERS
+  assign even_syndromes = held_all[96*pair +: 48];
+  assign odd_syndromes  = held_all[96*pair + 48 +: 48];
+  assign zero = held_zero;
+
+endmodule
