@@ -1,0 +1,77 @@
+# CONSTRAINTS
+# Read an SDC and stop if any of its names matches nothing.
+proc read_constraints {sdc} {
+  sta::with_output_to_variable text { read_sdc $sdc }
+  puts -nonewline $text
+  set misses [regexp -all -line {^\[WARNING STA-[0-9]+\] .* not found\.?$} $text]
+  if {$misses} {
+    error "$sdc: $misses names match nothing"
+  }
+}
+
+# Stop on endpoints that no constraint reaches.
+proc check_endpoints {report} {
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $report
+  set channel [open $report]
+  set text [string trim [read $channel]]
+  close $channel
+  if {$text ne ""} {
+    puts $text
+    error "unconstrained or unclocked endpoints, see $report"
+  }
+}
+
+# MACROS
+# Every macro is fixed inside the core, unrotated, on the grid and apart from the others.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+  set faults {}
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend faults "$name is not fixed" }
+    if {[$inst getOrient] ni {R0 MX}} { lappend faults "$name is placed [$inst getOrient]" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend faults "$name is off the manufacturing grid" }
+    foreach other $macros {
+      if {$other eq $inst || [string compare [$other getName] $name] < 0} continue
+      set near [$other getBBox]
+      if {[$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+  }
+  if {[llength $macros] == 0} { lappend faults "no macro in the design" }
+  if {[llength $faults]} {
+    puts [join $faults \n]
+    error "[llength $faults] illegal macros"
+  }
+  puts "macros: [llength $macros] legal"
+}
+
+# SUPPLIES
+# Every supply pin of every instance sits on the supply net of its kind.
+proc check_supplies {power ground} {
+  set block [ord::get_db_block]
+  set faults 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set want [expr {$kind eq "POWER" ? $power : $ground}]
+      if {$net eq "NULL" || [$net getName] ne $want} {
+        if {$faults < 20} { puts "[$inst getName]/[[$iterm getMTerm] getName] is not on $want" }
+        incr faults
+      }
+    }
+  }
+  if {$faults} {
+    error "$faults supply pins unconnected"
+  }
+}

@@ -1,0 +1,26 @@
+source flow/libraries.tcl
+read_db $build_dir/4_gpl.odb
+read_constraints $::env(SDC_FILE)
+source $wire_rc_script
+set_dont_use $place_dont_use
+
+# REPAIR
+# Buffer trees for scan_en, the resets and other wide nets, then slew,
+# capacitance and fan-out.
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZE
+detailed_placement -max_displacement $detail_max_displacement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies $power_net $ground_net
+
+# TIMING
+estimate_parasitics -placement
+source flow/report_timing.tcl
+
+write_db $build_dir/5_dpl.odb
+write_def $build_dir/5_dpl.def
+write_verilog $build_dir/5_dpl.v

@@ -1,0 +1,90 @@
+# DESIGN
+set design_top rfe
+set thread_count 8
+
+# KIT
+# The flow reads the views that sign-off reads: the router platform's copies of
+# the kit where it has them, the kit's own otherwise.
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set slow_cell_lib $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+set macro_lefs {}
+set slow_macro_libs {}
+foreach master $sram_masters {
+  set lef $platform_dir/lef/$master.lef
+  if {![file exists $lef]} { set lef $kit_dir/sg13g2_sram/lef/$master.lef }
+  lappend macro_lefs $lef
+  set lib $platform_dir/lib/${master}_slow_1p08V_125C.lib
+  if {![file exists $lib]} { set lib $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }
+  lappend slow_macro_libs $lib
+}
+set wire_rc_script $platform_dir/setRC.tcl
+
+# SYNTHESIS
+# Registers map to the Q-only dfrbpq flops alone, because their scan twins (sdfrbpq) are the chain cells.
+set synth_dont_use {
+  sg13g2_dfrbp_* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll*
+  sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
+}
+set place_dont_use {
+  sg13g2_dfrbp_* sg13g2_sdfbbp_* sg13g2_sdfrbp_* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll*
+  sg13g2_ebufn_* sg13g2_einvn_*
+}
+set clock_gate_cell sg13g2_slgcp_1
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# FLOORPLAN
+set site CoreSite
+set target_utilization 0.54
+set aspect_ratio 1.5                  ;# width over height
+set placement_growth 1.04             ;# repair buffers added in placement, over the scanned netlist
+set halo 10.0
+set pin_edge_clearance 0.5           ;# follow-pin rail half width and Metal1 spacing
+set channel_height 140.0
+set pair_gap 20.0                     ;# back to back, two halos
+set west_strip 80.0
+set spine_width 190.0
+set pin_width 0.20
+set pin_depth 0.60
+set horizontal_pin_layer Metal3
+set vertical_pin_layer Metal2
+set north_pin_span 650.0              ;# cd_* at the east end of the north edge
+set north_pin_margin 10.0
+
+# POWER GRID
+set power_net VDD
+set ground_net VSS
+set rail_layer Metal1
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 4.0
+set strap_pitch 75.6
+set strap_offset 13.6
+set macro_strap_layer Metal5
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set macro_strap_offset 5.0
+set top_reserved_layer TopMetal2
+
+# PLACEMENT
+set place_density 0.62
+set detail_max_displacement {500 100}
+
+# SCAN
+set scan_chain_count 8
+set scan_flop_map {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_reg_clock clk_reg
+set scan_core_clock clk_core
+
+# ROUTING
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch {0.48 0.42}                ;# x and y
