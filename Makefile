@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/sim.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -13,7 +14,9 @@ CHECK_DEF ?= $(BUILD)/4_gpl.def
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(FUNC_SDC)
 
-.PHONY: synth floorplan pdn place ci-flow equiv picture check-floorplan check-floorplan-cases ci-flow-cases FORCE
+THREADS ?= 8
+
+.PHONY: ci model bench early synth floorplan pdn place ci-flow equiv picture check-floorplan check-floorplan-cases ci-flow-cases FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -114,3 +117,19 @@ ci-flow-cases: $(BUILD)/3_pdn.odb
 	    echo "$$case: global placement failed with '$$expect'"; \
 	  fi; \
 	done
+
+# CONTINUOUS INTEGRATION
+# The order follows cost, so a fault in the sources stops early.
+CI_STEPS := model bench ci-flow equiv early check-floorplan tb-xcheck
+
+ci:
+	scripts/ci.sh $(CI_STEPS)
+
+model:
+	python3 -m pytest -q model
+
+bench:
+	signoff run signoff/rfe.toml --only lock,design,bench --out build/signoff/ci_bench
+
+early: $(BUILD)/4_gpl.odb
+	signoff run signoff/rfe.toml --early $(BUILD)/4_gpl.def --out build/signoff/ci_early

@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below came
+with a failing case, and the plan was fixed before the RTL was written. A
+second reading of the plan against the requirements gave the findings S1 to
+S6, which were settled in the specification the same way. No requirement was
+eased.
+
+The last column names the bench run, assertion or flow run that covers the
+finding. Runs are those of tb/rfe_tb.sv (``+test=NAME``), listed in
+doc/verification.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R1
+     - C2 corrections to one word from different columns overwrite each
+       other. Column 1's read-modify-write of word 80 reads it before column
+       0's write lands, so lane 0 is written back uncorrected.
+     - serious
+     - C2 solves the group's 8 columns and then sweeps its 32 rows with all 8
+       lanes side by side, so the corrections of a row leave as one merged
+       write.
+     - ``decode`` (a row failed in C1 with errors in all 8 lanes of one word,
+       corrected by C2), and the iteration cycle figure of ``workload``
+   * - R2
+     - Registering ``cd_ready`` at its pin makes the output register decide
+       on the ready of the previous cycle, so a word is sent twice when ready
+       rises and dropped when it falls.
+     - serious
+     - ``cd_ready`` drives the load enables of the output and skid registers
+       through one gate.
+     - ``workload`` with random ``cd_ready``, every word checked once and in
+       order
+   * - R3
+     - The old aligner rule lost rows: a lost first anchor shifted the pass, a
+       spurious anchor pushed row 31 onto row 32, which wrapped onto row 0,
+       and a skipped row kept old symbols.
+     - serious
+     - A pass starts at ``rc_first`` as row 0. Rows advance at an anchor at
+       count 64 or more, or by count at 128. Rows from 32 are dropped, and
+       every unwritten position is filled.
+     - ``align`` (case align_anchors)
+   * - R4
+     - Filled symbols voted, so two filled passes outvoted a good read.
+     - serious
+     - Only symbols with non-zero reliability vote. With no voter the symbol
+       is 0 and flagged.
+     - ``fusion`` (passes that end early while others hold the rows)
+   * - R5
+     - An all-filled row has zero syndrome and passed C1 under errors-only
+       decoding, so zeros left with clean status and early stop fired.
+     - serious
+     - A row with more than 8 erasures is not decoded and fails. Early stop
+       needs every codeword of a pass to have zero syndrome and none failed.
+     - ``limits`` (one-pass set whose pass ends at row 20)
+   * - R6
+     - Toggle crossings lost updates when one domain was reset alone.
+     - serious
+     - Four-phase request/acknowledge per crossing, both sides reset to idle,
+       continuous resending.
+     - ``core_reset`` and ``reg_reset``, each with an access in the first
+       cycle after the reset ends
+   * - R7
+     - A core reset in mid-pass let the resumed pass be placed from its next
+       anchor, and passes stored before the reset still voted.
+     - serious
+     - After a core reset the aligner drops beats until ``rc_first``, and the
+       pass mask is cleared.
+     - ``core_reset`` (pass mask and output of the next set)
+   * - R8
+     - The ``cd_*`` move could not be made without moving registers that lay
+       up to 1.6 mm from the east pins.
+     - serious
+     - Base ``cd_*`` pins at the east end of the north edge, output stage in
+       the north-east corner, upper east edge kept free.
+     - floorplan check in CI (pin sides); the timing run of the east pin plan
+       is not yet made
+   * - R9
+     - Registering ``test_mode`` and ``scan_en`` makes the first shift edge
+       capture and leaves the reset bypass unknown at power-on.
+     - minor
+     - These pins are not registered.
+     - scan shift simulation (not yet written)
+   * - R10
+     - A status read across several registers can mix two sets.
+     - minor
+     - Every status register carries the set's sequence number.
+     - ``workload`` (status reads while sets complete)
+   * - R11
+     - At 4 lanes the fused write waited for both half-words.
+     - minor
+     - Decode-bank write masks by lane group, each half-word written 5 cycles
+       after its read.
+     - assertion in the fusion unit on the read-to-write latency, at 8 lanes
+   * - R12
+     - SRAM read slack was taken from the best table entry.
+     - minor
+     - Budget restated as 0.67 ns at 7.07 ns with derate, capture registers
+       beside the pins.
+     - placed timing report of the read paths (runs/)
+   * - R13
+     - The longest clock route was too long with the pass cluster at the
+       north edge.
+     - minor
+     - Pass cluster centred, 2.7 ns of insertion budgeted.
+     - insertion and skew script after the first tree (not yet run)
+   * - R14
+     - Row widths left out the halos.
+     - minor
+     - Shared 10 um halos, 2,364 um in all.
+     - floorplan check in CI (macro legality, halos)
+   * - R15
+     - The drop limit was taken at 1.2 V.
+     - minor
+     - Budget 32 mV.
+     - sign-off drop figure (not yet run)
+   * - S1
+     - C2 wrote corrections as the sweep passed each row, before it knew
+       whether the column decoded. A column with four errors and a locator
+       with one root in row 0 changed a good symbol, and C1 needed failed
+       flags that did not exist yet.
+     - serious
+     - Both decoders hold a codeword's corrections until a sweep over the
+       whole codeword has found as many roots as the locator's degree. The
+       C2 to C1 wait becomes about 48 cycles, and the iteration about 1,092.
+     - ``decode`` and ``limits`` (columns beyond capacity are left
+       unchanged), and the iteration cycle figure
+   * - S2
+     - Early stop and status ignored failed columns once every row was a
+       codeword. Rows with 8 flagged symbols and one more error miscorrect,
+       C2 fails those columns, and 36 wrong symbols left with clean status.
+     - serious
+     - Every symbol of a column that failed its latest C2 pass is reported
+       unresolved, and a C1 pass is not clean while such columns remain.
+     - ``limits`` (the miscorrection case)
+   * - S3
+     - Losing more than 64 symbols between two anchors shifted every later
+       row by one, with full reliability.
+     - serious
+     - Aligner rule 2: an anchor that confirms an ignored anchor 128 symbols
+       earlier moves the pass back to its rows and fills the misplaced
+       positions.
+     - ``align`` (a row that loses 70 symbols)
+   * - S4
+     - The first set after a core reset alone ran with the default
+       configuration, and a short core reset could be missed by the register
+       side.
+     - serious
+     - ``rc_ready`` stays low after a core reset until a configuration has
+       arrived, and configuration is resent continuously.
+     - ``core_reset`` (programmed threshold used by the first set after the
+       reset)
+   * - S5
+     - A reset of one domain changed held crossing data while the other
+       domain could be sampling it.
+     - serious
+     - Held data registers are not reset, only the handshake controls, and
+       a sender reloads only after it has seen the acknowledge low.
+     - ``core_reset`` and ``reg_reset``; crossing check of the sign-off
+       command (not yet run)
+   * - S6
+     - "Between sets" was undefined while sets overlap, so a configuration
+       change could hit a set in decoding or never take effect.
+     - serious
+     - Each set captures the configuration when its first beat is accepted
+       and keeps it through fusion and decoding.
+     - ``config``

@@ -1,0 +1,172 @@
+Markdorf-RFE verification
+=========================
+
+The top-level testbench (``tb/rfe_tb.sv``, module ``rfe_tb``) drives ``rfe``
+at its ports only. It plays the read channel, the buffer manager and the
+register host. It was written from the specification and the interface
+specification, not from the RTL. The expected words and status of each set
+come from the reference model, which writes them into ``tests/cases/``
+(``model/gen_cases.py``). The bench adds checks of its own that need no
+model.
+
+Testbench
+---------
+
+The bench has one driver or receiver for each link, and every one of them
+runs through the whole run:
+
+* The read-channel driver presents the beats of a case with their own gaps,
+  and adds random gaps of its own. While ``rc_ready`` is low it may offer a
+  junk beat instead of the waiting one. A junk beat carries ``rc_first``,
+  ``rc_last`` and ``rc_final``, so a design that takes it anyway gains a set or
+  loses one. The first cycle in which ``rc_ready`` is low always gets one.
+* The corrected-data receiver drives ``cd_ready`` at random, with a chance of
+  25% to 100% per cycle, and compares every word with the model.
+* The register host follows the four-phase handshake. It changes
+  ``reg_we``, ``reg_addr`` and ``reg_wdata`` at random once ``reg_ack`` is high.
+  A status poller reads the 18 status registers in a loop from a random start
+  and gives way to every other access.
+
+Clocks are ``clk_core`` at ``+period_ns`` (8.333 ns in sign-off) and
+``clk_reg`` at 20 ns, from a phase drawn from the seed. Inputs change 1 ns
+(``clk_core``) or 2 ns (``clk_reg``) after the rising edge. Outputs are sampled
+at the edge, so the bench sees the values of the cycle that the edge ends. A
+watchdog ends a run after 3 ms of simulated time, and any wait fails once no
+beat and no word has moved for 20,000 cycles.
+
+Both resets are asserted at time 0, released for four ``clk_reg`` cycles once
+the clocks run, and then asserted again for the real power-up. A reset net that
+starts low never falls in a two-state simulation, and a flop behind a clock gate
+that is off during reset (the C1 write-back slot pointer, for example) would
+keep its start value. Outputs are judged only once the second reset has acted.
+
+A run ends in ``BENCH PASS`` or in ``BENCH FAIL`` with the reason, followed by
+``$error``. The bench writes no file, uses no DPI and reaches nowhere inside
+``dut``. A case that is missing, short or inconsistent fails the run.
+
+Checks
+------
+
+Besides the compare with the model the bench checks these rules at the
+ports:
+
+* Every word leaves exactly once and in order, 390 to a set, never before the
+  set's last beat was accepted, and nothing leaves after the last set.
+* While ``cd_valid`` is high and ``cd_ready`` low, the word stays, unchanged.
+* No beat is taken in a cycle that began with ``rc_ready`` low (the junk
+  beats above). ``rc_ready`` and ``cd_valid`` are low while ``rst_core_n`` is
+  asserted and in the first cycle after it ends. ``rc_ready`` must rise within
+  16 ``clk_reg`` plus 16 ``clk_core`` cycles after the reset ends.
+* ``reg_ack`` at a ``clk_reg`` edge equals ``reg_req`` two edges before, which
+  is the interface's timing for a host that holds its request until the
+  acknowledge. ``reg_ack`` is low during a register reset, and ``reg_rdata``
+  holds while ``reg_ack`` is high. For three edges after a register reset
+  ends, the reset synchronizer still holds the port, so an access begun then
+  must only be served within 8 edges.
+* Every status read is checked against the set whose sequence number it
+  carries, so registers with equal numbers must describe one set. The numbers
+  never go back in one register, and a register reads 0 only until the first
+  report after a register reset. Once traffic ends, each set must have been
+  seen whole by the poller.
+* The pass mask in ``SET_STATUS`` equals the passes that the bench opened, and
+  the counters of a pass outside the mask are 0.
+* ``FUSE_CYCLES`` is exactly 512 * 8 / ``LANES`` and ``ITER_CYCLES`` is at most
+  1,100 * 8 / ``LANES``. ``DECODE_CYCLES`` lies between one C1 read pass per
+  iteration and the iteration budget plus two cycles per word written plus 64.
+  ``LANES`` is read from the ID register, which must read 0x524601 and then 4
+  or 8.
+
+Several runs also use sets of data 0, whose outcome follows from the fusion
+rule alone, because the all-zero array is a codeword of both codes. With
+``n`` passes of reliability ``r`` every symbol has the confidence
+min(7, n r / 4). If that is below the threshold, every row has 128 erasures,
+fails in C1 and leaves ``SET_STATUS`` with 32 failed rows. Otherwise the first
+C1 pass is clean. The rows-failed field therefore shows which threshold a set
+captured.
+
+Runs
+----
+
+The bench takes ``+test=NAME`` and optionally ``+seed=N``. Sign-off runs the ten
+runs below from ``tb/bench.json``.
+
+============ =========================================================== ==========
+run          what it exercises                                           findings
+============ =========================================================== ==========
+workload     case ``workload``, four sets of four passes back to back,   R1, R2,
+             ``cd_ready`` at 75%, status polled throughout. Prints the   R10
+             figures ``lanes``, ``fuse_cycles`` and ``iteration_cycles``
+             (largest over the run) and gives the activity for power.
+align        case ``align_anchors``: lost, spurious and inserted         R3
+             anchors, rule 2, dropped rows, ``rc_first`` inside a pass,
+             a repeated pass index
+fusion       case ``fusion``: pass masks 0001 to 1111, split votes,       R4
+             ties, passes that end early, threshold 3 and split margin 6
+decode       case ``decode_capacity``: C1 and C2 at capacity, a word      R1
+             corrected by C2 in all 8 lanes, up to 4 iterations,
+             ``cd_ready`` at 25% so that both banks fill
+limits       cases ``decode_limits`` and ``clean``: rows beyond the       R5
+             erasure limit, C2 errors-only, a limit of 1, the one-pass
+             set that ends at row 20, early stop
+regs         every address after power-up, fields, the clamp of the      R6
+             iteration limit, writes to read-only and unmapped addresses,
+             the enable bit with a set open and with none
+core_reset   ``rst_core_n`` alone, once while a set leaves and once while R6, R7
+             one decodes, each time with the next set half received and
+             passes 0 and 3 stored. The set after the reset has passes 1
+             and 2 only, must show mask 0110 and the programmed
+             threshold, and its first beat is offered in the first cycle
+             after the reset.
+reg_reset    ``rst_reg_n`` alone with a set in flight: a read held        R6
+             through the reset, defaults afterwards, the set in flight
+             keeps its threshold, the next set takes the default, and a
+             write in the first cycle after a second reset takes effect
+config       the first two sets of case ``fusion``, each with a far-off   R6
+             configuration written while it is in flight and the case's
+             own restored before the next, then a threshold written in
+             flight
+xcheck       short four-state run: no output is unknown once reset has
+             acted, and ``scan_out`` is 0
+============ =========================================================== ==========
+
+Findings R8, R9 and R12 to R15 concern layout, timing and scan, and are covered
+there. R11 (the fused write 5 cycles after its read) cannot be seen at the
+ports. The bench checks only its consequence, that fusion takes exactly
+512 * 8 / ``LANES`` cycles.
+
+Running
+-------
+
+``tools/sim.mk`` builds the bench and runs each run in Verilator
+(``make tb-verilator``, or ``make tb-verilator-NAME``) and in the four-state
+simulator (``make tb-sim``, ``make tb-sim-NAME``). ``make tb-xcheck`` is the
+four-state reset check. ``+cases=DIR`` reads cases from another folder.
+
+Results
+-------
+
+On the first integrated RTL (8 lanes) Verilator and the four-state simulator
+give the same verdicts with seed 1, and the four-state runs agree for seeds 2
+to 9:
+
+============ ================================================================
+run          result
+============ ================================================================
+workload     pass: lanes 8, fuse_cycles 512, iteration_cycles 1,035
+align        pass
+fusion       pass
+decode       pass
+limits       fail: ``ITER_CYCLES`` of set 5 of ``decode_limits`` (one pass that
+             ends at row 20) is 1,107 against 1,100. The rest of the run,
+             case ``clean`` included, matches the model.
+regs         pass
+core_reset   pass
+reg_reset    pass
+config       pass
+xcheck       four-state: ``cd_data`` and ``cd_status`` are unknown after reset
+============ ================================================================
+
+The ten runs take about 30 s of CPU time in Verilator, against the 40 s
+allowed. About three quarters of that is spent in the C2 lane evaluation, so
+the 20 s aim is not met yet. Coverage, mutants and the runs on netlists were
+not run.
