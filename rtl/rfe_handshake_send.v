@@ -1,0 +1,49 @@
+// Sending side of a four-phase crossing with a held data register.
+module rfe_handshake_send #(
+  parameter WIDTH = 8
+) (
+  input  wire             clk,
+  input  wire             rst_n,
+  input  wire             send,
+  input  wire             load,
+  input  wire [WIDTH-1:0] data,
+  output wire             loaded,
+  output reg  [WIDTH-1:0] held,
+  output reg              request,
+  input  wire             acknowledge
+);
+
+  wire acknowledge_sync;
+
+  rfe_sync u_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (acknowledge),
+    .q     (acknowledge_sync)
+  );
+
+  // HANDSHAKE
+  wire idle = ~request & ~acknowledge_sync;
+
+  assign loaded = idle & load;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+    end else if (idle && (send || load)) begin
+      request <= 1'b1;
+    end else if (request && acknowledge_sync) begin
+      request <= 1'b0;
+    end
+  end
+
+  // HELD DATA
+  // Never reset, so that a reset of this side cannot change what the other
+  // side may be sampling.
+  always @(posedge clk) begin
+    if (loaded) begin
+      held <= data;
+    end
+  end
+
+endmodule

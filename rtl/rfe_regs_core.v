@@ -1,0 +1,116 @@
+// Core half of the register file: configuration copy and status sender.
+module rfe_regs_core (
+  input  wire         clk,
+  input  wire         rst_n,
+
+  // CONFIGURATION CROSSING
+  input  wire         config_request,
+  output wire         config_acknowledge,
+  input  wire [21:0]  config_held,
+
+  // CONFIGURATION COPY
+  output reg          config_valid,
+  output reg          config_enable,
+  output reg  [2:0]   config_threshold,
+  output reg  [5:0]   config_split,
+  output reg  [2:0]   config_limit,
+
+  // STATUS CROSSING
+  output wire         status_request,
+  input  wire         status_acknowledge,
+  output wire [301:0] status_held,
+
+  // SNAPSHOT
+  input  wire         status_load,
+  output reg          status_taken,
+  input  wire [3:0]   status_pass_mask,
+  input  wire [2:0]   status_iterations,
+  input  wire         status_stopped_clean,
+  input  wire [5:0]   status_rows_failed,
+  input  wire [7:0]   status_columns_failed,
+  input  wire [15:0]  status_c1_words,
+  input  wire [15:0]  status_c2_words,
+  input  wire [15:0]  status_fuse_cycles,
+  input  wire [15:0]  status_decode_cycles,
+  input  wire [15:0]  status_iteration_cycles,
+  input  wire [63:0]  status_filled,
+  input  wire [63:0]  status_dropped,
+  input  wire [63:0]  status_ignored
+);
+
+  // CONFIGURATION RECEIVER
+  wire config_copy;
+
+  rfe_handshake_receive u_config_receive (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (config_request),
+    .acknowledge (config_acknowledge),
+    .copy        (config_copy)
+  );
+
+  wire [7:0] reported_sequence = config_held[21:14];
+  wire       reported_valid    = config_held[13];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_valid     <= 1'b0;
+      config_enable    <= 1'b1;
+      config_threshold <= 3'd2;
+      config_split     <= 6'd4;
+      config_limit     <= 3'd4;
+    end else if (config_copy) begin
+      config_valid     <= 1'b1;
+      config_limit     <= config_held[12:10];
+      config_split     <= config_held[9:4];
+      config_threshold <= config_held[3:1];
+      config_enable    <= config_held[0];
+    end
+  end
+
+  // SEQUENCE
+  // After a core reset the numbering resumes from what the register side
+  // last reported. The held status is sent again only if it is that report.
+  reg [7:0] last_sequence;
+  reg       status_valid;
+  wire      status_loaded;
+
+  wire first_copy = config_copy & ~config_valid;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_sequence <= 8'd0;
+      status_valid  <= 1'b0;
+      status_taken  <= 1'b0;
+    end else begin
+      status_taken <= status_loaded;
+      if (first_copy) begin
+        last_sequence <= reported_valid ? reported_sequence : 8'd0;
+        status_valid  <= reported_valid & (status_held[7:0] == reported_sequence);
+      end else if (status_loaded) begin
+        last_sequence <= last_sequence + 8'd1;
+        status_valid  <= 1'b1;
+      end
+    end
+  end
+
+  // STATUS SENDER
+  rfe_handshake_send #(
+    .WIDTH (302)
+  ) u_status_send (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .send        (status_valid),
+    .load        (status_load & config_valid),
+    .data        ({status_ignored, status_dropped, status_filled,
+                   status_iteration_cycles, status_decode_cycles, status_fuse_cycles,
+                   status_c2_words, status_c1_words,
+                   status_columns_failed, status_rows_failed, status_stopped_clean,
+                   status_iterations, status_pass_mask, last_sequence + 8'd1}),
+    .loaded      (status_loaded),
+    .held        (status_held),
+    .request     (status_request),
+    .acknowledge (status_acknowledge)
+  );
+
+endmodule
