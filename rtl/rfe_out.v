@@ -97,7 +97,8 @@ module rfe_out (
   end
 
   // ARRIVING WORD
-  wire [7:0]  arrive_status = output_unresolved[8*arrive_word+:8];
+  wire [127:0] unresolved_words = {8'd0, output_unresolved};
+  wire [7:0]   arrive_status    = unresolved_words[8*arrive_word+:8];
   wire [71:0] arrive_entry  = {arrive_status, read_symbols};
 
   // SKID ENTRIES
@@ -123,10 +124,21 @@ module rfe_out (
   wire take_arrive = load_output & skid_empty & arrive_valid;
   wire pop         = cd_valid & cd_ready;
 
-  wire [71:0] next_entry = skid_empty ? arrive_entry : skid_entry[read_pointer];
+  wire [71:0] skid_head = (read_pointer == 2'd0) ? skid_entry[0] :
+                          (read_pointer == 2'd1) ? skid_entry[1] :
+                                                   skid_entry[2];
 
-  always @(posedge clk) begin
-    if (load_output) begin
+  // An empty load keeps the last word, so the pins never show read data
+  // that was not requested.
+  wire [71:0] next_entry = ~skid_empty  ? skid_head :
+                           arrive_valid ? arrive_entry :
+                                          {cd_status, cd_data};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cd_status <= 8'd0;
+      cd_data   <= 64'd0;
+    end else if (load_output) begin
       {cd_status, cd_data} <= next_entry;
     end
   end
