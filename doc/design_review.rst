@@ -89,7 +89,8 @@ doc/verification.rst.
        capture and leaves the reset bypass unknown at power-on.
      - minor
      - These pins are not registered.
-     - scan shift simulation (not yet written)
+     - ``make scan-shift`` (every chain shifted in the netlist with
+       ``test_mode`` and ``scan_en`` held at 1 from the first edge)
    * - R10
      - A status read across several registers can mix two sets.
      - minor

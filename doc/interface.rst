@@ -43,7 +43,8 @@ port            dir   width clock     use
 Every output comes from a register. Every data input goes straight into a
 register, except ``cd_ready``, which drives the load enables of the output
 registers through one gate. In functional mode ``test_mode`` and ``scan_en``
-must be 0, and ``scan_out`` is then 0.
+must be 0. ``scan_out`` then shows the last flip-flop of each chain and has no
+meaning.
 
 Read-channel link
 -----------------

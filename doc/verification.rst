@@ -109,14 +109,14 @@ limits       cases ``decode_limits`` and ``clean``: rows beyond the       R5
              erasure limit, C2 errors-only, a limit of 1, the one-pass
              set that ends at row 20, early stop
 regs         every address after power-up, fields, the clamp of the      R6
-             iteration limit, writes to read-only and unmapped addresses,
-             the enable bit with a set open and with none
-core_reset   ``rst_core_n`` alone, once while a set leaves and once while R6, R7
-             one decodes, each time with the next set half received and
-             passes 0 and 3 stored. The set after the reset has passes 1
-             and 2 only, must show mask 0110 and the programmed
-             threshold, and its first beat is offered in the first cycle
-             after the reset.
+             iteration limit, writes to read-only and unmapped
+             addresses, the enable bit with a set open and with none
+core_reset   ``rst_core_n`` alone, once while a set leaves and once      R6, R7
+             while one decodes, each time with the next set half
+             received and passes 0 and 3 stored. The set after the reset
+             has passes 1 and 2 only, must show mask 0110 and the
+             programmed threshold, and its first beat is offered in the
+             first cycle after the reset.
 reg_reset    ``rst_reg_n`` alone with a set in flight: a read held        R6
              through the reset, defaults afterwards, the set in flight
              keeps its threshold, the next set takes the default, and a
@@ -126,7 +126,7 @@ config       the first two sets of case ``fusion``, each with a far-off   R6
              own restored before the next, then a threshold written in
              flight
 xcheck       short four-state run: no output is unknown once reset has
-             acted, and ``scan_out`` is 0
+             acted (``scan_out`` aside)
 ============ =========================================================== ==========
 
 Findings R8, R9 and R12 to R15 concern layout, timing and scan, and are covered
@@ -170,3 +170,64 @@ The ten runs take about 30 s of CPU time in Verilator, against the 40 s
 allowed. About three quarters of that is spent in the C2 lane evaluation, so
 the 20 s aim is not met yet. Coverage, mutants and the runs on netlists were
 not run.
+
+Scan shift
+----------
+
+``make scan-shift`` checks the scan chains of a netlist, by default
+``4_gpl.v`` of ``make ci-flow`` (``SCAN_NETLIST`` names another). We first
+trace every chain with ``scripts/scan_shift.tcl`` from ``scan_in[k]`` through
+SCD and Q pins, looking through buffers and inverters, to ``scan_out[k]``. The
+trace fails when:
+
+* there are not exactly eight chains, or a chain forks, loops, stops or ends
+  at another port
+* a flop of chain 0 is not clocked by ``clk_reg``, or one of chains 1 to 7 not
+  by ``clk_core``, following each clock pin back through the tree and the
+  clock gates
+* a chain ends on a synchronizer's first stage (a flop named ``stage1``, or
+  one whose D comes from the other clock or from a constant)
+* a flop has no scan input or lies on no chain, or an SCE pin or a clock
+  gate's test enable is not driven by ``scan_en``
+
+The trace writes the length of each chain, and the simulator then runs the
+netlist with ``tb/scan/scan_shift_tb.sv`` on the kit's cell and SRAM models,
+in four states and without timing. Both clocks run at 40 ns with ``test_mode``
+and ``scan_en`` at 1, and both resets are pulsed and released. Each chain gets
+0011 over its own length, followed by a 64-bit marker of its own, and its
+``scan_out`` must show exactly that pattern, with no unknown bit, after as
+many shifts as the chain has flops. A chain that is short, long, crossed with
+another or stuck therefore fails, and the bench reports after how many shifts
+the pattern was seen, if at all.
+
+``make scan-shift-cases`` runs four bad copies of the netlist, written by
+``tests/cases/scan_*.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - fault
+     - trace
+     - shift
+   * - ``scan_swap_inputs``
+     - inputs of chains 1 and 2 swapped at their first flops
+     - fails, chain 1 ends at ``scan_out[2]``
+     - fails, pattern never seen
+   * - ``scan_cut_chain``
+     - SCD of the 101st flop of chain 5 left open
+     - fails, chain 5 ends after 100 flops and 1,284 flops lie on no chain
+     - fails, pattern never seen
+   * - ``scan_held_reset``
+     - reset of the 50th flop of chain 6 tied low
+     - passes
+     - fails, pattern never seen
+   * - ``scan_sync_last``
+     - a synchronizer's first stage moved to the end of chain 0
+     - fails, chain 0 ends on ``u_reg_reset.stage1``
+     - passes
+
+The shift of a case is judged against the chain lengths of the good netlist,
+so that it stands apart from the trace. The cases show that each half finds
+faults that the other cannot.
+

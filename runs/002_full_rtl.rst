@@ -24,8 +24,8 @@ Unit              Cells    Flops    Buf and inv  Area (um2)
 ``u_iter``        4,001    887      1,258        70,330
 ``u_regs``        2,698    728      935          52,626
 ``u_out``         1,430    331      367          26,481
-``u_pass0..3``    170 each 97 each  58 each      5,320 each
-``u_bank0..1``    322 each 82 each  126 each     6,050 each
+``u_pass0..3``    170      97       58           5,320
+``u_bank0..1``    322      82       126          6,050
 top               359      4        209          3,263
 ================  =======  =======  ===========  ============
 
