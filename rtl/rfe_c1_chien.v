@@ -76,8 +76,10 @@ module rfe_c1_chien #(
       searching <= 1'b0;
       beat      <= {BEAT_BITS{1'b0}};
     end else if (load) begin
+      // A row that can't be corrected searches its last beat only, which
+      // closes its list as failed without the other beats.
       searching <= 1'b1;
-      beat      <= {BEAT_BITS{1'b0}};
+      beat      <= capable ? {BEAT_BITS{1'b0}} : LAST_BEAT;
     end else if (advance) begin
       beat <= beat + {{(BEAT_BITS-1){1'b0}}, 1'b1};
       if (search_end)

@@ -88,8 +88,9 @@ module rfe_c1_kes (
       result_valid <= 1'b0;
       step         <= 3'd0;
     end else if (load) begin
-      running      <= 1'b1;
-      result_valid <= 1'b0;
+      // a row with more than 8 erasures has failed already and skips the steps
+      running      <= ~overflow;
+      result_valid <= overflow;
       step         <= 3'd0;
     end else if (running) begin
       step <= step + 3'd1;

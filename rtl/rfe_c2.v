@@ -72,6 +72,7 @@ module rfe_c2 #(
   wire [1:0]       locator_step;
   wire [1:0]       evaluator_step;
   wire             count_enable;
+  wire             count_third;
   wire [LANES-1:0] need_now;
   wire [LANES-1:0] need_next;
   wire [LANES-1:0] failed_next;
@@ -112,6 +113,7 @@ module rfe_c2 #(
     .locator_step    (locator_step),
     .evaluator_step  (evaluator_step),
     .count_enable    (count_enable),
+    .count_third     (count_third),
     .need_now        (need_now),
     .need_next       (need_next),
     .failed_next     (failed_next),
@@ -204,6 +206,7 @@ module rfe_c2 #(
         .locator_step   (locator_step),
         .evaluator_step (evaluator_step),
         .count_enable   (count_enable),
+        .count_third    (count_third),
         .erasures       (erasure_count),
         .need_now       (need_now[lane]),
         .need_next      (need_next[lane]),

@@ -42,6 +42,7 @@ module rfe_c2_control #(
   output wire [1:0]           locator_step,
   output wire [1:0]           evaluator_step,
   output wire                 count_enable,
+  output wire                 count_third,
   input  wire [LANES-1:0]     need_now,
   input  wire [LANES-1:0]     need_next,
   input  wire [LANES-1:0]     failed_next,
@@ -73,6 +74,9 @@ module rfe_c2_control #(
   localparam STORE_EMPTY   = 2'd0;
   localparam STORE_FILLING = 2'd1;
   localparam STORE_FULL    = 2'd2;
+
+  // the root count takes rows 3c to 3c+2 in cycle c, up to row 31 in cycle 10
+  localparam [3:0] ROOT_STEPS = 4'd10;
 
   localparam SWEEP_IDLE  = 2'd0;
   localparam SWEEP_ROOTS = 2'd1;
@@ -108,11 +112,13 @@ module rfe_c2_control #(
 
   reg [1:0]  store_state;
   reg        store_zero;
+  reg [LANES-1:0] store_clean;     // columns with zero syndromes
 
   reg [1:0]  sweep_state;
   reg [4:0]  sweep_group;
   reg [3:0]  sweep_cycle;
   reg [5:0]  sweep_row;
+  reg [LANES-1:0] sweep_clean;
   reg [LANES-1:0] failed;
 
   reg [1:0]  entry_head;
@@ -184,17 +190,21 @@ module rfe_c2_control #(
   wire [5:0] row_two   = sweep_row + 6'd2;
   wire [5:0] row_after = advance_two ? row_two : (advance_one ? row_one : sweep_row);
   wire sweep_finish  = (advance_two && row_two[5]) || (advance_one && row_one[5]);
-  wire roots_done    = sweep_state == SWEEP_ROOTS && sweep_cycle == 4'd15;
+  wire roots_done    = sweep_state == SWEEP_ROOTS && sweep_cycle == ROOT_STEPS;
+  wire zero_consume  = store_state == STORE_FULL && store_zero && sweep_state == SWEEP_IDLE;
+
+  // A group whose columns all failed or had zero syndromes ends with its
+  // root count, because a second sweep would write nothing.
+  wire settled       = &(failed_next | sweep_clean);
 
   // The next group loads only from idle, so no row decision reaches the
   // wide register loads.
   assign lane_load      = store_state == STORE_FULL && !store_zero && sweep_state == SWEEP_IDLE;
   assign lane_restore   = roots_done;
   assign count_enable   = sweep_state == SWEEP_ROOTS;
-  assign locator_step   = sweep_state == SWEEP_ROOTS ? 2'd2 : (advance_two ? 2'd2 : (advance_one ? 2'd1 : 2'd0));
+  assign count_third    = !roots_done;
+  assign locator_step   = sweep_state == SWEEP_ROOTS ? 2'd3 : (advance_two ? 2'd2 : (advance_one ? 2'd1 : 2'd0));
   assign evaluator_step = advance_two ? 2'd2 : (advance_one ? 2'd1 : 2'd0);
-
-  wire zero_consume = store_state == STORE_FULL && store_zero && sweep_state == SWEEP_IDLE;
 
   // MERGE
   assign capture       = capture2_valid;
@@ -302,6 +312,7 @@ module rfe_c2_control #(
       solver_count <= 3'd0;
       store_state <= STORE_EMPTY;
       store_zero <= 1'b0;
+      store_clean <= {LANES{1'b0}};
     end else if (start) begin
       hold_full <= 1'b0;
       solver_busy <= 1'b0;
@@ -329,6 +340,7 @@ module rfe_c2_control #(
       if (solve_group) begin
         store_state <= STORE_FILLING;
         store_zero <= 1'b0;
+        store_clean <= zero;
       end else if (skip_group) begin
         store_state <= STORE_FULL;
         store_zero <= 1'b1;
@@ -347,6 +359,7 @@ module rfe_c2_control #(
       sweep_group <= 5'd0;
       sweep_cycle <= 4'd0;
       sweep_row <= 6'd0;
+      sweep_clean <= {LANES{1'b0}};
       failed <= {LANES{1'b0}};
       failed_columns <= {16*LANES{1'b0}};
     end else if (start) begin
@@ -361,15 +374,19 @@ module rfe_c2_control #(
           end else if (lane_load) begin
             sweep_state <= SWEEP_ROOTS;
             sweep_cycle <= 4'd0;
+            sweep_clean <= store_clean;
           end
         end
         SWEEP_ROOTS: begin
           sweep_cycle <= sweep_cycle + 4'd1;
           if (roots_done) begin
-            sweep_state <= SWEEP_FIX;
+            sweep_state <= settled ? SWEEP_IDLE : SWEEP_FIX;
             sweep_row <= 6'd0;
             failed <= failed_next;
             failed_columns[LANES*sweep_group[3:0] +: LANES] <= failed_next;
+            if (settled) begin
+              sweep_group <= sweep_group + 5'd1;
+            end
           end
         end
         default: begin
@@ -433,6 +450,10 @@ module rfe_c2_control #(
   end
 
   // PASS RESULTS
+  // A last group that settles ends the pass in the cycle of its verdict.
+  wire last_settled = roots_done && settled && sweep_group[3:0] == 4'd15;
+  wire finishing    = active && entry_count == 2'd0 && (sweep_group[4] || last_settled);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
@@ -450,7 +471,7 @@ module rfe_c2_control #(
       written_row <= 6'd0;
     end else begin
       done <= 1'b0;
-      if (active && sweep_group[4] && entry_count == 2'd0) begin
+      if (finishing) begin
         active <= 1'b0;
         done <= 1'b1;
       end
@@ -460,8 +481,8 @@ module rfe_c2_control #(
       if (granted_write) begin
         words_written <= words_written + 16'd1;
       end
-      written_group <= frontier_group;
-      written_row <= frontier_row;
+      written_group <= finishing ? 5'd16 : frontier_group;
+      written_row <= finishing ? 6'd0 : frontier_row;
     end
   end
 

@@ -10,9 +10,10 @@ module rfe_c2_lane (
   // SWEEP CONTROL
   input  wire         load,
   input  wire         restore,
-  input  wire [1:0]   locator_step,    // rows advanced: 0, 1 or 2
+  input  wire [1:0]   locator_step,    // rows advanced: 0 to 3
   input  wire [1:0]   evaluator_step,
   input  wire         count_enable,
+  input  wire         count_third,     // row r+2 lies inside the column
   input  wire [2:0]   erasures,
 
   // RESULTS
@@ -22,23 +23,34 @@ module rfe_c2_lane (
   output wire [7:0]   correction
 );
 
-  // multiply by alpha^power, power constant: sum of the matrix columns alpha^(power + bit)
-  function [7:0] times_alpha;
-    input [7:0] value;
+  // CONSTANT MULTIPLIERS
+  // Row i of the matrix of alpha^power holds bit i of alpha^(power + bit).
+  // The rows are taken at elaboration, so a product is a fixed XOR network.
+  function [63:0] alpha_rows;
     input integer power;
     integer bit_index;
     integer n;
     reg [7:0] column;
-    reg [7:0] product;
     begin
-      product = 8'h00;
+      alpha_rows = 64'd0;
+      column = 8'h01;
+      for (n = 0; n < power; n = n + 1)
+        column = {column[6:0], 1'b0} ^ (column[7] ? 8'h1D : 8'h00);
       for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin
-        column = 8'h01 << bit_index;
-        for (n = 0; n < power; n = n + 1)
-          column = {column[6:0], 1'b0} ^ (column[7] ? 8'h1D : 8'h00);
-        product = product ^ (value[bit_index] ? column : 8'h00);
+        for (n = 0; n < 8; n = n + 1)
+          alpha_rows[8*n + bit_index] = column[n];
+        column = {column[6:0], 1'b0} ^ (column[7] ? 8'h1D : 8'h00);
       end
-      times_alpha = product;
+    end
+  endfunction
+
+  function [7:0] times_rows;
+    input [7:0] value;
+    input [63:0] rows;
+    integer n;
+    begin
+      for (n = 0; n < 8; n = n + 1)
+        times_rows[n] = ^(value & rows[8*n +: 8]);
     end
   endfunction
 
@@ -153,26 +165,32 @@ module rfe_c2_lane (
 
   wire [47:0] locator_one;
   wire [47:0] locator_two;
+  wire [47:0] locator_three;
   wire [39:0] evaluator_one;
   wire [39:0] evaluator_two;
 
   genvar term;
   generate
     for (term = 0; term < 6; term = term + 1) begin : g_locator
-      assign locator_one[8*term +: 8] = times_alpha(locator_terms[8*term +: 8], 249 + term);
-      assign locator_two[8*term +: 8] = times_alpha(locator_one[8*term +: 8], 249 + term);
+      localparam [63:0] STEP = alpha_rows(249 + term);
+      assign locator_one[8*term +: 8] = times_rows(locator_terms[8*term +: 8], STEP);
+      assign locator_two[8*term +: 8] = times_rows(locator_one[8*term +: 8], STEP);
+      assign locator_three[8*term +: 8] = times_rows(locator_two[8*term +: 8], STEP);
     end
     for (term = 0; term < 5; term = term + 1) begin : g_evaluator
-      assign evaluator_one[8*term +: 8] = times_alpha(evaluator_terms[8*term +: 8], term + 1);
-      assign evaluator_two[8*term +: 8] = times_alpha(evaluator_one[8*term +: 8], term + 1);
+      localparam [63:0] STEP = alpha_rows(term + 1);
+      assign evaluator_one[8*term +: 8] = times_rows(evaluator_terms[8*term +: 8], STEP);
+      assign evaluator_two[8*term +: 8] = times_rows(evaluator_one[8*term +: 8], STEP);
     end
   endgenerate
 
-  // EVALUATION AT ROWS R AND R+1
+  // EVALUATION AT ROWS R, R+1 AND R+2
   wire [7:0] odd_now  = locator_terms[15:8] ^ locator_terms[31:24] ^ locator_terms[47:40];
   wire [7:0] even_now = constant_term ^ locator_terms[7:0] ^ locator_terms[23:16] ^ locator_terms[39:32];
   wire [7:0] value_next = constant_term ^ locator_one[7:0] ^ locator_one[15:8] ^ locator_one[23:16]
                         ^ locator_one[31:24] ^ locator_one[39:32] ^ locator_one[47:40];
+  wire [7:0] value_after = constant_term ^ locator_two[7:0] ^ locator_two[15:8] ^ locator_two[23:16]
+                         ^ locator_two[31:24] ^ locator_two[39:32] ^ locator_two[47:40];
   wire [7:0] numerator_now = numerator_term ^ evaluator_terms[7:0] ^ evaluator_terms[15:8]
                            ^ evaluator_terms[23:16] ^ evaluator_terms[31:24] ^ evaluator_terms[39:32];
   wire [7:0] numerator_next = numerator_term ^ evaluator_one[7:0] ^ evaluator_one[15:8]
@@ -180,16 +198,22 @@ module rfe_c2_lane (
 
   wire root_now  = (odd_now ^ even_now) == 8'h00;
   wire root_next = value_next == 8'h00;
+  wire root_after = value_after == 8'h00;
 
   assign need_now  = root_now && numerator_now != 8'h00;
   assign need_next = root_next && numerator_next != 8'h00;
 
   // ROOT COUNT AND VERDICT
-  wire [2:0] next_roots = roots + {2'd0, root_now} + {2'd0, root_next};
+  // The count runs three rows a cycle. Its last step has no third row, so the
+  // verdict compares only rows r and r+1 with the roots still missing.
+  wire [1:0] pair_roots = {1'b0, root_now} + {1'b0, root_next};
+  wire [2:0] next_roots = roots + {1'b0, pair_roots} + {2'd0, root_after && count_third};
+  wire [2:0] missing = degree - roots;
   wire [4:0] length_sum = {1'b0, degree, 1'b0} + {1'b0, balance};
   wire [4:0] length_limit = 5'd6 + {2'd0, erasures};
+  wire       length_fits = !balance[3] && length_sum == length_limit;
 
-  assign failed_next = !(next_roots == degree && !balance[3] && length_sum == length_limit);
+  assign failed_next = !({1'b0, pair_roots} == missing && length_fits);
 
   always @(posedge clk) begin
     if (load) begin
@@ -204,6 +228,8 @@ module rfe_c2_lane (
     end else begin
       if (restore) begin
         locator_terms <= locator_copy;
+      end else if (locator_step == 2'd3) begin
+        locator_terms <= locator_three;
       end else if (locator_step == 2'd2) begin
         locator_terms <= locator_two;
       end else if (locator_step == 2'd1) begin

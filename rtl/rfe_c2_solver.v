@@ -10,23 +10,34 @@ module rfe_c2_solver (
   output wire [3:0]   result_balance
 );
 
-  // multiply by alpha^power, power constant: sum of the matrix columns alpha^(power + bit)
-  function [7:0] times_alpha;
-    input [7:0] value;
+  // CONSTANT MULTIPLIERS
+  // Row i of the matrix of alpha^power holds bit i of alpha^(power + bit).
+  // The rows are taken at elaboration, so a product is a fixed XOR network.
+  function [63:0] alpha_rows;
     input integer power;
     integer bit_index;
     integer n;
     reg [7:0] column;
-    reg [7:0] product;
     begin
-      product = 8'h00;
+      alpha_rows = 64'd0;
+      column = 8'h01;
+      for (n = 0; n < power; n = n + 1)
+        column = {column[6:0], 1'b0} ^ (column[7] ? 8'h1D : 8'h00);
       for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin
-        column = 8'h01 << bit_index;
-        for (n = 0; n < power; n = n + 1)
-          column = {column[6:0], 1'b0} ^ (column[7] ? 8'h1D : 8'h00);
-        product = product ^ (value[bit_index] ? column : 8'h00);
+        for (n = 0; n < 8; n = n + 1)
+          alpha_rows[8*n + bit_index] = column[n];
+        column = {column[6:0], 1'b0} ^ (column[7] ? 8'h1D : 8'h00);
       end
-      times_alpha = product;
+    end
+  endfunction
+
+  function [7:0] times_rows;
+    input [7:0] value;
+    input [63:0] rows;
+    integer n;
+    begin
+      for (n = 0; n < 8; n = n + 1)
+        times_rows[n] = ^(value & rows[8*n +: 8]);
     end
   endfunction
 
@@ -45,7 +56,8 @@ module rfe_c2_solver (
   genvar index;
   generate
     for (index = 0; index < 6; index = index + 1) begin : g_initial
-      assign initial_delta[8*index +: 8] = times_alpha(syndromes[8*index +: 8], (255 - 31 * index) % 255);
+      localparam [63:0] SCALE = alpha_rows((255 - 31 * index) % 255);
+      assign initial_delta[8*index +: 8] = times_rows(syndromes[8*index +: 8], SCALE);
     end
   endgenerate
   assign initial_delta[95:48]  = 48'd0;

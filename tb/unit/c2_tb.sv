@@ -7,6 +7,10 @@ module c2_tb;
   localparam int PASS_LIMIT = 20000;
   localparam int RESET_PASS = 7;
 
+  // A pass that writes nothing ends this long after its last read at most:
+  // the solve of the last group (24), its root count (11) and the pipeline.
+  localparam int QUIET_DONE = 42;
+
   // CLOCK AND RESET
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -320,6 +324,9 @@ module c2_tb;
     $display("pass %2d: %4d cycles, %3d words, port %4d, idle before last read %3d, last read to group 15 row 0: %3d (%3d less 2 per word), to done: %3d, c1 mode %0d, grant %0d%%",
              pass, pass_cycles, words_written, port_cycles, last_read_cycle - pass_start + 1 - reads_by_last,
              latency, latency - 2 * writes_after_last, done_cycle - last_read_cycle, c1_mode, grant_percent);
+    if (c1_mode == 0 && grant_percent == 100 && words_written == 0 && done_cycle - last_read_cycle > QUIET_DONE)
+      fail($sformatf("done %0d cycles after the last read, above %0d for a pass without writes",
+                     done_cycle - last_read_cycle, QUIET_DONE));
     if (c1_mode == 0 && grant_percent == 100) begin
       if (latency - 2 * writes_after_last > worst_latency)
         worst_latency = latency - 2 * writes_after_last;
