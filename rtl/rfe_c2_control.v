@@ -130,6 +130,28 @@ module rfe_c2_control #(
   reg [8:0]  entry_address [0:2];
   reg [LANES-1:0] entry_lanes [0:2];
 
+  // Entries are numbered 0 to 2, so a select never reads past the arrays.
+  function [8:0] address_of;
+    input [1:0] index;
+    address_of = (index == 2'd0) ? entry_address[0] :
+                 (index == 2'd1) ? entry_address[1] :
+                                   entry_address[2];
+  endfunction
+
+  function [LANES-1:0] lanes_of;
+    input [1:0] index;
+    lanes_of = (index == 2'd0) ? entry_lanes[0] :
+               (index == 2'd1) ? entry_lanes[1] :
+                                 entry_lanes[2];
+  endfunction
+
+  function merged_of;
+    input [1:0] index;
+    merged_of = (index == 2'd0) ? entry_merged[0] :
+                (index == 2'd1) ? entry_merged[1] :
+                                  entry_merged[2];
+  endfunction
+
   reg        capture1_valid;
   reg [1:0]  capture1_entry;
   reg        capture2_valid;
@@ -224,11 +246,11 @@ module rfe_c2_control #(
   wire [1:0] count_after  = entry_count - {1'b0, granted_write};
   wire [1:0] read_after   = granted_fetch ? next_entry(entry_read) : entry_read;
   wire [1:0] unread_after = entry_unread - {1'b0, granted_fetch};
-  wire       head_merged  = entry_merged[head_after] || (merge && merge_entry == head_after);
+  wire       head_merged  = merged_of(head_after) || (merge && merge_entry == head_after);
   wire       head_ready   = count_after != unread_after && head_merged;
 
   // FRONTIER OF FINISHED ROWS
-  wire [8:0] head_address = entry_address[entry_head];
+  wire [8:0] head_address = address_of(entry_head);
   wire [4:0] frontier_group = entry_count != 2'd0 ? {1'b0, head_address[3:0]} : sweep_group;
   wire [5:0] frontier_row = entry_count != 2'd0 ? {1'b0, head_address[8:4]} : (fixing ? sweep_row : 6'd0);
 
@@ -255,14 +277,14 @@ module rfe_c2_control #(
         if (head_ready) begin
           request <= 1'b1;
           write <= 1'b1;
-          address <= entry_address[head_after];
-          lanes <= entry_lanes[head_after];
+          address <= address_of(head_after);
+          lanes <= lanes_of(head_after);
           request_kind <= KIND_WRITE;
           request_entry <= head_after;
         end else if (unread_after != 2'd0) begin
           request <= 1'b1;
           write <= 1'b0;
-          address <= entry_address[read_after];
+          address <= address_of(read_after);
           lanes <= {LANES{1'b1}};
           request_kind <= KIND_FETCH;
           request_entry <= read_after;

@@ -37,6 +37,8 @@ module rfe_c2_merge #(
   endgenerate
 
   // WRITE DATA OF THE OLDEST ENTRY
-  assign symbols = words[8*LANES*head +: 8*LANES];
+  assign symbols = (head == 2'd0) ? words[0 +: 8*LANES] :
+                   (head == 2'd1) ? words[8*LANES +: 8*LANES] :
+                                    words[16*LANES +: 8*LANES];
 
 endmodule
