@@ -285,8 +285,9 @@ C2 pass
   group it reads the 32 rows, solves the 8 columns, and then sweeps the 32
   rows, so that the corrections of one row in all 8 columns leave as one
   merged write. Corrections are written only after a first sweep of all 32
-  rows has confirmed each column's root count. A failed column is never
-  changed.
+  rows (three rows a cycle) has confirmed each column's root count. A failed
+  column is never changed. A group with nothing to write skips the second
+  sweep.
 * A column's failure is known once its group's first sweep ends. The failed
   columns of the latest C2 pass are kept for the next C1 pass and for the
   status of the output.
@@ -332,9 +333,9 @@ part of one iteration at 8 lanes                 cycles
 C1 reads, 32 rows x 16 words                     512
 C1 to C2 wait (row 31 through solve and search)  about 4
 C2 reads, 16 groups x 32 rows                    512
-C2 to C1 wait (group 15 through both sweeps)     about 48
+C2 to C1 wait (group 15 through both sweeps)     about 45
 start and control                                at most 16
-total, before 2 cycles per corrected word        about 1,092
+total, before 2 cycles per corrected word        about 1,089
 =============================================== =============
 
 The iteration cycle count of an iteration runs from the first read of its C1
