@@ -251,6 +251,12 @@ module rfe_c2_control #(
 
   // FRONTIER OF FINISHED ROWS
   wire [8:0] head_address = address_of(entry_head);
+
+  // Selects made outside the clocked block, so no function runs in it
+  wire [8:0]       write_address = address_of(head_after);
+  wire [LANES-1:0] write_lanes   = lanes_of(head_after);
+  wire [8:0]       fetch_address = address_of(read_after);
+  wire [1:0]       tail_next     = next_entry(entry_tail);
   wire [4:0] frontier_group = entry_count != 2'd0 ? {1'b0, head_address[3:0]} : sweep_group;
   wire [5:0] frontier_row = entry_count != 2'd0 ? {1'b0, head_address[8:4]} : (fixing ? sweep_row : 6'd0);
 
@@ -277,14 +283,14 @@ module rfe_c2_control #(
         if (head_ready) begin
           request <= 1'b1;
           write <= 1'b1;
-          address <= address_of(head_after);
-          lanes <= lanes_of(head_after);
+          address <= write_address;
+          lanes <= write_lanes;
           request_kind <= KIND_WRITE;
           request_entry <= head_after;
         end else if (unread_after != 2'd0) begin
           request <= 1'b1;
           write <= 1'b0;
-          address <= address_of(read_after);
+          address <= fetch_address;
           lanes <= {LANES{1'b1}};
           request_kind <= KIND_FETCH;
           request_entry <= read_after;
@@ -449,7 +455,7 @@ module rfe_c2_control #(
       entry_count <= count_after + {1'b0, launch};
       entry_unread <= unread_after + {1'b0, launch};
       if (launch) begin
-        entry_tail <= next_entry(entry_tail);
+        entry_tail <= tail_next;
       end
       if (merge) begin
         entry_merged[merge_entry] <= 1'b1;

@@ -77,3 +77,40 @@ input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# The kit's extra DRC rules run on a single core and take over an hour at this
+# size, so the working runs leave them to the release run.
+[decks]
+extra_rules = false
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_core.u_config_receive.acknowledge", "u_regs.u_core.u_status_send.request", "u_regs.u_port.u_config_send.request", "u_regs.u_port.u_status_receive.acknowledge"]
+reason = "request and acknowledge of the four-phase configuration and status handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_port.u_config_send.held"]
+to = ["u_regs.u_core.config_enable", "u_regs.u_core.config_limit", "u_regs.u_core.config_split", "u_regs.u_core.config_threshold", "u_regs.u_core.last_sequence", "u_regs.u_core.status_valid"]
+reason = "held configuration, loaded only while the request and the synchronized acknowledge are low, taken by the core once it sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.u_status_send.held"]
+to = ["u_regs.u_port.status"]
+reason = "held status snapshot, loaded only while the request and the synchronized acknowledge are low, taken by the register side once it sees the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "core reset pin into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset.stage1", "u_reg_reset.stage2"]
+modes = ["func"]
+reason = "register reset pin into its reset synchronizer"
