@@ -107,13 +107,15 @@ doc/verification.rst.
      - minor
      - Budget restated as 0.67 ns at 7.07 ns with derate, capture registers
        beside the pins.
-     - placed timing report of the read paths (runs/)
+     - timing of the read paths, placed (runs/002) and signed off
+       (runs/008: the worst setup path is an SRAM read, +0.095 ns)
    * - R13
      - The longest clock route was too long with the pass cluster at the
        north edge.
      - minor
      - Pass cluster centred, 2.7 ns of insertion budgeted.
-     - insertion and skew script after the first tree (not yet run)
+     - ``make clock-report`` after the tree and on the final layout
+       (runs/006, runs/007: 1.69 ns and 0.36 ns)
    * - R14
      - Row widths left out the halos.
      - minor
@@ -123,7 +125,7 @@ doc/verification.rst.
      - The drop limit was taken at 1.2 V.
      - minor
      - Budget 32 mV.
-     - sign-off drop figure (not yet run)
+     - sign-off drop figure (runs/008: 0.057%)
    * - S1
      - C2 wrote corrections as the sweep passed each row, before it knew
        whether the column decoded. A column with four errors and a locator
@@ -167,7 +169,7 @@ doc/verification.rst.
      - Held data registers are not reset, only the handshake controls, and
        a sender reloads only after it has seen the acknowledge low.
      - ``core_reset`` and ``reg_reset``; crossing check of the sign-off
-       command (not yet run)
+       command (passes once the crossings are listed, runs/008)
    * - S6
      - "Between sets" was undefined while sets overlap, so a configuration
        change could hit a set in decoding or never take effect.

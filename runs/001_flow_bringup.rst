@@ -24,11 +24,9 @@ has one and from the kit otherwise, as sign-off does.
 Tie cells
 ---------
 
-With ``repair_tie_fanout`` in the floorplan stage, the grid check failed::
-
-    [ERROR PSM-0069] Check connectivity failed on VDD.
-
-Of net VDD, 1,224 parts with 1,920 cell pins were cut off from the grid.
+With ``repair_tie_fanout`` in the floorplan stage, the grid check failed on
+the connectivity of VDD (the router's message is kept in
+tools/log_excerpts.rst). Of net VDD, 1,224 parts with 1,920 cell pins were cut off from the grid.
 
 The new tie cells were put next to the macro pins that they drive, before any
 legal placement, so their supply pins lay off the rails. The step moved to the

@@ -114,3 +114,9 @@ from = ["rst_reg_n"]
 to = ["u_reg_reset.stage1", "u_reg_reset.stage2"]
 modes = ["func"]
 reason = "register reset pin into its reset synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "write data bits that lie outside every register field are ignored, as the register map states"
