@@ -9,19 +9,34 @@ BUILD ?= build/rfe
 RTL ?= $(sort $(wildcard rtl/*.v))
 FUNC_SDC := constraints/func.sdc
 FLOW := flow/settings.tcl flow/libraries.tcl flow/checks.tcl
+LATE_FLOW := flow/settings.tcl flow/corners.tcl flow/checks.tcl flow/report_stage.tcl
 CHECK_DEF ?= $(BUILD)/4_gpl.def
+
+# GDS
+# The kit's own layouts of the cells and SRAMs replace the LEF abstracts.
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+GDS_LIBRARIES := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(sram).gds)
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach sram,$(SRAMS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(sram).lef $(KIT_REF)/sg13g2_sram/lef/$(sram).lef)))
+KLAYOUT := klayout
 
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(FUNC_SDC)
 
 THREADS ?= 8
 
-.PHONY: ci model bench early synth floorplan pdn place ci-flow equiv picture check-floorplan check-floorplan-cases ci-flow-cases FORCE
+.PHONY: signoff ci model bench early synth floorplan pdn place cts route final gds ci-flow equiv picture layout-picture check-floorplan check-floorplan-cases ci-flow-cases clock-report clock-report-case FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/5_dpl.odb
+cts: $(BUILD)/6_cts.odb
+route: $(BUILD)/6_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 ci-flow: $(BUILD)/4_gpl.odb
 
 FORCE:
@@ -39,6 +54,10 @@ $(BUILD)/2_floorplan.sum: $(BUILD)/1_synth.v $(FLOW) $(FUNC_SDC) flow/floorplan.
 $(BUILD)/3_pdn.sum: $(BUILD)/2_floorplan.odb $(FLOW) flow/pdn.tcl
 $(BUILD)/4_gpl.sum: $(BUILD)/3_pdn.odb $(FLOW) $(FUNC_SDC) flow/global_place.tcl flow/scan_stitch.tcl
 $(BUILD)/5_dpl.sum: $(BUILD)/4_gpl.odb $(FLOW) $(FUNC_SDC) flow/detail_place.tcl flow/report_timing.tcl
+$(BUILD)/6_cts.sum: $(BUILD)/5_dpl.odb $(LATE_FLOW) $(FUNC_SDC) flow/cts.tcl
+$(BUILD)/6_route.sum: $(BUILD)/6_cts.odb $(LATE_FLOW) $(FUNC_SDC) flow/route.tcl
+$(BUILD)/6_final.sum: $(BUILD)/6_route.odb $(LATE_FLOW) $(FUNC_SDC) flow/final.tcl
+$(BUILD)/6_gds.sum: $(BUILD)/6_final.odb flow/gds.py $(GDS_LIBRARIES)
 
 # STAGES
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
@@ -61,6 +80,46 @@ $(BUILD)/5_dpl.odb: $(BUILD)/5_dpl.sum
 	rm -f $@
 	$(ROUTER) flow/detail_place.tcl 2>&1 | tee $(BUILD)/logs/5_dpl.log
 
+$(BUILD)/6_cts.odb: $(BUILD)/6_cts.sum
+	rm -f $@
+	$(ROUTER) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/6_cts.log
+
+$(BUILD)/6_route.odb: $(BUILD)/6_route.sum
+	rm -f $@
+	$(ROUTER) flow/route.tcl 2>&1 | tee $(BUILD)/logs/6_route.log
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.sum
+	rm -f $@
+	$(ROUTER) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
+
+# GDS
+$(BUILD)/6_final.gds: $(BUILD)/6_gds.sum
+	rm -f $@
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(BUILD)/6_final.def -rd out_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_LIBRARIES)" \
+	  2>&1 | tee $(BUILD)/logs/6_gds.log
+	test -s $@
+
+# CLOCK TREE REPORT
+# Insertion delay and skew of clk_core, on the tree or on the final layout.
+CLOCK_DEF ?= $(BUILD)/6_cts.def
+CLOCK_SPEF ?=
+clock-report:
+	DEF_FILE=$(CLOCK_DEF) SPEF_FILE=$(CLOCK_SPEF) $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/logs/clock_report.log
+
+# A skew limit below the measured skew, and a missing layout, must fail the report.
+clock-report-case:
+	@if DEF_FILE=$(CLOCK_DEF) SPEF_FILE=$(CLOCK_SPEF) MAX_SKEW=0.1 $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/logs/clock_report_case.log 2>&1; then \
+	  echo "a skew limit of 0.1 ns passed the clock report"; exit 1; \
+	else \
+	  grep "FAIL" $(BUILD)/logs/clock_report_case.log; \
+	fi
+	@if DEF_FILE=$(BUILD)/missing.def $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/logs/clock_report_missing.log 2>&1; then \
+	  echo "a missing layout passed the clock report"; exit 1; \
+	else \
+	  grep "FAIL" $(BUILD)/logs/clock_report_missing.log; \
+	fi
+
 # EQUIVALENCE
 # The last netlist of ci-flow, with its scan chains, against the RTL.
 equiv: $(BUILD)/4_gpl.odb
@@ -69,6 +128,11 @@ equiv: $(BUILD)/4_gpl.odb
 # PICTURE
 picture: $(BUILD)/5_dpl.odb
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/5_dpl.def PICTURE=$(BUILD)/rfe_placed.png \
+	  $(OPENROAD) flow/picture.tcl
+
+# The routed layout for the README, generated from the final DEF.
+layout-picture: $(BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/6_final.def PICTURE=doc/layout.png PICTURE_WIDTH=540 ROUTED=1 \
 	  $(OPENROAD) flow/picture.tcl
 
 # FLOORPLAN CHECK
@@ -120,7 +184,7 @@ ci-flow-cases: $(BUILD)/3_pdn.odb
 
 # CONTINUOUS INTEGRATION
 # The order follows cost, so a fault in the sources stops early.
-CI_STEPS := model bench ci-flow equiv early check-floorplan tb-xcheck
+CI_STEPS := model bench ci-flow scan-shift equiv early check-floorplan tb-xcheck
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
@@ -129,7 +193,73 @@ model:
 	python3 -m pytest -q model
 
 bench:
-	signoff run signoff/rfe.toml --only lock,design,bench --out build/signoff/ci_bench
+	signoff run signoff/rfe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 
 early: $(BUILD)/4_gpl.odb
 	signoff run signoff/rfe.toml --early $(BUILD)/4_gpl.def --out build/signoff/ci_early
+
+# SCAN SHIFT
+# Every chain is traced in the netlist from scan_in to scan_out and then
+# shifted in the simulator with a pattern of its own. It runs on the netlist of
+# ci-flow, or on another one: make scan-shift SCAN_NETLIST=build/rfe/5_dpl.v
+include tools/scan.mk
+
+SCAN_NETLIST ?= $(BUILD)/4_gpl.v
+SCAN_BUILD ?= build/scan
+
+.PHONY: scan-shift scan-shift-cases
+
+scan-shift:
+	@mkdir -p $(SCAN_BUILD)
+	tclsh scripts/scan_shift.tcl $(SCAN_NETLIST) $(SCAN_BUILD) | tee $(SCAN_BUILD)/chains.log
+	@if $(call scan_sim,$(SCAN_NETLIST),$(SCAN_BUILD)/chains.f,$(SCAN_BUILD)/shift.log) \
+	    && ! grep -q "SCAN FAIL" $(SCAN_BUILD)/shift.log \
+	    && [ "$$(tail -n 1 $(SCAN_BUILD)/shift.log)" = "SCAN SHIFT PASS" ]; then \
+	  grep "^chain " $(SCAN_BUILD)/shift.log; echo "scan shift: pass"; \
+	else \
+	  grep -e "SCAN FAIL" -e "ERROR" $(SCAN_BUILD)/shift.log || tail -n 5 $(SCAN_BUILD)/shift.log; \
+	  echo "scan shift: FAIL, see $(SCAN_BUILD)/shift.log"; exit 1; \
+	fi
+
+# Each case writes a bad copy of the netlist. Its trace must end as the case's
+# first line says, and its shift as the second: with the fault named there, or
+# passing. The shift is judged against the chain lengths of the good netlist,
+# apart from the trace.
+SCAN_CASES := $(SCAN_BUILD)/cases
+scan-shift-cases: scan-shift
+	@for case in tests/cases/scan_*.tcl; do \
+	  name=$$(basename $$case .tcl); dir=$(SCAN_CASES)/$$name; mkdir -p $$dir; \
+	  expect_trace=$$(sed -n '1s/^# trace: //p' $$case); \
+	  expect_shift=$$(sed -n '2s/^# shift: //p' $$case); \
+	  tclsh $$case $(SCAN_NETLIST) $$dir/$$name.v || exit 1; \
+	  if tclsh scripts/scan_shift.tcl $$dir/$$name.v $$dir > $$dir/chains.log 2>&1; then \
+	    if [ "$$expect_trace" != pass ]; then echo "$$case: trace passed"; exit 1; fi; \
+	    echo "$$case: trace passed, as it must"; \
+	  elif [ "$$expect_trace" = pass ]; then \
+	    echo "$$case: trace failed"; exit 1; \
+	  elif ! grep -qF "$$expect_trace" $$dir/chains.log; then \
+	    echo "$$case: trace failed without '$$expect_trace'"; exit 1; \
+	  else \
+	    echo "$$case: trace failed with '$$expect_trace'"; \
+	  fi; \
+	  if $(call scan_sim,$$dir/$$name.v,$(SCAN_BUILD)/chains.f,$$dir/shift.log) \
+	      && grep -qx "SCAN SHIFT PASS" $$dir/shift.log; then \
+	    if [ "$$expect_shift" != pass ]; then echo "$$case: shift passed"; exit 1; fi; \
+	    echo "$$case: shift passed, as it must"; \
+	  elif [ "$$expect_shift" = pass ]; then \
+	    echo "$$case: shift failed"; exit 1; \
+	  elif ! grep -qF "$$expect_shift" $$dir/shift.log; then \
+	    echo "$$case: shift failed without '$$expect_shift'"; exit 1; \
+	  else \
+	    echo "$$case: shift failed with '$$expect_shift'"; \
+	  fi; \
+	done
+
+# SIGN-OFF
+# Everything from a clean checkout to GDS, then the whole sign-off run and the
+# project's own checks on the final layout. It runs outside CI.
+signoff: $(BUILD)/6_final.gds
+	signoff run signoff/rfe.toml --out build/signoff/rfe
+	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(BUILD)/6_final.def
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v
+	$(MAKE) --no-print-directory tb-xcheck

@@ -100,8 +100,8 @@ set symbol_macros [macros_of [lindex $sram_masters 0]]
 set small_macros [macros_of [lindex $sram_masters 1]]
 
 # Place a macro by the lower left corner of its outline, and keep cells out of
-# its halo on every edge but the pin edge. The pin edge stands just clear of a
-# row boundary, so the follow-pin rail there misses the macro.
+# its halo on every edge but the pin edge. The pin edge stands clear of a row
+# boundary, so that pins under a strap escape past the via stack on the rail.
 set keepouts {}
 proc place_macro_at {inst x y orient} {
   global halo keepouts macro_height pin_edge_clearance site_width

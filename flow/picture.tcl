@@ -4,10 +4,13 @@ read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
 read_def $::env(DEF_FILE)
 
-# Cells, macros and pins, with the supply rails and straps hidden.
+# Cells, macros and pins, with the supply rails and straps hidden. A routed
+# layout keeps its signal wires.
 set hidden {}
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+set wire_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+if {[info exists ::env(ROUTED)] && $::env(ROUTED)} { set wire_layers {Metal1 TopMetal1 TopMetal2} }
+foreach layer $wire_layers {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -width 2000 {*}$hidden -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2000}] {*}$hidden -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(PICTURE)

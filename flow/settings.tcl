@@ -23,6 +23,15 @@ foreach master $sram_masters {
 }
 set wire_rc_script $platform_dir/setRC.tcl
 
+# Fast corner views for hold, from the clock tree on.
+set fast_cell_lib $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set fast_macro_libs {}
+foreach master $sram_masters {
+  set lib $platform_dir/lib/${master}_fast_1p32V_m55C.lib
+  if {![file exists $lib]} { set lib $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }
+  lappend fast_macro_libs $lib
+}
+
 # SYNTHESIS
 # Registers map to the Q-only dfrbpq flops alone, because their scan twins (sdfrbpq) are the chain cells.
 set synth_dont_use {
@@ -43,7 +52,7 @@ set target_utilization 0.54
 set aspect_ratio 1.5                  ;# width over height
 set placement_growth 1.04             ;# repair buffers added in placement, over the scanned netlist
 set halo 10.0
-set pin_edge_clearance 0.5           ;# follow-pin rail half width and Metal1 spacing
+set pin_edge_clearance 2.6           ;# past the rail's via stacks, and 1.8 um of p-well to the SRAM's n-well
 set channel_height 140.0
 set pair_gap 20.0                     ;# back to back, two halos
 set west_strip 80.0
@@ -83,8 +92,23 @@ set scan_flop_map {
 set scan_reg_clock clk_reg
 set scan_core_clock clk_core
 
+# CLOCK TREE
+set clock_root_cell sg13g2_buf_16
+set clock_tap_cell sg13g2_buf_16
+set cts_cluster_size 8                ;# Liberty fanout limit
+set cts_max_skew 0.2
+set hold_margin 0.1                   ;# SRAM input hold at the fast corner
+set capture_reach 100.0               ;# SRAM output pin to its capture register
+set port_buffer_cell sg13g2_buf_4
+set repair_margin 20                  ;# percent of slew and capacitance limits, over the flow's nominal wires
+
 # ROUTING
 set min_signal_layer Metal2
 set max_signal_layer Metal5
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch {0.48 0.42}                ;# x and y
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_start_slack 0.1             ;# worst slack on global routes that detailed routing accepts
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30                 ;# percent below the allowed ratio
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

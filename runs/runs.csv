@@ -5,3 +5,20 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 002_full_rtl_second,5_dpl,-1.923,-302.0,-0.707,,,1380635
 002_full_rtl_third,5_dpl,0.744,0.0,-0.509,0.0994,,1334673
 003_equivalence,4_gpl,0.550,0.0,,0.0994,,
+006_clock_tree_separate_nets,6_cts,0.159,0.0,0.100,,,1389286
+006_clock_tree_bound_0.4,6_cts,0.830,0.0,0.100,,,1361791
+006_clock_tree_bound_0.2,6_cts,0.693,0.0,0.100,,,1361622
+007_routing_place,5_dpl,0.139,0.0,-0.704,,,1350456
+007_routing_cts,6_cts,0.213,0.0,0.100,,,1383344
+007_routing_global_route,6_grt,0.004,0.0,0.100,0,,1390175
+007_routing_final,6_final,0.194,0.0,0.031,0,0,1390175
+009_layout_fixes_place,5_dpl,-0.647,-18.2,-0.666,,,1356110
+009_layout_fixes_grt_as_placed,6_grt,-0.736,-4.7,0.105,0,,1392982
+009_layout_fixes_forced_final,6_final,-0.244,-0.9,0.008,0,0,1392982
+009_layout_fixes_capture_cts,6_cts,0.507,0.0,0.100,,,1381950
+009_layout_fixes_capture_grt,6_grt,0.287,0.0,0.100,0,,1390150
+009_layout_fixes_capture_final,6_final,0.542,0.0,0.071,0,0,1390150
+009_layout_fixes_grt_all_port_buffers,6_grt,-1.766,-13.0,0.098,0,,1397211
+009_layout_fixes_margin_cts,6_cts,0.546,0.0,0.100,,,1383113
+009_layout_fixes_margin_grt,6_grt,0.378,0.0,0.100,0,,1390213
+009_layout_fixes_margin_final,6_final,0.452,0.0,0.071,0,0,1390213

@@ -9,41 +9,47 @@ block, `rfe`, in IHP SG13G2 at 120 MHz, with twelve single-port SRAMs.
 
 ![routed layout](doc/layout.png)
 
-**Status: not signed off.** The block is routed to GDS and the whole sign-off
-run passes timing in both modes at every corner, LVS, routing, power and IR
-drop, but some checks are still open (`signoff/pending` and the list below).
-The ECO revision has not been started.
+**Status: not signed off.** The block is routed to GDS. The last whole
+sign-off run passed timing in both modes at every corner, DRC, LVS, clocks,
+routing, antennas, power and IR drop. It is not signed off because of the open
+items below, which also stand in `signoff/pending`. The ECO revision has not
+been started.
 
 ## Targets and results
 
-Figures are from the whole sign-off run of runs/008 on the layout of runs/007,
-unless the row names another run.
+Figures are from the second whole sign-off run of runs/009 (RTL of commit
+a9cecf3, layout of the flow in that record), unless the row names another
+run.
 
 | target | requirement | result |
 |---|---|---|
-| core clock | 120 MHz, setup and hold at slow, typical and fast | setup +0.095 ns (slow), hold +0.004 ns (fast), both modes |
+| core clock | 120 MHz, setup and hold at slow, typical and fast | setup +0.378 ns (slow), hold +0.044 ns (fast), both modes |
 | port budgets | `rc_*`, `cd_*` 3.3 ns, `reg_*` 9 ns, `scan_*` 10 ns | met (slack and sdc checks pass) |
-| insertion delay | at most 3.0 ns | 1.58 ns mean arrival, slow corner |
-| clock skew | at most 0.7 ns | 0.30 ns |
-| static IR drop | at most 3% per rail | 0.057% |
+| insertion delay | at most 3.0 ns | 1.61 ns mean arrival, slow corner |
+| clock skew | at most 0.7 ns | 0.29 ns |
+| static IR drop | at most 3% per rail | 0.058% |
 | utilization | 54% | 55.0% |
-| size | about 31,000 cells | 75,235 synthesized cells (open, runs/lanes.rst) |
+| size | about 31,000 cells | 75,167 synthesized cells (open, runs/lanes.rst) |
 | fusion cycles at 8 lanes | at most 512 | 512 (bench `workload`) |
 | iteration cycles at 8 lanes | at most 1,100 plus 2 per corrected word | 1,035 on the workload; every set of every run within the limit (the bench checks each) |
 | coverage | 90% of lines and branches | 99.3% of lines, 98.0% of branches |
-| DRC, LVS | clean | LVS clean, DRC 5 markers of NW.b1 (open) |
-| power | | 57.7 mW on the workload |
+| DRC, LVS | clean | clean (the kit's extra rules and density not run) |
+| scan | 8 chains, no mixed clocks | 398 + 7 x 1,384 flops, shift simulation passes (runs/005) |
+| power | | 57.8 mW on the workload |
 
 Open items:
 
-- DRC: five NW.b1 markers along the pin edges of the SRAMs placed R0 (runs/008).
-- Electrical: no buffer between the 115 outputs and their registers (runs/008).
-- Mutants: the bench fails on the RTL as Yosys reads it, with no mutant on,
-  although it passes on the RTL, the synthesized and the final netlists.
+- Electrical: after the flow's last fixes one net (`u_align.pass_reliability[7]`)
+  has 318 fF against 300 fF (runs/009). No whole run has been made on that
+  layout yet.
+- Mutants: sign-off's mutant run stops before the draw, because the workload
+  run fails on the RTL as Yosys reads it, with no mutant on, although the bench
+  passes on the RTL, the synthesized and the final netlists.
+- Record: runs/signoff.csv has not been written yet.
 - Size: the decoders alone are about 53,000 cells, against a block estimate of
-  31,000.
-- Not yet done: RTL freeze, `make signoff` from a clean checkout, the timing of
-  the east pin plan at the final budgets, and the ECO.
+  31,000. The locked planned size (62,000) is twice the specification's figure.
+- Not yet done: RTL freeze, the timing of the east pin plan at the final
+  budgets, and the ECO.
 
 ## Using it
 
@@ -57,6 +63,7 @@ the checkout.
 |---|---|
 | `make ci` | the test command: model tests, testbench with coverage and mutants through sign-off, flow through global placement, scan shift, equivalence, early sign-off, floorplan and four-state reset checks |
 | `make place`, `make gds` | synthesis through detailed placement, or through routing and GDS, into build/rfe/ |
+| `make signoff` | everything to GDS, the whole sign-off and the project's own checks on the final layout |
 | `make tb-verilator`, `make tb-sim` | every testbench run in two or four states |
 | `signoff run signoff/rfe.toml` | the whole sign-off |
 
