@@ -26,7 +26,9 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set rc_inputs [get_ports {rc_valid rc_data[*] rc_rel[*] rc_anchor[*] rc_pass[*] rc_first rc_last rc_final}]
-set_input_delay {*}$core_clock -max 3.3 $rc_inputs
+# The read channel closes at its final 4.2 ns budget already, so the ECO that
+# moves the corrected-data bus leaves these paths alone.
+set_input_delay {*}$core_clock -max 4.2 $rc_inputs
 set_input_delay {*}$core_clock -min 0.0 $rc_inputs
 set_output_delay {*}$core_clock -max 3.3 [get_ports rc_ready]
 set_output_delay {*}$core_clock -min 0.0 [get_ports rc_ready]

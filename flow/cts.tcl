@@ -198,8 +198,8 @@ report_cts -out_file $build_dir/reports/6_cts.rpt
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
-repair_design -slew_margin $repair_margin -cap_margin $repair_margin
-repair_timing -setup
+repair_design -slew_margin $repair_margin -cap_margin $capacitance_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $detail_max_displacement
 check_placement -verbose

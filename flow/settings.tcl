@@ -63,6 +63,7 @@ set horizontal_pin_layer Metal3
 set vertical_pin_layer Metal2
 set north_pin_span 650.0              ;# cd_* at the east end of the north edge
 set north_pin_margin 10.0
+set east_pin_span 640.0               ;# cd_* after the ECO, at the top of the east edge
 
 # POWER GRID
 set power_net VDD
@@ -97,10 +98,12 @@ set clock_root_cell sg13g2_buf_16
 set clock_tap_cell sg13g2_buf_16
 set cts_cluster_size 8                ;# Liberty fanout limit
 set cts_max_skew 0.2
+set setup_margin 0.6                  ;# global routes read about 0.6 ns worse than the tree's estimate
 set hold_margin 0.1                   ;# SRAM input hold at the fast corner
 set capture_reach 100.0               ;# SRAM output pin to its capture register
 set port_buffer_cell sg13g2_buf_4
-set repair_margin 20                  ;# percent of slew and capacitance limits, over the flow's nominal wires
+set repair_margin 20                  ;# percent of slew limits, over the flow's nominal wires
+set capacitance_margin 30             ;# percent of capacitance limits; sign-off's extraction read 8% over the flow's own
 
 # ROUTING
 set min_signal_layer Metal2
