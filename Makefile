@@ -27,7 +27,7 @@ export SDC_FILE := $(FUNC_SDC)
 
 THREADS ?= 8
 
-.PHONY: signoff ci model bench early synth floorplan pdn place cts route final gds ci-flow equiv picture layout-picture check-floorplan check-floorplan-cases ci-flow-cases clock-report clock-report-case FORCE
+.PHONY: signoff ci model bench early synth floorplan pdn place cts route final gds east-pins ci-flow equiv picture layout-picture check-floorplan check-floorplan-cases ci-flow-cases clock-report clock-report-case FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -99,6 +99,12 @@ $(BUILD)/6_final.gds: $(BUILD)/6_gds.sum
 	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_LIBRARIES)" \
 	  2>&1 | tee $(BUILD)/logs/6_gds.log
 	test -s $@
+
+# EAST PIN PLAN
+# The ECO's pin plan and final budgets, timed on the routed base database.
+east-pins: $(BUILD)/6_final.odb
+	$(ROUTER) flow/east_pins.tcl 2>&1 | tee $(BUILD)/logs/east_pins.log
+	grep -q "^east:" $(BUILD)/east/budgets.rpt
 
 # CLOCK TREE REPORT
 # Insertion delay and skew of clk_core, on the tree or on the final layout.
@@ -261,5 +267,6 @@ scan-shift-cases: scan-shift
 signoff: $(BUILD)/6_final.gds
 	signoff run signoff/rfe.toml --out build/signoff/rfe
 	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(BUILD)/6_final.def
+	$(MAKE) --no-print-directory east-pins
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) --no-print-directory tb-xcheck
