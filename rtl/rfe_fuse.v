@@ -113,6 +113,9 @@ module rfe_fuse #(
   assign record_fuse_cycles = {{(16-COUNT_BITS){1'b0}}, read_count};
 
   // TRANSPORT REGISTERS
+  // A pass outside the set's mask arrives with reliability 0 and so takes no
+  // part in the vote. Masking here keeps the aligner's mask register off the
+  // vote logic of every lane.
   reg [32*LANES-1:0] transport_symbols;
   reg [16*LANES-1:0] transport_reliability;
 
@@ -120,9 +123,11 @@ module rfe_fuse #(
   genvar p;
   generate
     if (GROUPS == 1) begin : g_whole
-      always @(posedge clk) begin
-        transport_symbols     <= store_symbols;
-        transport_reliability <= store_reliability;
+      for (p = 0; p < 4; p = p + 1) begin : g_store
+        always @(posedge clk) begin
+          transport_symbols[64*p+63:64*p]     <= store_symbols[64*p+63:64*p];
+          transport_reliability[32*p+31:32*p] <= set_mask[p] ? store_reliability[32*p+31:32*p] : 32'd0;
+        end
       end
 
       assign fill_lanes = 8'hFF;
@@ -142,8 +147,9 @@ module rfe_fuse #(
         always @(posedge clk) begin
           transport_symbols[32*p+31:32*p]     <= group_delay[1] ? store_symbols[64*p+63:64*p+32] :
                                                                   store_symbols[64*p+31:64*p];
-          transport_reliability[16*p+15:16*p] <= group_delay[1] ? store_reliability[32*p+31:32*p+16] :
-                                                                  store_reliability[32*p+15:32*p];
+          transport_reliability[16*p+15:16*p] <= ~set_mask[p] ? 16'd0 :
+                                                  group_delay[1] ? store_reliability[32*p+31:32*p+16] :
+                                                                   store_reliability[32*p+15:32*p];
         end
       end
 
@@ -169,7 +175,6 @@ module rfe_fuse #(
         .clk          (clk),
         .symbols      (lane_symbols),
         .reliability  (lane_reliability),
-        .mask         (set_mask),
         .threshold    (set_threshold),
         .split        (set_split),
         .fused_symbol (fused_symbols[8*lane+7:8*lane]),

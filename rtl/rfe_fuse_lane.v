@@ -2,8 +2,7 @@
 module rfe_fuse_lane (
   input  wire        clk,
   input  wire [31:0] symbols,          // pass p in [8p+7:8p]
-  input  wire [15:0] reliability,      // pass p in [4p+3:4p]
-  input  wire [3:0]  mask,
+  input  wire [15:0] reliability,      // pass p in [4p+3:4p], 0 outside the set's mask
   input  wire [2:0]  threshold,
   input  wire [5:0]  split,
   output reg  [7:0]  fused_symbol,
@@ -20,7 +19,7 @@ module rfe_fuse_lane (
   generate
     for (p = 0; p < 4; p = p + 1) begin : g_voter
       assign symbol[p] = symbols[8*p+7:8*p];
-      assign weight[p] = mask[p] ? reliability[4*p+3:4*p] : 4'd0;
+      assign weight[p] = reliability[4*p+3:4*p];
       assign voter[p]  = |weight[p];
     end
   endgenerate
