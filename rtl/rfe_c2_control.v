@@ -130,28 +130,6 @@ module rfe_c2_control #(
   reg [8:0]  entry_address [0:2];
   reg [LANES-1:0] entry_lanes [0:2];
 
-  // Entries are numbered 0 to 2, so a select never reads past the arrays.
-  function [8:0] address_of;
-    input [1:0] index;
-    address_of = (index == 2'd0) ? entry_address[0] :
-                 (index == 2'd1) ? entry_address[1] :
-                                   entry_address[2];
-  endfunction
-
-  function [LANES-1:0] lanes_of;
-    input [1:0] index;
-    lanes_of = (index == 2'd0) ? entry_lanes[0] :
-               (index == 2'd1) ? entry_lanes[1] :
-                                 entry_lanes[2];
-  endfunction
-
-  function merged_of;
-    input [1:0] index;
-    merged_of = (index == 2'd0) ? entry_merged[0] :
-                (index == 2'd1) ? entry_merged[1] :
-                                  entry_merged[2];
-  endfunction
-
   reg        capture1_valid;
   reg [1:0]  capture1_entry;
   reg        capture2_valid;
@@ -246,17 +224,30 @@ module rfe_c2_control #(
   wire [1:0] count_after  = entry_count - {1'b0, granted_write};
   wire [1:0] read_after   = granted_fetch ? next_entry(entry_read) : entry_read;
   wire [1:0] unread_after = entry_unread - {1'b0, granted_fetch};
-  wire       head_merged  = merged_of(head_after) || (merge && merge_entry == head_after);
+  wire [1:0] tail_next    = next_entry(entry_tail);
+
+  // ENTRY SELECTS
+  // Entries are numbered 0 to 2, so a select never reads past the arrays.
+  wire [8:0] head_address = (entry_head == 2'd0) ? entry_address[0] :
+                            (entry_head == 2'd1) ? entry_address[1] :
+                                                   entry_address[2];
+  wire [8:0] write_address = (head_after == 2'd0) ? entry_address[0] :
+                             (head_after == 2'd1) ? entry_address[1] :
+                                                    entry_address[2];
+  wire [LANES-1:0] write_lanes = (head_after == 2'd0) ? entry_lanes[0] :
+                                 (head_after == 2'd1) ? entry_lanes[1] :
+                                                        entry_lanes[2];
+  wire write_merged = (head_after == 2'd0) ? entry_merged[0] :
+                      (head_after == 2'd1) ? entry_merged[1] :
+                                             entry_merged[2];
+  wire [8:0] fetch_address = (read_after == 2'd0) ? entry_address[0] :
+                             (read_after == 2'd1) ? entry_address[1] :
+                                                    entry_address[2];
+
+  wire       head_merged  = write_merged || (merge && merge_entry == head_after);
   wire       head_ready   = count_after != unread_after && head_merged;
 
   // FRONTIER OF FINISHED ROWS
-  wire [8:0] head_address = address_of(entry_head);
-
-  // Selects made outside the clocked block, so no function runs in it
-  wire [8:0]       write_address = address_of(head_after);
-  wire [LANES-1:0] write_lanes   = lanes_of(head_after);
-  wire [8:0]       fetch_address = address_of(read_after);
-  wire [1:0]       tail_next     = next_entry(entry_tail);
   wire [4:0] frontier_group = entry_count != 2'd0 ? {1'b0, head_address[3:0]} : sweep_group;
   wire [5:0] frontier_row = entry_count != 2'd0 ? {1'b0, head_address[8:4]} : (fixing ? sweep_row : 6'd0);
 
