@@ -27,7 +27,7 @@ export SDC_FILE := $(FUNC_SDC)
 
 THREADS ?= 8
 
-.PHONY: signoff ci model bench early synth floorplan pdn place cts route final gds east-pins ci-flow equiv picture layout-picture check-floorplan check-floorplan-cases ci-flow-cases clock-report clock-report-case FORCE
+.PHONY: signoff ci model bench early synth floorplan pdn place cts route repair final gds east-pins ci-flow equiv picture layout-picture check-floorplan check-floorplan-cases ci-flow-cases clock-report clock-report-case FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -35,6 +35,7 @@ pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/5_dpl.odb
 cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/6_route.odb
+repair: $(BUILD)/6_repair.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 ci-flow: $(BUILD)/4_gpl.odb
@@ -56,7 +57,8 @@ $(BUILD)/4_gpl.sum: $(BUILD)/3_pdn.odb $(FLOW) $(FUNC_SDC) flow/global_place.tcl
 $(BUILD)/5_dpl.sum: $(BUILD)/4_gpl.odb $(FLOW) $(FUNC_SDC) flow/detail_place.tcl flow/report_timing.tcl
 $(BUILD)/6_cts.sum: $(BUILD)/5_dpl.odb $(LATE_FLOW) $(FUNC_SDC) flow/cts.tcl
 $(BUILD)/6_route.sum: $(BUILD)/6_cts.odb $(LATE_FLOW) $(FUNC_SDC) flow/route.tcl
-$(BUILD)/6_final.sum: $(BUILD)/6_route.odb $(LATE_FLOW) $(FUNC_SDC) flow/final.tcl
+$(BUILD)/6_repair.sum: $(BUILD)/6_route.odb $(LATE_FLOW) $(FUNC_SDC) flow/route_repair.tcl
+$(BUILD)/6_final.sum: $(BUILD)/6_repair.odb $(LATE_FLOW) $(FUNC_SDC) flow/final.tcl
 $(BUILD)/6_gds.sum: $(BUILD)/6_final.odb flow/gds.py $(GDS_LIBRARIES)
 
 # STAGES
@@ -87,6 +89,10 @@ $(BUILD)/6_cts.odb: $(BUILD)/6_cts.sum
 $(BUILD)/6_route.odb: $(BUILD)/6_route.sum
 	rm -f $@
 	$(ROUTER) flow/route.tcl 2>&1 | tee $(BUILD)/logs/6_route.log
+
+$(BUILD)/6_repair.odb: $(BUILD)/6_repair.sum
+	rm -f $@
+	$(ROUTER) flow/route_repair.tcl 2>&1 | tee $(BUILD)/logs/6_repair.log
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.sum
 	rm -f $@

@@ -1,5 +1,5 @@
 source flow/corners.tcl
-read_db $build_dir/6_route.odb
+read_db $build_dir/6_repair.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 source $wire_rc_script

@@ -103,6 +103,9 @@ set hold_margin 0.1                   ;# SRAM input hold at the fast corner
 set capture_reach 100.0               ;# SRAM output pin to its capture register
 set port_buffer_cell sg13g2_buf_4
 set repair_margin 20                  ;# percent of slew limits, over the flow's nominal wires
+set extracted_margin 15               ;# percent of slew and capacitance limits on extracted wires, below sign-off's maximum RC
+set repair_rounds 3                   ;# repairs on extracted wires
+set hold_floor 0.03                   ;# least hold slack on extracted wires that ends the repairs
 set capacitance_margin 30             ;# percent of capacitance limits; sign-off's extraction read 8% over the flow's own
 
 # ROUTING
