@@ -41,8 +41,9 @@ Every indexed part-select write with a variable base becomes a mask and a
 cell as ``value[$signed(offset) +: width]``, with a negative offset and a width
 larger than the value, so the select is partly out of range. The standard
 (IEEE 1800-2017, 11.5.1) returns the bits that are in range. Verilator 5.046
-returns the value at bit 0 instead, which is a known Verilator fault
-(verilator/verilator#1027, still open). Icarus gives the standard result.
+returns the value at bit 0 instead. This is a known Verilator fault, open in
+its tracker as "Partly out of range part-select gives wrong runtime result".
+Icarus gives the standard result.
 
 The smallest example is one line of RTL::
 
