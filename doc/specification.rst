@@ -454,7 +454,9 @@ Floorplan
 ---------
 
 The outline is a rectangle of about 1.5:1 at 54% utilization, counted as
-standard cells plus macros over the core area. The macros and their placement
+standard cells plus macros over the core area. It was fixed at RTL freeze
+from the measured area, with a core of 2,747.04 x 1,833.30 um (5,723 sites
+by 485 rows) and a die of 2,757.6 x 1,840.86 um. The macros and their placement
 follow the data flow:
 
 * The twelve macros are six ``RM_IHPSG13_1P_512x64_c2_bm_bist``

@@ -27,7 +27,6 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 set placed_cell_area [expr {$cell_area * $placement_growth}]
-set core_area [expr {($placed_cell_area + $macro_area) / $target_utilization}]
 
 # OUTLINE
 set sym_master [[ord::get_db] findMaster [lindex $sram_masters 0]]
@@ -38,8 +37,7 @@ set macro_height [um [$sym_master getHeight]]
 set pass_width [expr {$sym_width + $map_width + 3 * $halo}]
 set decode_width [expr {2 * $map_width + 3 * $halo}]
 set stacked_width [expr {$sym_width + 2 * $halo}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-set core_width [expr {$core_area / $core_height}]
+lassign $core_outline core_width core_height
 set least_width [expr {$west_strip + $pass_width + $spine_width}]
 
 # A core narrower than the macro rows stacks the two map macros of the decode
@@ -47,10 +45,6 @@ set least_width [expr {$west_strip + $pass_width + $spine_width}]
 set stacked [expr {$core_width < $least_width + $decode_width}]
 if {$stacked} {
   set decode_width $stacked_width
-  if {$core_width < $least_width + $decode_width} {
-    set core_width [expr {$least_width + $decode_width}]
-    set core_height [expr {$core_area / $core_width}]
-  }
 }
 
 foreach lib [[ord::get_db] getLibs] {
@@ -59,14 +53,15 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [um [$core_site getWidth]]
 set row_height [um [$core_site getHeight]]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
 set margin_x [expr {10 * $site_width}]
 set margin_y [expr {$row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um%s" \
-  $placed_cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$stacked ? ", map macros stacked" : ""}]]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um (%.1f%% utilization), die %.1f x %.1f um%s" \
+  $placed_cell_area $macro_area $core_width $core_height [expr {100 * ($placed_cell_area + $macro_area) / ($core_width * $core_height)}] \
+  $die_width $die_height [expr {$stacked ? ", map macros stacked" : ""}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
