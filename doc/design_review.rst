@@ -82,8 +82,9 @@ doc/verification.rst.
      - serious
      - Base ``cd_*`` pins at the east end of the north edge, output stage in
        the north-east corner, upper east edge kept free.
-     - floorplan check in CI (pin sides); the timing run of the east pin plan
-       is not yet made
+     - floorplan check in CI (pin sides); ``make east-pins`` on the routed
+       base (runs/011: +1.875 ns out and +0.491 ns on ``cd_ready`` at
+       4.0 ns, with the pins on the east edge)
    * - R9
      - Registering ``test_mode`` and ``scan_en`` makes the first shift edge
        capture and leaves the reset bypass unknown at power-on.

@@ -22,3 +22,15 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 009_layout_fixes_margin_cts,6_cts,0.546,0.0,0.100,,,1383113
 009_layout_fixes_margin_grt,6_grt,0.378,0.0,0.100,0,,1390213
 009_layout_fixes_margin_final,6_final,0.452,0.0,0.071,0,0,1390213
+011_budget_4p2_place,5_dpl,-2.860,-33.7,-0.649,,,1355818
+011_budget_4p2_cts,6_cts,0.448,0.0,0.100,,,1376583
+011_budget_4p2_grt,6_grt,-0.594,-7.7,0.100,,,1381664
+011_setup_margin_cts,6_cts,0.534,0.0,0.100,,,1377052
+011_setup_margin_grt,6_grt,0.338,0.0,0.100,,,1384246
+011_setup_margin_final,6_final,0.557,0.0,0.054,,0,1384246
+011_fusion_mask_place,5_dpl,0.258,0.0,-0.621,,,1350442
+011_fusion_mask_cts,6_cts,0.576,0.0,0.100,,,1382175
+011_fusion_mask_grt,6_grt,0.873,0.0,0.075,,,1390491
+011_fusion_mask_routed,6_route,0.699,0.0,0.008,,0,1390491
+011_repair_final,6_final,0.692,0.0,0.134,,0,1394882
+011_third_signoff,signoff,0.518,0.0,0.126,,0,1394880

@@ -9,47 +9,55 @@ block, `rfe`, in IHP SG13G2 at 120 MHz, with twelve single-port SRAMs.
 
 ![routed layout](doc/layout.png)
 
-**Status: not signed off.** The block is routed to GDS. The last whole
-sign-off run passed timing in both modes at every corner, DRC, LVS, clocks,
-routing, antennas, power and IR drop. It is not signed off because of the open
-items below, which also stand in `signoff/pending`. The ECO revision has not
+**Status: not signed off.** The block is routed to GDS, and the last whole
+sign-off run (runs/011) passed every check but one: timing in both modes at
+every corner, electrical limits, DRC, LVS, clocks, crossings, equivalence,
+routing, antennas, power and IR drop, with the testbench on the RTL and both
+netlists. The mutant check cannot run on this design because of a fault in
+the simulator that the check uses (see open items). The ECO revision has not
 been started.
+
+**RTL freeze** was declared at commit 23c3133. From then on an RTL change
+needs a reason from a report, a review finding or a failing test, and the
+outline stays at the core of 2,747.04 x 1,833.30 um measured on that RTL.
 
 ## Targets and results
 
-Figures are from the second whole sign-off run of runs/009 (RTL of commit
-a9cecf3, layout of the flow in that record), unless the row names another
-run.
+Figures are from the third whole sign-off run (runs/011; RTL of commit
+23c3133, flow of e1f146b), unless the row names another run. runs/signoff.csv
+holds that run's recorded figures.
 
 | target | requirement | result |
 |---|---|---|
-| core clock | 120 MHz, setup and hold at slow, typical and fast | setup +0.378 ns (slow), hold +0.044 ns (fast), both modes |
-| port budgets | `rc_*`, `cd_*` 3.3 ns, `reg_*` 9 ns, `scan_*` 10 ns | met (slack and sdc checks pass) |
-| insertion delay | at most 3.0 ns | 1.61 ns mean arrival, slow corner |
-| clock skew | at most 0.7 ns | 0.29 ns |
-| static IR drop | at most 3% per rail | 0.058% |
-| utilization | 54% | 55.0% |
-| size | about 31,000 cells | 75,167 synthesized cells (open, runs/lanes.rst) |
+| core clock | 120 MHz, setup and hold at slow, typical and fast | setup +0.518 ns (slow), hold +0.126 ns (fast), both modes |
+| port budgets | `rc_*` 4.2 ns in, `cd_*` 3.3 ns, `reg_*` 9 ns, `scan_*` 10 ns | met (slack and sdc checks pass) |
+| east pin plan | `cd_*` 4.0 ns, `rc_*` 4.2 ns, pins on the east edge | +1.875 ns out, +0.491 ns on `cd_ready`, +2.438 ns in (`make east-pins`, runs/011) |
+| insertion delay | at most 3.0 ns | 1.62 ns mean arrival, slow corner |
+| clock skew | at most 0.7 ns | 0.40 ns |
+| static IR drop | at most 3% per rail | 0.094% |
+| utilization | 54% | 55.1% |
+| size | about 31,000 cells | 75,160 synthesized cells (open, runs/lanes.rst) |
 | fusion cycles at 8 lanes | at most 512 | 512 (bench `workload`) |
 | iteration cycles at 8 lanes | at most 1,100 plus 2 per corrected word | 1,035 on the workload; every set of every run within the limit (the bench checks each) |
 | coverage | 90% of lines and branches | 99.3% of lines, 98.0% of branches |
 | DRC, LVS | clean | clean (the kit's extra rules and density not run) |
 | scan | 8 chains, no mixed clocks | 398 + 7 x 1,384 flops, shift simulation passes (runs/005) |
-| power | | 57.8 mW on the workload |
+| power | | 58.1 mW on the workload |
 
-Open items:
+The design is one flat level, so there is no flat-timing script across a
+hierarchy: sign-off times the whole block.
 
-- Electrical: after the flow's last fixes one net (`u_align.pass_reliability[7]`)
-  has 318 fF against 300 fF (runs/009). No whole run has been made on that
-  layout yet.
-- Mutants: sign-off's mutant run stops before the draw, because the workload
-  run fails on the RTL as Yosys reads it, with no mutant on, although the bench
-  passes on the RTL, the synthesized and the final netlists.
-- Record: runs/signoff.csv has not been written yet.
+Open items, each also a row of `signoff/pending`:
+
+- Mutants: with no mutant on, the check's own simulation of the flat RTL
+  fails, because its simulator (Verilator 5.046) misreads the form in which
+  Yosys writes part-select writes with a signal start. Yosys proves that form
+  equal to the RTL, and the same netlist with those selects written as shifts
+  passes every run (runs/010). The item is listed as a fault of the command
+  (`tool:`). A trial draw with the three affected modules kept out caught
+  23 of 30 (bar 26) and 17 of 20 in control logic.
 - Size: the decoders alone are about 53,000 cells, against a block estimate of
   31,000. The locked planned size (62,000) is twice the specification's figure.
-- Not yet done: RTL freeze, the timing of the east pin plan at the final
-  budgets, and the ECO.
 
 ## Using it
 
@@ -62,7 +70,8 @@ the checkout.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, testbench with coverage and mutants through sign-off, flow through global placement, scan shift, equivalence, early sign-off, floorplan and four-state reset checks |
-| `make place`, `make gds` | synthesis through detailed placement, or through routing and GDS, into build/rfe/ |
+| `make place`, `make gds` | synthesis through detailed placement, or through routing, repair on extracted wires and GDS, into build/rfe/ |
+| `make east-pins` | the ECO's east pin plan timed on the routed base at the final budgets |
 | `make signoff` | everything to GDS, the whole sign-off and the project's own checks on the final layout |
 | `make tb-verilator`, `make tb-sim` | every testbench run in two or four states |
 | `signoff run signoff/rfe.toml` | the whole sign-off |
