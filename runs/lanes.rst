@@ -27,3 +27,15 @@ C1 solver of 17 cells for up to 8 erasures).
 
 After the decoder revisions of commit ac29379 the count at 8 lanes is 75,235
 (whole sign-off run, runs/008).
+
+Clock gates from enables
+------------------------
+
+About 10,000 each of ``a22oi_1`` and ``nand2_1`` cells sit beside the 10,100
+registers, most of them enable multiplexers. We synthesized the RTL of commit
+23c3133 once more with the synthesis tool's clock-gate inference turned on
+(``sg13g2_slgcp_1``), in a scratch folder and not in the flow. It put in two
+gates for 9 register bits and left the count at 74,947 (75,172 without). The
+flow keeps every register with its enable cells so that sign-off can pair the
+netlist's registers with the RTL, and the inference gates nothing that is kept
+that way. The size gap therefore stays with the decoders' structure.
