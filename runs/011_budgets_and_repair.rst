@@ -155,3 +155,10 @@ The DRC ran without the kit's extra rules and density checks (``[decks]
 extra_rules = false``). The flow rebuilt from a clean build folder gave a
 final DEF identical to this run's, before and after the outline was fixed
 (commit 487ac73).
+
+The project's own checks on the same final layout: the clock report gives
+1.757 ns of insertion at the latest of the 9,716 ``clk_core`` sinks (12 SRAM
+clock pins among them) and 0.410 ns of skew at the slow corner on the
+extracted wires, and the scan shift simulation of the final netlist passes
+through all eight chains (398 flops in chain 0, 1,386 or 1,387 in chains 1
+to 7).

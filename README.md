@@ -32,8 +32,8 @@ holds that run's recorded figures.
 | core clock | 120 MHz, setup and hold at slow, typical and fast | setup +0.518 ns (slow), hold +0.126 ns (fast), both modes |
 | port budgets | `rc_*` 4.2 ns in, `cd_*` 3.3 ns, `reg_*` 9 ns, `scan_*` 10 ns | met (slack and sdc checks pass) |
 | east pin plan | `cd_*` 4.0 ns, `rc_*` 4.2 ns, pins on the east edge | +1.875 ns out, +0.491 ns on `cd_ready`, +2.438 ns in (`make east-pins`, runs/011) |
-| insertion delay | at most 3.0 ns | 1.62 ns mean arrival, slow corner |
-| clock skew | at most 0.7 ns | 0.40 ns |
+| insertion delay | at most 3.0 ns | 1.757 ns at the latest of 9,716 `clk_core` sinks, SRAM clock pins included (clock report); 1.62 ns mean arrival (sign-off) |
+| clock skew | at most 0.7 ns | 0.410 ns (clock report), 0.40 ns (sign-off) |
 | static IR drop | at most 3% per rail | 0.094% |
 | utilization | 54% | 55.1% |
 | size | about 31,000 cells | 75,160 synthesized cells (open, runs/lanes.rst) |
@@ -41,7 +41,7 @@ holds that run's recorded figures.
 | iteration cycles at 8 lanes | at most 1,100 plus 2 per corrected word | 1,035 on the workload; every set of every run within the limit (the bench checks each) |
 | coverage | 90% of lines and branches | 99.3% of lines, 98.0% of branches |
 | DRC, LVS | clean | clean (the kit's extra rules and density not run) |
-| scan | 8 chains, no mixed clocks | 398 + 7 x 1,384 flops, shift simulation passes (runs/005) |
+| scan | 8 chains, no mixed clocks | 398 + 5 x 1,386 + 2 x 1,387 flops, shift simulation passes on the final netlist (runs/011) |
 | power | | 58.1 mW on the workload |
 
 The design is one flat level, so there is no flat-timing script across a
