@@ -207,6 +207,27 @@ model:
 bench:
 	signoff run signoff/rfe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 
+# OWN MUTANT CHECK
+# Hand-made mutants of the modules whose part-select writes the sign-off draw
+# cannot simulate. Every mutant must be caught by a bench run.
+MUTANTS_BUILD ?= build/mutants
+
+.PHONY: mutants-own mutants-own-case
+
+mutants-own:
+	scripts/mutants.sh tests/cases/mutants $(MUTANTS_BUILD)
+
+# A diff that only renames a wire must survive, so the check must fail.
+mutants-own-case:
+	@mkdir -p $(MUTANTS_BUILD)_case
+	@if scripts/mutants.sh tests/cases/mutants_bad $(MUTANTS_BUILD)_case > $(MUTANTS_BUILD)_case/check.log 2>&1; then \
+	  cat $(MUTANTS_BUILD)_case/check.log; echo "mutants-own-case: the check passed with a survivor"; exit 1; \
+	elif grep -q "^survived" $(MUTANTS_BUILD)_case/check.log; then \
+	  grep -e "^survived" -e "^mutants:" $(MUTANTS_BUILD)_case/check.log; echo "mutants-own-case: failed on the survivor, as it must"; \
+	else \
+	  cat $(MUTANTS_BUILD)_case/check.log; echo "mutants-own-case: failed without a survivor"; exit 1; \
+	fi
+
 early: $(BUILD)/4_gpl.odb
 	signoff run signoff/rfe.toml --early $(BUILD)/4_gpl.def --out build/signoff/ci_early
 

@@ -387,6 +387,214 @@ module rfe_tb;
     endcase
   endfunction
 
+  // BUILT SETS
+  // Passes written position by position, for boundaries that the cases leave
+  // out. Each fuses to the zero codeword with a few wrong symbols, so that the
+  // outcome follows from the fusion rule and the capacity of C1 and C2.
+  logic [7:0] built_symbol [4][4096];    // row * 128 + column
+  logic [3:0] built_rel    [4][4096];
+
+  function automatic void build_clear(int reliability);
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 4096; i++) begin
+        built_symbol[p][i] = 8'd0;
+        built_rel[p][i] = 4'(reliability);
+      end
+  endfunction
+
+  function automatic void build_put(int pass, int row, int column, logic [7:0] symbol, int reliability);
+    built_symbol[pass][128 * row + column] = symbol;
+    built_rel[pass][128 * row + column] = 4'(reliability);
+  endfunction
+
+  function automatic logic [7:0] wrong_symbol();
+    return 8'(1 + random_word() % 255);
+  endfunction
+
+  // Beats while no pass is open, with any marks but rc_first. They must be
+  // dropped and counted nowhere.
+  function automatic void append_stray(int count);
+    for (int b = 0; b < count; b++)
+      append_beat({8'd0, 3'b000, 2'(random_word()), 1'b0, 2'(random_word()), 8'(random_word()),
+                   random_word(), random_word(), random_word()});
+  endfunction
+
+  // Winner of one position under the fusion rule, and its erasure flag.
+  function automatic bit fused_flag(logic [3:0] mask, int index, int threshold, int split, output logic [7:0] winner);
+    int voters;
+    int holders [4];
+    int sum [4];
+    int chosen;
+    int best;
+    int other;
+    int margin;
+    int confidence;
+    bit voting [4];
+    voters = 0;
+    for (int p = 0; p < 4; p++) begin
+      voting[p] = mask[p] && built_rel[p][index] != 4'd0;
+      if (voting[p])
+        voters++;
+    end
+    winner = 8'd0;
+    if (voters == 0)
+      return 1'b1;
+
+    for (int p = 0; p < 4; p++) begin
+      holders[p] = 0;
+      sum[p] = 0;
+      for (int q = 0; q < 4; q++)
+        if (voting[p] && voting[q] && built_symbol[q][index] == built_symbol[p][index]) begin
+          holders[p]++;
+          sum[p] += int'(built_rel[q][index]);
+        end
+    end
+
+    // majority, else the highest reliability with ties to the lower pass
+    chosen = -1;
+    for (int p = 0; p < 4; p++)
+      if (chosen < 0 && 2 * holders[p] > voters)
+        chosen = p;
+    if (chosen < 0)
+      for (int p = 0; p < 4; p++)
+        if (voting[p] && (chosen < 0 || built_rel[p][index] > built_rel[chosen][index]))
+          chosen = p;
+    winner = built_symbol[chosen][index];
+    best = sum[chosen];
+    other = 0;
+    for (int p = 0; p < 4; p++)
+      if (voting[p] && built_symbol[p][index] != winner && sum[p] > other)
+        other = sum[p];
+    margin = (best > other) ? best - other : 0;
+    confidence = (margin / 4 > 7) ? 7 : margin / 4;
+    return confidence < threshold || (other != 0 && best <= other + split);
+  endfunction
+
+  // Appends the built passes of the mask as one set under the programmed
+  // configuration, with stray beats before and after each pass. A row with
+  // more than 8 flags fails in C1. Wrong symbols lie either in rows that C1
+  // corrects (2e + f <= 8), so that the C2 pass of the first iteration is
+  // clean, or only in failed rows. C2 then corrects them in the first
+  // iteration, with the failed rows as erasures (at most 6 of them) or errors
+  // only (at most 3 in a column), and the C1 pass of the second iteration is
+  // clean.
+  function automatic int append_built_set(logic [3:0] mask, int strays, string label);
+    int set;
+    int rows_failed;
+    int c2_errors;
+    int words;
+    int threshold;
+    int split;
+    int limit;
+    int column_errors [128];
+    int row_flags [32];
+    int row_errors [32];
+    int c1_errors;
+    bit row_failed [32];
+    bit word_wrong [512];
+    logic [7:0] winner;
+    logic [31:0] values [STATUS_REGS];
+
+    threshold = int'(config_fusion[2:0]);
+    split = int'(config_fusion[13:8]);
+    limit = int'(stored_value(ADDRESS_DECODE, config_decode));
+
+    // Expected outcome. Each loop runs over all 4096 positions, so that the
+    // compiled bench holds one copy of the fusion rule and not one per row.
+    for (int r = 0; r < 32; r++) begin
+      row_flags[r] = 0;
+      row_errors[r] = 0;
+    end
+    for (int i = 0; i < 4096; i++)
+      row_flags[i / 128] += int'(fused_flag(mask, i, threshold, split, winner));
+    rows_failed = 0;
+    for (int r = 0; r < 32; r++) begin
+      row_failed[r] = row_flags[r] > 8;
+      if (row_failed[r])
+        rows_failed++;
+    end
+    c2_errors = 0;
+    c1_errors = 0;
+    words = 0;
+    for (int c = 0; c < 128; c++)
+      column_errors[c] = 0;
+    for (int w = 0; w < 512; w++)
+      word_wrong[w] = 1'b0;
+    for (int i = 0; i < 4096; i++) begin
+      void'(fused_flag(mask, i, threshold, split, winner));
+      if (winner != 8'd0) begin
+        row_errors[i / 128]++;
+        if (row_failed[i / 128]) begin
+          c2_errors++;
+          column_errors[i % 128]++;
+        end
+        else
+          c1_errors++;
+        if (!word_wrong[i / 8])
+          words++;
+        word_wrong[i / 8] = 1'b1;
+      end
+    end
+    for (int r = 0; r < 32; r++)
+      if (!row_failed[r] && 2 * row_errors[r] + row_flags[r] > 8)
+        fail($sformatf("bench: %s row %0d has %0d errors and %0d flags, beyond C1", label, r, row_errors[r], row_flags[r]));
+    if (c2_errors > 0 && c1_errors > 0)
+      fail($sformatf("bench: %s has wrong symbols for both C1 and C2", label));
+    for (int c = 0; c < 128; c++)
+      if (rows_failed > 6 && column_errors[c] > 3)
+        fail($sformatf("bench: %s has %0d errors in column %0d for errors-only decoding", label, column_errors[c], c));
+    if (c2_errors > 0 && limit < 2)
+      fail($sformatf("bench: %s needs two iterations", label));
+
+    set = append_built_passes(mask, strays, label);
+    set_limit[set] = limit;
+
+    for (int i = 0; i < STATUS_REGS; i++)
+      values[i] = 32'd0;
+    if (c2_errors > 0) begin
+      values[0] = {8'd0, 8'd0, 2'b00, 6'd0, 1'b1, 3'd2, mask};
+      values[2] = 32'(words);
+    end
+    else begin
+      values[0] = {8'd0, 8'd0, 2'b00, 6'(rows_failed), 1'b1, 3'd1, mask};
+      values[1] = 32'(words);
+    end
+    expect_status(set, values);
+    return set;
+  endfunction
+
+  // The passes of a built set, and its words, which are all 0.
+  function automatic int append_built_passes(logic [3:0] mask, int strays, string label);
+    int set;
+    int last_pass;
+    int index;
+    logic [63:0] data;
+    logic [31:0] rel;
+    set = set_count;
+    last_pass = 0;
+    for (int p = 0; p < 4; p++)
+      if (mask[p])
+        last_pass = p;
+    for (int p = 0; p < 4; p++)
+      if (mask[p]) begin
+        append_stray(strays);
+        for (int b = 0; b < 512; b++) begin
+          for (int l = 0; l < 8; l++) begin
+            index = 128 * (b / 16) + 8 * (b % 16) + l;
+            data[8*l+:8] = built_symbol[p][index];
+            rel[4*l+:4] = built_rel[p][index];
+          end
+          append_beat({8'd0, 3'b000, p == last_pass && b == 511, b == 511, b == 0, 2'(p),
+                       (b % 16 == 0) ? 8'h01 : 8'h00, rel, data});
+        end
+      end
+    append_stray(strays);
+    set_label[set] = label;
+    set_limit[set] = int'(stored_value(ADDRESS_DECODE, config_decode));
+    expect_zero_words(set);
+    return set;
+  endfunction
+
   // Reads one case and appends its sets, or the first few, with their words
   // and status. The sets take the configuration that is programmed when they
   // are appended.
@@ -1202,6 +1410,11 @@ module rfe_tb;
   // Cases back to back; each programs its own configuration once the one
   // before has left.
   task automatic run_cases(string first, string second = "");
+    start_cases(first, second);
+    finish_traffic();
+  endtask
+
+  task automatic start_cases(string first, string second = "");
     power_up();
     poll_on = 1'b1;
     status_coverage = 1'b1;
@@ -1213,7 +1426,6 @@ module rfe_tb;
       beat_limit = beat_tail;
       wait_sets_done();
     end
-    finish_traffic();
   endtask
 
   task automatic test_workload();
@@ -1224,22 +1436,180 @@ module rfe_tb;
     $display("FIGURE iteration_cycles %0d", max_iteration_cycles);
   endtask
 
-  // Lost, inserted and spurious anchors, dropped and filled symbols (R3).
+  // Lost, inserted and spurious anchors, dropped and filled symbols (R3),
+  // then stray beats around the passes of a set.
   task automatic test_align();
     set_traffic(500, 50, 500, 1'b1);
-    run_cases("align_anchors");
+    start_cases("align_anchors");
+    build_clear(6);
+    void'(append_built_set(4'b1101, 5, "set among stray beats"));
+    beat_limit = beat_tail;
+    wait_sets_done();
+    finish_traffic();
   endtask
 
-  // Votes, ties and filled symbols that must not vote (R4).
+  // Votes, ties and filled symbols that must not vote (R4), then the flag
+  // boundaries.
   task automatic test_fusion();
     set_traffic(900, 20, 300, 1'b1);
-    run_cases("fusion");
+    start_cases("fusion");
+    flag_boundaries();
+    finish_traffic();
   endtask
 
-  // C2 corrections in all lanes of a word, merged into one write (R1).
+  // Row r splits 9 symbols of lane r mod 8 between three passes that hold 0,
+  // at the reliabilities in the nibbles of winners, and pass r / 8, which
+  // holds another value. Every row of a set at a boundary fails, and no row
+  // of the set one step inside it.
+  task automatic build_split_rows(int winners, int dissent);
+    int row;
+    int column;
+    int pass;
+    int against;
+    build_clear(15);
+    for (int i = 0; i < 32 * 9 * 4; i++) begin
+      row = i / 36;
+      column = row % 8 + 8 * ((i / 4) % 9);
+      pass = i % 4;
+      against = row / 8;
+      if (pass == against)
+        build_put(pass, row, column, wrong_symbol(), dissent);
+      else
+        build_put(pass, row, column, 8'd0, (winners >> (4 * (pass > against ? pass - 1 : pass))) & 15);
+    end
+  endtask
+
+  task automatic flag_boundaries();
+    // Split margin 5 and no threshold. Winners' sum 20 (7, 7 and 6) is within
+    // the margin of 15 and not of 14.
+    program_config(32'd1, 32'h0000_0500, DECODE_RESET);
+    settle_config();
+    build_split_rows('h677, 15);
+    void'(append_built_set(4'b1111, 0, "split at the margin"));
+    build_split_rows('h677, 14);
+    void'(append_built_set(4'b1111, 0, "split inside the margin"));
+    beat_limit = beat_tail;
+    wait_sets_done();
+
+    // Threshold 5 and no split margin. Winners' sum 30 leaves a margin of 19
+    // against 11, confidence 4, and of 20 against 10, confidence 5.
+    program_config(32'd1, 32'h0000_0005, DECODE_RESET);
+    settle_config();
+    build_split_rows('hAAA, 11);
+    void'(append_built_set(4'b1111, 0, "margin below threshold 5"));
+    build_split_rows('hAAA, 10);
+    void'(append_built_set(4'b1111, 0, "margin at threshold 5"));
+    beat_limit = beat_tail;
+    wait_sets_done();
+  endtask
+
+  // C2 corrections in all lanes of a word, merged into one write (R1), then
+  // C2 on rows that C1 left failed.
   task automatic test_decode();
     set_traffic(250, 10, 200, 1'b1);
-    run_cases("decode_capacity");
+    start_cases("decode_capacity");
+    failed_row_sets();
+    finish_traffic();
+  endtask
+
+  // One pass at reliability 15. A failed row carries 9 symbols at
+  // reliability 4, flagged under the default threshold, and wrong symbols in
+  // the words of three groups. Lane l of a group is wrong in errors[l] of the
+  // failed rows. In the first group three errors add up to zero, so the
+  // column's first syndrome is zero and the solver's first step has nothing
+  // to correct.
+  task automatic build_failed_rows(int rows [], int flag_column, int groups [], int errors [8]);
+    int g;
+    int l;
+    logic [7:0] value;
+    logic [7:0] total;
+    build_clear(15);
+    for (int i = 0; i < 9 * rows.size(); i++)
+      build_put(0, rows[i / 9], flag_column + i % 9, 8'd0, 4);
+    for (int i = 0; i < 8 * groups.size(); i++) begin
+      g = i / 8;
+      l = i % 8;
+      total = 8'd0;
+      for (int k = 0; k < errors[l]; k++) begin
+        value = wrong_symbol();
+        if (g == 0 && errors[l] == 3 && k == 2)
+          value = total;
+        else if (g == 0 && errors[l] == 3 && k == 1 && value == total)
+          value = (total == 8'h01) ? 8'h02 : 8'h01;
+        total ^= value;
+        build_put(0, rows[(l + k + g) % rows.size()], 8 * groups[g] + l, value, 15);
+      end
+    end
+  endtask
+
+  task automatic failed_row_sets();
+    int seven [] = '{0, 4, 9, 15, 22, 28, 31};
+    int six [] = '{2, 7, 13, 19, 26, 30};
+    program_config(32'd1, FUSION_RESET, DECODE_RESET);
+    settle_config();
+
+    // seven failed rows: errors only, two or three in each column
+    build_failed_rows(seven, 100, '{0, 5, 15}, '{2, 2, 3, 3, 2, 3, 3, 2});
+    void'(append_built_set(4'b0001, 0, "seven failed rows"));
+
+    // exactly six: all six erased, every one wrong in most columns
+    build_failed_rows(six, 20, '{1, 8, 14}, '{6, 6, 6, 6, 6, 6, 1, 3});
+    void'(append_built_set(4'b0001, 0, "six failed rows"));
+
+    codeword_row_set();
+    beat_limit = beat_tail;
+    wait_sets_done();
+  endtask
+
+  function automatic logic [7:0] gf_multiply(logic [7:0] a, logic [7:0] b);
+    logic [7:0] product;
+    product = 8'd0;
+    for (int i = 0; i < 8; i++) begin
+      if (b[i])
+        product ^= a;
+      a = {a[6:0], 1'b0} ^ (a[7] ? 8'h1D : 8'h00);
+    end
+    return product;
+  endfunction
+
+  // Five rows fail and row 11 holds the C1 generator polynomial as x^60 g(x),
+  // which C1 takes as a codeword. In the first C2 pass its 9 columns have one
+  // error beside five erasures, 2e + f = 7, and fail. The second C1 pass
+  // erases nothing in them, so no row fails and C2 corrects them errors-only.
+  // The third C1 pass is clean.
+  task automatic codeword_row_set();
+    int five [] = '{3, 6, 17, 24, 29};
+    int set;
+    int words;
+    logic [7:0] generator [9];
+    logic [7:0] root;
+    logic [31:0] values [STATUS_REGS];
+    generator[0] = 8'h01;
+    for (int j = 1; j < 9; j++)
+      generator[j] = 8'h00;
+    root = 8'h01;
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 8; j > 0; j--)
+        generator[j] = generator[j - 1] ^ gf_multiply(root, generator[j]);
+      generator[0] = gf_multiply(root, generator[0]);
+      root = gf_multiply(root, 8'h02);
+    end
+
+    build_clear(15);
+    foreach (five[i])
+      for (int k = 0; k < 9; k++)
+        build_put(0, five[i], 100 + k, 8'd0, 4);
+    for (int j = 0; j < 9; j++)
+      build_put(0, 11, 127 - 60 - j, generator[j], 15);
+    set = append_built_passes(4'b0001, 0, "codeword row and five failed rows");
+
+    // columns 59 to 67 lie in words 7 and 8 of row 11
+    words = 2;
+    for (int i = 0; i < STATUS_REGS; i++)
+      values[i] = 32'd0;
+    values[0] = {8'd0, 8'd0, 2'b00, 6'd0, 1'b1, 3'd3, 4'b0001};
+    values[2] = 32'(words);
+    expect_status(set, values);
   endtask
 
   // Rows beyond erasure capacity, the pass that ends at row 20 (R5), a clean set.
@@ -1415,7 +1785,38 @@ module rfe_tb;
     beat_limit = beat_tail;
     core_reset_release();
     expect_read(ADDRESS_STATUS, status_expected[reported_seq][0], "SET_STATUS after the second core reset");
+    wait_sets_done();
+
+    // Four more resets while C1 corrects four words of every row, each at
+    // another point of its correction cycle, then a set that C1 corrects.
+    for (int n = 0; n < 4; n++) begin
+      build_row_errors(4);
+      leaving = append_built_set(4'b0001, 0, $sformatf("set in C1 at core reset %0d", n + 3));
+      beat_limit = beat_tail;
+      wait_until_accepted(leaving, 512);
+      repeat (700 + 81 * n) @(posedge clk_core);
+      if (set_words_out[leaving] != 0)
+        fail($sformatf("bench could not place core reset %0d: the set had started to leave", n + 3));
+      core_reset_assert();
+      repeat (4) @(posedge clk_core);
+      core_reset_release();
+    end
+    build_row_errors(2);
+    void'(append_built_set(4'b0001, 0, "set after the resets in C1"));
+    beat_limit = beat_tail;
     finish_traffic();
+  endtask
+
+  // One pass at reliability 15 with wrong symbols in count words of every row.
+  task automatic build_row_errors(int count);
+    int row;
+    int word;
+    build_clear(15);
+    for (int i = 0; i < 32 * count; i++) begin
+      row = i / count;
+      word = 4 * (i % count) + row % 4;
+      build_put(0, row, 8 * word + (row + i % count) % 8, wrong_symbol(), 15);
+    end
   endtask
 
   // rst_reg_n alone in mid-traffic, with an access pending through the reset
