@@ -126,6 +126,11 @@ clock-report-case:
 	else \
 	  grep "FAIL" $(BUILD)/logs/clock_report_case.log; \
 	fi
+	@if DEF_FILE=$(CLOCK_DEF) SPEF_FILE=$(CLOCK_SPEF) MAX_PORT_SPREAD=0.005 $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/logs/clock_report_spread.log 2>&1; then \
+	  echo "a port register spread of 5 ps passed the clock report"; exit 1; \
+	else \
+	  grep "FAIL" $(BUILD)/logs/clock_report_spread.log; \
+	fi
 	@if DEF_FILE=$(BUILD)/missing.def $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/logs/clock_report_missing.log 2>&1; then \
 	  echo "a missing layout passed the clock report"; exit 1; \
 	else \
