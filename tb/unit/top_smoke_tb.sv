@@ -6,8 +6,8 @@ module top_smoke_tb;
   // CLOCKS AND RESETS
   logic clk_core = 1'b0;
   logic clk_reg  = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_reg_n  = 1'b0;
+  logic rst_core_n;
+  logic rst_reg_n;
 
   always #4.1665 clk_core = ~clk_core;
   always #10.0   clk_reg  = ~clk_reg;
@@ -295,11 +295,22 @@ module top_smoke_tb;
 
   // SEQUENCE
   initial begin
+    rst_core_n = 1'b0;
+    rst_reg_n  = 1'b0;
     for (int set = 0; set < SETS; set++) begin
       encode_set();
       check_encoding();
       sent[set] = symbol;
     end
+    // Release the resets briefly and assert them again before the real
+    // release. A reset that starts low never falls in a two-state run, and a
+    // flop behind a clock gate that is off during reset keeps its start value.
+    repeat (4) @(posedge clk_reg);
+    rst_reg_n  = 1'b1;
+    rst_core_n = 1'b1;
+    repeat (4) @(posedge clk_reg);
+    rst_reg_n  = 1'b0;
+    rst_core_n = 1'b0;
     repeat (4) @(posedge clk_reg);
     rst_reg_n  = 1'b1;
     rst_core_n = 1'b1;

@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# Usage: scripts/unit_benches.sh BUILD_DIR [BENCH PLUSARGS...]
+# With one argument every unit bench runs; otherwise only BENCH, with the
+# plusargs given (a bad input, for example fuse +corrupt).
+set -u
+cd "$(dirname "$0")/.."
+build=$1
+shift
+mkdir -p "$build"
+
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+models="$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+  $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/sg13g2_slgcp_1.v"
+
+# VECTORS
+vectors() {
+  case $1 in
+    align) python3 tb/unit/align_gen.py --out "$build/align_vectors" > /dev/null ;;
+    c1)    python3 tb/unit/c1_gen.py --out "$build/c1_vectors.hex" > /dev/null ;;
+    c2)    python3 tb/unit/c2_gen.py "$build/c2_vectors" > /dev/null ;;
+    *)     true ;;
+  esac
+}
+
+default_plusargs() {
+  case $1 in
+    align) echo "+vectors=$build/align_vectors" ;;
+    c1)    echo "+vectors=$build/c1_vectors.hex" ;;
+    c2)    echo "+vectors=$build/c2_vectors" ;;
+    fuse)  echo "+seed=1" ;;
+    *)     echo "" ;;
+  esac
+}
+
+# A run passes with exit status 0, a line that says it passed and no line
+# that reports a failure or an error.
+run_bench() {
+  local bench=$1
+  shift
+  local log=$build/$bench.log
+  if ! vectors "$bench"; then
+    echo "unit $bench: FAIL (vectors not written)"
+    return 1
+  fi
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+      --top-module "${bench}_tb" --Mdir "$build/$bench" -y rtl $models "tb/unit/${bench}_tb.sv" \
+      > "$build/$bench.build.log" 2>&1; then
+    echo "unit $bench: FAIL (build, see $build/$bench.build.log)"
+    return 1
+  fi
+  local status=0
+  timeout 300 "$build/$bench/V${bench}_tb" "$@" > "$log" 2>&1 || status=$?
+  if [ "$status" -eq 0 ] && grep -q -i -E "pass(ed)?\b" "$log" \
+      && ! grep -q -E "FAIL|%Error|%Fatal" "$log"; then
+    echo "unit $bench: pass"
+    return 0
+  fi
+  echo "unit $bench: FAIL (status $status, see $log)"
+  tail -n 3 "$log" | sed 's/^/    /'
+  return 1
+}
+
+if [ $# -gt 0 ]; then
+  run_bench "$@"
+  exit $?
+fi
+
+failed=0
+for bench in align fuse c1 c2 control top_smoke; do
+  run_bench "$bench" $(default_plusargs "$bench") || failed=$((failed + 1))
+done
+echo "unit benches: $failed failed"
+[ "$failed" -eq 0 ]
