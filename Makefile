@@ -27,7 +27,7 @@ export SDC_FILE := $(FUNC_SDC)
 
 THREADS ?= 8
 
-.PHONY: signoff ci model bench early synth floorplan pdn place cts route repair final gds east-pins ci-flow equiv picture layout-picture check-floorplan check-floorplan-cases ci-flow-cases clock-report clock-report-case FORCE
+.PHONY: signoff ci model bench unit unit-case views early synth floorplan pdn place cts route repair final gds east-pins ci-flow equiv picture layout-picture check-floorplan check-floorplan-cases ci-flow-cases clock-report clock-report-case FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -105,6 +105,18 @@ $(BUILD)/6_final.gds: $(BUILD)/6_gds.sum
 	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_LIBRARIES)" \
 	  2>&1 | tee $(BUILD)/logs/6_gds.log
 	test -s $@
+
+# HAND-OFF VIEWS
+# Each timing model is written in a session of its own corner.
+views: $(BUILD)/6_final.gds
+	mkdir -p $(BUILD)/views
+	VIEW_CORNER=slow $(ROUTER) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_slow.log
+	VIEW_CORNER=fast $(ROUTER) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_fast.log
+	cp $(BUILD)/6_final.gds $(BUILD)/views/rfe.gds
+	cp $(BUILD)/6_final.v $(BUILD)/views/rfe.v
+	cp $(BUILD)/6_final.spef $(BUILD)/views/rfe.spef
+	cp constraints/func.sdc constraints/shift.sdc $(BUILD)/views/
+	test -s $(BUILD)/views/rfe.lef && test -s $(BUILD)/views/rfe_slow.lib && test -s $(BUILD)/views/rfe_fast.lib
 
 # EAST PIN PLAN
 # The ECO's pin plan and final budgets, timed on the routed base database.
@@ -201,7 +213,7 @@ ci-flow-cases: $(BUILD)/3_pdn.odb
 
 # CONTINUOUS INTEGRATION
 # The order follows cost, so a fault in the sources stops early.
-CI_STEPS := model bench ci-flow scan-shift equiv early check-floorplan tb-xcheck
+CI_STEPS := model bench ci-flow scan-shift equiv early check-floorplan tb-xcheck mutants-own
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
@@ -211,6 +223,19 @@ model:
 
 bench:
 	signoff run signoff/rfe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
+
+# UNIT BENCHES
+# The unit benches of tb/unit in Verilator; unit-case feeds the fusion bench a
+# corrupted stimulus, which must fail.
+unit:
+	scripts/unit_benches.sh build/unit
+
+unit-case:
+	@if scripts/unit_benches.sh build/unit_case fuse +seed=1 +corrupt > build/unit_case.log 2>&1; then \
+	  cat build/unit_case.log; echo "unit-case: a corrupted fusion run passed"; exit 1; \
+	else \
+	  grep "^unit" build/unit_case.log; \
+	fi
 
 # OWN MUTANT CHECK
 # Hand-made mutants of the modules whose part-select writes the sign-off draw
@@ -298,7 +323,9 @@ scan-shift-cases: scan-shift
 # project's own checks on the final layout. It runs outside CI.
 signoff: $(BUILD)/6_final.gds
 	signoff run signoff/rfe.toml --out build/signoff/rfe
-	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(BUILD)/6_final.def
+	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(BUILD)/6_final.def CLOCK_SPEF=$(BUILD)/6_final.spef
 	$(MAKE) --no-print-directory east-pins
+	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) --no-print-directory tb-xcheck
+	$(MAKE) --no-print-directory mutants-own

@@ -1,0 +1,30 @@
+source flow/settings.tcl
+set build_dir $::env(BUILD_DIR)
+set corner $::env(VIEW_CORNER)
+set views_dir $build_dir/views
+set_thread_count $thread_count
+file mkdir $views_dir
+
+# KIT VIEWS
+# One corner a session: with several loaded, the fast view would take the slow
+# corner's clock-to-output delays and hide hold misses at the top.
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+read_liberty [set ${corner}_cell_lib]
+foreach lib [set ${corner}_macro_libs] { read_liberty $lib }
+
+# LAYOUT
+# The views leave the port drivers out, since the top's own cells drive the
+# ports, and take the clock tree as built.
+read_db $build_dir/6_final.odb
+set ::clock_tree_built 1
+set ::timing_view 1
+read_sdc $::env(SDC_FILE)
+read_spef $build_dir/6_final.spef
+
+# VIEWS
+write_timing_model -library_name rfe_$corner -cell_name rfe $views_dir/rfe_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/rfe.lef
+}
