@@ -76,6 +76,11 @@ ports:
   ``LANES`` is read from the ID register, which must read 0x524601 and then 4
   or 8.
 
+The sets added to the align, fusion, decode and core_reset runs are built by
+the bench itself, position by position, and their expected words and status
+follow from the specification's fusion rule and the decoders' capacities,
+without the model.
+
 Several runs also use sets of data 0, whose outcome follows from the fusion
 rule alone, because the all-zero array is a codeword of both codes. With
 ``n`` passes of reliability ``r`` every symbol has the confidence
@@ -99,12 +104,21 @@ workload     case ``workload``, four sets of four passes back to back,   R1, R2,
              (largest over the run) and gives the activity for power.
 align        case ``align_anchors``: lost, spurious and inserted         R3
              anchors, rule 2, dropped rows, ``rc_first`` inside a pass,
-             a repeated pass index
+             a repeated pass index; then a set with stray beats before,
+             between and after its passes, some of them with ``rc_last``
+             and ``rc_final``
 fusion       case ``fusion``: pass masks 0001 to 1111, split votes,       R4
-             ties, passes that end early, threshold 3 and split margin 6
+             ties, passes that end early, threshold 3 and split margin 6;
+             then four sets at the flag boundaries (a margin equal to the
+             split margin and one step inside it, margins 19 and 20 at
+             threshold 5), with lane and dissenting pass changing by row
 decode       case ``decode_capacity``: C1 and C2 at capacity, a word      R1
              corrected by C2 in all 8 lanes, up to 4 iterations,
-             ``cd_ready`` at 25% so that both banks fill
+             ``cd_ready`` at 25% so that both banks fill; then sets with
+             seven failed rows (C2 errors-only, 2 and 3 errors a column,
+             one group whose three errors sum to zero), exactly six failed
+             rows, and five failed rows plus a row that holds a C1
+             codeword
 limits       cases ``decode_limits`` and ``clean``: rows beyond the       R5
              erasure limit, C2 errors-only, a limit of 1, the one-pass
              set that ends at row 20, early stop
@@ -116,7 +130,9 @@ core_reset   ``rst_core_n`` alone, once while a set leaves and once      R6, R7
              received and passes 0 and 3 stored. The set after the reset
              has passes 1 and 2 only, must show mask 0110 and the
              programmed threshold, and its first beat is offered in the
-             first cycle after the reset.
+             first cycle after the reset. Four more resets fall at
+             different points while C1 corrects four words of every row,
+             and a set that C1 corrects follows.
 reg_reset    ``rst_reg_n`` alone with a set in flight: a read held        R6
              through the reset, defaults afterwards, the set in flight
              keeps its threshold, the next set takes the default, and a
@@ -145,31 +161,64 @@ four-state reset check. ``+cases=DIR`` reads cases from another folder.
 Results
 -------
 
-On the first integrated RTL (8 lanes) Verilator and the four-state simulator
-give the same verdicts with seed 1, and the four-state runs agree for seeds 2
-to 9:
+On the RTL of commit 23c3133 all ten runs pass in Verilator and in the
+four-state simulator with seed 1. In the third whole sign-off run (runs/011)
+the bench passes 14 of 14 items, the runs pass on the synthesized and final
+netlists (gatesim 20 of 20), and coverage reaches 99.3% of lines and 98.0% of
+branches. The workload prints lanes 8, fuse_cycles 512 and iteration_cycles
+1,035. ``xcheck`` finds no unknown output once reset has acted.
 
-============ ================================================================
-run          result
-============ ================================================================
-workload     pass: lanes 8, fuse_cycles 512, iteration_cycles 1,035
-align        pass
-fusion       pass
-decode       pass
-limits       fail: ``ITER_CYCLES`` of set 5 of ``decode_limits`` (one pass that
-             ends at row 20) is 1,107 against 1,100. The rest of the run,
-             case ``clean`` included, matches the model.
-regs         pass
-core_reset   pass
-reg_reset    pass
-config       pass
-xcheck       four-state: ``cd_data`` and ``cd_status`` are unknown after reset
-============ ================================================================
+Mutants
+-------
 
-The ten runs take about 30 s of CPU time in Verilator, against the 40 s
-allowed. About three quarters of that is spent in the C2 lane evaluation, so
-the 20 s aim is not met yet. Coverage, mutants and the runs on netlists were
-not run.
+Sign-off's mutant check cannot run on this design. With no mutant on, it
+simulates a flat netlist that Yosys writes from the RTL, and Verilator
+misreads the form in which that netlist holds part-select writes with a
+signal start, so eight of the ten runs fail (runs/010). These writes lie in
+``rfe_c1_writeback``, ``rfe_c2_control`` and ``rfe_c2_erasure``. The item is
+open in signoff/pending as a fault of the command.
+
+Two checks stand in:
+
+* A trial configuration outside the repository keeps the three modules out of
+  the draw. Its survivors were answered with the added checks above, and it
+  now catches 25 of 30 mutants (bar 26) and 19 of 20 in control logic (bar
+  14). Five of the six survivors change nothing at the ports (the cleared
+  value of ``ITER_CYCLES``, extra transfers in the two handshakes, write-through
+  data on an SRAM output that nothing reads, an extra fill request that is
+  never granted), and one is the release time of the register reset.
+* ``make mutants-own`` applies ten hand-made mutants of the three modules
+  (``tests/cases/mutants/``: operators, conditions, constants, a register bit
+  and a lost reset) to a copy of the RTL and runs every bench run on each in
+  Verilator. A mutant is caught when a run fails, hangs or crashes, and the
+  check fails if one survives, a diff does not apply or a build fails. All ten
+  are caught. ``make mutants-own-case`` shows that a diff that only renames a
+  wire survives and fails the check. It runs in CI.
+
+Unit benches
+------------
+
+The unit benches in tb/unit drive one unit or a group of units at their
+ports, from vectors of the reference model where they need them
+(``align_gen.py``, ``c1_gen.py``, ``c2_gen.py``). ``make unit`` builds and runs
+each in Verilator, and ``make unit-case`` runs the fusion bench on a corrupted
+stimulus, which must fail.
+
+========== ====================================================================
+bench      what it drives
+========== ====================================================================
+align      the aligner against the model's beats and set records, 12 sets
+fuse       fusion with stand-in pass stores, random sets, the read-to-write
+           latency
+c1         C1 against the model, three rounds of passes
+c2         C2 against the model, 51 passes, no write to a failed column
+control    iteration control, banks, output stage and register file with
+           stand-in fusion and decoders
+top_smoke  the whole block, two one-pass sets and their status
+========== ====================================================================
+
+All six pass on the RTL of commit 23c3133. They are not part of CI, because
+their builds take about seven minutes together.
 
 Scan shift
 ----------

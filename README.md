@@ -54,8 +54,10 @@ Open items, each also a row of `signoff/pending`:
   Yosys writes part-select writes with a signal start. Yosys proves that form
   equal to the RTL, and the same netlist with those selects written as shifts
   passes every run (runs/010). The item is listed as a fault of the command
-  (`tool:`). A trial draw with the three affected modules kept out caught
-  23 of 30 (bar 26) and 17 of 20 in control logic.
+  (`tool:`). Our own check, `make mutants-own`, stands in for the three
+  modules that hold these writes and catches 10 of 10 hand-made mutants. A
+  trial draw with those modules kept out caught 25 of 30 (bar 26) and 19 of
+  20 in control logic; five of the six survivors change nothing at the ports.
 - Size: the decoders alone are about 53,000 cells, against a block estimate of
   31,000. The locked planned size (62,000) is twice the specification's figure.
 
@@ -69,17 +71,20 @@ the checkout.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, testbench with coverage and mutants through sign-off, flow through global placement, scan shift, equivalence, early sign-off, floorplan and four-state reset checks |
+| `make ci` | the test command: model tests, testbench with coverage and mutants through sign-off, flow through global placement, scan shift, equivalence, early sign-off, floorplan and four-state reset checks, own mutant check |
 | `make place`, `make gds` | synthesis through detailed placement, or through routing, repair on extracted wires and GDS, into build/rfe/ |
 | `make east-pins` | the ECO's east pin plan timed on the routed base at the final budgets |
 | `make signoff` | everything to GDS, the whole sign-off and the project's own checks on the final layout |
 | `make tb-verilator`, `make tb-sim` | every testbench run in two or four states |
+| `make unit`, `make mutants-own` | the unit benches; the own mutant check of C1 write-back and C2 control |
+| `make views` | the hand-off views (GDS, LEF, Liberty for slow and fast, netlist, SPEF, SDC) |
 | `signoff run signoff/rfe.toml` | the whole sign-off |
 
 ## Documents
 
 - doc/specification.rst: the specification, with floorplan and clocking
 - doc/interface.rst: ports, registers, handshakes and colliding requests
+- doc/integration.rst: views, pins, supplies, budgets and resets for the top
 - doc/design_review.rst: review findings and what covers each
 - doc/verification.rst: the testbench, its runs and the scan shift check
 - runs/: run table and records
