@@ -56,7 +56,9 @@ the sender has a beat waiting. Passes, sets and the anchor rule are described
 in the specification's sections Read channel and passes and Anchor aligner.
 ``rc_ready`` is low during a core reset and stays low after it until the
 configuration has arrived from the register side, which takes at most 16
-``clk_reg`` cycles plus 16 ``clk_core`` cycles.
+``clk_reg`` cycles plus 16 ``clk_core`` cycles. Counting the first rising edge
+of ``clk_core`` that samples ``rst_core_n`` high as edge 1, ``rc_ready`` rises
+on edge 6 at the earliest, so the first beat can be accepted on edge 7.
 
 A set with ``k`` passes of 512 beats each takes ``512 k`` cycles of input
 plus the fill words of short passes. After it closes, ``rc_ready`` stays low
@@ -90,7 +92,10 @@ The port is a four-phase handshake in ``clk_reg``:
 ``reg_req`` high, and the access takes effect on that same edge. It falls on
 the edge after the one that first samples ``reg_req`` low.
 During a register reset ``reg_ack`` is low and requests are ignored. A request
-that is high when the reset ends is served.
+that is high when the reset ends is served. Counting the first rising edge of
+``clk_reg`` that samples ``rst_reg_n`` high as edge 1, the port samples
+``reg_req`` from edge 3 on. A request raised before edge 3 therefore gets
+``reg_ack`` on edge 4.
 
 Registers
 ---------

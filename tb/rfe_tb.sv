@@ -18,6 +18,11 @@ module rfe_tb;
   localparam real CORE_DRIVE = 1.0;
   localparam real REG_DRIVE  = 2.0;
 
+  // RESET RELEASE
+  // Edges are counted from the first rising edge that samples the reset high.
+  localparam int REG_RESET_ACK_EDGE = 4;  // reg_ack for a request raised before edge 3
+  localparam int READY_RESET_EDGE   = 6;  // earliest rise of rc_ready
+
   // REGISTER MAP
   localparam logic [7:0] ADDRESS_ID      = 8'h00;
   localparam logic [7:0] ADDRESS_CONTROL = 8'h01;
@@ -781,6 +786,9 @@ module rfe_tb;
           fail("rc_ready is high while rst_core_n is asserted");
         if (core_since_release == 1 && rc_ready === 1'b1)
           fail("rc_ready is high in the first cycle after rst_core_n was released");
+        else if (core_since_release > 1 && core_since_release <= READY_RESET_EDGE && rc_ready === 1'b1)
+          fail($sformatf("rc_ready rose on edge %0d after rst_core_n was released, before edge %0d",
+                         core_since_release - 1, READY_RESET_EDGE));
         if (rc_valid && rc_ready === 1'b1) begin
           if (drive_kind == DRIVE_JUNK)
             fail("rc_ready rose within a cycle, so a beat was taken that was offered while it was low");
@@ -977,9 +985,9 @@ module rfe_tb;
         // handshake timing
         if (reg_timing_armed && reg_ack !== req_edge_2)
           fail($sformatf("reg_ack is %b two clk_reg edges after reg_req was %b", reg_ack, req_edge_2));
-        // The reset synchronizer holds the port for two more edges, so an
-        // access begun then is only promised service, which the register
-        // reset run bounds.
+        // The port ignores reg_req on the first two edges after a register
+        // reset, so the rule holds from the third. The register reset run
+        // times an access begun before then.
         if (!reg_timing_armed && reg_since_release >= 3 && reg_req === 1'b0 && req_edge_1 === 1'b0 && reg_ack === 1'b0)
           reg_timing_armed = 1'b1;
 
@@ -1859,6 +1867,10 @@ module rfe_tb;
       fail($sformatf("a read held through a register reset returned %h", value));
     if (edges > 8)
       fail($sformatf("a read held through a register reset took %0d edges after the reset", edges));
+    // the host sees reg_ack one edge after the edge that raises it
+    if (edges != REG_RESET_ACK_EDGE + 1)
+      fail($sformatf("a read held through a register reset got reg_ack on edge %0d, not on edge %0d",
+                     edges - 1, REG_RESET_ACK_EDGE));
     expect_read(ADDRESS_CONTROL, CONTROL_RESET, "CONTROL after a register reset");
     expect_read(ADDRESS_FUSION, FUSION_RESET, "FUSION after a register reset");
     expect_read(ADDRESS_DECODE, DECODE_RESET, "DECODE after a register reset");
@@ -1883,6 +1895,9 @@ module rfe_tb;
     config_fusion = stored_value(ADDRESS_FUSION, {FUSION_RESET[31:3], 3'd1});
     if (edges > 8)
       fail($sformatf("a write in the first cycle after a register reset took %0d edges", edges));
+    if (edges != REG_RESET_ACK_EDGE + 1)
+      fail($sformatf("a write in the first cycle after a register reset got reg_ack on edge %0d, not on edge %0d",
+                     edges - 1, REG_RESET_ACK_EDGE));
     expect_read(ADDRESS_FUSION, config_fusion, "FUSION written in the first cycle after a register reset");
     poll_on = 1'b1;
     settle_config();
