@@ -56,13 +56,15 @@ ports:
 * No beat is taken in a cycle that began with ``rc_ready`` low (the junk
   beats above). ``rc_ready`` and ``cd_valid`` are low while ``rst_core_n`` is
   asserted and in the first cycle after it ends. ``rc_ready`` must rise within
-  16 ``clk_reg`` plus 16 ``clk_core`` cycles after the reset ends.
+  16 ``clk_reg`` plus 16 ``clk_core`` cycles after the reset ends, and never
+  before the sixth ``clk_core`` edge that samples the reset high.
 * ``reg_ack`` at a ``clk_reg`` edge equals ``reg_req`` two edges before, which
   is the interface's timing for a host that holds its request until the
   acknowledge. ``reg_ack`` is low during a register reset, and ``reg_rdata``
-  holds while ``reg_ack`` is high. For three edges after a register reset
-  ends, the reset synchronizer still holds the port, so an access begun then
-  must only be served within 8 edges.
+  holds while ``reg_ack`` is high. After a register reset the port samples
+  ``reg_req`` from the third edge that sees the reset high, so an access
+  begun before then, or held through the reset, must get ``reg_ack`` on
+  exactly the fourth edge.
 * Every status read is checked against the set whose sequence number it
   carries, so registers with equal numbers must describe one set. The numbers
   never go back in one register, and a register reads 0 only until the first
@@ -182,11 +184,11 @@ Two checks stand in:
 
 * A trial configuration outside the repository keeps the three modules out of
   the draw. Its survivors were answered with the added checks above, and it
-  now catches 25 of 30 mutants (bar 26) and 19 of 20 in control logic (bar
-  14). Five of the six survivors change nothing at the ports (the cleared
-  value of ``ITER_CYCLES``, extra transfers in the two handshakes, write-through
-  data on an SRAM output that nothing reads, an extra fill request that is
-  never granted), and one is the release time of the register reset.
+  now catches 26 of 30 mutants (bar 26) and 19 of 20 in control logic (bar
+  14). None of the five survivors changes anything at the ports: the cleared
+  value of ``ITER_CYCLES``, extra transfers in the two handshakes,
+  write-through data on an SRAM output that nothing reads, and an extra fill
+  request that is never granted.
 * ``make mutants-own`` applies ten hand-made mutants of the three modules
   (``tests/cases/mutants/``: operators, conditions, constants, a register bit
   and a lost reset) to a copy of the RTL and runs every bench run on each in
