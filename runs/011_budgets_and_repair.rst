@@ -162,3 +162,17 @@ clock pins among them) and 0.410 ns of skew at the slow corner on the
 extracted wires, and the scan shift simulation of the final netlist passes
 through all eight chains (398 flops in chain 0, 1,386 or 1,387 in chains 1
 to 7).
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` on a fresh clone of commit 6ba0db8, with an empty build
+folder, rebuilt the layout through GDS and ran the whole sign-off and the
+project's scripts in 51 minutes. The sign-off ended as before, now with the
+record check passing against runs/signoff.csv::
+
+    SIGNOFF OPEN rfe (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The clock report, the east pin timing (the same figures as above), the
+hand-off views, the scan shift of the final netlist, the four-state reset
+check and the own mutant check (10 of 10 caught) all passed.

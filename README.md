@@ -10,7 +10,8 @@ block, `rfe`, in IHP SG13G2 at 120 MHz, with twelve single-port SRAMs.
 ![routed layout](doc/layout.png)
 
 **Status: not signed off.** The block is routed to GDS, and the last whole
-sign-off run (runs/011) passed every check but one: timing in both modes at
+sign-off run (`make signoff` from a clean checkout, runs/011) passed every
+check but one: timing in both modes at
 every corner, electrical limits, DRC, LVS, clocks, crossings, equivalence,
 routing, antennas, power and IR drop, with the testbench on the RTL and both
 netlists. The mutant check cannot run on this design because of a fault in
