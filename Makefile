@@ -4,7 +4,7 @@ include tools/sim.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-LANES ?= 8
+LANES ?= 4
 BUILD ?= build/rfe
 RTL ?= $(sort $(wildcard rtl/*.v))
 FUNC_SDC := constraints/func.sdc
@@ -27,7 +27,7 @@ export SDC_FILE := $(FUNC_SDC)
 
 THREADS ?= 8
 
-.PHONY: signoff ci model bench unit unit-case views early synth floorplan pdn place cts route repair final gds east-pins ci-flow equiv picture layout-picture check-floorplan check-floorplan-cases ci-flow-cases clock-report clock-report-case FORCE
+.PHONY: signoff ci model bench unit unit-case views early synth floorplan pdn place cts route repair final gds east-pins ci-flow equiv picture layout-picture floorplan-picture floorplan-picture-cases check-floorplan check-floorplan-cases ci-flow-cases clock-report clock-report-case FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -163,6 +163,31 @@ picture: $(BUILD)/5_dpl.odb
 layout-picture: $(BUILD)/6_final.odb
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/6_final.def PICTURE=doc/layout.png PICTURE_WIDTH=540 ROUTED=1 \
 	  $(OPENROAD) flow/picture.tcl
+
+# The floorplan for the README, generated from the final DEF.
+floorplan-picture: $(BUILD)/6_final.odb
+	python3 scripts/floorplan_picture.py --def $(BUILD)/6_final.def --lef $(GDS_LEFS) --out doc/floorplan.png
+
+# Each case must stop the picture with the fault that its first line names, and
+# a layout that cannot be read must stop it too.
+floorplan-picture-cases:
+	@mkdir -p $(BUILD)/logs
+	@for case in tests/cases/picture_*.def; do \
+	  log=$(BUILD)/logs/picture_$$(basename $$case .def).log; \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  if python3 scripts/floorplan_picture.py --def $$case --lef $(GDS_LEFS) --out $(BUILD)/picture_case.png > $$log 2>&1; then \
+	    echo "$$case: made a picture"; exit 1; \
+	  elif ! grep -qF "$$expect" $$log; then \
+	    echo "$$case: failed without '$$expect'"; exit 1; \
+	  else \
+	    echo "$$case: failed with '$$expect'"; \
+	  fi; \
+	done
+	@if python3 scripts/floorplan_picture.py --def $(BUILD)/missing.def --lef $(GDS_LEFS) --out $(BUILD)/picture_case.png > $(BUILD)/logs/picture_missing.log 2>&1; then \
+	  echo "a missing layout made a picture"; exit 1; \
+	else \
+	  grep "FAIL" $(BUILD)/logs/picture_missing.log; \
+	fi
 
 # FLOORPLAN CHECK
 check-floorplan:

@@ -62,7 +62,7 @@ on edge 6 at the earliest, so the first beat can be accepted on edge 7.
 
 A set with ``k`` passes of 512 beats each takes ``512 k`` cycles of input
 plus the fill words of short passes. After it closes, ``rc_ready`` stays low
-until fusion has read the pass stores (about 520 cycles at 8 lanes), and for
+until fusion has read the pass stores (about 1,030 cycles at 4 lanes), and for
 longer if both decode banks are busy.
 
 Corrected-data link

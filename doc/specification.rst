@@ -10,8 +10,9 @@ leaves on a valid/ready link to the buffer manager.
 
 The block is one flat level, ``rfe``, in IHP SG13G2. It runs at 120 MHz from
 ``clk_core`` and has a register port in its own 50 MHz clock ``clk_reg``. It
-holds twelve single-port SRAMs and about 31,000 standard cells. The engine is
-built once at full size.
+holds twelve single-port SRAMs. The requirements estimate about 31,000
+standard cells. The planned size, corrected after trial synthesis, is the count
+measured at 4 lanes (see Lanes). The engine is built once at full size.
 
 This document is the plan of record. The port and register tables, the link
 handshakes and the outcome of colliding requests are in the interface
@@ -22,7 +23,7 @@ Set format
 ----------
 
 A sub data set (a set) is 32 rows of 128 symbols of 8 bits, 4,096 symbols in
-all. Every store of the block holds one set as 512 words of 8 lanes. Row ``r``,
+all. Every store of the block holds one set as 512 words of 8 symbols. Row ``r``,
 column ``c`` is kept at word address ``16r + c/8`` (integer division), lane
 ``l = c mod 8``. A lane holds symbol bits ``[8l+7:8l]`` of a 64-bit word and
 4-bit fields ``[4l+3:4l]`` of a 32-bit word.
@@ -47,10 +48,31 @@ Lanes
 -----
 
 ``LANES`` is the number of symbols that fusion and the C1 syndrome units
-process per cycle. The plan sets 8, and 4 is accepted if the first synthesis
-is too large. Only 4 and 8 are legal. Cycle counts scale by ``8/LANES``. The
-sizing decision and its cell counts are recorded in runs/. The ID register
-reports ``LANES``.
+process per cycle. Only 4 and 8 are legal, because a 64-bit word must hold a
+whole number of lane groups. Cycle counts scale by ``8/LANES``, and the
+throughput limits are stated at the 8-lane scale. The ID register reports
+``LANES``.
+
+``LANES`` is 4. Trial synthesis counted 73,883 cells at 8 lanes and 68,525 at
+4, against the estimate of about 31,000, and 4 is the legal value nearest the
+estimate. On the frozen RTL the counts are given in the table below (runs/,
+lane count record). The difference from the estimate is the two decoders,
+about 53,000 cells at either count, whose structure this specification fixes
+(two C2 key-equation solvers, 8 Forney units, a C1 solver for up to 8
+erasures). The design is neither padded nor cut to meet the estimate, and the
+estimate is not a limit.
+
+============================== ====================
+size                           cells
+============================== ====================
+estimate (requirements)        about 31,000
+planned, measured at 4 lanes   69,586 synthesized
+============================== ====================
+
+At 4 lanes fusion reads every pass-store address twice and fuses one half-word
+per cycle, so a set fuses in 1,024 cycles. C1 reads a row in 32 cycles. C2
+keeps its 8-column groups, so an iteration takes about 1,600 cycles, about 800
+at the 8-lane scale.
 
 Read channel and passes
 -----------------------
@@ -183,8 +205,9 @@ Fusion
 ------
 
 Fusion reads the 512 words of a closed set from all four pass stores at once,
-one address per cycle at 8 lanes, and writes the fused word into the decode
-bank that holds the fill role. For each symbol position the passes of the
+one address every two cycles at 4 lanes (one half-word per cycle), and writes
+the fused half-word into the decode bank that holds the fill role under a lane
+group's bit mask. For each symbol position the passes of the
 set's pass mask whose reliability ``rel_p`` is not zero are the voters, so
 filled and lost symbols take no part. Let ``N`` be the number of voters, and
 for each value ``v`` held by a voter let ``n(v)`` be the number of voters that
@@ -221,7 +244,8 @@ edge  stage
 ===== ===========================================================
 
 The fusion cycle count of a set is the number of cycles from its first
-pass-store read to its last, both included (512 at 8 lanes).
+pass-store read to its last, both included (1,024 at 4 lanes, 512 at the
+8-lane scale).
 
 Decode banks
 ------------
@@ -327,22 +351,25 @@ pass in the first iteration, no symbol is unresolved.
 Cycle budget
 ~~~~~~~~~~~~
 
-=============================================== =============
-part of one iteration at 8 lanes                 cycles
-=============================================== =============
-C1 reads, 32 rows x 16 words                     512
-C1 to C2 wait (row 31 through solve and search)  about 4
-C2 reads, 16 groups x 32 rows                    512
-C2 to C1 wait (group 15 through both sweeps)     about 45
-start and control                                at most 16
-total, before 2 cycles per corrected word        about 1,089
-=============================================== =============
+=============================================== ============= =============
+part of one iteration                           4 lanes       8 lanes
+=============================================== ============= =============
+C1 reads, 32 rows x 16 words                    1,024         512
+C1 to C2 wait (row 31 through solve and search) about 4       about 4
+C2 reads, 16 groups x 32 rows                   512           512
+C2 to C1 wait (group 15 through both sweeps)    about 45      about 45
+start and control                               at most 16    at most 16
+total, before 2 cycles per corrected word       about 1,600   about 1,089
+=============================================== ============= =============
+
+C2 keeps its 8-column groups at 4 lanes, so only the C1 reads double.
 
 The iteration cycle count of an iteration runs from the first read of its C1
 pass to the first read of the next C1 pass, or to the last write of the set's
 decoding for the last iteration. It is taken less two cycles for each word
 written by C1 or C2 in that iteration. The requirement is at most 1,100 at
-8 lanes.
+the 8-lane scale, which is 2,200 at 4 lanes. The sign-off goal scales the
+measured count by ``LANES/8``.
 
 Output
 ------
@@ -454,9 +481,12 @@ Floorplan
 ---------
 
 The outline is a rectangle of about 1.5:1 at 54% utilization, counted as
-standard cells plus macros over the core area. It was fixed at RTL freeze
-from the measured area, with a core of 2,747.04 x 1,833.30 um (5,723 sites
-by 485 rows) and a die of 2,757.6 x 1,840.86 um. The macros and their placement
+standard cells plus macros over the core area. It was fixed at the 4-lane RTL freeze
+from the measured area: 1,246,663 um2 of standard cells (with their scan
+twins and 4% for repair buffers) and 1,378,934 um2 of macros give 4,862,217
+um2 of core at 54%, or 2,700.6 x 1,800.4 um at 1.5:1. Rounded up to the site
+grid, the core is 2,700.96 x 1,803.06 um (5,627 sites by 477 rows) and the
+die 2,710.56 x 1,810.62 um (4,907,794 um2). The macros and their placement
 follow the data flow:
 
 * The twelve macros are six ``RM_IHPSG13_1P_512x64_c2_bm_bist``

@@ -50,8 +50,8 @@ set tie_low {sg13g2_tielo L_LO}
 set site CoreSite
 set target_utilization 0.54
 # The outline was fixed at RTL freeze from the area measured then (the
-# floorplan of commit 23c3133), so that later runs and the ECO keep it.
-set core_outline {2747.04 1833.30}    ;# width and height, um
+# 4-lane floorplan, see the specification), so that later runs and the ECO keep it.
+set core_outline {2700.96 1803.06}    ;# width and height, um
 set placement_growth 1.04             ;# repair buffers added in placement, over the scanned netlist
 set halo 10.0
 set pin_edge_clearance 2.6           ;# past the rail's via stacks, and 1.8 um of p-well to the SRAM's n-well

@@ -1,6 +1,6 @@
 // Multi-read erasure-fusion retry engine, top level.
 module rfe #(
-  parameter LANES = 8
+  parameter LANES = 4
 ) (
   // CLOCKS AND RESETS
   input  wire        clk_core,
