@@ -230,6 +230,14 @@ set_io_pin_constraint -pin_names [port_names {cd_*}] \
 set south_pins [port_names {reg_* clk_reg rst_core_n rst_reg_n test_mode scan_en scan_in[*] scan_out[*]}]
 set_io_pin_constraint -pin_names $south_pins -region [span bottom $core_x [expr {$core_x + $west_strip + $pass_width}]]
 
+# Register port buses stay whole and in bit order, so that the write data bits
+# that no register reads do not stray along the edge.
+foreach bus {reg_addr reg_wdata reg_rdata} width {8 32 32} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} { lappend bits "$bus\[$bit\]" }
+  set_io_pin_constraint -group -order -pin_names $bits
+}
+
 # clk_core enters at the south end of the spine.
 set spine_x [expr {($core_x + $west_strip + $pass_width + $decode_x - $halo) / 2}]
 place_pin -pin_name clk_core -layer $vertical_pin_layer -location [list $spine_x 0] \
