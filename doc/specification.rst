@@ -398,6 +398,13 @@ each pass. Each snapshot takes the next sequence number (8 bits, the first set
 after reset is 1), and every status register carries it, so software can
 detect a read that spans two sets.
 
+The snapshot is complete 21 cycles after decoding ends, once the failed rows
+and columns are counted. The set's first word leaves, and the next set starts
+to decode, only after the register side has acknowledged the transfer that
+carries the snapshot, or 64 cycles after the snapshot is complete if it has
+not (a register domain held in reset). A core reset after a set's first word
+has left therefore never loses that set's status.
+
 Crossings
 ~~~~~~~~~
 

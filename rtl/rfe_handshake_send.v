@@ -8,6 +8,7 @@ module rfe_handshake_send #(
   input  wire             load,
   input  wire [WIDTH-1:0] data,
   output wire             loaded,
+  output wire             delivered,
   output reg  [WIDTH-1:0] held,
   output reg              request,
   input  wire             acknowledge
@@ -25,7 +26,8 @@ module rfe_handshake_send #(
   // HANDSHAKE
   wire idle = ~request & ~acknowledge_sync;
 
-  assign loaded = idle & load;
+  assign loaded    = idle & load;
+  assign delivered = request & acknowledge_sync;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -144,7 +144,9 @@ module rfe_iter (
 
   wire start_fill   = fill_request & ~(|bank_filling) & (|bank_free);
   wire start_decode = (|bank_filled) & ~(|bank_decoding) & ~counting & ~status_busy;
-  wire start_output = (|bank_decoded) & ~(|bank_output);
+  // A set leaves only once its status has been counted and taken by the
+  // register side, so that a core reset after its first word cannot lose it.
+  wire start_output = (|bank_decoded) & ~(|bank_output) & ~counting & ~status_busy;
   wire next_c2      = decoding & c2_idle & c2_behind & ~c1_start & c1_pass_unclean;
   wire next_c1      = decoding & c1_idle & ~c2_behind & ~c2_start & c2_pass_unclean & below_limit;
   wire stop_c1      = decoding & c1_idle & c2_idle & c2_behind & ~c1_pass_unclean;
@@ -499,10 +501,11 @@ module rfe_iter (
 
   // STATUS SNAPSHOT
   // The snapshot fields count in place during decoding and are held from
-  // the end of decoding until the next set starts to decode. The next set
-  // waits for the register side to take the snapshot, which needs about 20
-  // cycles, but for 64 at most, so that a register domain held in reset
-  // cannot stop decoding. The status of that set is then lost.
+  // the end of decoding until the next set starts to decode. The output of
+  // the set and the next set's decoding wait for the register side to take
+  // the snapshot, which needs about 30 cycles, but for 64 at most, so that a
+  // register domain held in reset cannot stop the core. The status of that
+  // set is then lost.
   reg [5:0] status_wait;
 
   assign status_busy = status_load & (status_wait != 6'd63);

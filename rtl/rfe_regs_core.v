@@ -73,7 +73,9 @@ module rfe_regs_core (
   // last reported. The held status is sent again only if it is that report.
   reg [7:0] last_sequence;
   reg       status_valid;
+  reg       status_unreported;
   wire      status_loaded;
+  wire      status_delivered;
 
   wire first_copy = config_copy & ~config_valid;
 
@@ -81,15 +83,31 @@ module rfe_regs_core (
     if (!rst_n) begin
       last_sequence <= 8'd0;
       status_valid  <= 1'b0;
-      status_taken  <= 1'b0;
     end else begin
-      status_taken <= status_loaded;
       if (first_copy) begin
         last_sequence <= reported_valid ? reported_sequence : 8'd0;
         status_valid  <= reported_valid & (status_held[7:0] == reported_sequence);
       end else if (status_loaded) begin
         last_sequence <= last_sequence + 8'd1;
         status_valid  <= 1'b1;
+      end
+    end
+  end
+
+  // REPORT
+  // A snapshot counts as taken once the register side has acknowledged the
+  // transfer that carries it. Until then a core reset would lose it, because
+  // only a reported snapshot is sent again.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_unreported <= 1'b0;
+      status_taken      <= 1'b0;
+    end else begin
+      status_taken <= status_unreported & status_delivered;
+      if (status_loaded) begin
+        status_unreported <= 1'b1;
+      end else if (status_delivered) begin
+        status_unreported <= 1'b0;
       end
     end
   end
@@ -101,13 +119,14 @@ module rfe_regs_core (
     .clk         (clk),
     .rst_n       (rst_n),
     .send        (status_valid),
-    .load        (status_load & config_valid),
+    .load        (status_load & config_valid & ~status_unreported),
     .data        ({status_ignored, status_dropped, status_filled,
                    status_iteration_cycles, status_decode_cycles, status_fuse_cycles,
                    status_c2_words, status_c1_words,
                    status_columns_failed, status_rows_failed, status_stopped_clean,
                    status_iterations, status_pass_mask, last_sequence + 8'd1}),
     .loaded      (status_loaded),
+    .delivered   (status_delivered),
     .held        (status_held),
     .request     (status_request),
     .acknowledge (status_acknowledge)

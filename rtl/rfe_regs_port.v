@@ -137,6 +137,7 @@ module rfe_regs_port #(
     .load        (1'b1),
     .data        ({status_valid ? set_sequence : 8'd0, status_valid, limit, split, threshold, enable}),
     .loaded      (),
+    .delivered   (),
     .held        (config_held),
     .request     (config_request),
     .acknowledge (config_acknowledge)
