@@ -1,5 +1,7 @@
 # SIMULATION OF THE TOP-LEVEL TESTBENCH
 # Poppy runs the bench in four states, Verilator in two, as sign-off does.
+# Verilator's C++ is compiled without optimisation, which takes the build from
+# about seven minutes to under two, and every run still ends within seconds.
 # Run from the project root: make tb-verilator, make tb-sim, make tb-xcheck,
 # or one run as make tb-sim-core_reset.
 
@@ -8,6 +10,7 @@ SIM_SEED   ?= 1
 SIM_PERIOD ?= 8.333
 SIM_BUILD  ?= build/bench
 SIM_JOBS   ?= 2
+SIM_THREADS ?= 2
 
 SIM_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_MODELS   = $(SIM_SRAM_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -39,6 +42,7 @@ $(SIM_VERILATOR_BIN): $(SIM_SOURCES)
 	@mkdir -p $(SIM_VERILATOR_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -j $(SIM_JOBS) -DFUNCTIONAL \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	  --x-initial unique --x-assign unique --top-module rfe_tb \
 	  --Mdir $(SIM_VERILATOR_DIR)/obj $(SIM_SOURCES) > $(SIM_VERILATOR_DIR)/build.log 2>&1 \
 	  || { grep -m 5 "%Error" $(SIM_VERILATOR_DIR)/build.log; exit 1; }
@@ -58,7 +62,7 @@ $(SIM_POPPY_DIR)/files.f: $(SIM_SOURCES)
 	@printf '%s\n' -DFUNCTIONAL $(SIM_SOURCES) > $@
 
 tb-sim-%: $(SIM_POPPY_DIR)/files.f
-	@poppy sim -f $(SIM_POPPY_DIR)/files.f --top rfe_tb --seed $(SIM_SEED) \
+	@poppy sim -f $(SIM_POPPY_DIR)/files.f --top rfe_tb --threads $(SIM_THREADS) --seed $(SIM_SEED) \
 	  +test=$* +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) > $(SIM_POPPY_DIR)/$*.log 2>&1 || true
 	$(call sim_verdict,$(SIM_POPPY_DIR)/$*.log,poppy $*)
 
