@@ -238,7 +238,7 @@ ci-flow-cases: $(BUILD)/3_pdn.odb
 
 # CONTINUOUS INTEGRATION
 # The order follows cost, so a fault in the sources stops early.
-CI_STEPS := model bench ci-flow scan-shift equiv early check-floorplan tb-xcheck mutants-own
+CI_STEPS := model bench unit ci-flow scan-shift equiv early check-floorplan tb-xcheck mutants-own
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
@@ -250,16 +250,18 @@ bench:
 	signoff run signoff/rfe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 
 # UNIT BENCHES
-# The unit benches of tb/unit in Verilator; unit-case feeds the fusion bench a
-# corrupted stimulus, which must fail.
+# The unit benches of tb/unit in Verilator at LANES lanes, four builds at a
+# time; unit-case feeds the fusion bench a corrupted stimulus, which must fail.
+UNIT_BUILD ?= build/unit
+
 unit:
-	scripts/unit_benches.sh build/unit
+	LANES=$(LANES) UNIT_JOBS=4 scripts/unit_benches.sh $(UNIT_BUILD)
 
 unit-case:
-	@if scripts/unit_benches.sh build/unit_case fuse +seed=1 +corrupt > build/unit_case.log 2>&1; then \
-	  cat build/unit_case.log; echo "unit-case: a corrupted fusion run passed"; exit 1; \
+	@if LANES=$(LANES) scripts/unit_benches.sh $(UNIT_BUILD)_case fuse +seed=1 +corrupt > $(UNIT_BUILD)_case.log 2>&1; then \
+	  cat $(UNIT_BUILD)_case.log; echo "unit-case: a corrupted fusion run passed"; exit 1; \
 	else \
-	  grep "^unit" build/unit_case.log; \
+	  grep "^unit" $(UNIT_BUILD)_case.log; \
 	fi
 
 # OWN MUTANT CHECK

@@ -72,11 +72,30 @@ ports:
   seen whole by the poller.
 * The pass mask in ``SET_STATUS`` equals the passes that the bench opened, and
   the counters of a pass outside the mask are 0.
-* ``FUSE_CYCLES`` is exactly 512 * 8 / ``LANES`` and ``ITER_CYCLES`` is at most
-  1,100 * 8 / ``LANES``. ``DECODE_CYCLES`` lies between one C1 read pass per
-  iteration and the iteration budget plus two cycles per word written plus 64.
+* The cycle registers of every set keep to the limits below, on every read.
   ``LANES`` is read from the ID register, which must read 0x524601 and then 4
   or 8.
+
+Cycle limits scale by 8 / ``LANES``. In the table ``I`` is the set's
+iteration count and ``W`` the words it wrote (``C1_WORDS`` plus
+``C2_WORDS``).
+
+================= ==================================================== ======= =======
+register          limit                                                8 lanes 4 lanes
+================= ==================================================== ======= =======
+``FUSE_CYCLES``   exactly 512 * 8 / ``LANES``                          512     1,024
+``ITER_CYCLES``   at most 1,100 * 8 / ``LANES``                        1,100   2,200
+``ITER_CYCLES``   at least 512 * 8 / ``LANES`` - 2 ``W`` - 4
+``DECODE_CYCLES`` at most ``I`` * 1,100 * 8 / ``LANES`` + 2 ``W`` + 64
+``DECODE_CYCLES`` at least ``I`` * 512 * 8 / ``LANES`` - 2
+================= ==================================================== ======= =======
+
+``ITER_CYCLES`` is read with two cycles already taken off for each word
+written in its iteration, so the specification's budget applies to it as it
+stands, and the two cycles per word do not scale with the lane count. The
+bench cannot see which iteration was the largest, so the lower bound, one C1
+read pass, allows for all the words of the set. Each run prints its largest
+``ITER_CYCLES`` and the ``DECODE_CYCLES`` nearest its bound, with the set.
 
 The sets added to the align, fusion, decode and core_reset runs are built by
 the bench itself, position by position, and their expected words and status
@@ -97,55 +116,58 @@ Runs
 The bench takes ``+test=NAME`` and optionally ``+seed=N``. Sign-off runs the ten
 runs below from ``tb/bench.json``.
 
-============ =========================================================== ==========
-run          what it exercises                                           findings
-============ =========================================================== ==========
-workload     case ``workload``, four sets of four passes back to back,   R1, R2,
-             ``cd_ready`` at 75%, status polled throughout. Prints the   R10
+============ ================================================================== ==========
+run          what it exercises                                                  findings
+============ ================================================================== ==========
+workload     case ``workload``, four sets of four passes back to back,          R1, R2,
+             ``cd_ready`` at 75%, status polled throughout. Prints the          R10
              figures ``lanes``, ``fuse_cycles`` and ``iteration_cycles``
              (largest over the run) and gives the activity for power.
-align        case ``align_anchors``: lost, spurious and inserted         R3
+align        case ``align_anchors``: lost, spurious and inserted                R3
              anchors, rule 2, dropped rows, ``rc_first`` inside a pass,
              a repeated pass index; then a set with stray beats before,
              between and after its passes, some of them with ``rc_last``
              and ``rc_final``
-fusion       case ``fusion``: pass masks 0001 to 1111, split votes,       R4
+fusion       case ``fusion``: pass masks 0001 to 1111, split votes,             R4
              ties, passes that end early, threshold 3 and split margin 6;
              then four sets at the flag boundaries (a margin equal to the
              split margin and one step inside it, margins 19 and 20 at
              threshold 5), with lane and dissenting pass changing by row
-decode       case ``decode_capacity``: C1 and C2 at capacity, a word      R1
+decode       case ``decode_capacity``: C1 and C2 at capacity, a word            R1
              corrected by C2 in all 8 lanes, up to 4 iterations,
              ``cd_ready`` at 25% so that both banks fill; then sets with
              seven failed rows (C2 errors-only, 2 and 3 errors a column,
              one group whose three errors sum to zero), exactly six failed
              rows, and five failed rows plus a row that holds a C1
              codeword
-limits       cases ``decode_limits`` and ``clean``: rows beyond the       R5
+limits       cases ``decode_limits`` and ``clean``: rows beyond the             R5
              erasure limit, C2 errors-only, a limit of 1, the one-pass
              set that ends at row 20, early stop
-regs         every address after power-up, fields, the clamp of the      R6
+regs         every address after power-up, fields, the clamp of the             R6
              iteration limit, writes to read-only and unmapped
-             addresses, the enable bit with a set open and with none
-core_reset   ``rst_core_n`` alone, once while a set leaves and once      R6, R7
-             while one decodes, each time with the next set half
-             received and passes 0 and 3 stored. The set after the reset
-             has passes 1 and 2 only, must show mask 0110 and the
-             programmed threshold, and its first beat is offered in the
-             first cycle after the reset. Four more resets fall at
-             different points while C1 corrects four words of every row,
-             and a set that C1 corrects follows.
-reg_reset    ``rst_reg_n`` alone with a set in flight: a read held        R6
+             addresses, the enable bit with a set open and with none,
+             with the status of both sets polled
+core_reset   ``rst_core_n`` alone, once 24 words into the output of a           R6, R7
+             set and once while one decodes, each time with the next
+             set half received and passes 0 and 3 stored. The set after
+             the reset has passes 1 and 2 only, must show mask 0110 and
+             the programmed threshold, and its first beat is offered in
+             the first cycle after the reset. Four more resets fall
+             700 * 8 / ``LANES`` + 81 n cycles after a set closes, at
+             different points while C1 corrects four words of every
+             row. Last, a reset follows the first word of a set, whose
+             status must then reach ``SET_STATUS`` within 64 reads.
+reg_reset    ``rst_reg_n`` alone with a set in flight: a read held              R6
              through the reset, defaults afterwards, the set in flight
              keeps its threshold, the next set takes the default, and a
              write in the first cycle after a second reset takes effect
-config       the first two sets of case ``fusion``, each with a far-off   R6
+config       the first two sets of case ``fusion``, each with a far-off         R6
              configuration written while it is in flight and the case's
              own restored before the next, then a threshold written in
              flight
 xcheck       short four-state run: no output is unknown once reset has
              acted (``scan_out`` aside)
-============ =========================================================== ==========
+============ ================================================================== ==========
 
 Findings R8, R9 and R12 to R15 concern layout, timing and scan, and are covered
 there. R11 (the fused write 5 cycles after its read) cannot be seen at the
@@ -163,12 +185,54 @@ four-state reset check. ``+cases=DIR`` reads cases from another folder.
 Results
 -------
 
-On the RTL of commit 23c3133 all ten runs pass in Verilator and in the
-four-state simulator with seed 1. In the third whole sign-off run (runs/011)
-the bench passes 14 of 14 items, the runs pass on the synthesized and final
-netlists (gatesim 20 of 20), and coverage reaches 99.3% of lines and 98.0% of
-branches. The workload prints lanes 8, fuse_cycles 512 and iteration_cycles
-1,035. ``xcheck`` finds no unknown output once reset has acted.
+We ran the bench on the 4-lane RTL of commit 8443ca3 with seed 1
+(``make tb-verilator``, ``make tb-sim``, ``make tb-xcheck``). Both simulators
+give the same result in every run. Nine runs pass and ``core_reset`` fails at
+its last step.
+
+============ ======= ======================= =====================================
+run          result  largest ``ITER_CYCLES`` set
+============ ======= ======================= =====================================
+workload     pass    1,563                   workload set 1
+align        pass    1,560                   align_anchors set 1
+fusion       pass    1,563                   fusion set 4
+decode       pass    1,565                   decode_capacity set 1
+limits       pass    1,606                   decode_limits set 1
+regs         pass    1,542                   enable set 1
+core_reset   fail    1,559 before the fault  set after the resets in C1
+reg_reset    pass    1,558                   small set 1
+config       pass    1,557                   fusion set 1
+xcheck       pass
+============ ======= ======================= =====================================
+
+The limit is 2,200 at 4 lanes, so the worst set (decode_limits set 1) uses
+73% of it, 803 cycles at the 8-lane scale. ``DECODE_CYCLES`` came nearest its
+bound in the same run, 1,726 of 2,392 (decode_limits set 2). The workload
+prints lanes 4, fuse_cycles 1,024 and iteration_cycles 1,563, which is 512
+and 781.5 at the 8-lane scale. ``xcheck`` finds no unknown output once reset has
+acted.
+
+``core_reset`` fails because the status of a set can be lost after its first
+words have left. Decoding of that set ended at cycle 29,837, the output started
+two cycles later and the second word left at cycle 29,848, when the core reset
+was asserted. The design counts the failed rows and columns for 21 cycles
+after decoding ends and only then loads the snapshot (``status_load``). After
+a core reset it sends a snapshot again only if the register file had already
+reported it. A reset up to about 30 cycles after the end of decoding therefore
+loses the set's status, and ``SET_STATUS`` kept sequence 4 instead of 5. A
+reset 34 cycles after it passed. The specification takes the snapshot when
+decoding ends, so we count this as a fault of the design. The same step fails
+with an 8-lane build.
+
+With the reset placed 30 words into that set's output instead, all of
+``core_reset`` passes (largest ``ITER_CYCLES`` 1,559, set after the resets in
+C1). Until the fault is mended, ``make mutants-own`` fails as well, because
+the design without a mutant must pass every run.
+
+At 8 lanes, the third whole sign-off run (runs/011) passed the bench 14 of 14
+items, the runs passed on the synthesized and final netlists (gatesim 20 of
+20), and coverage reached 99.3% of lines and 98.0% of branches. The workload
+printed lanes 8, fuse_cycles 512 and iteration_cycles 1,035.
 
 Mutants
 -------
@@ -203,24 +267,33 @@ Unit benches
 The unit benches in tb/unit drive one unit or a group of units at their
 ports, from vectors of the reference model where they need them
 (``align_gen.py``, ``c1_gen.py``, ``c2_gen.py``). ``make unit`` builds and runs
-each in Verilator, and ``make unit-case`` runs the fusion bench on a corrupted
-stimulus, which must fail.
+each in Verilator at the ``LANES`` of the Makefile (4), four builds at a time,
+and ``make unit LANES=8`` runs them at 8 lanes. The fusion, C1, control and
+top_smoke benches take the lane count as a parameter. The aligner and C2 have
+none, because the block builds C2 with 8 lanes at either lane count. ``make
+unit-case`` runs the fusion bench on a corrupted stimulus, which must fail.
 
 ========== ====================================================================
 bench      what it drives
 ========== ====================================================================
 align      the aligner against the model's beats and set records, 12 sets
 fuse       fusion with stand-in pass stores, random sets, the read-to-write
-           latency
-c1         C1 against the model, three rounds of passes
+           latency, 512 * 8 / ``LANES`` reads and writes a set, and every
+           symbol written once (two half-word writes a word at 4 lanes)
+c1         C1 against the model, three rounds of passes, every word read
+           8 / ``LANES`` times and once more for each correction
 c2         C2 against the model, 51 passes, no write to a failed column
 control    iteration control, banks, output stage and register file with
-           stand-in fusion and decoders
-top_smoke  the whole block, two one-pass sets and their status
+           stand-in fusion and decoders, ``LANES`` in the ID register
+top_smoke  the whole block, two one-pass sets and their status, with the
+           cycle limits of the table above
 ========== ====================================================================
 
-All six pass on the RTL of commit 23c3133. They are not part of CI, because
-their builds take about seven minutes together.
+All six pass on the RTL of commit 8443ca3 at 4 and at 8 lanes. The C++ is
+compiled without optimisation, which halves the builds. ``make unit`` takes
+1 minute 40 seconds to 1 minute 50 seconds at either lane count, most of it
+the build of top_smoke (100 to 110 s). It runs in CI after ``bench``, and
+``make unit-case`` fails at word 300, lane 5, as it must.
 
 Scan shift
 ----------

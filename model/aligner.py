@@ -4,8 +4,8 @@ import numpy as np
 
 ROWS = 32
 COLUMNS = 128
-LANES = 8
-WORDS = ROWS * COLUMNS // LANES
+SYMBOLS_PER_WORD = 8
+WORDS = ROWS * COLUMNS // SYMBOLS_PER_WORD
 PASSES = 4
 COUNTER_LIMIT = 0xFFFF
 
@@ -22,10 +22,10 @@ class Beat:
     gap: int = 0
 
     def symbols(self):
-        return [(self.data >> (8 * lane)) & 0xFF for lane in range(LANES)]
+        return [(self.data >> (8 * lane)) & 0xFF for lane in range(SYMBOLS_PER_WORD)]
 
     def reliabilities(self):
-        return [(self.reliability >> (4 * lane)) & 0xF for lane in range(LANES)]
+        return [(self.reliability >> (4 * lane)) & 0xF for lane in range(SYMBOLS_PER_WORD)]
 
     def pack(self):
         value = self.data & (2**64 - 1)
@@ -123,7 +123,7 @@ class Aligner:
             extra = bin(beat.anchor).count("1") - 1
             if extra:
                 self.counters[self.open_pass.index].add("ignored", extra)
-        for lane in range(LANES):
+        for lane in range(SYMBOLS_PER_WORD):
             if lane == honoured and not (beat.first and lane == 0):
                 self._anchor()
             self._place(symbols[lane], reliabilities[lane])
@@ -159,7 +159,7 @@ class Aligner:
         self.open_pass = None
 
     def _close_set(self):
-        shape = (PASSES, WORDS, LANES)
+        shape = (PASSES, WORDS, SYMBOLS_PER_WORD)
         record = SetRecord(
             symbols=self.symbols.copy().reshape(shape),
             reliability=self.reliability.copy().reshape(shape),

@@ -1,4 +1,4 @@
-from aligner import COLUMNS, LANES, ROWS, Beat
+from aligner import COLUMNS, ROWS, SYMBOLS_PER_WORD, Beat
 from rs import C1, C2
 
 USER_ROWS = 26
@@ -100,11 +100,11 @@ class Read:
 
     def beats(self, final=False, gap=None, pad_reliability=0):
         entries = list(self.stream())
-        while len(entries) % LANES:
+        while len(entries) % SYMBOLS_PER_WORD:
             entries.append([0, pad_reliability, False])
         beats = []
-        for start in range(0, len(entries), LANES):
-            chunk = entries[start:start + LANES]
+        for start in range(0, len(entries), SYMBOLS_PER_WORD):
+            chunk = entries[start:start + SYMBOLS_PER_WORD]
             beat = Beat(pass_index=self.pass_index)
             for lane, (symbol, reliability, anchor) in enumerate(chunk):
                 beat.data |= symbol << (8 * lane)

@@ -1,11 +1,11 @@
 from dataclasses import dataclass, field
 
-from aligner import COLUMNS, LANES, ROWS
+from aligner import COLUMNS, ROWS, SYMBOLS_PER_WORD
 from rs import C1, C2
 
 C1_ERASURE_LIMIT = 8
 C2_ERASURE_LIMIT = 6
-GROUPS = COLUMNS // LANES
+GROUPS = COLUMNS // SYMBOLS_PER_WORD
 
 
 @dataclass
@@ -55,7 +55,7 @@ def c1_pass(array, flags, iteration, failed_columns):
         for column, magnitude in outcome.corrections.items():
             array[row][column] ^= magnitude
             corrections[(row, column)] = magnitude
-        words += len({column // LANES for column in outcome.corrections})
+        words += len({column // SYMBOLS_PER_WORD for column in outcome.corrections})
     clean = not failed and not nonzero and not failed_columns
     return PassReport("C1", iteration, clean, failed, nonzero, words, corrections)
 
@@ -78,7 +78,7 @@ def c2_pass(array, iteration, failed_rows):
             corrections[(row, column)] = magnitude
 
     # corrections of one row in a group leave as one word
-    words = len({(row, column // LANES) for row, column in corrections})
+    words = len({(row, column // SYMBOLS_PER_WORD) for row, column in corrections})
     clean = not failed and not nonzero
     return PassReport("C2", iteration, clean, failed, nonzero, words, corrections)
 

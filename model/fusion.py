@@ -2,7 +2,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from aligner import LANES, PASSES, WORDS
+from aligner import PASSES, SYMBOLS_PER_WORD, WORDS
 
 
 @dataclass
@@ -15,7 +15,7 @@ class FusedSet:
         words = []
         for address in range(WORDS):
             value = 0
-            for lane in range(LANES):
+            for lane in range(SYMBOLS_PER_WORD):
                 field = (int(self.flags[address, lane]) << 3) | int(self.confidence[address, lane])
                 value |= field << (4 * lane)
             words.append(value)
@@ -56,13 +56,13 @@ def fuse_symbol(values, reliabilities, mask, threshold, split):
 def fuse(record, threshold=None, split=None):
     threshold = record.config.threshold if threshold is None else threshold
     split = record.config.split if split is None else split
-    symbols = np.zeros((WORDS, LANES), dtype=np.uint8)
-    confidence = np.zeros((WORDS, LANES), dtype=np.uint8)
-    flags = np.zeros((WORDS, LANES), dtype=bool)
+    symbols = np.zeros((WORDS, SYMBOLS_PER_WORD), dtype=np.uint8)
+    confidence = np.zeros((WORDS, SYMBOLS_PER_WORD), dtype=np.uint8)
+    flags = np.zeros((WORDS, SYMBOLS_PER_WORD), dtype=bool)
     stored_symbols = record.symbols.tolist()
     stored_reliability = record.reliability.tolist()
     for address in range(WORDS):
-        for lane in range(LANES):
+        for lane in range(SYMBOLS_PER_WORD):
             values = [stored_symbols[index][address][lane] for index in range(PASSES)]
             reliabilities = [stored_reliability[index][address][lane] for index in range(PASSES)]
             symbol, level, flag = fuse_symbol(values, reliabilities, record.mask, threshold, split)

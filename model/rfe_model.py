@@ -1,12 +1,12 @@
 from dataclasses import dataclass
 
-from aligner import COLUMNS, LANES, PASSES, ROWS, Aligner, SetRecord
+from aligner import COLUMNS, PASSES, ROWS, SYMBOLS_PER_WORD, Aligner, SetRecord
 from decoder import decode
 from fusion import FusedSet, fuse
 
 USER_ROWS = 26
 USER_COLUMNS = 120
-USER_WORDS_PER_ROW = USER_COLUMNS // LANES
+USER_WORDS_PER_ROW = USER_COLUMNS // SYMBOLS_PER_WORD
 CYCLE_REGISTERS = (0x13, 0x14, 0x15)
 STATUS_ADDRESSES = ([0x10, 0x11, 0x12, 0x13, 0x14, 0x15]
                     + [0x18 + p for p in range(PASSES)]
@@ -59,8 +59,8 @@ def output_words(array, columns_failed):
         for word in range(USER_WORDS_PER_ROW):
             data = 0
             status = 0
-            for lane in range(LANES):
-                column = word * LANES + lane
+            for lane in range(SYMBOLS_PER_WORD):
+                column = word * SYMBOLS_PER_WORD + lane
                 data |= array[row][column] << (8 * lane)
                 if column in unresolved:
                     status |= 1 << lane

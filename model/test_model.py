@@ -494,7 +494,7 @@ def test_stop_on_clean_c2(array):
     assert result.c1_words == len(errors) and result.c2_words == 0
 
 
-def test_c2_corrects_eight_lanes_of_one_word(array):
+def test_c2_corrects_every_symbol_of_one_word(array):
     errors = [(13, column) for column in range(16, 24)]
     symbols, flags = grid_with(array, errors)
     result = decode(symbols, flags, 4)

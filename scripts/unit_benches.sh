@@ -1,12 +1,20 @@
 #!/usr/bin/env bash
 # Usage: scripts/unit_benches.sh BUILD_DIR [BENCH PLUSARGS...]
 # With one argument every unit bench runs; otherwise only BENCH, with the
-# plusargs given (a bad input, for example fuse +corrupt).
+# plusargs given (a bad input, for example fuse +corrupt). LANES (4 or 8)
+# sets the lane count, UNIT_JOBS the number of benches built at once.
 set -u
 cd "$(dirname "$0")/.."
 build=$1
 shift
 mkdir -p "$build"
+
+lanes=${LANES:-4}
+parallel=${UNIT_JOBS:-4}
+if [ "$lanes" != 4 ] && [ "$lanes" != 8 ]; then
+  echo "unit benches: LANES must be 4 or 8, not $lanes"
+  exit 1
+fi
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 models="$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v
@@ -32,19 +40,30 @@ default_plusargs() {
   esac
 }
 
+# The aligner and C2 have no lane count of their own.
+lane_option() {
+  case $1 in
+    align|c2) echo "" ;;
+    *)        echo "-GLANES=$lanes" ;;
+  esac
+}
+
 # A run passes with exit status 0, a line that says it passed and no line
-# that reports a failure or an error.
+# that reports a failure or an error. The C++ is compiled without
+# optimisation, which halves the builds, and no run takes more than seconds.
 run_bench() {
   local bench=$1
   shift
   local log=$build/$bench.log
+  local start=$SECONDS
   if ! vectors "$bench"; then
     echo "unit $bench: FAIL (vectors not written)"
     return 1
   fi
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-      --top-module "${bench}_tb" --Mdir "$build/$bench" -y rtl $models "tb/unit/${bench}_tb.sv" \
-      > "$build/$bench.build.log" 2>&1; then
+  if ! verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+      $(lane_option "$bench") --top-module "${bench}_tb" --Mdir "$build/$bench" -y rtl $models \
+      "tb/unit/${bench}_tb.sv" > "$build/$bench.build.log" 2>&1; then
     echo "unit $bench: FAIL (build, see $build/$bench.build.log)"
     return 1
   fi
@@ -52,7 +71,7 @@ run_bench() {
   timeout 300 "$build/$bench/V${bench}_tb" "$@" > "$log" 2>&1 || status=$?
   if [ "$status" -eq 0 ] && grep -q -i -E "pass(ed)?\b" "$log" \
       && ! grep -q -E "FAIL|%Error|%Fatal" "$log"; then
-    echo "unit $bench: pass"
+    echo "unit $bench: pass, $((SECONDS - start)) s"
     return 0
   fi
   echo "unit $bench: FAIL (status $status, see $log)"
@@ -65,9 +84,26 @@ if [ $# -gt 0 ]; then
   exit $?
 fi
 
+# Every bench runs in the background into a result file of its own, the
+# largest build first, and the results are printed in a fixed order.
+benches="top_smoke control c1 c2 fuse align"
+for bench in $benches; do
+  while [ "$(jobs -r | wc -l)" -ge "$parallel" ]; do
+    wait -n
+  done
+  rm -f "$build/$bench.result"
+  ( run_bench "$bench" $(default_plusargs "$bench") > "$build/$bench.result" 2>&1 ) &
+done
+wait
+
 failed=0
 for bench in align fuse c1 c2 control top_smoke; do
-  run_bench "$bench" $(default_plusargs "$bench") || failed=$((failed + 1))
+  if [ -s "$build/$bench.result" ]; then
+    cat "$build/$bench.result"
+  else
+    echo "unit $bench: FAIL (no result)"
+  fi
+  grep -q "^unit $bench: pass" "$build/$bench.result" 2>/dev/null || failed=$((failed + 1))
 done
-echo "unit benches: $failed failed"
+echo "unit benches at $lanes lanes: $failed failed"
 [ "$failed" -eq 0 ]

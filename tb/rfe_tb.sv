@@ -12,6 +12,7 @@ module rfe_tb;
   localparam int SET_WORDS   = 390;
   localparam int STATUS_REGS = 18;
   localparam int STALL_LIMIT = 20000;     // core cycles without a beat or a word
+  localparam int LEAVING_WORDS = 24;      // words out before the reset of a leaving set
 
   // Inputs change this long after a rising edge, and outputs are sampled at
   // the edge itself, so that no input moves in the same time step as the clock.
@@ -305,6 +306,10 @@ module rfe_tb;
   int          lanes = 0;
   int          max_fuse_cycles = 0;
   int          max_iteration_cycles = 0;
+  string       max_iteration_set = "";
+  int          max_decode_cycles = 0;
+  int          max_decode_limit = 0;
+  string       max_decode_set = "";
 
   function automatic void expect_status(int set, logic [31:0] values [STATUS_REGS]);
     int seq;
@@ -1131,6 +1136,7 @@ module rfe_tb;
     int iterations;
     int limit;
     int words_written;
+    int decode_limit;
     string name;
     name = $sformatf("status register %h", status_address(index));
     status_reads++;
@@ -1184,18 +1190,32 @@ module rfe_tb;
           max_fuse_cycles = field;
       end
       4: begin
-        if (field < 65535 && field > iterations * 1100 * 8 / lanes + 2 * words_written + 64)
-          fail($sformatf("DECODE_CYCLES of %s is %0d for %0d iterations and %0d words written",
-                         set_label[set], field, iterations, words_written));
+        decode_limit = iterations * 1100 * 8 / lanes + 2 * words_written + 64;
+        if (field < 65535 && field > decode_limit)
+          fail($sformatf("DECODE_CYCLES of %s is %0d for %0d iterations and %0d words written, above %0d",
+                         set_label[set], field, iterations, words_written, decode_limit));
         if (field + 2 < iterations * 512 * 8 / lanes)
           fail($sformatf("DECODE_CYCLES of %s is %0d, below one C1 read pass per iteration", set_label[set], field));
+        if (field * max_decode_limit >= max_decode_cycles * decode_limit) begin
+          max_decode_cycles = field;
+          max_decode_limit = decode_limit;
+          max_decode_set = set_label[set];
+        end
       end
-      // iteration budget (R1)
+      // Iteration budget (R1). The register has already taken off two cycles
+      // for each word written in its iteration, so the budget applies as it
+      // stands. Every iteration reads the whole array in C1, so the largest
+      // count falls short of one C1 read pass by at most two per word written.
       5: begin
         if (field > 1100 * 8 / lanes)
           fail($sformatf("ITER_CYCLES of %s is %0d, above %0d at %0d lanes", set_label[set], field, 1100 * 8 / lanes, lanes));
-        if (field > max_iteration_cycles)
+        if (field + 2 * words_written + 4 < 512 * 8 / lanes)
+          fail($sformatf("ITER_CYCLES of %s is %0d with %0d words written, below one C1 read pass at %0d lanes",
+                         set_label[set], field, words_written, lanes));
+        if (field > max_iteration_cycles) begin
           max_iteration_cycles = field;
+          max_iteration_set = set_label[set];
+        end
       end
       default: begin
         // the counters of a pass outside the mask are 0
@@ -1689,6 +1709,8 @@ module rfe_tb;
       expect_read(status_address(i), 32'd0, "status before any set");
 
     // the enable bit holds off a set that has not opened, never one that has
+    poll_on = 1'b1;
+    status_coverage = 1'b1;
     program_config(32'd0, FUSION_RESET, DECODE_RESET);
     settle_config();
     z1 = append_zero_set(4'b0001, 4, 2, "enable set 1");
@@ -1750,9 +1772,9 @@ module rfe_tb;
     reg_write(ADDRESS_FUSION, {config_fusion[31:3], 3'd1});
     wait_until_accepted(junk, 1100);
     last_progress = core_cycle;
-    while (set_words_out[leaving] == 0 && !failed && core_cycle - last_progress < STALL_LIMIT)
+    while (set_words_out[leaving] < LEAVING_WORDS && !failed && core_cycle - last_progress < STALL_LIMIT)
       @(posedge clk_core);
-    if (set_words_out[leaving] == 0 || set_words_out[leaving] >= SET_WORDS)
+    if (set_words_out[leaving] < LEAVING_WORDS || set_words_out[leaving] >= SET_WORDS)
       fail("bench could not place the core reset while the first set leaves");
     $display("%0t: core reset with %s at word %0d and the next set at beat %0d", $time,
              set_label[leaving], set_words_out[leaving], set_accepted[junk]);
@@ -1802,7 +1824,7 @@ module rfe_tb;
       leaving = append_built_set(4'b0001, 0, $sformatf("set in C1 at core reset %0d", n + 3));
       beat_limit = beat_tail;
       wait_until_accepted(leaving, 512);
-      repeat (700 + 81 * n) @(posedge clk_core);
+      repeat (700 * 8 / lanes + 81 * n) @(posedge clk_core);
       if (set_words_out[leaving] != 0)
         fail($sformatf("bench could not place core reset %0d: the set had started to leave", n + 3));
       core_reset_assert();
@@ -1812,7 +1834,38 @@ module rfe_tb;
     build_row_errors(2);
     void'(append_built_set(4'b0001, 0, "set after the resets in C1"));
     beat_limit = beat_tail;
+    wait_sets_done();
+
+    // A reset just after the first word of a set has left. Its status was
+    // taken when its decoding ended, so the register file must show it once
+    // the core has sent it again.
+    leaving = append_zero_set(4'b0001, 4, int'(config_fusion[2:0]), "set reset after its first word");
+    beat_limit = beat_tail;
+    last_progress = core_cycle;
+    while (set_words_out[leaving] == 0 && !failed && core_cycle - last_progress < STALL_LIMIT)
+      @(posedge clk_core);
+    if (set_words_out[leaving] == 0 || set_words_out[leaving] >= SET_WORDS)
+      fail("bench could not place the core reset after the first word");
+    $display("%0t: core reset with %s at word %0d", $time, set_label[leaving], set_words_out[leaving]);
+    core_reset_assert();
+    repeat (4) @(posedge clk_core);
+    core_reset_release();
+    wait_status(set_seq[leaving], "after a core reset at the first word");
+    void'(append_zero_set(4'b0001, 4, int'(config_fusion[2:0]), "set after the reset at the first word"));
+    beat_limit = beat_tail;
     finish_traffic();
+  endtask
+
+  // Reads SET_STATUS until it shows the sequence, for 64 reads at most.
+  task automatic wait_status(int seq, string context_text);
+    logic [31:0] value;
+    for (int k = 0; k < 64; k++) begin
+      reg_read(ADDRESS_STATUS, value);
+      if (int'(value[31:24]) == seq)
+        break;
+    end
+    if (value !== status_expected[seq][0])
+      fail($sformatf("SET_STATUS %s reads %h, expected %h", context_text, value, status_expected[seq][0]));
   endtask
 
   // One pass at reliability 15 with wrong symbols in count words of every row.
@@ -2006,6 +2059,10 @@ module rfe_tb;
     if (!failed) begin
       $display("%s: %0d sets, %0d words, %0d beats, %0d register accesses, %0d status reads, %0d core cycles",
                test_name, set_count, words_total, beats_accepted, reg_accesses, status_reads, core_cycle);
+      if (max_iteration_set != "")
+        $display("%s at %0d lanes: ITER_CYCLES at most %0d of %0d (%s), DECODE_CYCLES nearest its bound %0d of %0d (%s)",
+                 test_name, lanes, max_iteration_cycles, 1100 * 8 / lanes, max_iteration_set,
+                 max_decode_cycles, max_decode_limit, max_decode_set);
       $display("BENCH PASS");
       $finish;
     end

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module c1_tb;
+module c1_tb #(
+  parameter int LANES = 4
+);
 
   localparam WORDS          = 512;
   localparam SCENARIO_WORDS = 4 + 3 * WORDS;
@@ -34,7 +36,7 @@ module c1_tb;
   wire          done;
 
   rfe_c1 #(
-    .LANES (8)
+    .LANES (LANES)
   ) dut (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -163,9 +165,10 @@ module c1_tb;
           if (row_reads == 1)
             first_row_read = cycle;
           last_row_read = cycle;
-          if (address[3:0] == 4'd15)
-            last_read[address[8:4]] = cycle;
         end
+        // at 4 lanes a word is read twice, and the row ends with the second read
+        if (address[3:0] == 4'd15 && reads[address] == 8 / LANES - 1)
+          last_read[address[8:4]] = cycle;
         reads[address]++;
       end
 
@@ -230,6 +233,13 @@ module c1_tb;
       bad++;
     end
     for (int a = 0; a < WORDS; a++) begin
+      // every correction reads its word once more before the write
+      if (reads[a] != 8 / LANES + writes[a]) begin
+        if (bad < 8)
+          $display("error: pass %0d: word %0d read %0d times and written %0d times at %0d lanes", number, a,
+                   reads[a], writes[a], LANES);
+        bad++;
+      end
       if (bank_symbols[a] !== vectors[base + 4 + 2 * WORDS + a]) begin
         if (bad < 8)
           $display("error: pass %0d: word %0d (row %0d) is %h, expected %h", number, a, a / 16,
@@ -352,7 +362,7 @@ module c1_tb;
       $display("last read to first write, corrected rows: %0d to %0d cycles", least_write, worst_write);
     $display("last read to rows_done, any row: at most %0d cycles", worst_done);
     $display("last read of row 31 to rows_done = 32: at most %0d cycles", worst_tail);
-    $display("%0d passed, %0d failed", passes_ok, passes_bad);
+    $display("%0d lanes: %0d passed, %0d failed", LANES, passes_ok, passes_bad);
     if (passes_bad != 0 || passes_ok != scenarios)
       $fatal(1, "c1 bench failed");
     $finish;

@@ -35,6 +35,7 @@ module c2_tb;
   logic [15:0]  words_written;
   logic         done;
 
+  // The block builds C2 with 8 lanes at either lane count.
   rfe_c2 #(.LANES(8)) dut (
     .clk            (clk),
     .rst_n          (rst_n),

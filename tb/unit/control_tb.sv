@@ -1,7 +1,11 @@
 // Bench of the control units with stand-in fusion and decoders.
 `timescale 1ns/1ps
 
-module control_tb;
+module control_tb #(
+  parameter int LANES = 4
+);
+
+  localparam logic [31:0] IDENTITY = {24'h5246_01, 8'(LANES)};
 
   // CLOCKS AND RESETS
   logic clk_core = 1'b0;
@@ -225,7 +229,7 @@ module control_tb;
     .cd_valid, .cd_ready, .cd_data, .cd_status
   );
 
-  rfe_regs #(.LANES (8)) u_regs (
+  rfe_regs #(.LANES (LANES)) u_regs (
     .clk_reg, .rst_reg_n, .clk_core, .rst_core_n,
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata,
     .config_valid, .config_enable, .config_threshold, .config_split, .config_limit,
@@ -690,7 +694,7 @@ module control_tb;
     rst_core_n = 1'b1;
 
     // defaults, identity and clamping
-    reg_expect(8'h00, 32'h5246_0108);
+    reg_expect(8'h00, IDENTITY);
     reg_expect(8'h01, 32'h0000_0001);
     reg_expect(8'h02, 32'h0000_0402);
     reg_expect(8'h03, 32'h0000_0004);
@@ -705,7 +709,7 @@ module control_tb;
     reg_write(8'h02, 32'hffff_ffff);
     reg_expect(8'h02, 32'h0000_3f07);
     reg_write(8'h00, 32'h0000_0000);
-    reg_expect(8'h00, 32'h5246_0108);
+    reg_expect(8'h00, IDENTITY);
     reg_write(8'h01, 32'h0000_0000);
     reg_expect(8'h01, 32'h0000_0000);
     repeat (80) @(posedge clk_core);

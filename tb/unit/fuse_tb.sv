@@ -1,9 +1,12 @@
 `timescale 1ns / 1ps
 
-module fuse_tb;
+module fuse_tb #(
+  parameter int LANES = 4
+);
 
-  localparam SETS     = 12;
-  localparam WATCHDOG = 200000;
+  localparam SETS        = 12;
+  localparam WATCHDOG    = 200000;
+  localparam FUSE_CYCLES = 512 * 8 / LANES;
 
   // CLOCK AND RESET
   reg clk = 1'b0;
@@ -50,7 +53,9 @@ module fuse_tb;
   reg  [63:0]  load_symbols = 64'd0;
   reg  [31:0]  load_reliability = 32'd0;
 
-  rfe_fuse u_fuse (
+  rfe_fuse #(
+    .LANES (LANES)
+  ) u_fuse (
     .clk                (clk),
     .rst_n              (rst_n),
     .set_ready          (set_ready),
@@ -129,6 +134,8 @@ module fuse_tb;
   reg [11:0] expected [0:4095];
   reg        read_history_valid [0:5];
   reg [8:0]  read_history_address [0:5];
+  bit        symbol_written [0:4095];
+  integer    set_symbols = 0;
 
   task automatic fail(input string message);
     errors = errors + 1;
@@ -268,12 +275,21 @@ module fuse_tb;
         if (fill_address !== read_history_address[4]) begin
           fail($sformatf("write to %0d, but the read 5 cycles back was %0d", fill_address, read_history_address[4]));
         end
-        if (fill_lanes !== 8'hFF) begin
-          fail($sformatf("fill_lanes %h", fill_lanes));
+        // at 4 lanes each word is written as two halves, lower half first
+        if (LANES == 8 ? fill_lanes !== 8'hFF : fill_lanes !== (writes % 2 == 1 ? 8'h0F : 8'hF0)) begin
+          fail($sformatf("fill_lanes %h at write %0d", fill_lanes, writes));
         end
         for (int lane = 0; lane < 8; lane++) begin
           automatic reg [11:0] want = expected[8*fill_address+lane] ^ {11'd0, corrupt && fill_address == 9'd300 && lane == 5};
           automatic reg [11:0] got = {fill_map[4*lane+:4], fill_symbols[8*lane+:8]};
+          if (!fill_lanes[lane]) begin
+            continue;
+          end
+          if (symbol_written[8*fill_address+lane]) begin
+            fail($sformatf("set %0d word %0d lane %0d written twice", set_number, fill_address, lane));
+          end
+          symbol_written[8*fill_address+lane] = 1'b1;
+          set_symbols = set_symbols + 1;
           words_checked = words_checked + 1;
           flagged = flagged + want[11];
           empty_symbols = empty_symbols + (want[10:0] == 11'd0 && want[11]);
@@ -292,11 +308,14 @@ module fuse_tb;
             record_dropped !== set_dropped || record_ignored !== set_ignored) begin
           fail("set record at fill_done differs from the aligner's");
         end
-        if (record_fuse_cycles !== 16'd512) begin
-          fail($sformatf("fusion cycle count %0d", record_fuse_cycles));
+        if (record_fuse_cycles !== 16'(FUSE_CYCLES)) begin
+          fail($sformatf("fusion cycle count %0d, expected %0d", record_fuse_cycles, FUSE_CYCLES));
         end
-        if (writes != 512 * (set_number + 1)) begin
+        if (writes != FUSE_CYCLES * (set_number + 1)) begin
           fail($sformatf("fill_done after %0d writes", writes));
+        end
+        if (set_symbols != 4096) begin
+          fail($sformatf("set %0d: %0d of 4096 symbols written", set_number, set_symbols));
         end
       end
     end
@@ -343,7 +362,9 @@ module fuse_tb;
       set_ignored   = {$urandom, $urandom};
       for (position = 0; position < 4096; position = position + 1) begin
         expected[position] = fuse_symbol(position);
+        symbol_written[position] = 1'b0;
       end
+      set_symbols = 0;
 
       set_ready = 1'b1;
       wait_cycles = 0;
@@ -403,7 +424,7 @@ module fuse_tb;
       fail($sformatf("pulses per set: set_taken %0d, stores_free %0d, fill_done %0d for %0d sets",
                      taken_pulses, free_pulses, done_pulses, SETS));
     end
-    if (read_cycles != 512 * SETS) begin
+    if (read_cycles != FUSE_CYCLES * SETS) begin
       fail($sformatf("%0d read cycles for %0d sets", read_cycles, SETS));
     end
     for (number = 0; number < 8; number = number + 1) begin
@@ -420,8 +441,8 @@ module fuse_tb;
              confidence_seen[7]);
     $display("fuse_tb: %0d flags by split margin alone, %0d reliability ties, %0d majorities below the other sum",
              split_flags, reliability_ties, weak_majorities);
-    $display("fuse_tb: %0d sets, %0d symbols compared, %0d flagged, %0d with no voter, %0d majority wins, %0d cycles",
-             SETS, words_checked, flagged, empty_symbols, majority_wins, cycles);
+    $display("fuse_tb: %0d lanes, %0d sets, %0d symbols compared, %0d flagged, %0d with no voter, %0d majority wins, %0d cycles",
+             LANES, SETS, words_checked, flagged, empty_symbols, majority_wins, cycles);
     if (errors != 0) begin
       $fatal(1, "fuse_tb: FAIL with %0d errors", errors);
     end

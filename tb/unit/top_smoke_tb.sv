@@ -1,7 +1,13 @@
 // Smoke run of the whole block: two one-pass sets in, 390 words each out.
 `timescale 1ns/1ps
 
-module top_smoke_tb;
+module top_smoke_tb #(
+  parameter int LANES = 4
+);
+
+  localparam logic [31:0] IDENTITY  = {24'h5246_01, 8'(LANES)};
+  localparam int          FUSION    = 512 * 8 / LANES;
+  localparam int          ITERATION = 1100 * 8 / LANES;
 
   // CLOCKS AND RESETS
   logic clk_core = 1'b0;
@@ -41,7 +47,7 @@ module top_smoke_tb;
   logic [31:0] reg_rdata;
   logic [7:0]  scan_out;
 
-  rfe #(.LANES (8)) u_rfe (
+  rfe #(.LANES (LANES)) u_rfe (
     .clk_core, .rst_core_n, .clk_reg, .rst_reg_n,
     .rc_valid, .rc_ready, .rc_data, .rc_rel, .rc_anchor, .rc_pass,
     .rc_first, .rc_last, .rc_final,
@@ -278,7 +284,7 @@ module top_smoke_tb;
     reg_expect(8'h10, {number, set_status[23:0]});
     reg_expect(8'h11, {number, 8'd0, c1_words});
     reg_expect(8'h12, {number, 8'd0, c2_words});
-    reg_expect(8'h13, {number, 24'h00_0200});
+    reg_expect(8'h13, {number, 8'd0, 16'(FUSION)});
     for (int p = 0; p < 4; p++) begin
       reg_expect(8'h18 + 8'(p), {number, 24'd0});
       reg_expect(8'h1c + 8'(p), {number, 24'd0});
@@ -288,7 +294,7 @@ module top_smoke_tb;
     $display("set %0d: decode cycles %0d", number, value[15:0]);
     reg_access(1'b0, 8'h15, 32'd0, value);
     $display("set %0d: largest iteration %0d cycles", number, value[15:0]);
-    if (value[31:24] != number || value[15:0] > 16'd1100) begin
+    if (value[31:24] != number || value[15:0] > 16'(ITERATION)) begin
       fail($sformatf("iteration cycles %h", value));
     end
   endtask
@@ -315,7 +321,7 @@ module top_smoke_tb;
     rst_reg_n  = 1'b1;
     rst_core_n = 1'b1;
 
-    reg_expect(8'h00, 32'h5246_0108);
+    reg_expect(8'h00, IDENTITY);
     send_pass(0);
     check_status(8'd1, 32'h0000_0091, 16'd0, 16'd0);
 
