@@ -27,7 +27,7 @@ export SDC_FILE := $(FUNC_SDC)
 
 THREADS ?= 8
 
-.PHONY: signoff ci model bench unit unit-case views early synth floorplan pdn place cts route repair final gds east-pins ci-flow equiv picture layout-picture floorplan-picture floorplan-picture-cases check-floorplan check-floorplan-cases ci-flow-cases clock-report clock-report-case FORCE
+.PHONY: signoff ci model bench unit unit-case views early synth floorplan pdn place cts route repair final gds ci-flow equiv picture layout-picture floorplan-picture floorplan-picture-cases check-floorplan check-floorplan-cases ci-flow-cases clock-report clock-report-case FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -105,24 +105,6 @@ $(BUILD)/6_final.gds: $(BUILD)/6_gds.sum
 	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_LIBRARIES)" \
 	  2>&1 | tee $(BUILD)/logs/6_gds.log
 	test -s $@
-
-# HAND-OFF VIEWS
-# Each timing model is written in a session of its own corner.
-views: $(BUILD)/6_final.gds
-	mkdir -p $(BUILD)/views
-	VIEW_CORNER=slow $(ROUTER) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_slow.log
-	VIEW_CORNER=fast $(ROUTER) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_fast.log
-	cp $(BUILD)/6_final.gds $(BUILD)/views/rfe.gds
-	cp $(BUILD)/6_final.v $(BUILD)/views/rfe.v
-	cp $(BUILD)/6_final.spef $(BUILD)/views/rfe.spef
-	cp constraints/func.sdc constraints/shift.sdc $(BUILD)/views/
-	test -s $(BUILD)/views/rfe.lef && test -s $(BUILD)/views/rfe_slow.lib && test -s $(BUILD)/views/rfe_fast.lib
-
-# EAST PIN PLAN
-# The ECO's pin plan and final budgets, timed on the routed base database.
-east-pins: $(BUILD)/6_final.odb
-	$(ROUTER) flow/east_pins.tcl 2>&1 | tee $(BUILD)/logs/east_pins.log
-	grep -q "^east:" $(BUILD)/east/budgets.rpt
 
 # CLOCK TREE REPORT
 # Insertion delay and skew of clk_core, on the tree or on the final layout.
@@ -351,8 +333,114 @@ scan-shift-cases: scan-shift
 signoff: $(BUILD)/6_final.gds
 	signoff run signoff/rfe.toml --out build/signoff/rfe
 	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(BUILD)/6_final.def CLOCK_SPEF=$(BUILD)/6_final.spef
-	$(MAKE) --no-print-directory east-pins
-	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) --no-print-directory tb-xcheck
 	$(MAKE) --no-print-directory mutants-own
+	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory views
+
+# ECO
+# The corrected-data bus moves from the north edge to the east edge on a copy
+# of the base's final database, which stays as built. Each stage writes its
+# own database into ECO_BUILD.
+ECO_BUILD ?= build/rfe_eco
+ECO_FUNC_SDC := constraints/eco_func.sdc
+ECO_FLOW := $(LATE_FLOW) eco/settings.tcl eco/common.tcl
+ROUTER_THREADS ?=
+ECO_ENV = BUILD_DIR=$(ECO_BUILD) BASE_DIR=$(BUILD) SDC_FILE=$(ECO_FUNC_SDC) ROUTER_THREADS=$(ROUTER_THREADS)
+
+.PHONY: eco eco-pins eco-repair eco-final eco-gds eco-budget-case eco-equiv eco-clock-tree signoff-eco views views-base views-eco
+
+eco: $(ECO_BUILD)/6_final.gds
+	$(MAKE) --no-print-directory eco-equiv
+eco-pins: $(ECO_BUILD)/eco_pins.odb
+eco-repair: $(ECO_BUILD)/eco_repair.odb
+eco-final: $(ECO_BUILD)/6_final.odb
+eco-gds: $(ECO_BUILD)/6_final.gds
+
+$(ECO_BUILD)/%.sum: FORCE
+	@mkdir -p $(@D)/reports $(@D)/logs
+	@{ echo "LANES=$(LANES)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_BUILD)/eco_pins.sum: $(BUILD)/6_final.odb $(ECO_FLOW) $(ECO_FUNC_SDC) eco/pins.tcl
+$(ECO_BUILD)/eco_repair.sum: $(ECO_BUILD)/eco_pins.odb $(ECO_FLOW) $(ECO_FUNC_SDC) eco/repair.tcl
+$(ECO_BUILD)/6_final.sum: $(ECO_BUILD)/eco_repair.odb $(ECO_FLOW) $(ECO_FUNC_SDC) eco/final.tcl
+$(ECO_BUILD)/6_gds.sum: $(ECO_BUILD)/6_final.odb flow/gds.py $(GDS_LIBRARIES)
+
+$(ECO_BUILD)/eco_pins.odb: $(ECO_BUILD)/eco_pins.sum
+	rm -f $@
+	$(ECO_ENV) $(ROUTER) eco/pins.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_pins.log
+
+$(ECO_BUILD)/eco_repair.odb: $(ECO_BUILD)/eco_repair.sum
+	rm -f $@
+	$(ECO_ENV) $(ROUTER) eco/repair.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_repair.log
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.sum
+	rm -f $@
+	$(ECO_ENV) $(ROUTER) eco/final.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_final.log
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_gds.sum
+	rm -f $@
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(ECO_BUILD)/6_final.def -rd out_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_LIBRARIES)" \
+	  2>&1 | tee $(ECO_BUILD)/logs/6_gds.log
+	test -s $@
+
+# The case lowers one cd_* budget below its final value, which must stop the
+# ECO before it changes anything.
+eco-budget-case:
+	@mkdir -p $(ECO_BUILD)/cases/logs
+	@expect=$$(sed -n '1s/^# expect: //p' tests/cases/eco_short_budget.sdc); \
+	if BUILD_DIR=$(ECO_BUILD)/cases BASE_DIR=$(BUILD) SDC_FILE=tests/cases/eco_short_budget.sdc ROUTER_THREADS=$(ROUTER_THREADS) \
+	    $(ROUTER) eco/pins.tcl > $(ECO_BUILD)/cases/logs/eco_short_budget.log 2>&1; then \
+	  echo "eco-budget-case: a 3.3 ns budget passed"; exit 1; \
+	elif ! grep -qF "$$expect" $(ECO_BUILD)/cases/logs/eco_short_budget.log; then \
+	  echo "eco-budget-case: failed without '$$expect'"; exit 1; \
+	else \
+	  echo "eco-budget-case: failed with '$$expect'"; \
+	fi
+
+# The ECO's netlist against the frozen RTL, with the base's synthesis stages
+# as hints where the base build has them. It runs on the built netlist.
+eco-equiv:
+	rm -rf $(ECO_BUILD)/synth_stages
+	if [ -d $(BUILD)/synth_stages ]; then cp -r $(BUILD)/synth_stages $(ECO_BUILD)/; fi
+	$(EQUIV) $(ECO_BUILD)/6_final.v $(ECO_BUILD) $(EQUIV_WALL_S) $(LANES) $(RTL) 2>&1 | tee $(ECO_BUILD)/logs/equiv.log
+
+# Every clock buffer, clock gate and clock sink of the ECO's final layout
+# against the base's.
+eco-clock-tree:
+	BASE_DEF=$(BUILD)/6_final.def ECO_DEF=$(ECO_BUILD)/6_final.def $(OPENROAD) scripts/clock_compare.tcl \
+	  2>&1 | tee $(ECO_BUILD)/logs/clock_compare.log
+
+# The ECO's sign-off run and the project's own checks on its final layout.
+signoff-eco: eco
+	signoff run signoff/rfe_eco.toml --out build/signoff/rfe_eco
+	$(MAKE) --no-print-directory eco-clock-tree
+	DEF_FILE=$(ECO_BUILD)/6_final.def SPEF_FILE=$(ECO_BUILD)/6_final.spef $(OPENROAD) scripts/clock_report.tcl \
+	  2>&1 | tee $(ECO_BUILD)/logs/clock_report.log
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_BUILD)/6_final.v SCAN_BUILD=build/scan_eco
+
+# HAND-OFF VIEWS
+# Each revision's views come from its own final database and constraints, and
+# each timing model is written in a session of its own corner.
+define hand_off_views
+	mkdir -p $(1)/views $(1)/logs
+	BUILD_DIR=$(1) SDC_FILE=$(2) ROUTER_THREADS=$(ROUTER_THREADS) VIEW_CORNER=slow $(ROUTER) flow/views.tcl 2>&1 | tee $(1)/logs/views_slow.log
+	BUILD_DIR=$(1) SDC_FILE=$(2) ROUTER_THREADS=$(ROUTER_THREADS) VIEW_CORNER=fast $(ROUTER) flow/views.tcl 2>&1 | tee $(1)/logs/views_fast.log
+	cp $(1)/6_final.gds $(1)/views/rfe.gds
+	cp $(1)/6_final.v $(1)/views/rfe.v
+	cp $(1)/6_final.spef $(1)/views/rfe.spef
+	cp $(2) $(1)/views/func.sdc
+	cp $(3) $(1)/views/shift.sdc
+	test -s $(1)/views/rfe.lef && test -s $(1)/views/rfe_slow.lib && test -s $(1)/views/rfe_fast.lib
+endef
+
+views: views-base views-eco
+
+views-base: $(BUILD)/6_final.gds
+	$(call hand_off_views,$(BUILD),$(FUNC_SDC),constraints/shift.sdc)
+
+views-eco: $(ECO_BUILD)/6_final.gds
+	$(call hand_off_views,$(ECO_BUILD),$(ECO_FUNC_SDC),constraints/eco_shift.sdc)

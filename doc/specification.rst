@@ -533,6 +533,32 @@ RTL. The clock buffers, clock gates, sink assignments, SRAMs and outline stay
 as placed, and at most 4% of the standard cells are added or moved. The
 ``cd_*`` registers may move, on their own leaf buffers.
 
+The pin order, pitch, layer and span are given in the Markdorf-RFE
+integration notes (section Corrected-data pins, ECO). The ECO starts from the
+base's final routed database and works in three stages, each of which saves
+its database:
+
+* Pins: the 74 pins move to the east edge, and each ``cd_*`` port buffer moves
+  to the row level with its pin. Every other cell is locked while the buffers
+  are legalized, and only the nets of the moved buffers are routed again.
+* Repair: on extracted wires, slew, capacitance, setup and hold are repaired
+  as in the base, with unchanged cells locked and the clock tree out of reach,
+  for as long as a miss remains (three rounds at most).
+* Final: placement, supply and antenna checks, then the final database, DEF,
+  netlist and SPEF. The GDS is merged as for the base.
+
+Disturbance
+~~~~~~~~~~~
+
+We count the standard cells that have a logic function: gates, buffers,
+inverters, flip-flops, clock gates and tie cells. Fill cells, antenna diodes
+and the SRAMs are not counted, because fill is placed afresh after every
+change and neither fill nor a diode takes part in the logic. A counted cell is
+disturbed when the ECO adds it, removes it, moves it (location or
+orientation) or gives it another master, all by instance name against the
+base's final layout. A cell that is both moved and resized counts twice. The
+disturbed cells must be at most 4% of the base's counted cells.
+
 Unit boundaries
 ---------------
 

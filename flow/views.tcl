@@ -2,6 +2,9 @@ source flow/settings.tcl
 set build_dir $::env(BUILD_DIR)
 set corner $::env(VIEW_CORNER)
 set views_dir $build_dir/views
+if {[info exists ::env(ROUTER_THREADS)] && $::env(ROUTER_THREADS) ne ""} {
+  set thread_count $::env(ROUTER_THREADS)
+}
 set_thread_count $thread_count
 file mkdir $views_dir
 

@@ -1,0 +1,90 @@
+# CLOCKS
+create_clock -name clk_core -period 8.333 [get_ports clk_core]
+create_clock -name clk_reg -period 20.0 [get_ports clk_reg]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Functional mode: scan shift and the reset bypass are off.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# PORT DRIVERS AND LOADS
+# The hand-off timing views are written without the drivers, because the
+# top's own cells drive the ports there.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.020 [all_outputs]
+
+# READ CHANNEL (clk_core)
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set rc_inputs [get_ports {rc_valid rc_data[*] rc_rel[*] rc_anchor[*] rc_pass[*] rc_first rc_last rc_final}]
+set_input_delay {*}$core_clock -max 4.2 $rc_inputs
+set_input_delay {*}$core_clock -min 0.0 $rc_inputs
+set_output_delay {*}$core_clock -max 3.3 [get_ports rc_ready]
+set_output_delay {*}$core_clock -min 0.0 [get_ports rc_ready]
+
+# CORRECTED DATA (clk_core)
+# The bus leaves on the east edge with the final 4.0 ns budget. cd_ready drives
+# the load enables of the output and skid registers through one gate, because
+# the sender must see the ready of the same cycle.
+set_input_delay {*}$core_clock -max 4.0 [get_ports cd_ready]
+set_input_delay {*}$core_clock -min 0.0 [get_ports cd_ready]
+set cd_outputs [get_ports {cd_valid cd_data[*] cd_status[*]}]
+set_output_delay {*}$core_clock -max 4.0 $cd_outputs
+set_output_delay {*}$core_clock -min 0.0 $cd_outputs
+
+# REGISTER PORT (clk_reg)
+set reg_clock [at_mean_arrival clk_reg]
+set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$reg_clock -max 9.0 $reg_inputs
+set_input_delay {*}$reg_clock -min 0.0 $reg_inputs
+set_output_delay {*}$reg_clock -max 9.0 $reg_outputs
+set_output_delay {*}$reg_clock -min 0.0 $reg_outputs
+
+# SCAN PORTS
+# Chain 0 holds the clk_reg registers and chains 1 to 7 the clk_core registers.
+set scan_reg_inputs [get_ports {scan_in[0]}]
+set scan_reg_outputs [get_ports {scan_out[0]}]
+set scan_core_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set scan_core_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$reg_clock -max 10.0 $scan_reg_inputs
+set_input_delay {*}$reg_clock -min 0.0 $scan_reg_inputs
+set_output_delay {*}$reg_clock -max 10.0 $scan_reg_outputs
+set_output_delay {*}$reg_clock -min 0.0 $scan_reg_outputs
+set_input_delay {*}$core_clock -max 10.0 $scan_core_inputs
+set_input_delay {*}$core_clock -min 0.0 $scan_core_inputs
+set_output_delay {*}$core_clock -max 10.0 $scan_core_outputs
+set_output_delay {*}$core_clock -min 0.0 $scan_core_outputs
+
+# The chains carry no data while scan_en is held at 0, and their setup is
+# timed in the shift mode. Hold stays timed here.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
+# CROSSINGS
+# Every path between the asynchronous clocks ends in a two-flop synchronizer or
+# in a held register that a synchronized request qualifies. Bound the wire and
+# logic delay instead of timing against unrelated edges, and drop the hold check.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# RESETS
+# Resets are asserted asynchronously and reach only the reset synchronizers'
+# clear pins here. Bound them like a crossing, since they have no clock.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]

@@ -1,0 +1,78 @@
+# CLOCKS
+# Both clocks come from the tester at 25 MHz while the chains shift.
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+create_clock -name clk_reg -period 40.0 [get_ports clk_reg]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Shift mode: every flop takes its scan input, the clock gates are open and the
+# reset synchronizers are bypassed.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# SCAN PORTS
+# Chain 0 holds the clk_reg registers and chains 1 to 7 the clk_core registers.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set reg_clock [at_mean_arrival clk_reg]
+set scan_reg_inputs [get_ports {scan_in[0]}]
+set scan_reg_outputs [get_ports {scan_out[0]}]
+set scan_core_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set scan_core_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$reg_clock -max 10.0 $scan_reg_inputs
+set_input_delay {*}$reg_clock -min 0.0 $scan_reg_inputs
+set_output_delay {*}$reg_clock -max 10.0 $scan_reg_outputs
+set_output_delay {*}$reg_clock -min 0.0 $scan_reg_outputs
+set_input_delay {*}$core_clock -max 10.0 $scan_core_inputs
+set_input_delay {*}$core_clock -min 0.0 $scan_core_inputs
+set_output_delay {*}$core_clock -max 10.0 $scan_core_outputs
+set_output_delay {*}$core_clock -min 0.0 $scan_core_outputs
+
+# FUNCTIONAL PORTS
+# The functional ports keep their final budgets at the shift clock, so that
+# every port path stays timed in this mode.
+set rc_inputs [get_ports {rc_valid rc_data[*] rc_rel[*] rc_anchor[*] rc_pass[*] rc_first rc_last rc_final}]
+set_input_delay {*}$core_clock -max 4.2 $rc_inputs
+set_input_delay {*}$core_clock -min 0.0 $rc_inputs
+set_output_delay {*}$core_clock -max 3.3 [get_ports rc_ready]
+set_output_delay {*}$core_clock -min 0.0 [get_ports rc_ready]
+set cd_inputs [get_ports cd_ready]
+set cd_outputs [get_ports {cd_valid cd_data[*] cd_status[*]}]
+set_input_delay {*}$core_clock -max 4.0 $cd_inputs
+set_input_delay {*}$core_clock -min 0.0 $cd_inputs
+set_output_delay {*}$core_clock -max 4.0 $cd_outputs
+set_output_delay {*}$core_clock -min 0.0 $cd_outputs
+set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$reg_clock -max 9.0 $reg_inputs
+set_input_delay {*}$reg_clock -min 0.0 $reg_inputs
+set_output_delay {*}$reg_clock -max 9.0 $reg_outputs
+set_output_delay {*}$reg_clock -min 0.0 $reg_outputs
+
+# CROSSINGS
+# No chain mixes the clocks, so only the functional crossings join them. They
+# keep the bound of the functional mode and lose the hold check.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# RESETS
+# With the synchronizers bypassed the resets reach every flop's clear pin. The
+# tester holds them still while shifting, so they are bounded like a crossing.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]

@@ -1,0 +1,30 @@
+source flow/corners.tcl
+source eco/settings.tcl
+source eco/common.tcl
+read_db $build_dir/eco_repair.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+source $wire_rc_script
+source $build_dir/base_cells.tcl
+check_final_budgets
+
+# CHECKS
+check_placement -verbose
+global_connect
+check_supplies $power_net $ground_net
+check_antennas -report_file $build_dir/reports/6_antenna.rpt
+
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+
+# TIMING
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef -corner slow $build_dir/6_final.spef
+read_spef -corner fast $build_dir/6_final.spef
+set stage final
+source flow/report_stage.tcl
+report_budgets final
+report_disturbance final $base_cells

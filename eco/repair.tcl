@@ -1,0 +1,74 @@
+source flow/corners.tcl
+source eco/settings.tcl
+source eco/common.tcl
+read_db $build_dir/eco_pins.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+source $wire_rc_script
+set_dont_use $place_dont_use
+source $build_dir/base_cells.tcl
+hold_clock_tree
+
+# EXTRACTED WIRES
+# The moved bus is repaired on extracted wires as the base was, but only new
+# and resized cells may move, and the clock tree stays as built.
+proc extract_round {round} {
+  global build_dir platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco_repair_$round.spef
+  read_spef -corner slow $build_dir/eco_repair_$round.spef
+  read_spef -corner fast $build_dir/eco_repair_$round.spef
+}
+
+proc repair_round {round} {
+  global build_dir extracted_margin hold_margin detail_max_displacement fill_cells power_net ground_net
+  global min_signal_layer max_signal_layer layer_adjustments thread_count
+  set before [snapshot]
+
+  remove_fillers
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  repair_design -slew_margin $extracted_margin -cap_margin $extracted_margin
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  legalize_changed $before $detail_max_displacement
+  puts "eco repair round $round: [unroute_changed $before] nets routed again"
+  global_route -end_incremental
+
+  filler_placement $fill_cells
+  global_connect
+  check_supplies $power_net $ground_net
+  check_placement -verbose
+  set_thread_count $thread_count
+  detailed_route -output_drc $build_dir/reports/eco_repair_drc.rpt -verbose 1 -spread_off_track
+}
+
+# ROUNDS
+for {set round 0} {$round <= $eco_repair_rounds} {incr round} {
+  extract_round $round
+  set stage eco_repair$round
+  source flow/report_stage.tcl
+  report_budgets repair$round
+  report_disturbance repair$round $base_cells
+  # SRAM outputs carry a capacitance limit of 0 in the flow's view of the
+  # 512x64 macro, which no repair can meet, so they are left out of the count.
+  sta::with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+  set misses 0
+  foreach line [split $limits "\n"] {
+    if {[string match *VIOLATED* $line] && ![string match *u_macro/* $line]} { incr misses }
+  }
+  set hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
+  set setup [worst_slack -max -corner slow]
+  puts [format "eco repair round %d: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" $round $setup $hold $misses]
+  if {$setup >= 0 && $hold >= $hold_floor && $misses == 0} break
+  if {$round == $eco_repair_rounds} {
+    puts "eco repair: misses remain after $eco_repair_rounds rounds"
+    break
+  }
+  repair_round [expr {$round + 1}]
+}
+
+write_db $build_dir/eco_repair.odb
