@@ -14,6 +14,7 @@ SIMULATOR := $(SIMULATOR_TOOL) sim
 EQUIV_TOOL := eqcheck
 EQUIV := tclsh tools/equiv.tcl
 EQUIV_WALL_S := 3600
+EQUIV_FROZEN := tclsh tools/equiv_rtl.tcl
 
 # OPEN TOOLS
 OPENROAD := openroad -threads 8 -no_splash -exit
