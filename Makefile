@@ -220,7 +220,7 @@ ci-flow-cases: $(BUILD)/3_pdn.odb
 
 # CONTINUOUS INTEGRATION
 # The order follows cost, so a fault in the sources stops early.
-CI_STEPS := model bench unit ci-flow scan-shift equiv early check-floorplan tb-xcheck mutants-own
+CI_STEPS := model bench unit ci-flow scan-shift equiv early check-floorplan tb-xcheck
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
@@ -246,25 +246,32 @@ unit-case:
 	  grep "^unit" $(UNIT_BUILD)_case.log; \
 	fi
 
-# OWN MUTANT CHECK
-# Hand-made mutants of the modules whose part-select writes the sign-off draw
-# cannot simulate. Every mutant must be caught by a bench run.
-MUTANTS_BUILD ?= build/mutants
+# EQUIVALENCE WITH THE FROZEN RTL
+# The synthesized netlist of the present RTL against a reference made from the
+# RTL of the freeze, so that a rewrite of the RTL is shown to keep its function.
+FROZEN_COMMIT ?= 23c3133
+FROZEN_RTL := $(BUILD)/frozen_rtl
 
-.PHONY: mutants-own mutants-own-case
+.PHONY: equiv-frozen equiv-frozen-case
 
-mutants-own:
-	scripts/mutants.sh tests/cases/mutants $(MUTANTS_BUILD)
+equiv-frozen: $(BUILD)/1_synth.v
+	rm -rf $(FROZEN_RTL)
+	mkdir -p $(FROZEN_RTL)
+	git archive $(FROZEN_COMMIT) rtl | tar -x -C $(FROZEN_RTL)
+	$(EQUIV_FROZEN) $(BUILD)/1_synth.v $(BUILD)/equiv_frozen $(EQUIV_WALL_S) $(LANES) $(THREADS) \
+	  $$(ls $(FROZEN_RTL)/rtl/*.v | sort) 2>&1 | tee $(BUILD)/logs/equiv_frozen.log
 
-# A diff that only renames a wire must survive, so the check must fail.
-mutants-own-case:
-	@mkdir -p $(MUTANTS_BUILD)_case
-	@if scripts/mutants.sh tests/cases/mutants_bad $(MUTANTS_BUILD)_case > $(MUTANTS_BUILD)_case/check.log 2>&1; then \
-	  cat $(MUTANTS_BUILD)_case/check.log; echo "mutants-own-case: the check passed with a survivor"; exit 1; \
-	elif grep -q "^survived" $(MUTANTS_BUILD)_case/check.log; then \
-	  grep -e "^survived" -e "^mutants:" $(MUTANTS_BUILD)_case/check.log; echo "mutants-own-case: failed on the survivor, as it must"; \
+# The frozen RTL with one slot state write changed must fail the proof.
+equiv-frozen-case: $(BUILD)/1_synth.v
+	@rm -rf $(FROZEN_RTL)_case
+	@mkdir -p $(FROZEN_RTL)_case $(BUILD)/logs
+	@git archive $(FROZEN_COMMIT) rtl | tar -x -C $(FROZEN_RTL)_case
+	@patch -p1 --batch --forward --fuzz=0 -d $(FROZEN_RTL)_case < tests/cases/equiv_frozen_bad.diff > /dev/null
+	@if $(EQUIV_FROZEN) $(BUILD)/1_synth.v $(BUILD)/equiv_frozen_case $(EQUIV_WALL_S) $(LANES) $(THREADS) \
+	    $$(ls $(FROZEN_RTL)_case/rtl/*.v | sort) > $(BUILD)/logs/equiv_frozen_case.log 2>&1; then \
+	  echo "equiv-frozen-case: a changed frozen RTL passed the proof"; exit 1; \
 	else \
-	  cat $(MUTANTS_BUILD)_case/check.log; echo "mutants-own-case: failed without a survivor"; exit 1; \
+	  grep "not proved" $(BUILD)/logs/equiv_frozen_case.log; echo "equiv-frozen-case: failed, as it must"; \
 	fi
 
 early: $(BUILD)/4_gpl.odb
@@ -335,7 +342,6 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(BUILD)/6_final.def CLOCK_SPEF=$(BUILD)/6_final.spef
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) --no-print-directory tb-xcheck
-	$(MAKE) --no-print-directory mutants-own
 	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory views
 

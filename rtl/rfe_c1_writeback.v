@@ -153,7 +153,6 @@ module rfe_c1_writeback (
     if (!rst_n) begin
       busy          <= 1'b0;
       todo          <= 8'd0;
-      slot_state    <= 4'd0;
       fill_slot     <= 1'b1;         // first word into slot 0, where the pointers start
       fill_open     <= 1'b0;
       read_slot     <= 1'b0;
@@ -178,19 +177,13 @@ module rfe_c1_writeback (
         fill_open <= ~start_end;
       end
 
-      if (start_valid && !fill_open) begin
-        slot_state[2*start_slot+:2] <= SLOT_FILL;
-      end
       if (read_issued) begin
-        slot_state[2*read_slot+:2] <= SLOT_READ;
         read_slot <= ~read_slot;
       end
       if (read_data_valid) begin
-        slot_state[2*return_slot+:2] <= SLOT_WRITE;
         return_slot <= ~return_slot;
       end
       if (write_granted) begin
-        slot_state[2*write_slot+:2] <= SLOT_FREE;
         write_slot <= ~write_slot;
       end
 
@@ -202,10 +195,40 @@ module rfe_c1_writeback (
     end
   end
 
-  always @(posedge clk) begin
-    if (start_valid && !fill_open) begin
-      slot_word[4*start_slot+:4] <= start_word;
+  // SLOT STATE
+  // Every slot has blocks of its own, so that each write has a constant
+  // part-select. Yosys writes a variable one as a select with a negative
+  // start, which Verilator reads wrongly in the sign-off mutant check.
+  generate
+    for (g = 0; g < 2; g = g + 1) begin : g_slot
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          slot_state[2*g+:2] <= SLOT_FREE;
+        end else begin
+          if (start_valid && !fill_open && start_slot == g) begin
+            slot_state[2*g+:2] <= SLOT_FILL;
+          end
+          if (read_issued && read_slot == g) begin
+            slot_state[2*g+:2] <= SLOT_READ;
+          end
+          if (read_data_valid && return_slot == g) begin
+            slot_state[2*g+:2] <= SLOT_WRITE;
+          end
+          if (write_granted && write_slot == g) begin
+            slot_state[2*g+:2] <= SLOT_FREE;
+          end
+        end
+      end
+
+      always @(posedge clk) begin
+        if (start_valid && !fill_open && start_slot == g) begin
+          slot_word[4*g+:4] <= start_word;
+        end
+      end
     end
+  endgenerate
+
+  always @(posedge clk) begin
     if (list_take) begin
       failed   <= ~list_ok;
       columns  <= list_columns;
@@ -301,24 +324,30 @@ module rfe_c1_writeback (
   // SLOT DATA
   // Lanes without a magnitude hold zero, so the whole word is XORed. A slot
   // is cleared by its write grant before it takes the next word.
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot_symbols <= 128'd0;
-      slot_lanes   <= 16'd0;
-    end else begin
-      if (inverse_valid) begin
-        slot_symbols[64*inverse_slot+8*inverse_lane+:8] <= magnitude;
-        slot_lanes[8*inverse_slot+inverse_lane]         <= 1'b1;
-      end
-      if (read_data_valid) begin
-        slot_symbols[64*return_slot+:64] <= slot_symbols[64*return_slot+:64] ^ read_symbols;
-      end
-      if (write_granted) begin
-        slot_symbols[64*write_slot+:64] <= 64'd0;
-        slot_lanes[8*write_slot+:8]     <= 8'd0;
+  generate
+    for (g = 0; g < 2; g = g + 1) begin : g_slot_data
+      for (h = 0; h < 8; h = h + 1) begin : g_lane
+        always @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            slot_symbols[64*g+8*h+:8] <= 8'd0;
+            slot_lanes[8*g+h]         <= 1'b0;
+          end else begin
+            if (inverse_valid && inverse_slot == g && inverse_lane == h) begin
+              slot_symbols[64*g+8*h+:8] <= magnitude;
+              slot_lanes[8*g+h]         <= 1'b1;
+            end
+            if (read_data_valid && return_slot == g) begin
+              slot_symbols[64*g+8*h+:8] <= slot_symbols[64*g+8*h+:8] ^ read_symbols[8*h+:8];
+            end
+            if (write_granted && write_slot == g) begin
+              slot_symbols[64*g+8*h+:8] <= 8'd0;
+              slot_lanes[8*g+h]         <= 1'b0;
+            end
+          end
+        end
       end
     end
-  end
+  endgenerate
 
   // CHECKS
   always @(posedge clk) begin

@@ -380,11 +380,9 @@ module rfe_c2_control #(
       sweep_row <= 6'd0;
       sweep_clean <= {LANES{1'b0}};
       failed <= {LANES{1'b0}};
-      failed_columns <= {16*LANES{1'b0}};
     end else if (start) begin
       sweep_state <= SWEEP_IDLE;
       sweep_group <= 5'd0;
-      failed_columns <= {16*LANES{1'b0}};
     end else begin
       case (sweep_state)
         SWEEP_IDLE: begin
@@ -402,7 +400,6 @@ module rfe_c2_control #(
             sweep_state <= settled ? SWEEP_IDLE : SWEEP_FIX;
             sweep_row <= 6'd0;
             failed <= failed_next;
-            failed_columns[LANES*sweep_group[3:0] +: LANES] <= failed_next;
             if (settled) begin
               sweep_group <= sweep_group + 5'd1;
             end
@@ -418,6 +415,24 @@ module rfe_c2_control #(
       endcase
     end
   end
+
+  // FAILED COLUMNS
+  // Every group of columns has a block of its own, so that each write has a
+  // constant part-select, as in the C1 writeback slots.
+  genvar group;
+  generate
+    for (group = 0; group < 16; group = group + 1) begin : g_failed
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          failed_columns[LANES*group +: LANES] <= {LANES{1'b0}};
+        end else if (start) begin
+          failed_columns[LANES*group +: LANES] <= {LANES{1'b0}};
+        end else if (roots_done && sweep_group[3:0] == group) begin
+          failed_columns[LANES*group +: LANES] <= failed_next;
+        end
+      end
+    end
+  endgenerate
 
   // CORRECTION ENTRIES
   always @(posedge clk or negedge rst_n) begin

@@ -112,14 +112,20 @@ module rfe_c2_erasure (
   end
 
   // LOCATOR LIST
+  integer entry;
   always @(posedge clk) begin
     if (busy && pending != 32'd0 && number != 3'd6) begin
-      list[8*number +: 8] <= lowest_locator;
+      for (entry = 0; entry < 6; entry = entry + 1)
+        if (number == entry[2:0])
+          list[8*entry +: 8] <= lowest_locator;
     end
   end
 
+  // Entries 6 and 7 read as zero from the padding, so that no select leaves the list.
+  wire [63:0] list_padded = {16'h0000, list};
+
   assign ready = complete;
   assign count = used;
-  assign locator = index < 3'd6 ? list[8*index +: 8] : 8'h00;
+  assign locator = list_padded[8*index +: 8];
 
 endmodule
