@@ -185,10 +185,9 @@ four-state reset check. ``+cases=DIR`` reads cases from another folder.
 Results
 -------
 
-We ran the bench on the 4-lane RTL of commit 8443ca3 with seed 1
+We ran the bench on the frozen 4-lane RTL of commit c7cd810 with seed 1
 (``make tb-verilator``, ``make tb-sim``, ``make tb-xcheck``). Both simulators
-give the same result in every run. Nine runs pass and ``core_reset`` fails at
-its last step.
+give the same result in every run, and all ten runs pass.
 
 ============ ======= ======================= =====================================
 run          result  largest ``ITER_CYCLES`` set
@@ -199,7 +198,7 @@ fusion       pass    1,563                   fusion set 4
 decode       pass    1,565                   decode_capacity set 1
 limits       pass    1,606                   decode_limits set 1
 regs         pass    1,542                   enable set 1
-core_reset   fail    1,559 before the fault  set after the resets in C1
+core_reset   pass    1,559                   set after the resets in C1
 reg_reset    pass    1,558                   small set 1
 config       pass    1,557                   fusion set 1
 xcheck       pass
@@ -212,22 +211,14 @@ prints lanes 4, fuse_cycles 1,024 and iteration_cycles 1,563, which is 512
 and 781.5 at the 8-lane scale. ``xcheck`` finds no unknown output once reset has
 acted.
 
-``core_reset`` fails because the status of a set can be lost after its first
-words have left. Decoding of that set ended at cycle 29,837, the output started
-two cycles later and the second word left at cycle 29,848, when the core reset
-was asserted. The design counts the failed rows and columns for 21 cycles
-after decoding ends and only then loads the snapshot (``status_load``). After
-a core reset it sends a snapshot again only if the register file had already
-reported it. A reset up to about 30 cycles after the end of decoding therefore
-loses the set's status, and ``SET_STATUS`` kept sequence 4 instead of 5. A
-reset 34 cycles after it passed. The specification takes the snapshot when
-decoding ends, so we count this as a fault of the design. The same step fails
-with an 8-lane build.
-
-With the reset placed 30 words into that set's output instead, all of
-``core_reset`` passes (largest ``ITER_CYCLES`` 1,559, set after the resets in
-C1). Until the fault is mended, ``make mutants-own`` fails as well, because
-the design without a mutant must pass every run.
+The last step of ``core_reset`` first failed on the RTL of commit 8443ca3:
+the status of a set was lost when the core was reset right after the set's
+first word left (``SET_STATUS`` kept sequence 4 instead of 5). The snapshot
+was loaded 21 cycles after decoding ended, while the output had already
+started, and after a core reset the core resends only a snapshot that the
+register side has reported. The same step failed with an 8-lane build. Since
+commit c59f04f a set's output waits until the register side has acknowledged
+its snapshot, and the step passes.
 
 At 8 lanes, the third whole sign-off run (runs/011) passed the bench 14 of 14
 items, the runs passed on the synthesized and final netlists (gatesim 20 of
@@ -237,29 +228,58 @@ printed lanes 8, fuse_cycles 512 and iteration_cycles 1,035.
 Mutants
 -------
 
-Sign-off's mutant check cannot run on this design. With no mutant on, it
-simulates a flat netlist that Yosys writes from the RTL, and Verilator
-misreads the form in which that netlist holds part-select writes with a
-signal start, so eight of the ten runs fail (runs/010). These writes lie in
-``rfe_c1_writeback``, ``rfe_c2_control`` and ``rfe_c2_erasure``. The item is
-open in signoff/pending as a fault of the command.
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic, and runs every bench run on each in Verilator, on a flat
+netlist that Yosys writes from the RTL. Since the part-select writes were
+rewritten (runs/012) that netlist passes every run with no mutant on. On the
+4-lane RTL of commit c7cd810 the check catches 27 of 30 (bar 26) and 19 of 20
+in control logic (bar 14).
 
-Two checks stand in:
+None of the four survivors can be told apart from the design by a test at the
+ports, and we give the reason for each below (runs/015). These are our own
+arguments. The check did not decide them within its time, so they are not
+proved.
 
-* A trial configuration outside the repository keeps the three modules out of
-  the draw. Its survivors were answered with the added checks above, and it
-  now catches 26 of 30 mutants (bar 26) and 19 of 20 in control logic (bar
-  14). None of the five survivors changes anything at the ports: the cleared
-  value of ``ITER_CYCLES``, extra transfers in the two handshakes,
-  write-through data on an SRAM output that nothing reads, and an extra fill
-  request that is never granted.
-* ``make mutants-own`` applies ten hand-made mutants of the three modules
-  (``tests/cases/mutants/``: operators, conditions, constants, a register bit
-  and a lost reset) to a copy of the RTL and runs every bench run on each in
-  Verilator. A mutant is caught when a run fails, hangs or crashes, and the
-  check fails if one survives, a diff does not apply or a build fails. All ten
-  are caught. ``make mutants-own-case`` shows that a diff that only renames a
-  wire survives and fails the check. It runs in CI.
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - why no test at the ports shows it
+   * - ``rfe_iter.v:581``
+     - ``ITER_CYCLES`` cleared to 8, not 0
+     - The last iteration of every set counts at least 896 cycles at 4 lanes,
+       so the largest count is never below 8 when the snapshot is taken.
+   * - ``rfe_handshake_receive.v:25``
+     - the configuration acknowledge falls while the request is still seen
+     - The core copies the same held value again, and only the arrival time
+       of a write moves. It stays far inside the 64 ``clk_core`` cycles of the
+       interface.
+   * - ``rfe_sram_512x64.v:16``
+     - read enable of ``u_pass3.u_sym`` on during writes
+     - The written word reaches the capture register, and the next read
+       replaces it before fusion uses it. The aligner never writes a store
+       while fusion reads it.
+   * - ``rfe_fuse.v:73``
+     - ``fill_request`` one cycle longer after a grant
+     - In that cycle the granted bank already holds the fill role, so no
+       second grant can follow.
+
+Two of them break a rule at a unit's own interface, which the unit benches now
+check:
+
+* The control bench checks both crossings of the register file. A receiver
+  copies once for each request it sees, and its acknowledge stays high until
+  it sees the request low.
+* The fusion bench checks that ``fill_request`` is low from ``set_taken`` to
+  ``fill_done``.
+
+Looking into the configuration survivor showed that no run let a set take an
+iteration limit written after an earlier set had run. The config run now
+writes a limit of 1 once its earlier sets have left, and a limit of 4 while
+the next set is in flight. The first set must stop after one iteration with
+its three failed rows in ``SET_STATUS``, and the second must take two
+iterations.
 
 Unit benches
 ------------

@@ -487,7 +487,8 @@ module rfe_tb;
   // clean, or only in failed rows. C2 then corrects them in the first
   // iteration, with the failed rows as erasures (at most 6 of them) or errors
   // only (at most 3 in a column), and the C1 pass of the second iteration is
-  // clean.
+  // clean. Under a limit of 1 decoding stops after that C2 pass, which was not
+  // clean, and the status keeps the rows that failed in C1.
   function automatic int append_built_set(logic [3:0] mask, int strays, string label);
     int set;
     int rows_failed;
@@ -553,15 +554,17 @@ module rfe_tb;
     for (int c = 0; c < 128; c++)
       if (rows_failed > 6 && column_errors[c] > 3)
         fail($sformatf("bench: %s has %0d errors in column %0d for errors-only decoding", label, column_errors[c], c));
-    if (c2_errors > 0 && limit < 2)
-      fail($sformatf("bench: %s needs two iterations", label));
 
     set = append_built_passes(mask, strays, label);
     set_limit[set] = limit;
 
     for (int i = 0; i < STATUS_REGS; i++)
       values[i] = 32'd0;
-    if (c2_errors > 0) begin
+    if (c2_errors > 0 && limit < 2) begin
+      values[0] = {8'd0, 8'd0, 2'b00, 6'(rows_failed), 1'b0, 3'd1, mask};
+      values[2] = 32'(words);
+    end
+    else if (c2_errors > 0) begin
       values[0] = {8'd0, 8'd0, 2'b00, 6'd0, 1'b1, 3'd2, mask};
       values[2] = 32'(words);
     end
@@ -1964,6 +1967,7 @@ module rfe_tb;
     logic [31:0] decode;
     int first;
     int second;
+    int three [] = '{5, 12, 20};
     set_traffic(800, 10, 200, 1'b1);
     power_up();
     poll_on = 1'b1;
@@ -1995,6 +1999,22 @@ module rfe_tb;
     wait_until_accepted(first, 1);
     reg_write(ADDRESS_FUSION, {FUSION_RESET[31:3], 3'd3});
     settle_config();
+    beat_limit = beat_tail;
+    wait_sets_done();
+
+    // An iteration limit written after these sets have left is taken by the
+    // next set, and one written while that set is in flight by the set after
+    // it. Three failed rows hold wrong symbols that C2 corrects, so a limit
+    // of 1 stops after the first C2 pass and shows in SET_STATUS.
+    build_failed_rows(three, 40, '{3}, '{1, 1, 1, 1, 1, 1, 1, 1});
+    reg_write(ADDRESS_DECODE, 32'd1);
+    settle_config();
+    first = append_built_set(4'b0001, 0, "set opened under limit 1");
+    beat_limit = beat_tail;
+    wait_until_accepted(first, 1);
+    reg_write(ADDRESS_DECODE, 32'd4);
+    settle_config();
+    void'(append_built_set(4'b0001, 0, "set opened after limit 4"));
     beat_limit = beat_tail;
     finish_traffic();
   endtask

@@ -473,6 +473,48 @@ module control_tb #(
     end
   end
 
+  // CROSSING RULES
+  // Each receiver copies the held register once for every request it sees,
+  // and keeps its acknowledge high until it sees the request low again.
+  // Sampled at the falling edge of the receiver's clock. Entry 0 is the
+  // configuration crossing, entry 1 the status crossing.
+  bit crossing_seen   [2] = '{0, 0};
+  bit crossing_ack    [2] = '{0, 0};
+  bit crossing_copied [2] = '{0, 0};
+  int crossing_copies [2] = '{0, 0};
+
+  task automatic crossing_check(input int k, input string name, input bit in_reset,
+                                input bit seen, input bit ack, input bit copy);
+    if (in_reset) begin
+      crossing_seen[k] = 0;
+      crossing_ack[k] = 0;
+      crossing_copied[k] = 0;
+      return;
+    end
+    if (crossing_ack[k] && crossing_seen[k] && !ack) begin
+      fail($sformatf("%s acknowledge fell while the request was still seen high", name));
+    end
+    if (copy && crossing_copied[k]) begin
+      fail($sformatf("%s copied twice in one transfer", name));
+    end
+    if (copy) begin
+      crossing_copies[k]++;
+    end
+    crossing_copied[k] = (crossing_copied[k] | copy) & seen;
+    crossing_seen[k] = seen;
+    crossing_ack[k] = ack;
+  endtask
+
+  always @(negedge clk_core) begin
+    crossing_check(0, "configuration", !rst_core_n, u_regs.u_core.u_config_receive.request_sync,
+                   u_regs.u_core.u_config_receive.acknowledge, u_regs.u_core.u_config_receive.copy);
+  end
+
+  always @(negedge clk_reg) begin
+    crossing_check(1, "status", !rst_reg_n, u_regs.u_port.u_status_receive.request_sync,
+                   u_regs.u_port.u_status_receive.acknowledge, u_regs.u_port.u_status_receive.copy);
+  end
+
   // READ DATA CHECK
   logic        read_valid [1:3];
   logic [63:0] read_symbols_expected [1:3];
@@ -754,6 +796,12 @@ module control_tb #(
     if (value[31:24] != 8'(SETS)) begin
       fail($sformatf("status after core reset %h", value));
     end
+
+    if (crossing_copies[0] == 0 || crossing_copies[1] == 0) begin
+      fail($sformatf("crossing rules saw %0d configuration and %0d status copies", crossing_copies[0], crossing_copies[1]));
+    end
+    $display("control_tb: %0d configuration and %0d status copies under the crossing rules",
+             crossing_copies[0], crossing_copies[1]);
 
     if (errors == 0) begin
       $display("PASS control_tb: %0d sets, %0d words", SETS, words_seen);

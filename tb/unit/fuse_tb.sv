@@ -259,6 +259,7 @@ module fuse_tb #(
 
   // CYCLE CHECKS
   integer stage;
+  bit     fusing = 1'b0;
 
   always @(posedge clk) begin
     cycles = cycles + 1;
@@ -299,6 +300,18 @@ module fuse_tb #(
           end
         end
       end
+      // A taken set no longer waits, so the request stays low from set_taken
+      // to fill_done. Another grant in that time would start the set again.
+      if ((set_taken || fusing) && fill_request) begin
+        fail($sformatf("fill_request in set %0d after the set was taken", set_number));
+      end
+      if (set_taken) begin
+        fusing = 1'b1;
+      end
+      if (fill_done) begin
+        fusing = 1'b0;
+      end
+
       read_cycles = read_cycles + store_read;
       taken_pulses = taken_pulses + set_taken;
       free_pulses = free_pulses + stores_free;
