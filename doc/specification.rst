@@ -66,7 +66,7 @@ estimate is not a limit.
 size                           cells
 ============================== ====================
 estimate (requirements)        about 31,000
-planned, measured at 4 lanes   69,586 synthesized
+planned, measured at 4 lanes   69,636 synthesized
 ============================== ====================
 
 At 4 lanes fusion reads every pass-store address twice and fuses one half-word
@@ -493,7 +493,8 @@ from the measured area: 1,246,663 um2 of standard cells (with their scan
 twins and 4% for repair buffers) and 1,378,934 um2 of macros give 4,862,217
 um2 of core at 54%, or 2,700.6 x 1,800.4 um at 1.5:1. Rounded up to the site
 grid, the core is 2,700.96 x 1,803.06 um (5,627 sites by 477 rows) and the
-die 2,710.56 x 1,810.62 um (4,907,794 um2). The macros and their placement
+die 2,710.56 x 1,810.62 um (4,907,794 um2). The frozen netlist (commit c7cd810)
+fills 53.9% of this core with 1,244,604 um2 of standard cells. The macros and their placement
 follow the data flow:
 
 * The twelve macros are six ``RM_IHPSG13_1P_512x64_c2_bm_bist``

@@ -18,15 +18,33 @@ syndrome and search lanes. The two decoders (C2 about 33,600 cells, C1 about
 19,900, runs/002) make up most of the block at either count, so 4 lanes saves
 7% of the cells and doubles the fusion and C1 read cycles.
 
-We keep 8 lanes. At 4 lanes the block would still be more than twice the
-estimate, C2 has no 4-lane form (its groups are 8 columns wide), and the 4-lane
-datapaths of fusion and C1 were only elaborated, never simulated. The size gap
-stays open (``cells-estimate`` in signoff/pending), and its cause is the
-decoders, whose structure the plan fixes (two C2 solvers, 8 Forney units, a
-C1 solver of 17 cells for up to 8 erasures).
+The first decision kept 8 lanes, because 4 saved only 7%, C2 has no 4-lane
+form and the 4-lane datapaths had never been simulated.
 
-After the decoder revisions of commit ac29379 the count at 8 lanes is 75,235
-(whole sign-off run, runs/008).
+Decision: 4 lanes
+-----------------
+
+The specification sets the lane count after trial synthesis to the legal value
+nearest the estimate of about 31,000 cells, which is 4, and the throughput
+goals are stated at the 8-lane scale. ``LANES`` is therefore 4 from commit
+8443ca3. C2 keeps its 8-column groups. Every bench run passes at 4 lanes in
+both simulators, and the fusion, C1, control and smoke unit benches run at 4
+(and also pass at 8).
+
+Counts on the frozen RTL (commit c7cd810), from ``make synth`` and
+``make synth LANES=8 BUILD=build/rfe_l8``:
+
+======  =========  =========  ==================
+LANES   cells      registers  cell area (um2)
+======  =========  =========  ==================
+8       74,824     10,103     2,515,465
+4       69,636     9,594      2,436,049
+======  =========  =========  ==================
+
+The 4-lane count is the planned size of the specification. The estimate stays
+beside it, and the difference is the two decoders (about 53,000 cells at
+either count, runs/002), whose structure the specification fixes. The
+estimate is not a limit, so the size row left signoff/pending.
 
 Clock gates from enables
 ------------------------

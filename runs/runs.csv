@@ -34,3 +34,13 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 011_fusion_mask_routed,6_route,0.699,0.0,0.008,,0,1390491
 011_repair_final,6_final,0.692,0.0,0.134,,0,1394882
 011_third_signoff,signoff,0.518,0.0,0.126,,0,1394880
+014_four_lanes_placed,5_dpl,0.532,0.0,-0.574,,,1258446
+014_four_lanes_grt,6_grt,0.938,0.0,0.100,,,1294787
+014_four_lanes_final,6_final,0.937,0.0,0.076,,0,1294787
+014_reg_bus_order_placed,5_dpl,0.210,0.0,-0.585,,,1258156
+014_reg_bus_order_final,6_final,0.924,0.0,0.090,,0,1295518
+014_frozen_placed,5_dpl,-0.464,-0.7,-0.611,,,1257971
+014_frozen_cts,6_cts,0.888,0.0,0.100,,,1280350
+014_frozen_grt,6_grt,0.912,0.0,0.100,2192,,1287469
+014_frozen_final,6_final,0.915,0.0,0.125,,0,1289325
+014_frozen_eco_final,eco_final,0.915,0.0,0.125,,0,1289325
