@@ -249,7 +249,7 @@ unit-case:
 # EQUIVALENCE WITH THE FROZEN RTL
 # The synthesized netlist of the present RTL against a reference made from the
 # RTL of the freeze, so that a rewrite of the RTL is shown to keep its function.
-FROZEN_COMMIT ?= 23c3133
+FROZEN_COMMIT ?= c7cd810
 FROZEN_RTL := $(BUILD)/frozen_rtl
 
 .PHONY: equiv-frozen equiv-frozen-case
@@ -335,11 +335,15 @@ scan-shift-cases: scan-shift
 	done
 
 # SIGN-OFF
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the whole runs.
+SIGNOFF_ARGS ?=
+
 # Everything from a clean checkout to GDS, then the whole sign-off run and the
 # project's own checks on the final layout. It runs outside CI.
 signoff: $(BUILD)/6_final.gds
-	signoff run signoff/rfe.toml --out build/signoff/rfe
+	signoff run signoff/rfe.toml $(SIGNOFF_ARGS) --out build/signoff/rfe
 	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(BUILD)/6_final.def CLOCK_SPEF=$(BUILD)/6_final.spef
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/6_final.def
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) --no-print-directory tb-xcheck
 	$(MAKE) --no-print-directory signoff-eco
@@ -422,7 +426,7 @@ eco-clock-tree:
 
 # The ECO's sign-off run and the project's own checks on its final layout.
 signoff-eco: eco
-	signoff run signoff/rfe_eco.toml --out build/signoff/rfe_eco
+	signoff run signoff/rfe_eco.toml $(SIGNOFF_ARGS) --out build/signoff/rfe_eco
 	$(MAKE) --no-print-directory eco-clock-tree
 	DEF_FILE=$(ECO_BUILD)/6_final.def SPEF_FILE=$(ECO_BUILD)/6_final.spef $(OPENROAD) scripts/clock_report.tcl \
 	  2>&1 | tee $(ECO_BUILD)/logs/clock_report.log

@@ -17,12 +17,14 @@ proc fault {text} {
 proc um {value} { expr {$value / double($::dbu)} }
 
 # UTILIZATION
+# Fill cells of a routed layout only cover what the logic leaves free.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getName] in $fill_cells} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
