@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below came
 with a failing case, and the plan was fixed before the RTL was written. A
 second reading of the plan against the requirements gave the findings S1 to
-S6, which were settled in the specification the same way. No requirement was
-eased.
+S6, which were settled in the specification the same way. S7 was found later
+by the testbench and settled the same way. No requirement was eased.
 
 The last column names the bench run, assertion or flow run that covers the
 finding. Runs are those of tb/rfe_tb.sv (``+test=NAME``), listed in
@@ -82,9 +82,10 @@ doc/verification.rst.
      - serious
      - Base ``cd_*`` pins at the east end of the north edge, output stage in
        the north-east corner, upper east edge kept free.
-     - floorplan check in CI (pin sides); ``make east-pins`` on the routed
-       base (runs/011: +1.875 ns out and +0.491 ns on ``cd_ready`` at
-       4.0 ns, with the pins on the east edge)
+     - floorplan check in CI (pin sides); the ECO's first stage, which times
+       the routed base at the final budgets, and the ECO's disturbance count
+       (runs/016: the east pins at 4.0 ns leave +2.820 ns on the outputs and
+       +1.070 ns on ``cd_ready``; 74 cells moved, 0.09%)
    * - R9
      - Registering ``test_mode`` and ``scan_en`` makes the first shift edge
        capture and leaves the reset bypass unknown at power-on.
@@ -102,21 +103,24 @@ doc/verification.rst.
      - minor
      - Decode-bank write masks by lane group, each half-word written 5 cycles
        after its read.
-     - assertion in the fusion unit on the read-to-write latency, at 8 lanes
+     - assertion in the fusion unit on the read-to-write latency, in every
+       bench run at 4 lanes, and the fusion unit bench's half-word masks
    * - R12
      - SRAM read slack was taken from the best table entry.
      - minor
      - Budget restated as 0.67 ns at 7.07 ns with derate, capture registers
        beside the pins.
      - timing of the read paths, placed (runs/002) and signed off
-       (runs/008: the worst setup path is an SRAM read, +0.095 ns)
+       (runs/016: setup +0.722 ns at the slow corner, its worst path into
+       an SRAM's pins)
    * - R13
      - The longest clock route was too long with the pass cluster at the
        north edge.
      - minor
      - Pass cluster centred, 2.7 ns of insertion budgeted.
      - ``make clock-report`` after the tree and on the final layout
-       (runs/006, runs/007: 1.69 ns and 0.36 ns)
+       (runs/016: insertion 1.459 ns and skew 0.338 ns over 9,208
+       sinks of the final layout)
    * - R14
      - Row widths left out the halos.
      - minor
@@ -126,7 +130,7 @@ doc/verification.rst.
      - The drop limit was taken at 1.2 V.
      - minor
      - Budget 32 mV.
-     - sign-off drop figure (runs/008: 0.057%)
+     - sign-off drop figure (runs/016: 0.047%)
    * - S1
      - C2 wrote corrections as the sweep passed each row, before it knew
        whether the column decoded. A column with four errors and a locator
@@ -178,3 +182,13 @@ doc/verification.rst.
      - Each set captures the configuration when its first beat is accepted
        and keeps it through fusion and decoding.
      - ``config``
+   * - S7
+     - Found by the bench at 4 lanes. A core reset right after a set's first
+       word left lost that set's status, because the snapshot was loaded 21
+       cycles after decoding ended and only a snapshot already reported is
+       sent again after a reset.
+     - serious
+     - The set's output and the next decode wait until the register side
+       has acknowledged the snapshot (64 cycles at most).
+     - ``core_reset`` (a reset after the first word of a set, whose status
+       must reach ``SET_STATUS``)

@@ -6,6 +6,13 @@ specified in the Markdorf-RFE interface, and its floorplan and clocking in
 the Markdorf-RFE specification. These notes cover what the top needs beyond
 them.
 
+The figures below are read from the two layouts of the frozen RTL (commit
+c7cd810, four lanes), the base as built by ``make gds`` and the ECO as built
+by ``make eco``. Each figure names the command or sign-off run that made it.
+Sign-off run signoff_w1 is the whole sign-off of the base layout. Where a
+figure is taken from the base alone, the text gives the reason that it holds
+for the ECO too.
+
 Revisions
 ---------
 
@@ -14,7 +21,9 @@ corrected-data bus on the north edge and closes it at the base budget. The ECO
 revision is built from the base's final database. It moves the bus to the
 east edge, with the bus's 74 port buffers, and closes it at the final budget.
 Every other cell, the clock tree, the SRAMs, the outline and every other pin
-are the same in both.
+are the same in both. The ECO's disturbance report (``make eco``) counts 74 of
+the base's 81,004 cells moved and none added, removed or resized (0.09%), and
+the equivalence tool proves the ECO's netlist equal to the RTL in the same run.
 
 ==========  ===================  ====================  ============================================
 revision    ``cd_*`` pins        ``cd_*`` budget       constraints
@@ -28,54 +37,133 @@ Views
 
 ``make views`` writes the hand-off views of the base into build/rfe/views/
 and those of the ECO into build/rfe_eco/views/, each from its own final
-database and constraints:
+database and constraints. On the layouts of commit c7cd810 it wrote every
+view of both revisions without redoing a stage of either layout:
 
-============================  =================================================
-file                          content
-============================  =================================================
-``rfe.gds``                   layout, cells and SRAMs merged from the PDK
-``rfe.lef``                   abstract, every used layer blocked over the die
-``rfe_slow.lib``              timing model, slow corner (1.08 V, 125 C)
-``rfe_fast.lib``              timing model, fast corner (1.32 V, -40 C)
-``rfe.v``                     final netlist with scan
-``rfe.spef``                  extracted parasitics of the final layout
-``func.sdc``, ``shift.sdc``   the revision's constraints by mode
-============================  =================================================
+============================  ================================================  ============  ============
+file                          content                                           base          ECO
+============================  ================================================  ============  ============
+``rfe.gds``                   layout, cells and SRAMs merged from the PDK       99.1 MB       99.1 MB
+``rfe.lef``                   abstract, every used layer blocked over the die   123 kB        118 kB
+``rfe_slow.lib``              timing model, slow corner (1.08 V, 125 C)         816 kB        811 kB
+``rfe_fast.lib``              timing model, fast corner (1.32 V, -40 C)         830 kB        821 kB
+``rfe.v``                     final netlist with scan                           17.1 MB       17.1 MB
+``rfe.spef``                  extracted parasitics of the final layout          115.9 MB      115.8 MB
+``func.sdc``, ``shift.sdc``   the revision's constraints by mode                4.4, 3.5 kB   4.3, 3.8 kB
+============================  ================================================  ============  ============
+
+Both GDS files hold the one top cell ``rfe`` with the die as its bounding box,
+and both LEF files carry all 284 pins. The two LEF files differ in the
+``cd_*`` pins and their antenna data alone.
 
 Each timing model is written in a session that holds only its own corner, so
 that the fast model does not carry slow delays. The models are written without
 the block's port drivers, since the top's own cells drive the ports, and with
 the clock tree as built, so their clock-to-output and setup values include the
-block's insertion delay (below). Path exceptions with ``-through`` or ``-to``
-are left out of the models, which makes them slightly pessimistic. The models
-are written from the functional constraints alone, so the top times scan
-shift from ``shift.sdc`` and the netlist.
+block's insertion delay (below). The models are written from the functional
+constraints alone, so the top times scan shift from ``shift.sdc`` and the
+netlist.
+
+What the timing models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model writer drops every path exception with ``-through`` or ``-to``. In
+the functional constraints these are the bounds of the crossings between
+``clk_core`` and ``clk_reg`` and the setup false path to ``scan_out``. The
+crossings lie inside the block, where the models carry no paths anyway. The
+``scan_out`` pins keep their clock-to-output arcs, so the top must give them a
+budget or drop their setup check itself in functional mode.
+
+The models of both revisions hold the same arcs. These ports have fewer arcs
+than a data port:
+
+======================================  =======================================================
+pins                                    arcs in the models
+======================================  =======================================================
+``scan_en``, ``test_mode``              none, because both are held at 0 in functional mode
+``scan_in[*]``                          hold only, because setup is timed in shift mode
+``rst_core_n``, ``rst_reg_n``           a release check against the reset's own clock, and
+                                        no removal check
+``reg_wdata`` bits 3 to 7, 14 to 31     none, because no register reads these bits
+======================================  =======================================================
+
+Both models and ``rfe.spef`` take the flow's own extraction, with nominal
+wire capacitance. Sign-off scales it by 1.12 at the slow corner and by 0.88
+at the fast corner. The models' wire delays are therefore slightly short for
+setup at the slow corner and slightly long for hold at the fast corner, and
+the top should keep a margin for this or time the block flat from ``rfe.v``
+and its own extraction.
 
 Outline, pins and supplies
 --------------------------
 
-* The die is 2,756.64 x 1,840.86 um. The outline was fixed at RTL freeze and
-  is the same in both revisions.
-* ``rc_*`` pins lie on the west edge, ``reg_*``, both resets, ``clk_reg``,
-  ``test_mode``, ``scan_en`` and the scan pins on the south edge, and
-  ``clk_core`` at the south end of the spine (x = 1,602.7 um).
-* Signal pins are on Metal2 (north and south) and Metal3 (west and east).
-  Signals use Metal1 to Metal5.
-* ``VDD`` and ``VSS`` are the vertical TopMetal1 stripes (4.0 um wide, 75.6 um
-  pitch). The top connects to them from TopMetal2, which the block leaves
-  empty.
-* The block's own static drop is 0.094% of the supply at the analysed
-  corner in both revisions, against a budget of 3%. It is taken with the
-  supply ideal at every TopMetal1 pin, so the drop of the top's own grid and
-  bumps adds to it.
+The die is 2,710.56 x 1,810.62 um and the core 2,700.96 x 1,803.06 um, set
+4.80 um in from the west and east edges and 3.78 um in from the south and
+north edges (sign-off run signoff_w1). The outline was fixed at RTL freeze and
+is the same in both revisions.
+
+Every signal pin lies on the die edge. The pins below are read from each
+revision's final DEF and confirmed in the LEF of ``make views``. Apart from
+``cd_*``, they are identical in both revisions.
+
+==================================  =====  ==============  ================================
+pins                                count  edge, layer     pin centres (um)
+==================================  =====  ==============  ================================
+``rc_*`` control, lanes 0 to 3      59     west, Metal3    y = 562.80 to 703.08
+``rc_*`` lanes 4 to 7               52     west, Metal3    y = 1,107.12 to 1,149.96
+``cd_*``, base                      74     north, Metal2   x = 2,087.04 to 2,259.84
+``cd_*``, ECO                       74     east, Metal3    y = 1,306.20 to 1,796.76
+``scan_in[0]``, ``scan_in[1]``      2      south, Metal2   x = 4.80 and 5.76
+``clk_reg``                         1      south, Metal2   x = 833.28
+``reg_*``                           75     south, Metal2   x = 852.48 to 923.52
+``rst_reg_n``                       1      south, Metal2   x = 924.48
+``test_mode``                       1      south, Metal2   x = 927.36
+``rst_core_n``                      1      south, Metal2   x = 931.20
+``scan_en``                         1      south, Metal2   x = 1,170.24
+``scan_out[7:0]``                   8      south, Metal2   x = 1,256.64 to 1,266.24
+``scan_in[7:2]``                    6      south, Metal2   x = 1,304.64 to 1,315.20
+``clk_core``                        1      south, Metal2   x = 1,579.20
+==================================  =====  ==============  ================================
+
+* The ``rc_*`` control pins (``rc_valid``, ``rc_ready``, ``rc_pass``,
+  ``rc_first``, ``rc_last``, ``rc_final``) and lanes 0 to 3 of ``rc_data``,
+  ``rc_rel`` and ``rc_anchor`` enter level with channel A, and lanes 4 to 7
+  level with channel B.
+* ``clk_core`` enters at the south end of the spine, midway between the pass
+  cluster and the decode cluster.
+* Metal2 pins are 0.20 x 0.72 um, except ``clk_core`` at 0.20 x 0.60 um.
+  Metal3 pins are 0.72 x 0.20 um on the west edge and 0.60 x 0.20 um on the
+  east edge.
+
+The supplies and the routing layers are these:
+
+* ``VDD`` and ``VSS`` are vertical TopMetal1 stripes, 36 of each net, 4.0 um
+  wide at a 75.6 um pitch. The nets alternate 37.8 um apart, with the first
+  ``VSS`` stripe centred at x = 18.4 um and the first ``VDD`` stripe at
+  x = 56.2 um, and every stripe spans the full height of the core (LEF of
+  ``make views``). The top connects to them from TopMetal2, which the block
+  leaves empty.
+* Signals are routed on Metal2 to Metal5, and the LEF blocks Metal1 to Metal5
+  and TopMetal1 over the whole die, so the top can cross the block on
+  TopMetal2 alone.
+* The block draws 58.2 mW at the typical corner on the workload test, 11.6 mW
+  of it in the clock network (sign-off run signoff_w1).
+* The block's own static drop at the typical corner (1.20 V) with that power
+  is 0.047% of the supply on ``VDD`` (0.56 mV) and 0.034% on ``VSS``
+  (0.41 mV), against a budget of 3% (sign-off run signoff_w1, IR check). It
+  is taken with the supply ideal at every TopMetal1 pin, so the drop of the
+  top's own grid and bumps adds to it. The ECO's supply wiring is identical
+  to the base's in the final DEF, and the ECO only moves 74 buffers, so the
+  power and the drop hold for both revisions.
 
 Corrected-data pins, base
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the base the 74 ``cd_*`` pins lie on the north edge, on Metal2, inside the
-650 um at its east end (x = 2,091.84 to 2,741.84 um). The pin placer of the
-floorplan stage chooses their order and places, so these are read from the
-base's LEF. In the present base they take x = 2,236.7 to 2,390.3 um.
+650 um at its east end that ends 10 um short of the core's east edge
+(x = 2,045.76 to 2,695.76 um). The pin placer of the floorplan stage chooses
+their order and places, so these are read from the base's LEF. In the present
+base they take x = 2,087.04 to 2,259.84 um (LEF of ``make views``).
 
 Corrected-data pins, ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -83,34 +171,39 @@ Corrected-data pins, ECO
 The ECO puts the bus on the upper east edge in a fixed order, which the ECO
 script reads from its settings:
 
-* Edge: east, each pin at the die edge (x = 2,756.04 to 2,756.64 um).
+* Edge: east, each pin at the die edge (x = 2,709.96 to 2,710.56 um).
 * Layer and shape: Metal3, 0.60 x 0.20 um.
 * Pitch: 6.72 um, that is 16 Metal3 tracks of 0.42 um.
 * First pin: ``cd_data[63]``, centred on the Metal3 track nearest 10 um below
-  the core's top edge (y = 1,827.00 um). Each following pin is one pitch lower.
-* Span: 490.56 um between the first and last pin centres, y = 1,336.44 to
-  1,827.00 um.
+  the core's top edge (y = 1,796.76 um). Each following pin is one pitch lower.
+* Span: 490.56 um between the first and last pin centres, y = 1,306.20 to
+  1,796.76 um.
 
 ==============================  =====  ============================
 pins, from the top down         count  centre y (um)
 ==============================  =====  ============================
-``cd_data[63]`` to ``[32]``     32     1,827.00 to 1,618.68
-``cd_status[7]`` to ``[0]``     8      1,611.96 to 1,564.92
-``cd_valid``                    1      1,558.20
-``cd_ready``                    1      1,551.48
-``cd_data[31]`` to ``[0]``      32     1,544.76 to 1,336.44
+``cd_data[63]`` to ``[32]``     32     1,796.76 to 1,588.44
+``cd_status[7]`` to ``[0]``     8      1,581.72 to 1,534.68
+``cd_valid``                    1      1,527.96
+``cd_ready``                    1      1,521.24
+``cd_data[31]`` to ``[0]``      32     1,514.52 to 1,306.20
 ==============================  =====  ============================
+
+The ECO's final DEF and its LEF (``make views``) hold exactly this order,
+layer, pitch and span, and its pin stage reports the same span
+(``east pins: 74 pins from y 1796.76 to 1306.20 um, pitch 6.72 um``).
 
 The plan follows from where the output stage sits. Its 73 output registers
 (``u_out.cd_data``, ``cd_status`` and ``cd_valid``) lie in the north-east
-corner, 270 to 530 um west of the east edge, at y = 1,368 to 1,527 um. The
-span starts just below the corner and ends 50 um above the decode cluster's
-map macro (top edge at y = 1,286.38 um), so it covers every row of the output
-registers and no pin faces a macro. Each bus wire then runs east on Metal3
-to a port buffer at the east edge, level with its pin. Both data halves keep
-their bit order from the top. The status flags and the handshake sit between
-them, so that ``cd_ready``, which loads every output register through one
-gate and has the least slack of the bus, enters beside the output registers.
+corner, 312 to 512 um west of the east edge, in the rows from y = 1,349 to
+1,656 um. The ECO does not move them. The span starts just below the corner
+and ends 35 um above the decode cluster's map macros (top edge at
+y = 1,271.26 um), so it covers every row of the output registers and no pin
+faces a macro. Each bus wire then runs east on Metal3 to a port buffer at the
+core's east edge, in the row level with its pin. Both data halves keep their
+bit order from the top. The status flags and the handshake sit between them,
+so that ``cd_ready``, which loads every output register through one gate and
+has the least slack of the bus, enters beside the output registers.
 
 Clocks, resets and timing
 -------------------------
@@ -130,23 +223,55 @@ Clocks, resets and timing
   scan ports (shift)       10 ns       10 ns
   =======================  ==========  ==========
 
-* The clock tree is the same in both revisions. Sign-off reads these mean
-  arrivals at the block's registers, with maximum RC at the slow corner and
-  minimum RC at the fast one:
+* The ECO's budget report (``make eco``) times both layouts at the final
+  budgets, at the slow corner for setup:
 
-  ============  ==========  ==========
-  clock         slow        fast
-  ============  ==========  ==========
-  ``clk_core``  1.616 ns    0.735 ns
-  ``clk_reg``   0.720 ns    0.301 ns
-  ============  ==========  ==========
+  =======================  ===========  ===========
+  worst slack              base         ECO
+  =======================  ===========  ===========
+  ``cd_*`` outputs         2.906 ns     2.820 ns
+  ``cd_ready``             1.088 ns     1.070 ns
+  ``rc_*`` inputs          1.992 ns     1.992 ns
+  ``rc_ready``             3.723 ns     3.723 ns
+  setup, whole block       0.915 ns     0.915 ns
+  hold, slow corner        0.379 ns     0.379 ns
+  hold, fast corner        0.125 ns     0.125 ns
+  =======================  ===========  ===========
 
-  The skew of ``clk_core`` is 0.396 ns at the slow corner, and its port
-  registers lie within 0.096 ns of the mean. The top balances its own trees
-  against these arrivals.
+  Sign-off run signoff_w1, with its own extraction, times the base at the base
+  budgets with a worst setup slack of 0.722 ns and a worst hold slack of
+  0.113 ns over both modes and its three corners.
+* The clock tree is the same in both revisions. ``make eco-clock-tree`` finds
+  the 1,642 clock buffers, 8 clock gates and 9,606 clock sinks of the ECO
+  unchanged from the base. Sign-off reads these mean arrivals at the block's
+  registers, with maximum RC at the slow corner and minimum RC at the fast one
+  (sign-off run signoff_w1):
+
+  ============  ==========  ==========  ==========
+  clock         slow        typical     fast
+  ============  ==========  ==========  ==========
+  ``clk_core``  1.397 ns    0.919 ns    0.648 ns
+  ``clk_reg``   0.634 ns    0.412 ns    0.288 ns
+  ============  ==========  ==========  ==========
+
+  The top balances its own trees against these arrivals.
+* The clock report (``make clock-report`` on each final layout and its SPEF)
+  takes the late arrival at the slow corner. ``clk_core`` reaches its 9,208
+  sinks, 12 of them SRAM clock pins, between 1.122 and 1.459 ns, which gives
+  an insertion delay of 1.459 ns against the 3.0 ns limit and a skew of
+  0.338 ns against 0.7 ns. Its 191 port registers lie within 0.129 ns of the
+  mean of 1.359 ns, and the 52 port registers of ``clk_reg`` within 0.008 ns
+  of its mean of 0.626 ns, against limits of 0.5 and 0.6 ns. The base and the
+  ECO give the same figures to the picosecond, so the sign-off arrivals above
+  hold for the ECO too.
 * Both resets are asynchronous and low active. Each is synchronized inside the
-  block, and either may be asserted alone. The buffer manager counts 390 words
-  a set, so its receive side must be reset with ``rst_core_n``.
+  block, and either may be asserted alone. The constraints bound each reset at
+  8 ns from its pin to the synchronizers' clear pins. Behind the
+  synchronizers, sign-off run signoff_w1 finds recovery met with 2.314 ns and
+  removal with 0.388 ns to spare in functional mode. The ECO routes again only
+  the nets of its 74 moved buffers, so these paths are the same in both
+  revisions. The buffer manager counts
+  390 words a set, so its receive side must be reset with ``rst_core_n``.
 * In functional mode ``test_mode`` and ``scan_en`` must be held at 0.
 
 Simulation at the top

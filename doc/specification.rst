@@ -514,8 +514,9 @@ follow the data flow:
   correction, bank muxes), and the map row back to back with D1 sym, facing
   north toward C2 and the output stage.
 * The north band holds C2 and, in the north-east corner, the output stage with
-  the ``cd_*`` pins at the east end of the north edge. The upper east edge (y
-  about 930 to 1,570 um) is kept free for the moved ``cd_*`` pins of the ECO.
+  the ``cd_*`` pins at the east end of the north edge. The top 640 um of the
+  east edge (y 1,166.84 to 1,806.84 um on the 4-lane outline) is kept free
+  for the moved ``cd_*`` pins of the ECO.
 * The south band holds the register file, the crossings, the reset
   synchronizers, and the clock, reset, register and scan pins.
 * Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 stripes over
