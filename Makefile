@@ -27,7 +27,7 @@ export SDC_FILE := $(FUNC_SDC)
 
 THREADS ?= 8
 
-.PHONY: signoff ci model bench unit unit-case views early synth floorplan pdn place cts route repair final gds ci-flow equiv picture layout-picture floorplan-picture floorplan-picture-cases check-floorplan check-floorplan-cases ci-flow-cases clock-report clock-report-case FORCE
+.PHONY: signoff ci model bench unit unit-case views early synth floorplan pdn place cts route repair final gds ci-flow equiv picture floorplan-picture floorplan-picture-cases check-floorplan check-floorplan-cases ci-flow-cases clock-report clock-report-case FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -139,11 +139,6 @@ equiv: $(BUILD)/4_gpl.odb
 # PICTURE
 picture: $(BUILD)/5_dpl.odb
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/5_dpl.def PICTURE=$(BUILD)/rfe_placed.png \
-	  $(OPENROAD) flow/picture.tcl
-
-# The routed layout for the README, generated from the final DEF.
-layout-picture: $(BUILD)/6_final.odb
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/6_final.def PICTURE=doc/layout.png PICTURE_WIDTH=540 ROUTED=1 \
 	  $(OPENROAD) flow/picture.tcl
 
 # The floorplan for the README, generated from the final DEF.
