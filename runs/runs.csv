@@ -44,3 +44,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 014_frozen_grt,6_grt,0.912,0.0,0.100,2192,,1287469
 014_frozen_final,6_final,0.915,0.0,0.125,,0,1289325
 014_frozen_eco_final,eco_final,0.915,0.0,0.125,,0,1289325
+016_signoff_base,signoff,0.722,0.0,0.113,,0,1289347
+016_signoff_eco,signoff,0.722,0.0,0.113,,0,1289347
