@@ -78,7 +78,7 @@ figure = "iteration_cycles_at_8_lanes"
 value = "bench_iteration_cycles * bench_lanes / 8"
 max = 1100
 
-# Outline fixed at RTL freeze: 54% utilization, about 1.5:1
+# Outline of the 4-lane netlist at RTL freeze: 54% utilization, about 1.5:1
 [[goal]]
 figure = "die_area_um2"
-max = 5074600
+max = 4907800
