@@ -100,8 +100,10 @@ output_ns = [0.0, 9.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# The kit's extra DRC rules run on a single core and take over an hour at this
-# size, so the working runs leave them to the release run.
+# Every run, the release run included, checks the kit's main DRC rules only.
+# The extra rules run on a single core and take over an hour at this size, and
+# a release of over 10,000 cells leaves them out as well, so they are not run.
+# The density rules are not run either, since the layout carries no metal fill.
 [decks]
 extra_rules = false
 
