@@ -342,7 +342,9 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) --no-print-directory tb-xcheck
 	$(MAKE) --no-print-directory signoff-eco
-	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views-compare
+	$(MAKE) --no-print-directory views-compare-signoff
+	$(MAKE) --no-print-directory views-compare-case
 
 # ECO
 # The corrected-data bus moves from the north edge to the east edge on a copy
@@ -428,18 +430,19 @@ signoff-eco: eco
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_BUILD)/6_final.v SCAN_BUILD=build/scan_eco
 
 # HAND-OFF VIEWS
-# Each revision's views come from its own final database and constraints, and
-# each timing model is written in a session of its own corner.
+# Each revision's views come from its own final database and constraints. Each
+# corner's parasitics and timing model are written in a session of their own.
 define hand_off_views
 	mkdir -p $(1)/views $(1)/logs
+	rm -f $(1)/views/rfe.spef
 	BUILD_DIR=$(1) SDC_FILE=$(2) ROUTER_THREADS=$(ROUTER_THREADS) VIEW_CORNER=slow $(ROUTER) flow/views.tcl 2>&1 | tee $(1)/logs/views_slow.log
 	BUILD_DIR=$(1) SDC_FILE=$(2) ROUTER_THREADS=$(ROUTER_THREADS) VIEW_CORNER=fast $(ROUTER) flow/views.tcl 2>&1 | tee $(1)/logs/views_fast.log
 	cp $(1)/6_final.gds $(1)/views/rfe.gds
 	cp $(1)/6_final.v $(1)/views/rfe.v
-	cp $(1)/6_final.spef $(1)/views/rfe.spef
 	cp $(2) $(1)/views/func.sdc
 	cp $(3) $(1)/views/shift.sdc
-	test -s $(1)/views/rfe.lef && test -s $(1)/views/rfe_slow.lib && test -s $(1)/views/rfe_fast.lib
+	test -s $(1)/views/rfe.lef
+	for corner in slow fast; do test -s $(1)/views/rfe_$$corner.lib && test -s $(1)/views/rfe_$$corner.spef || exit 1; done
 endef
 
 views: views-base views-eco
@@ -449,3 +452,67 @@ views-base: $(BUILD)/6_final.gds
 
 views-eco: $(ECO_BUILD)/6_final.gds
 	$(call hand_off_views,$(ECO_BUILD),$(ECO_FUNC_SDC),constraints/eco_shift.sdc)
+
+# VIEW COMPARISON
+# Each timing model against flat timing of its own layout and SPEF on the port
+# paths. The flat session writes the context and its values, and the model
+# session compares. VIEW_MARGIN is the margin the integration notes give the
+# top, which views-compare-signoff holds against sign-off's own extraction.
+VIEW_MARGIN := 0.05
+VIEW_CASES := $(BUILD)/view_compare_cases
+SIGNOFF_RUNS ?= build/signoff
+SIGNOFF_SPEF_slow := parasitics/slow_1p08V_125C.spef
+SIGNOFF_SPEF_fast := parasitics/fast_1p32V_m40C.spef
+
+define view_compare
+	BUILD_DIR=$(1) VIEW_CORNER=$(2) COMPARE_SIDE=flat $(3) ROUTER_THREADS=$(ROUTER_THREADS) $(ROUTER) scripts/view_compare.tcl 2>&1 | tee $(1)/logs/$(4)_$(2).log
+	BUILD_DIR=$(1) VIEW_CORNER=$(2) COMPARE_SIDE=model $(3) ROUTER_THREADS=$(ROUTER_THREADS) $(ROUTER) scripts/view_compare.tcl 2>&1 | tee -a $(1)/logs/$(4)_$(2).log
+endef
+
+.PHONY: views-compare views-compare-signoff views-compare-case
+
+views-compare: views
+	$(call view_compare,$(BUILD),slow,,view_compare)
+	$(call view_compare,$(BUILD),fast,,view_compare)
+	$(call view_compare,$(ECO_BUILD),slow,,view_compare)
+	$(call view_compare,$(ECO_BUILD),fast,,view_compare)
+
+# The same models against flat timing on the parasitics of the sign-off runs,
+# which must exist, within VIEW_MARGIN.
+signoff_compare = $(call view_compare,$(1),$(3),COMPARE_DIR=$(1)/view_compare_signoff \
+  VIEW_SPEF=$(SIGNOFF_RUNS)/$(2)/$(SIGNOFF_SPEF_$(3)) VIEW_TOLERANCE=$(VIEW_MARGIN),view_compare_signoff)
+
+views-compare-signoff:
+	$(call signoff_compare,$(BUILD),rfe,slow)
+	$(call signoff_compare,$(BUILD),rfe,fast)
+	$(call signoff_compare,$(ECO_BUILD),rfe_eco,slow)
+	$(call signoff_compare,$(ECO_BUILD),rfe_eco,fast)
+
+# Each case writes a bad slow model of the base from its good views, which
+# must fail the comparison with the fault that its first line names. A missing
+# model must fail it too.
+views-compare-case:
+	@mkdir -p $(VIEW_CASES) $(BUILD)/logs
+	@if ! BUILD_DIR=$(BUILD) VIEW_CORNER=slow COMPARE_SIDE=flat COMPARE_DIR=$(VIEW_CASES) ROUTER_THREADS=$(ROUTER_THREADS) \
+	    $(ROUTER) scripts/view_compare.tcl > $(BUILD)/logs/view_compare_case_flat.log 2>&1; then \
+	  tail -n 3 $(BUILD)/logs/view_compare_case_flat.log; echo "views-compare-case: no flat timing to compare with"; exit 1; \
+	fi
+	@for case in tests/cases/view_compare_*.tcl; do \
+	  name=$$(basename $$case .tcl); log=$(BUILD)/logs/$$name.log; \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  tclsh $$case $(BUILD)/views $(VIEW_CASES)/$$name.lib || exit 1; \
+	  if BUILD_DIR=$(BUILD) VIEW_CORNER=slow COMPARE_SIDE=model COMPARE_DIR=$(VIEW_CASES) VIEW_MODEL=$(VIEW_CASES)/$$name.lib \
+	      ROUTER_THREADS=$(ROUTER_THREADS) $(ROUTER) scripts/view_compare.tcl > $$log 2>&1; then \
+	    echo "$$case: passed the comparison"; exit 1; \
+	  elif ! grep -qF "$$expect" $$log; then \
+	    echo "$$case: failed without '$$expect'"; exit 1; \
+	  else \
+	    echo "$$case: failed with '$$expect'"; \
+	  fi; \
+	done
+	@if BUILD_DIR=$(BUILD) VIEW_CORNER=slow COMPARE_SIDE=model COMPARE_DIR=$(VIEW_CASES) VIEW_MODEL=$(VIEW_CASES)/missing.lib \
+	    ROUTER_THREADS=$(ROUTER_THREADS) $(ROUTER) scripts/view_compare.tcl > $(BUILD)/logs/view_compare_missing.log 2>&1; then \
+	  echo "a missing model passed the comparison"; exit 1; \
+	else \
+	  grep "FAIL" $(BUILD)/logs/view_compare_missing.log; \
+	fi

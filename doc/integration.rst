@@ -45,16 +45,31 @@ file                          content                                           
 ============================  ================================================  ============  ============
 ``rfe.gds``                   layout, cells and SRAMs merged from the PDK       99.1 MB       99.1 MB
 ``rfe.lef``                   abstract, every used layer blocked over the die   123 kB        118 kB
-``rfe_slow.lib``              timing model, slow corner (1.08 V, 125 C)         816 kB        811 kB
-``rfe_fast.lib``              timing model, fast corner (1.32 V, -40 C)         830 kB        821 kB
+``rfe_slow.lib``              timing model, slow corner (1.08 V, 125 C)         824 kB        818 kB
+``rfe_fast.lib``              timing model, fast corner (1.32 V, -40 C)         841 kB        833 kB
+``rfe_slow.spef``             parasitics, slow corner, capacitance x 1.12       123.6 MB      123.6 MB
+``rfe_fast.spef``             parasitics, fast corner, capacitance x 0.88       123.6 MB      123.6 MB
 ``rfe.v``                     final netlist with scan                           17.1 MB       17.1 MB
-``rfe.spef``                  extracted parasitics of the final layout          115.9 MB      115.8 MB
 ``func.sdc``, ``shift.sdc``   the revision's constraints by mode                4.4, 3.5 kB   4.3, 3.8 kB
 ============================  ================================================  ============  ============
 
 Both GDS files hold the one top cell ``rfe`` with the die as its bounding box,
 and both LEF files carry all 284 pins. The two LEF files differ in the
 ``cd_*`` pins and their antenna data alone.
+
+Each corner's session extracts the final layout with the kit's extraction
+rules, writes that corner's SPEF and writes the corner's timing model from it.
+Resistance is nominal at both corners. Capacitance is scaled as sign-off
+scales it, by 1.12 at the slow corner and by 0.88 at the fast corner, through
+the unit line of the file (``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``), so a
+reader of the SPEF must honour that line. The final database keeps the via
+resistances of the router's wire estimate, a tenth of those in the technology
+LEF (2 ohm for a ``Via1`` cut instead of 20), so the session first sets the
+cut layers to sign-off's values: 22 ohm for ``Cont``, 20 ohm for ``Via1`` to
+``Via4``, 4 ohm for ``TopVia1`` and 2.2 ohm for ``TopVia2``.
+With them the base's ``rfe_slow.spef`` adds up to 14.08 MOhm of resistance,
+against 14.14 MOhm in the slow parasitics of the clean ``make signoff``, and
+to 3% more capacitance.
 
 Each timing model is written in a session that holds only its own corner, so
 that the fast model does not carry slow delays. The models are written without
@@ -63,6 +78,64 @@ the clock tree as built, so their clock-to-output and setup values include the
 block's insertion delay (below). The models are written from the functional
 constraints alone, so the top times scan shift from ``shift.sdc`` and the
 netlist.
+
+Timing models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-compare`` times each model against flat timing of its own layout
+and SPEF at the same corner, on the port paths that the top times:
+
+* the ``rc_*`` inputs and ``cd_ready`` to their first registers,
+* the registers to the ``cd_*`` outputs and ``rc_ready``,
+* the register port, ``reg_*`` in and ``reg_ack`` and ``reg_rdata`` out.
+
+Both sides are timed with the clocks at the ports, every port delay at 0 ns
+against its interface clock and the top's 5% derates. They are timed once
+without drivers and with the block's output load of 0.020 pF, as the models
+were written, and once with the block's port driver (``sg13g2_buf_4``) on
+every input, clocks included, and 0.1 pF on every output. Each input gives its
+setup and hold slack and each output its latest and earliest clock-to-output
+time. The comparison fails where a value differs by more than 0.02 ns, where a
+port has a path on one side only, or where a file is missing. The
+``reg_wdata`` bits that no register reads must have no path on either side.
+``make views-compare-case`` shows it failing on the fast model against slow
+flat timing, on a slow model whose ``cd_ready`` setup is 30 ps late, on one
+without the arcs of ``rc_valid``, and on a missing model.
+
+The largest differences (model minus flat, in ns) are these, with the port
+where each lies. A positive value is a model that gives more slack or a later
+output.
+
+========  ======  =======================  =======================  =======================  =========================
+revision  corner  setup                    hold                     latest output            earliest output
+========  ======  =======================  =======================  =======================  =========================
+base      slow    +0.0018 ``rc_data[43]``  -0.0020 ``rc_data[30]``  +0.0024 ``cd_data[24]``  +0.0015 ``cd_data[57]``
+base      fast    +0.0010 ``rc_valid``     -0.0011 ``rc_valid``     +0.0014 ``cd_data[2]``   +0.0010 ``reg_rdata[15]``
+ECO       slow    +0.0018 ``rc_data[43]``  -0.0020 ``rc_data[30]``  +0.0026 ``cd_data[56]``  +0.0016 ``cd_data[56]``
+ECO       fast    +0.0010 ``rc_valid``     -0.0011 ``rc_valid``     +0.0014 ``cd_data[56]``  +0.0010 ``reg_rdata[15]``
+========  ======  =======================  =======================  =======================  =========================
+
+Every one of them comes from the driven context, where the models' tables are
+read between their indices. The models thus reproduce flat timing on the
+block's own extraction within 3 ps. ``make views-compare-signoff`` compares
+the same models in the same way with flat timing on the parasitics of the two
+sign-off runs, here those of the clean ``make signoff``:
+
+========  ======  ====================  ======================  =========================  =========================
+revision  corner  setup                 hold                    latest output              earliest output
+========  ======  ====================  ======================  =========================  =========================
+base      slow    -0.0398 ``cd_ready``  +0.0222 ``rc_data[1]``  +0.0166 ``reg_rdata[13]``  +0.0130 ``reg_rdata[13]``
+base      fast    -0.0122 ``cd_ready``  +0.0082 ``rc_data[1]``  +0.0058 ``reg_rdata[15]``  +0.0046 ``reg_rdata[15]``
+ECO       slow    -0.0416 ``cd_ready``  +0.0222 ``rc_data[1]``  +0.0202 ``cd_status[5]``   +0.0167 ``cd_status[5]``
+ECO       fast    -0.0130 ``cd_ready``  +0.0082 ``rc_data[1]``  +0.0069 ``cd_status[5]``   +0.0051 ``cd_status[5]``
+========  ======  ====================  ======================  =========================  =========================
+
+Against sign-off's extraction the models are pessimistic for setup and for the
+latest output, and optimistic by up to 0.022 ns for input hold and by up to
+0.017 ns for the earliest output. The top should keep a margin of 0.05 ns on
+every setup, hold and clock-to-output value of the models at both corners,
+the largest difference rounded up. ``make views-compare-signoff`` holds the
+models to that margin.
 
 What the timing models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -87,12 +160,21 @@ pins                                    arcs in the models
 ``reg_wdata`` bits 3 to 7, 14 to 31     none, because no register reads these bits
 ======================================  =======================================================
 
-Both models and ``rfe.spef`` take the flow's own extraction, with nominal
-wire capacitance. Sign-off scales it by 1.12 at the slow corner and by 0.88
-at the fast corner. The models' wire delays are therefore slightly short for
-setup at the slow corner and slightly long for hold at the fast corner, and
-the top should keep a margin for this or time the block flat from ``rfe.v``
-and its own extraction.
+The comparison above covers neither the reset, mode and scan pins nor the
+shift mode.
+
+* The setup and hold values of the models already contain the block's 5%
+  derates, and their clock-to-output arcs contain none. The top must derate
+  the model's delays with its own 5% (``set_timing_derate -cell_delay``) and
+  leave its checks without a derate, as the comparison does.
+* Clock uncertainty is in no arc, so the top adds its own.
+* The models and SPEF files take the router's extraction, not sign-off's. That
+  difference is what the 0.05 ns margin covers.
+* The timing behind the models counts coupling capacitance as grounded,
+  so they carry no crosstalk delay.
+* There is no model of the typical corner (1.20 V, 25 C), at which sign-off
+  also times. A top that needs it times the block flat from ``rfe.v`` and its
+  own extraction.
 
 Outline, pins and supplies
 --------------------------
