@@ -458,7 +458,11 @@ In the ``shift`` mode both clocks run at 40 ns from the tester, with
 ``test_mode`` and ``scan_en`` at 1. In ``func`` both are 0. Full scan uses
 eight chains. Chain 0 holds the ``clk_reg`` domain and chains 1 to 7 split
 ``clk_core`` by placement, so no chain mixes clocks. No chain ends on the first
-stage of a synchronizer. Clock gates (``sg13g2_slgcp_1``, test enable from
+stage of a synchronizer. The scan pins form one ordered group on the south
+edge at the east end of the pass cluster: ``test_mode``, ``scan_en``, then
+``scan_in[k]`` beside ``scan_out[k]`` for k = 0 to 7, west to east. Chain k
+runs up the west half of its strip and down the east half, so both of its
+ends lie in the strip's bottom band. Clock gates (``sg13g2_slgcp_1``, test enable from
 ``scan_en``) serve each pass store, each decode bank, and the C1 and C2
 datapaths.
 

@@ -227,8 +227,21 @@ set_io_pin_constraint -pin_names $lanes_high -region [span left {*}$channel_b]
 set north_end [expr {$core_x + $core_width - $north_pin_margin}]
 set_io_pin_constraint -pin_names [port_names {cd_*}] \
   -region [span top [expr {$north_end - $north_pin_span}] $north_end]
-set south_pins [port_names {reg_* clk_reg rst_core_n rst_reg_n test_mode scan_en scan_in[*] scan_out[*]}]
-set_io_pin_constraint -pin_names $south_pins -region [span bottom $core_x [expr {$core_x + $west_strip + $pass_width}]]
+set pass_east [expr {$core_x + $west_strip + $pass_width}]
+set scan_west [expr {$pass_east - 30.0}]   ;# 18 pins two Metal2 tracks apart take 17.3 um
+set south_pins [port_names {reg_* clk_reg rst_core_n rst_reg_n}]
+set_io_pin_constraint -pin_names $south_pins -region [span bottom $core_x $scan_west]
+
+# The scan pins form one ordered group at the east end of the pass cluster,
+# because about half the scan flops lie west of it and half east, and every
+# chain starts and ends in the bottom band of its strip. Each scan_in sits
+# beside its own scan_out, and the pairs run west to east in chain order.
+set scan_pins {test_mode scan_en}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set_io_pin_constraint -pin_names $scan_pins -region [span bottom $scan_west $pass_east]
+set_io_pin_constraint -group -order -pin_names $scan_pins
 
 # Register port buses stay whole and in bit order, so that the write data bits
 # that no register reads do not stray along the edge.

@@ -63,23 +63,38 @@ proc first_stage {inst domain} {
 }
 
 # ORDER
-# Flops are taken in bands across the region, alternating in direction.
-proc snake {flops} {
-  set count [llength $flops]
-  if {$count < 2} { return [lmap flop $flops { lindex $flop 0 }] }
+# Flops are taken in bands across a region, alternating in direction. The
+# bottom band starts on the side of the pin.
+proc sweep {flops pin_x} {
+  if {[llength $flops] == 0} { return {} }
   set xs [lmap flop $flops { lindex $flop 1 }]
   set ys [lmap flop $flops { lindex $flop 2 }]
+  set left [tcl::mathfunc::min {*}$xs]
+  set right [tcl::mathfunc::max {*}$xs]
   set low [tcl::mathfunc::min {*}$ys]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - $low + 1}]
-  set band [expr {max(1.0, sqrt(3.0 * $width * $height / $count))}]
-  set keyed {}
+  set band [expr {max(1.0, sqrt(3.0 * ($right - $left + 1) * $height / [llength $flops]))}]
+  set rows {}
   foreach flop $flops {
-    lassign $flop inst x y
-    set row [expr {int(($y - $low) / $band)}]
-    lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+    dict lappend rows [expr {int(([lindex $flop 2] - $low) / $band)}] $flop
   }
-  lmap flop [lsort -integer -index 1 [lsort -real -index 2 $keyed]] { lindex $flop 0 }
+  set westward [expr {$pin_x > ($left + $right) / 2.0}]
+  set order {}
+  foreach row [lsort -integer [dict keys $rows]] {
+    set line [lmap flop [lsort -real -index 1 [dict get $rows $row]] { lindex $flop 0 }]
+    lappend order {*}[expr {$westward ? [lreverse $line] : $line}]
+    set westward [expr {!$westward}]
+  }
+  return $order
+}
+
+# A chain runs up the west half of its region and down the east half, so that
+# both of its ends lie in the bottom band, on the side of the scan pins.
+proc u_turn {flops in_x out_x} {
+  set flops [lsort -real -index 1 $flops]
+  set half [expr {[llength $flops] / 2}]
+  concat [sweep [lrange $flops 0 [expr {$half - 1}]] $in_x] \
+    [lreverse [sweep [lrange $flops $half end] $out_x]]
 }
 
 proc end_clear {chain domain} {
@@ -137,19 +152,36 @@ foreach inst [$block getInsts] {
   dict lappend domains $domain [list $inst [lindex $origin 0] [lindex $origin 1]]
 }
 
-set chains [list [end_clear [snake [dict get $domains $scan_reg_clock]] $scan_reg_clock]]
+proc pin_x {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+# Chain 0 holds the clk_reg domain, and the clk_core flops split into
+# vertical strips of equal count, west to east.
+set regions [list [dict get $domains $scan_reg_clock]]
 set core_flops [lsort -integer -index 1 [dict get $domains $scan_core_clock]]
 set parts [expr {$scan_chain_count - 1}]
 for {set part 0} {$part < $parts} {incr part} {
   set first [expr {$part * [llength $core_flops] / $parts}]
   set last [expr {($part + 1) * [llength $core_flops] / $parts - 1}]
-  lappend chains [end_clear [snake [lrange $core_flops $first $last]] $scan_core_clock]
+  lappend regions [lrange $core_flops $first $last]
+}
+
+proc place_of {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  format "(%.0f, %.0f)" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
 }
 
 set index 0
-foreach chain $chains {
+foreach region $regions {
+  set domain [expr {$index == 0 ? $scan_reg_clock : $scan_core_clock}]
+  set chain [u_turn $region [pin_x "scan_in\[$index\]"] [pin_x "scan_out\[$index\]"]]
+  set chain [end_clear $chain $domain]
   stitch $index $chain
-  puts [format "scan chain %d: %d flops, %s to %s" $index [llength $chain] \
-    [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+  puts [format "scan chain %d: %d flops, %s %s to %s %s" $index [llength $chain] \
+    [[lindex $chain 0] getName] [place_of [lindex $chain 0]] \
+    [[lindex $chain end] getName] [place_of [lindex $chain end]]]
   incr index
 }

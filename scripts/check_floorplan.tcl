@@ -131,6 +131,47 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# SCAN PINS
+# test_mode, scan_en, then each chain's scan_in beside its scan_out, west to
+# east on the south edge, with no other pin among them.
+set scan_pins {test_mode scan_en}
+for {set index 0} {$index < $scan_chain_count} {incr index} {
+  lappend scan_pins "scan_in\[$index\]" "scan_out\[$index\]"
+}
+set previous ""
+set group_x {}
+foreach name $scan_pins {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+    fault "scan pin $name is missing"
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$previous ne "" && $x <= $previous_x} {
+    fault "scan pin $name lies west of $previous on the south edge"
+  }
+  set previous $name
+  set previous_x $x
+  lappend group_x $x
+}
+if {[llength $group_x] > 1} {
+  set group_west [tcl::mathfunc::min {*}$group_x]
+  set group_east [tcl::mathfunc::max {*}$group_x]
+  set strays 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in $scan_pins || [$bterm getSigType] in {POWER GROUND}} continue
+    if {[llength [$bterm getBPins]] == 0} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[edge_of $box] eq "bottom" && $x > $group_west && $x < $group_east} {
+      if {$strays < 10} { fault "pin [$bterm getName] lies among the scan pins" }
+      incr strays
+    }
+  }
+  if {$strays >= 10} { fault "$strays pins in all lie among the scan pins" }
+}
+
 # LAYERS
 set levels {}
 foreach layer [list $min_signal_layer $max_signal_layer] {

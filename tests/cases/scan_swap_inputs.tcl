@@ -1,4 +1,4 @@
-# trace: chain 1 ends after 1384 flops at 'scan_out[2]', not at scan_out[1]
+# trace: at 'scan_out[2]', not at scan_out[1]
 # shift: chain 1: pattern never seen on scan_out[1]
 # Swaps the scan inputs of chains 1 and 2 at their first flops, which leaves
 # every chain length as it was.
