@@ -9,7 +9,7 @@ BUILD ?= build/rfe
 RTL ?= $(sort $(wildcard rtl/*.v))
 FUNC_SDC := constraints/func.sdc
 FLOW := flow/settings.tcl flow/libraries.tcl flow/checks.tcl
-LATE_FLOW := flow/settings.tcl flow/corners.tcl flow/checks.tcl flow/report_stage.tcl
+LATE_FLOW := flow/settings.tcl flow/corners.tcl flow/checks.tcl flow/report_stage.tcl flow/extraction.tcl
 CHECK_DEF ?= $(BUILD)/4_gpl.def
 
 # GDS

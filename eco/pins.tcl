@@ -107,10 +107,7 @@ detailed_route -output_drc $build_dir/reports/eco_pins_drc.rpt -verbose 1 -sprea
 write_db $build_dir/eco_pins.odb
 
 # TIMING
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_pins.spef
-read_spef -corner slow $build_dir/eco_pins.spef
-read_spef -corner fast $build_dir/eco_pins.spef
+extract_corners $build_dir/eco_pins.spef
 set stage eco_pins
 source flow/report_stage.tcl
 report_budgets pins

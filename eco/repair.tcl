@@ -13,11 +13,8 @@ hold_clock_tree
 # The moved bus is repaired on extracted wires as the base was, but only new
 # and resized cells may move, and the clock tree stays as built.
 proc extract_round {round} {
-  global build_dir platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco_repair_$round.spef
-  read_spef -corner slow $build_dir/eco_repair_$round.spef
-  read_spef -corner fast $build_dir/eco_repair_$round.spef
+  global build_dir
+  extract_corners $build_dir/eco_repair_$round.spef
 }
 
 proc repair_round {round} {

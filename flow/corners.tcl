@@ -14,3 +14,4 @@ read_liberty -corner fast $fast_cell_lib
 foreach lib $fast_macro_libs { read_liberty -corner fast $lib }
 
 source flow/checks.tcl
+source flow/extraction.tcl

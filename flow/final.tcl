@@ -16,9 +16,6 @@ write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 
 # TIMING
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-read_spef -corner slow $build_dir/6_final.spef
-read_spef -corner fast $build_dir/6_final.spef
+extract_corners $build_dir/6_final.spef
 set stage final
 source flow/report_stage.tcl

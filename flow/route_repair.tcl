@@ -16,11 +16,8 @@ proc placed_state {inst} {
 }
 
 proc extract_round {round} {
-  global build_dir platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/6_repair_$round.spef
-  read_spef -corner slow $build_dir/6_repair_$round.spef
-  read_spef -corner fast $build_dir/6_repair_$round.spef
+  global build_dir
+  extract_corners $build_dir/6_repair_$round.spef
 }
 
 proc repair_round {round} {

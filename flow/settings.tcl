@@ -107,8 +107,10 @@ set port_buffer_cell sg13g2_buf_4
 set repair_margin 20                  ;# percent of slew limits, over the flow's nominal wires
 set extracted_margin 15               ;# percent of slew and capacitance limits on extracted wires, below sign-off's maximum RC
 set repair_rounds 3                   ;# repairs on extracted wires
-set hold_floor 0.03                   ;# least hold slack on extracted wires that ends the repairs
+set hold_floor 0.06                   ;# least hold slack on extracted wires that ends the repairs
 set capacitance_margin 30             ;# percent of capacitance limits; sign-off's extraction read 8% over the flow's own
+set cut_resistances {Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2}   ;# ohm a cut, technology LEF
+set corner_capacitance {slow 1.12 fast 0.88}   ;# maximum and minimum RC of sign-off's corners
 
 # ROUTING
 set min_signal_layer Metal2

@@ -21,39 +21,15 @@ foreach lib [set ${corner}_macro_libs] { read_liberty $lib }
 read_db $build_dir/6_final.odb
 
 # EXTRACTION
-# The database keeps the wire estimate's cut resistances, a tenth of the LEF's, so set sign-off's.
-set tech [ord::get_db_tech]
-foreach {layer resistance} {Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
-  [$tech findLayer $layer] setResistance $resistance
-}
+# Nominal wires with the technology LEF's cut resistances, then the corner's
+# capacitance through the unit line of the view's SPEF.
+source flow/extraction.tcl
+set_cut_resistances
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set nominal_spef $build_dir/rfe_${corner}_nominal.spef
 write_spef $nominal_spef
-
-# CORNER CAPACITANCE
-# The router has no adjust_rc. The corner's factor goes into the unit line
-# instead, which scales every ground and coupling capacitance of the file and
-# leaves the resistances nominal, as in sign-off's extraction.
-set capacitance_factor [dict get {slow 1.12 fast 0.88} $corner]
 set spef $views_dir/rfe_$corner.spef
-set reader [open $nominal_spef r]
-set writer [open $spef w]
-fconfigure $reader -translation binary
-fconfigure $writer -translation binary
-set scaled 0
-while {[gets $reader line] >= 0} {
-  if {[string match {\*C_UNIT *} $line]} {
-    if {$line ne "*C_UNIT 1 PF"} { error "unexpected capacitance unit in $nominal_spef: $line" }
-    puts $writer "*C_UNIT $capacitance_factor PF"
-    set scaled 1
-    break
-  }
-  puts $writer $line
-}
-if {!$scaled} { error "no capacitance unit in $nominal_spef" }
-fcopy $reader $writer
-close $reader
-close $writer
+scale_spef $nominal_spef $spef [dict get $corner_capacitance $corner]
 file delete $nominal_spef
 
 # TIMING
