@@ -193,17 +193,14 @@ pins                                count  edge, layer     pin centres (um)
 ==================================  =====  ==============  ================================
 ``rc_*`` control, lanes 0 to 3      59     west, Metal3    y = 562.80 to 703.08
 ``rc_*`` lanes 4 to 7               52     west, Metal3    y = 1,107.12 to 1,149.96
-``cd_*``, base                      74     north, Metal2   x = 2,087.04 to 2,259.84
+``cd_*``, base                      74     north, Metal2   x = 2,087.04 to 2,262.72
 ``cd_*``, ECO                       74     east, Metal3    y = 1,306.20 to 1,796.76
-``scan_in[0]``, ``scan_in[1]``      2      south, Metal2   x = 4.80 and 5.76
-``clk_reg``                         1      south, Metal2   x = 833.28
-``reg_*``                           75     south, Metal2   x = 852.48 to 923.52
-``rst_reg_n``                       1      south, Metal2   x = 924.48
-``test_mode``                       1      south, Metal2   x = 927.36
-``rst_core_n``                      1      south, Metal2   x = 931.20
-``scan_en``                         1      south, Metal2   x = 1,170.24
-``scan_out[7:0]``                   8      south, Metal2   x = 1,256.64 to 1,266.24
-``scan_in[7:2]``                    6      south, Metal2   x = 1,304.64 to 1,315.20
+``clk_reg``                         1      south, Metal2   x = 845.76
+``reg_*``                           75     south, Metal2   x = 864.00 to 935.04
+``rst_reg_n``                       1      south, Metal2   x = 959.04
+``rst_core_n``                      1      south, Metal2   x = 1,176.96
+``test_mode``, ``scan_en``          2      south, Metal2   x = 1,286.40 and 1,287.36
+``scan_in[k]``, ``scan_out[k]``     16     south, Metal2   x = 1,288.32 + 1.92 k and 0.96 um east of it
 ``clk_core``                        1      south, Metal2   x = 1,579.20
 ==================================  =====  ==============  ================================
 
@@ -213,6 +210,9 @@ pins                                count  edge, layer     pin centres (um)
   level with channel B.
 * ``clk_core`` enters at the south end of the spine, midway between the pass
   cluster and the decode cluster.
+* The scan pins form one ordered group at the east end of the pass cluster,
+  ``test_mode`` and ``scan_en`` first, then each chain's ``scan_in[k]`` and
+  ``scan_out[k]`` side by side, chain 0 to chain 7 from west to east.
 * Metal2 pins are 0.20 x 0.72 um, except ``clk_core`` at 0.20 x 0.60 um.
   Metal3 pins are 0.72 x 0.20 um on the west edge and 0.60 x 0.20 um on the
   east edge.
