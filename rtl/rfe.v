@@ -192,6 +192,7 @@ module rfe #(
     .rst_reg_n               (rst_reg_sync_n),
     .clk_core                (clk_core),
     .rst_core_n              (rst_core_sync_n),
+    .test_enable             (scan_en),
     .reg_req                 (reg_req),
     .reg_we                  (reg_we),
     .reg_addr                (reg_addr),
@@ -224,6 +225,7 @@ module rfe #(
   rfe_align u_align (
     .clk              (clk_core),
     .rst_n            (rst_core_sync_n),
+    .test_enable      (scan_en),
     .rc_valid         (rc_valid),
     .rc_ready         (rc_ready),
     .rc_data          (rc_data),
@@ -447,6 +449,7 @@ module rfe #(
   rfe_iter u_iter (
     .clk                     (clk_core),
     .rst_n                   (rst_core_sync_n),
+    .test_enable             (scan_en),
     .fill_request            (fill_request),
     .fill_grant              (fill_grant),
     .fill_done               (fill_done),
@@ -520,6 +523,7 @@ module rfe #(
   rfe_out u_out (
     .clk               (clk_core),
     .rst_n             (rst_core_sync_n),
+    .test_enable       (scan_en),
     .output_start      (output_start),
     .output_unresolved (output_unresolved),
     .output_done       (output_done),

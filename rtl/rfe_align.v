@@ -2,6 +2,7 @@
 module rfe_align (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        test_enable,
 
   // READ CHANNEL
   input  wire        rc_valid,
@@ -100,13 +101,29 @@ module rfe_align (
     end
   end
 
-  always @(posedge clk) begin
-    if (skid_first_load) begin
-      skid_first <= (skid_count == 2'd2) ? skid_second : link_beat;
-    end
-    if (skid_second_load) begin
-      skid_second <= link_beat;
-    end
+  wire skid_first_clk;
+  wire skid_second_clk;
+
+  rfe_clock_gate u_skid_first_gate (
+    .clk         (clk),
+    .enable      (skid_first_load),
+    .test_enable (test_enable),
+    .gated_clk   (skid_first_clk)
+  );
+
+  rfe_clock_gate u_skid_second_gate (
+    .clk         (clk),
+    .enable      (skid_second_load),
+    .test_enable (test_enable),
+    .gated_clk   (skid_second_clk)
+  );
+
+  always @(posedge skid_first_clk) begin
+    skid_first <= (skid_count == 2'd2) ? skid_second : link_beat;
+  end
+
+  always @(posedge skid_second_clk) begin
+    skid_second <= link_beat;
   end
 
   // HEAD BEAT
@@ -351,9 +368,9 @@ module rfe_align (
   // belongs to.
   wire open_set = do_place & start_pass & (set_state == SET_IDLE);
 
-  reg [63:0] filled_count;
-  reg [63:0] dropped_count;
-  reg [63:0] ignored_count;
+  wire [63:0] filled_count;
+  wire [63:0] dropped_count;
+  wire [63:0] ignored_count;
 
   wire [16:0] filled_sum  = {1'b0, filled_count[16*add_pass+:16]} + {13'd0, add_filled};
   wire [16:0] dropped_sum = {1'b0, dropped_count[16*add_pass+:16]} + {13'd0, add_dropped};
@@ -363,27 +380,47 @@ module rfe_align (
   wire [15:0] dropped_next = dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0];
   wire [15:0] ignored_next = ignored_sum[16] ? 16'hFFFF : ignored_sum[15:0];
 
+  // A counter is clocked only when it is cleared or has a non-zero
+  // increment, since adding zero leaves it as it is.
+  wire add_any = (add_filled != 4'd0) | (add_dropped != 4'd0) | (add_ignored != 4'd0);
+
   genvar index;
   generate
     for (index = 0; index < 4; index = index + 1) begin : g_counter
       wire clear  = open_set | (do_place & start_pass & (head_pass == index));
       wire target = add_pass == index;
+      wire counter_clk;
 
-      always @(posedge clk or negedge rst_n) begin
+      reg [15:0] filled;
+      reg [15:0] dropped;
+      reg [15:0] ignored;
+
+      rfe_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (clear | (target & add_any)),
+        .test_enable (test_enable),
+        .gated_clk   (counter_clk)
+      );
+
+      always @(posedge counter_clk or negedge rst_n) begin
         if (!rst_n) begin
-          filled_count[16*index+15:16*index]  <= 16'd0;
-          dropped_count[16*index+15:16*index] <= 16'd0;
-          ignored_count[16*index+15:16*index] <= 16'd0;
+          filled  <= 16'd0;
+          dropped <= 16'd0;
+          ignored <= 16'd0;
         end else if (clear) begin
-          filled_count[16*index+15:16*index]  <= 16'd0;
-          dropped_count[16*index+15:16*index] <= 16'd0;
-          ignored_count[16*index+15:16*index] <= 16'd0;
+          filled  <= 16'd0;
+          dropped <= 16'd0;
+          ignored <= 16'd0;
         end else if (target) begin
-          filled_count[16*index+15:16*index]  <= filled_next;
-          dropped_count[16*index+15:16*index] <= dropped_next;
-          ignored_count[16*index+15:16*index] <= ignored_next;
+          filled  <= filled_next;
+          dropped <= dropped_next;
+          ignored <= ignored_next;
         end
       end
+
+      assign filled_count[16*index+15:16*index]  = filled;
+      assign dropped_count[16*index+15:16*index] = dropped;
+      assign ignored_count[16*index+15:16*index] = ignored;
     end
   endgenerate
 
@@ -503,11 +540,22 @@ module rfe_align (
         buffer <= rotated[83:0];
       end
     end
+  end
 
-    if (do_place && take_ignore) begin
-      memory_column <= anchor_column;
-      memory_lanes  <= tail;
-    end
+  // IGNORED ANCHOR MEMORY
+  wire memory_load = do_place & take_ignore;
+  wire memory_clk;
+
+  rfe_clock_gate u_memory_gate (
+    .clk         (clk),
+    .enable      (memory_load),
+    .test_enable (test_enable),
+    .gated_clk   (memory_clk)
+  );
+
+  always @(posedge memory_clk) begin
+    memory_column <= anchor_column;
+    memory_lanes  <= tail;
   end
 
   // FILL ENGINE

@@ -87,6 +87,7 @@ module rfe_c2 #(
   ) u_control (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (scan_en),
     .start           (start),
     .c1_rows_done    (c1_rows_done),
     .request         (request),
@@ -144,6 +145,60 @@ module rfe_c2 #(
     .locator     (locator)
   );
 
+  // DATAPATH BANK CLOCKS
+  // Each bank of the datapath has a gate of its own on the free clock, with
+  // the load condition of the bank and the pass both in its enable.
+  wire sums_clk;
+  wire held_clk;
+  wire solver_clk;
+  wire load_clk;
+  wire sweep_clk;
+  wire merge_clk;
+
+  wire sweep_enable = lane_load | lane_restore | (locator_step != 2'd0) | (evaluator_step != 2'd0) | count_enable;
+
+  rfe_clock_gate u_sums_gate (
+    .clk         (clk),
+    .enable      (active & accumulate),
+    .test_enable (scan_en),
+    .gated_clk   (sums_clk)
+  );
+
+  rfe_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (active & accumulate & last),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  rfe_clock_gate u_solver_gate (
+    .clk         (clk),
+    .enable      (active & (solver_load | solver_step)),
+    .test_enable (scan_en),
+    .gated_clk   (solver_clk)
+  );
+
+  rfe_clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (active & lane_load),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  rfe_clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (active & sweep_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_clk)
+  );
+
+  rfe_clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (active & (capture | merge)),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
   // SYNDROMES
   wire [47:0] even_syndromes;
   wire [47:0] odd_syndromes;
@@ -151,10 +206,9 @@ module rfe_c2 #(
   rfe_c2_syndrome #(
     .LANES (LANES)
   ) u_syndrome (
-    .clk            (datapath_clk),
-    .accumulate     (accumulate),
+    .sums_clk       (sums_clk),
+    .held_clk       (held_clk),
     .first          (first),
-    .last           (last),
     .data           (lane_symbols),
     .pair           (pair),
     .even_syndromes (even_syndromes),
@@ -169,7 +223,7 @@ module rfe_c2 #(
   wire [3:0]   odd_balance;
 
   rfe_c2_solver u_solver_even (
-    .clk            (datapath_clk),
+    .clk            (solver_clk),
     .load           (solver_load),
     .step           (solver_step),
     .erasure        (solver_erasure),
@@ -180,7 +234,7 @@ module rfe_c2 #(
   );
 
   rfe_c2_solver u_solver_odd (
-    .clk            (datapath_clk),
+    .clk            (solver_clk),
     .load           (solver_load),
     .step           (solver_step),
     .erasure        (solver_erasure),
@@ -196,9 +250,20 @@ module rfe_c2 #(
   genvar lane;
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
+      wire store_clk;
+
+      rfe_clock_gate u_store_gate (
+        .clk         (clk),
+        .enable      (active & store_write[lane]),
+        .test_enable (scan_en),
+        .gated_clk   (store_clk)
+      );
+
       rfe_c2_lane u_lane (
         .clk            (datapath_clk),
-        .store_write    (store_write[lane]),
+        .store_clk      (store_clk),
+        .load_clk       (load_clk),
+        .sweep_clk      (sweep_clk),
         .result         (lane % 2 == 0 ? even_result : odd_result),
         .result_balance (lane % 2 == 0 ? even_balance : odd_balance),
         .load           (lane_load),
@@ -220,7 +285,7 @@ module rfe_c2 #(
   rfe_c2_merge #(
     .LANES (LANES)
   ) u_merge (
-    .clk           (datapath_clk),
+    .clk           (merge_clk),
     .capture       (capture),
     .capture_entry (capture_entry),
     .corrections   (corrections),

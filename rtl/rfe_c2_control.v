@@ -4,6 +4,7 @@ module rfe_c2_control #(
 ) (
   input  wire                 clk,
   input  wire                 rst_n,
+  input  wire                 test_enable,
 
   // ITERATION CONTROL AND C1
   input  wire                 start,
@@ -419,10 +420,19 @@ module rfe_c2_control #(
   // FAILED COLUMNS
   // Every group of columns has a block of its own, so that each write has a
   // constant part-select, as in the C1 writeback slots.
+  wire failed_clk;
+
+  rfe_clock_gate u_failed_gate (
+    .clk         (clk),
+    .enable      (start | roots_done),
+    .test_enable (test_enable),
+    .gated_clk   (failed_clk)
+  );
+
   genvar group;
   generate
     for (group = 0; group < 16; group = group + 1) begin : g_failed
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge failed_clk or negedge rst_n) begin
         if (!rst_n) begin
           failed_columns[LANES*group +: LANES] <= {LANES{1'b0}};
         end else if (start) begin

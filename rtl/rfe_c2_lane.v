@@ -1,9 +1,11 @@
 // One column of a C2 group: solution store, Chien registers and Forney pipeline.
 module rfe_c2_lane (
   input  wire         clk,
+  input  wire         store_clk,       // ticks when this column's solution is written
+  input  wire         load_clk,        // ticks on load
+  input  wire         sweep_clk,       // ticks on load, restore, steps and counts
 
   // SOLUTION STORE
-  input  wire         store_write,
   input  wire [103:0] result,
   input  wire [3:0]   result_balance,
 
@@ -129,11 +131,9 @@ module rfe_c2_lane (
   reg [103:0] stored;
   reg [3:0]   stored_balance;
 
-  always @(posedge clk) begin
-    if (store_write) begin
-      stored <= result;
-      stored_balance <= result_balance;
-    end
+  always @(posedge store_clk) begin
+    stored <= result;
+    stored_balance <= result_balance;
   end
 
   // Row r, locator x = alpha^-r, is evaluated as x^6 lambda(1/x) and omega(1/x),
@@ -215,15 +215,18 @@ module rfe_c2_lane (
 
   assign failed_next = !({1'b0, pair_roots} == missing && length_fits);
 
-  always @(posedge clk) begin
+  always @(posedge load_clk) begin
+    constant_term <= stored_constant;
+    locator_copy <= stored_locator;
+    numerator_term <= stored_numerator;
+    degree <= stored_degree;
+    balance <= stored_balance;
+  end
+
+  always @(posedge sweep_clk) begin
     if (load) begin
-      constant_term <= stored_constant;
       locator_terms <= stored_locator;
-      locator_copy <= stored_locator;
-      numerator_term <= stored_numerator;
       evaluator_terms <= stored_evaluator;
-      degree <= stored_degree;
-      balance <= stored_balance;
       roots <= 3'd0;
     end else begin
       if (restore) begin

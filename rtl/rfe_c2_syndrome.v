@@ -2,10 +2,9 @@
 module rfe_c2_syndrome #(
   parameter LANES = 8
 ) (
-  input  wire               clk,
-  input  wire               accumulate,
+  input  wire               sums_clk,        // ticks on every accumulated row
+  input  wire               held_clk,        // ticks on the last row of a group
   input  wire               first,
-  input  wire               last,
   input  wire [8*LANES-1:0] data,
   input  wire [1:0]         pair,
   output wire [47:0]        even_syndromes,
@@ -63,14 +62,13 @@ module rfe_c2_syndrome #(
         assign next_sums[8*index +: 8] = times_rows(previous, ROOT) ^ symbol;
       end
 
-      always @(posedge clk) begin
-        if (accumulate) begin
-          sums <= next_sums;
-        end
-        if (accumulate && last) begin
-          held <= next_sums;
-          held_zero[lane] <= next_sums == 48'd0;
-        end
+      always @(posedge sums_clk) begin
+        sums <= next_sums;
+      end
+
+      always @(posedge held_clk) begin
+        held <= next_sums;
+        held_zero[lane] <= next_sums == 48'd0;
       end
 
       assign held_all[48*lane +: 48] = held;

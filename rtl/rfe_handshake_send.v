@@ -4,6 +4,7 @@ module rfe_handshake_send #(
 ) (
   input  wire             clk,
   input  wire             rst_n,
+  input  wire             test_enable,
   input  wire             send,
   input  wire             load,
   input  wire [WIDTH-1:0] data,
@@ -41,11 +42,19 @@ module rfe_handshake_send #(
 
   // HELD DATA
   // Never reset, so that a reset of this side cannot change what the other
-  // side may be sampling.
-  always @(posedge clk) begin
-    if (loaded) begin
-      held <= data;
-    end
+  // side may be sampling. Its clock runs only in the cycle of a load, while
+  // the request and the synchronized acknowledge are both low.
+  wire held_clk;
+
+  rfe_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (loaded),
+    .test_enable (test_enable),
+    .gated_clk   (held_clk)
+  );
+
+  always @(posedge held_clk) begin
+    held <= data;
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module rfe_iter (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         test_enable,
 
   // FUSION
   input  wire         fill_request,
@@ -210,10 +211,17 @@ module rfe_iter (
   // UNRESOLVED COLUMNS
   // C2 holds its failed columns until its next start, which can only come
   // after this bank has left the decode role.
-  always @(posedge clk) begin
-    if (start_output) begin
-      output_unresolved <= (c2_count != 3'd0) ? c2_failed_columns[119:0] : 120'd0;
-    end
+  wire unresolved_clk;
+
+  rfe_clock_gate u_unresolved_gate (
+    .clk         (clk),
+    .enable      (start_output),
+    .test_enable (test_enable),
+    .gated_clk   (unresolved_clk)
+  );
+
+  always @(posedge unresolved_clk) begin
+    output_unresolved <= (c2_count != 3'd0) ? c2_failed_columns[119:0] : 120'd0;
   end
 
   // WAITING SET RECORD
@@ -224,15 +232,22 @@ module rfe_iter (
   reg [63:0] waiting_ignored;
   reg [15:0] waiting_fuse_cycles;
 
-  always @(posedge clk) begin
-    if (fill_done) begin
-      waiting_mask        <= record_mask;
-      waiting_limit       <= record_limit;
-      waiting_filled      <= record_filled;
-      waiting_dropped     <= record_dropped;
-      waiting_ignored     <= record_ignored;
-      waiting_fuse_cycles <= record_fuse_cycles;
-    end
+  wire record_clk;
+
+  rfe_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (fill_done),
+    .test_enable (test_enable),
+    .gated_clk   (record_clk)
+  );
+
+  always @(posedge record_clk) begin
+    waiting_mask        <= record_mask;
+    waiting_limit       <= record_limit;
+    waiting_filled      <= record_filled;
+    waiting_dropped     <= record_dropped;
+    waiting_ignored     <= record_ignored;
+    waiting_fuse_cycles <= record_fuse_cycles;
   end
 
   // PASS CONTROL
@@ -331,10 +346,19 @@ module rfe_iter (
     end
   end
 
-  always @(posedge clk) begin
-    if (!c1_view_hold) begin
-      c1_failed_columns <= c2_failed_columns;
-    end
+  // The copy is clocked only when it would change, because the view is
+  // open for most of a decode while the columns stay the same.
+  wire c1_columns_clk;
+
+  rfe_clock_gate u_c1_columns_gate (
+    .clk         (clk),
+    .enable      (~c1_view_hold & (c1_failed_columns != c2_failed_columns)),
+    .test_enable (test_enable),
+    .gated_clk   (c1_columns_clk)
+  );
+
+  always @(posedge c1_columns_clk) begin
+    c1_failed_columns <= c2_failed_columns;
   end
 
   // PROGRESS SEEN BY C2
@@ -356,10 +380,17 @@ module rfe_iter (
     end
   end
 
-  always @(posedge clk) begin
-    if (!c2_view_hold) begin
-      c2_failed_rows <= c1_failed_rows;
-    end
+  wire c2_rows_clk;
+
+  rfe_clock_gate u_c2_rows_gate (
+    .clk         (clk),
+    .enable      (~c2_view_hold & (c2_failed_rows != c1_failed_rows)),
+    .test_enable (test_enable),
+    .gated_clk   (c2_rows_clk)
+  );
+
+  always @(posedge c2_rows_clk) begin
+    c2_failed_rows <= c1_failed_rows;
   end
 
   // DECODE PORT ARBITER
@@ -529,15 +560,36 @@ module rfe_iter (
     end
   end
 
-  always @(posedge clk) begin
-    if (start_decode) begin
-      status_pass_mask   <= waiting_mask;
-      status_fuse_cycles <= waiting_fuse_cycles;
-      status_filled      <= waiting_filled;
-      status_dropped     <= waiting_dropped;
-      status_ignored     <= waiting_ignored;
-    end
+  wire snapshot_clk;
 
+  rfe_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (start_decode),
+    .test_enable (test_enable),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always @(posedge snapshot_clk) begin
+    status_pass_mask   <= waiting_mask;
+    status_fuse_cycles <= waiting_fuse_cycles;
+    status_filled      <= waiting_filled;
+    status_dropped     <= waiting_dropped;
+    status_ignored     <= waiting_ignored;
+  end
+
+  // RESULT FIELDS
+  wire c1_finish = c1_busy & c1_done;
+  wire c2_finish = c2_busy & c2_done;
+  wire result_clk;
+
+  rfe_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (start_decode | stop | count_valid | c1_finish | c2_finish),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
+
+  always @(posedge result_clk) begin
     if (start_decode) begin
       status_stopped_clean <= 1'b0;
     end else if (stop) begin
@@ -559,16 +611,18 @@ module rfe_iter (
 
     if (start_decode) begin
       status_c1_words <= 16'd0;
-    end else if (c1_busy && c1_done) begin
+    end else if (c1_finish) begin
       status_c1_words <= c1_words_total[16] ? 16'hffff : c1_words_total[15:0];
     end
 
     if (start_decode) begin
       status_c2_words <= 16'd0;
-    end else if (c2_busy && c2_done) begin
+    end else if (c2_finish) begin
       status_c2_words <= c2_words_total[16] ? 16'hffff : c2_words_total[15:0];
     end
+  end
 
+  always @(posedge clk) begin
     if (start_decode) begin
       status_decode_cycles <= 16'd0;
     end else if (first_read && c1_count == 3'd1) begin

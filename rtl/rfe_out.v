@@ -2,6 +2,7 @@
 module rfe_out (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         test_enable,
 
   // ITERATION CONTROL
   input  wire         output_start,
@@ -104,18 +105,33 @@ module rfe_out (
   // SKID ENTRIES
   // Every arriving word is written at the write pointer, and the entry is
   // passed over at once when the word goes straight to the output register.
-  reg [71:0] skid_entry [0:2];
+  wire [71:0] skid_entry [0:2];
   reg [1:0]  write_pointer;
   reg [1:0]  read_pointer;
   reg [1:0]  skid_count;
 
   wire skid_empty = skid_count == 2'd0;
 
-  always @(posedge clk) begin
-    if (arrive_valid) begin
-      skid_entry[write_pointer] <= arrive_entry;
+  genvar entry;
+  generate
+    for (entry = 0; entry < 3; entry = entry + 1) begin : g_entry
+      wire       entry_clk;
+      reg [71:0] contents;
+
+      rfe_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (arrive_valid & (write_pointer == entry)),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        contents <= arrive_entry;
+      end
+
+      assign skid_entry[entry] = contents;
     end
-  end
+  endgenerate
 
   // OUTPUT REGISTER
   // cd_ready reaches the load enable through this one gate only.

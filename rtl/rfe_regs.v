@@ -6,6 +6,7 @@ module rfe_regs #(
   input  wire         rst_reg_n,
   input  wire         clk_core,
   input  wire         rst_core_n,
+  input  wire         test_enable,
 
   // REGISTER PORT
   input  wire         reg_req,
@@ -54,6 +55,7 @@ module rfe_regs #(
   ) u_port (
     .clk                (clk_reg),
     .rst_n              (rst_reg_n),
+    .test_enable        (test_enable),
     .reg_req            (reg_req),
     .reg_we             (reg_we),
     .reg_addr           (reg_addr),
@@ -72,6 +74,7 @@ module rfe_regs #(
   rfe_regs_core u_core (
     .clk                     (clk_core),
     .rst_n                   (rst_core_n),
+    .test_enable             (test_enable),
     .config_request          (config_request),
     .config_acknowledge      (config_acknowledge),
     .config_held             (config_held),

@@ -2,6 +2,7 @@
 module rfe_regs_core (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         test_enable,
 
   // CONFIGURATION CROSSING
   input  wire         config_request,
@@ -118,6 +119,7 @@ module rfe_regs_core (
   ) u_status_send (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (test_enable),
     .send        (status_valid),
     .load        (status_load & config_valid & ~status_unreported),
     .data        ({status_ignored, status_dropped, status_filled,

@@ -4,6 +4,7 @@ module rfe_regs_port #(
 ) (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         test_enable,
 
   // REGISTER PORT
   input  wire         reg_req,
@@ -95,10 +96,18 @@ module rfe_regs_port #(
     .copy        (status_copy)
   );
 
-  always @(posedge clk) begin
-    if (status_copy) begin
-      status <= status_held;
-    end
+  // SNAPSHOT CLOCK
+  wire status_clk;
+
+  rfe_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (status_copy),
+    .test_enable (test_enable),
+    .gated_clk   (status_clk)
+  );
+
+  always @(posedge status_clk) begin
+    status <= status_held;
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -133,6 +142,7 @@ module rfe_regs_port #(
   ) u_config_send (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (test_enable),
     .send        (1'b1),
     .load        (1'b1),
     .data        ({status_valid ? set_sequence : 8'd0, status_valid, limit, split, threshold, enable}),

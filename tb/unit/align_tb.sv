@@ -63,6 +63,7 @@ module align_tb;
   rfe_align u_align (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (1'b0),
     .rc_valid         (rc_valid),
     .rc_ready         (rc_ready),
     .rc_data          (rc_data),

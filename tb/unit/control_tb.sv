@@ -186,7 +186,7 @@ module control_tb #(
   wire [63:0] output_read_symbols = output_bank ? bank1_symbols : bank0_symbols;
 
   rfe_iter u_iter (
-    .clk (clk_core), .rst_n (rst_core_n),
+    .clk (clk_core), .rst_n (rst_core_n), .test_enable (1'b0),
     .fill_request, .fill_grant, .fill_done,
     .record_mask, .record_limit, .record_filled, .record_dropped, .record_ignored,
     .record_fuse_cycles,
@@ -223,14 +223,14 @@ module control_tb #(
   );
 
   rfe_out u_out (
-    .clk (clk_core), .rst_n (rst_core_n),
+    .clk (clk_core), .rst_n (rst_core_n), .test_enable (1'b0),
     .output_start, .output_unresolved, .output_done,
     .output_enable, .output_address, .read_symbols (output_read_symbols),
     .cd_valid, .cd_ready, .cd_data, .cd_status
   );
 
   rfe_regs #(.LANES (LANES)) u_regs (
-    .clk_reg, .rst_reg_n, .clk_core, .rst_core_n,
+    .clk_reg, .rst_reg_n, .clk_core, .rst_core_n, .test_enable (1'b0),
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata,
     .config_valid, .config_enable, .config_threshold, .config_split, .config_limit,
     .status_load, .status_taken, .status_pass_mask, .status_iterations,
