@@ -18,13 +18,27 @@ read_liberty [set ${corner}_cell_lib]
 foreach lib [set ${corner}_macro_libs] { read_liberty $lib }
 
 # LAYOUT
+read_db $build_dir/6_final.odb
+
+# EXTRACTION
+# Nominal wires with the technology LEF's cut resistances, then the corner's
+# capacitance through the unit line of the view's SPEF.
+source flow/extraction.tcl
+set_cut_resistances
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set nominal_spef $build_dir/rfe_${corner}_nominal.spef
+write_spef $nominal_spef
+set spef $views_dir/rfe_$corner.spef
+scale_spef $nominal_spef $spef [dict get $corner_capacitance $corner]
+file delete $nominal_spef
+
+# TIMING
 # The views leave the port drivers out, since the top's own cells drive the
 # ports, and take the clock tree as built.
-read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
 set ::timing_view 1
 read_sdc $::env(SDC_FILE)
-read_spef $build_dir/6_final.spef
+read_spef $spef
 
 # VIEWS
 write_timing_model -library_name rfe_$corner -cell_name rfe $views_dir/rfe_$corner.lib
