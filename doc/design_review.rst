@@ -6,7 +6,9 @@ and were given only the requirements and the plan. Each finding below came
 with a failing case, and the plan was fixed before the RTL was written. A
 second reading of the plan against the requirements gave the findings S1 to
 S6, which were settled in the specification the same way. S7 was found later
-by the testbench and settled the same way. No requirement was eased.
+by the testbench and settled the same way. G1 to G5 are the hazards of the
+clock gates added for power after the RTL freeze, each with the run that
+covers it. No requirement was eased.
 
 The last column names the bench run, assertion or flow run that covers the
 finding. Runs are those of tb/rfe_tb.sv (``+test=NAME``), listed in
@@ -192,3 +194,42 @@ doc/verification.rst.
        has acknowledged the snapshot (64 cycles at most).
      - ``core_reset`` (a reset after the first word of a set, whose status
        must reach ``SET_STATUS``)
+   * - G1
+     - A gate's enable arrives after the gate's latch has closed, because
+       the gate sits earlier in the clock tree than its registers, so a bank
+       misses a load.
+     - serious
+     - Every enable is the old load condition of its bank, taken from
+       registers through shallow logic. The worst enable has 1.7 ns of slack
+       on the final layout.
+     - sign-off slack (clock gating checks in both modes at every corner)
+   * - G2
+     - A gated register is read by the other clock domain or by a reset
+       release. The held configuration and status words change while the
+       other side samples them.
+     - serious
+     - The held words load only while request and synchronized acknowledge
+       are both low, exactly as before the gates. Synchronizers, request and
+       acknowledge registers and the reset synchronizers stay on free clocks.
+     - sign-off crossings; ``core_reset`` and ``reg_reset``; ``make equiv-frozen``
+   * - G3
+     - A gate that is closed in shift mode cuts its registers out of the
+       chains.
+     - serious
+     - Every gate takes ``scan_en`` as its test enable, as the gates of the
+       stores and decoders do.
+     - ``make scan-shift`` on both final netlists
+   * - G4
+     - A narrowed enable (a copy clocked only when it differs, a counter
+       clocked only on a non-zero increment) misses a load that the frozen
+       RTL makes.
+     - moderate
+     - Each narrowed enable leaves the next state of every register equal
+       to the frozen RTL's.
+     - ``make equiv-frozen`` against the RTL of release 1.0
+   * - G5
+     - A gated register that has no reset holds an unknown value after reset
+       until its first load, and a control output reads it.
+     - moderate
+     - Such registers feed the status path only after their first load.
+     - ``make tb-xcheck``; sign-off gatesim from random and all-ones starts

@@ -462,9 +462,43 @@ stage of a synchronizer. The scan pins form one ordered group on the south
 edge at the east end of the pass cluster: ``test_mode``, ``scan_en``, then
 ``scan_in[k]`` beside ``scan_out[k]`` for k = 0 to 7, west to east. Chain k
 runs up the west half of its strip and down the east half, so both of its
-ends lie in the strip's bottom band. Clock gates (``sg13g2_slgcp_1``, test enable from
-``scan_en``) serve each pass store, each decode bank, and the C1 and C2
-datapaths.
+ends lie in the strip's bottom band.
+
+Clock gates
+-----------
+
+Every clock gate is an ``sg13g2_slgcp_1`` behind the ``rfe_clock_gate``
+wrapper, with ``scan_en`` as its test enable, so that every register shifts in
+the ``shift`` mode. There are 42. One serves each pass store, each decode bank
+and the C1 datapath, and one the last correction stages of the C2 lanes. The
+other 34 gate register banks that load under one enable, so that no register
+of a bank is clocked on a cycle in which it keeps its value:
+
+===============================  ======  ==========================================
+bank                             gates   enable
+===============================  ======  ==========================================
+C2 syndrome sums, held sums      2       accumulate, and its last word
+C2 solvers, lane load, sweep     3       solver load or step, lane load, sweep step
+C2 merge words                   1       capture or merge
+C2 lane solution stores          8       store write of the lane
+C2 failed columns                1       start or roots done
+aligner skid entries             2       load of the entry
+aligner ignored-anchor memory    1       an ignored anchor is placed
+aligner pass counters            4       clear, or a non-zero increment
+iteration record and snapshot    2       fill done, decode start
+iteration result fields          1       decode start, stop, count, C1 or C2 end
+unresolved columns               1       output start
+failed-row and column copies     2       view open and the copy differs
+output skid entries              3       a word arrives for the entry
+status and configuration holds   3       request and acknowledge both low
+===============================  ======  ==========================================
+
+Each enable is the load condition of its bank, from registers through shallow
+logic, so it settles long before the gate's latch closes at the rising edge.
+The synchronizers, the request and acknowledge registers of the handshakes and
+the reset synchronizers stay on free clocks. Two of the holds are in
+``clk_reg`` (configuration and the register side's status copy), the rest in
+``clk_core``. Together the gates clock 8,023 of the 9,594 registers.
 
 Timing budgets
 --------------

@@ -20,6 +20,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+# Workload power of release 1.1, 20% below release 1.0's 58.2 mW.
+[[goal]]
+figure = "power_mw"
+max = 46.5
+
 # PORTS THE LOCKED LIMITS LEAVE OPEN
 # The clock, reset and test pins are driven like the data ports at the top.
 [[timing.port]]

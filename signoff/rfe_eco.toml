@@ -42,6 +42,11 @@ figure = "disturbed_pct"
 value = "100 * (cells_added + cells_removed + cells_moved + cells_resized) / (placed_cells - cells_added + cells_removed)"
 max = 4
 
+# Workload power of release 1.1, 20% below release 1.0's 58.2 mW.
+[[goal]]
+figure = "power_mw"
+max = 46.5
+
 # PORTS THE LOCKED LIMITS LEAVE OPEN
 # The clock, reset and test pins are driven like the data ports at the top.
 [[timing.port]]
