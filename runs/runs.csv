@@ -46,3 +46,11 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 014_frozen_eco_final,eco_final,0.915,0.0,0.125,,0,1289325
 016_signoff_base,signoff,0.722,0.0,0.113,,0,1289347
 016_signoff_eco,signoff,0.722,0.0,0.113,,0,1289347
+017a_scan_group_placed,5_dpl,0.063,0.0,-0.587,,,1257922
+017a_scan_group_grt,6_grt,0.956,0.0,0.095,2105,,1285100
+017a_scan_group_final,6_final,0.984,0.0,0.041,,0,1285100
+017b_extraction_floor003_repair0,6_repair0,0.948,0.0,0.030,,,1285100
+017c_release_1_0_1_final,6_final,0.949,0.0,0.138,,0,1289060
+017c_release_1_0_1_eco_final,eco_final,0.947,0.0,0.138,,0,1289060
+017_signoff_base,signoff,0.983,0.0,0.140,,0,1289082
+017_signoff_eco,signoff,0.960,0.0,0.140,,0,1289082
