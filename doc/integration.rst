@@ -6,12 +6,13 @@ specified in the Markdorf-RFE interface, and its floorplan and clocking in
 the Markdorf-RFE specification. These notes cover what the top needs beyond
 them.
 
-The figures below are read from the two layouts of the frozen RTL (commit
-c7cd810, four lanes), the base as built by ``make gds`` and the ECO as built
-by ``make eco``. Each figure names the command or sign-off run that made it.
-Sign-off run signoff_w1 is the whole sign-off of the base layout. Where a
-figure is taken from the base alone, the text gives the reason that it holds
-for the ECO too.
+The figures below are read from the two layouts of release 1.1 (the gated
+RTL frozen at commit be9ed47, four lanes), the base as built by ``make gds``
+and the ECO as built by ``make eco``, both from the clean ``make signoff`` of
+release 1.1. Each figure names the command or sign-off run that made it. The
+sign-off run of release 1.1 is the whole sign-off of the base layout, and the
+ECO's sign-off run that of the ECO layout. Where a figure is taken from the
+base alone, the text gives the reason that it holds for the ECO too.
 
 Revisions
 ---------
@@ -22,7 +23,7 @@ revision is built from the base's final database. It moves the bus to the
 east edge, with the bus's 74 port buffers, and closes it at the final budget.
 Every other cell, the clock tree, the SRAMs, the outline and every other pin
 are the same in both. The ECO's disturbance report (``make eco``) counts 74 of
-the base's 81,004 cells moved and none added, removed or resized (0.09%), and
+the base's 73,454 cells moved and none added, removed or resized (0.10%), and
 the equivalence tool proves the ECO's netlist equal to the RTL in the same run.
 
 ==========  ===================  ====================  ============================================
@@ -37,19 +38,19 @@ Views
 
 ``make views`` writes the hand-off views of the base into build/rfe/views/
 and those of the ECO into build/rfe_eco/views/, each from its own final
-database and constraints. On the layouts of commit c7cd810 it wrote every
-view of both revisions without redoing a stage of either layout:
+database and constraints. In the clean ``make signoff`` of release 1.1 it
+wrote every view of both revisions without redoing a stage of either layout:
 
 ============================  ================================================  ============  ============
 file                          content                                           base          ECO
 ============================  ================================================  ============  ============
-``rfe.gds``                   layout, cells and SRAMs merged from the PDK       99.1 MB       99.1 MB
-``rfe.lef``                   abstract, every used layer blocked over the die   123 kB        118 kB
-``rfe_slow.lib``              timing model, slow corner (1.08 V, 125 C)         824 kB        818 kB
-``rfe_fast.lib``              timing model, fast corner (1.32 V, -40 C)         841 kB        833 kB
-``rfe_slow.spef``             parasitics, slow corner, capacitance x 1.12       123.6 MB      123.6 MB
-``rfe_fast.spef``             parasitics, fast corner, capacitance x 0.88       123.6 MB      123.6 MB
-``rfe.v``                     final netlist with scan                           17.1 MB       17.1 MB
+``rfe.gds``                   layout, cells and SRAMs merged from the PDK       92.3 MB       92.4 MB
+``rfe.lef``                   abstract, every used layer blocked over the die   127 kB        121 kB
+``rfe_slow.lib``              timing model, slow corner (1.08 V, 125 C)         854 kB        828 kB
+``rfe_fast.lib``              timing model, fast corner (1.32 V, -40 C)         843 kB        835 kB
+``rfe_slow.spef``             parasitics, slow corner, capacitance x 1.12       111.8 MB      112.0 MB
+``rfe_fast.spef``             parasitics, fast corner, capacitance x 0.88       111.8 MB      112.0 MB
+``rfe.v``                     final netlist with scan                           16.1 MB       16.1 MB
 ``func.sdc``, ``shift.sdc``   the revision's constraints by mode                4.4, 3.5 kB   4.3, 3.8 kB
 ============================  ================================================  ============  ============
 
@@ -67,9 +68,9 @@ resistances of the router's wire estimate, a tenth of those in the technology
 LEF (2 ohm for a ``Via1`` cut instead of 20), so the session first sets the
 cut layers to sign-off's values: 22 ohm for ``Cont``, 20 ohm for ``Via1`` to
 ``Via4``, 4 ohm for ``TopVia1`` and 2.2 ohm for ``TopVia2``.
-With them the base's ``rfe_slow.spef`` adds up to 14.08 MOhm of resistance,
-against 14.14 MOhm in the slow parasitics of the clean ``make signoff``, and
-to 3% more capacitance.
+With them the base's ``rfe_slow.spef`` adds up to 12.91 MOhm of resistance,
+against 12.96 MOhm in the slow parasitics of the sign-off run of release 1.1,
+and to 3% more capacitance (832 against 809 pF).
 
 Each timing model is written in a session that holds only its own corner, so
 that the fast model does not carry slow delays. The models are written without
@@ -106,36 +107,38 @@ The largest differences (model minus flat, in ns) are these, with the port
 where each lies. A positive value is a model that gives more slack or a later
 output.
 
-========  ======  =======================  =======================  =======================  =========================
-revision  corner  setup                    hold                     latest output            earliest output
-========  ======  =======================  =======================  =======================  =========================
-base      slow    +0.0018 ``rc_data[43]``  -0.0020 ``rc_data[30]``  +0.0024 ``cd_data[24]``  +0.0015 ``cd_data[57]``
-base      fast    +0.0010 ``rc_valid``     -0.0011 ``rc_valid``     +0.0014 ``cd_data[2]``   +0.0010 ``reg_rdata[15]``
-ECO       slow    +0.0018 ``rc_data[43]``  -0.0020 ``rc_data[30]``  +0.0026 ``cd_data[56]``  +0.0016 ``cd_data[56]``
-ECO       fast    +0.0010 ``rc_valid``     -0.0011 ``rc_valid``     +0.0014 ``cd_data[56]``  +0.0010 ``reg_rdata[15]``
-========  ======  =======================  =======================  =======================  =========================
+========  ======  ===================  ===================  =========================  =========================
+revision  corner  setup                hold                 latest output              earliest output
+========  ======  ===================  ===================  =========================  =========================
+base      slow    +0.0031 ``reg_we``   -0.0035 ``reg_we``   +0.0040 ``reg_rdata[3]``   +0.0027 ``reg_rdata[15]``
+base      fast    +0.0016 ``reg_we``   -0.0018 ``reg_we``   +0.0021 ``cd_valid``       +0.0013 ``reg_ack``
+ECO       slow    +0.0031 ``reg_we``   -0.0035 ``reg_we``   +0.0040 ``reg_rdata[3]``   +0.0027 ``reg_rdata[15]``
+ECO       fast    +0.0016 ``reg_we``   -0.0018 ``reg_we``   +0.0021 ``reg_rdata[3]``   +0.0013 ``reg_ack``
+========  ======  ===================  ===================  =========================  =========================
 
-Every one of them comes from the driven context, where the models' tables are
-read between their indices. The models thus reproduce flat timing on the
-block's own extraction within 3 ps. ``make views-compare-signoff`` compares
+Where several ports share the largest difference to the fourth decimal, the
+table names the first in the report. Every one of them comes from the driven
+context, where the models' tables are read between their indices. The models
+thus reproduce flat timing on the block's own extraction within 4 ps.
+``make views-compare-signoff`` compares
 the same models in the same way with flat timing on the parasitics of the two
 sign-off runs, here those of the clean ``make signoff``:
 
-========  ======  ====================  ======================  =========================  =========================
-revision  corner  setup                 hold                    latest output              earliest output
-========  ======  ====================  ======================  =========================  =========================
-base      slow    -0.0398 ``cd_ready``  +0.0222 ``rc_data[1]``  +0.0166 ``reg_rdata[13]``  +0.0130 ``reg_rdata[13]``
-base      fast    -0.0122 ``cd_ready``  +0.0082 ``rc_data[1]``  +0.0058 ``reg_rdata[15]``  +0.0046 ``reg_rdata[15]``
-ECO       slow    -0.0416 ``cd_ready``  +0.0222 ``rc_data[1]``  +0.0202 ``cd_status[5]``   +0.0167 ``cd_status[5]``
-ECO       fast    -0.0130 ``cd_ready``  +0.0082 ``rc_data[1]``  +0.0069 ``cd_status[5]``   +0.0051 ``cd_status[5]``
-========  ======  ====================  ======================  =========================  =========================
+========  ======  ====================  =======================  =========================  =========================
+revision  corner  setup                 hold                     latest output              earliest output
+========  ======  ====================  =======================  =========================  =========================
+base      slow    -0.0277 ``cd_ready``  -0.0164 ``rc_data[14]``  +0.0259 ``reg_rdata[19]``  +0.0210 ``reg_rdata[19]``
+base      fast    -0.0097 ``cd_ready``  -0.0054 ``rc_data[14]``  +0.0085 ``reg_rdata[19]``  +0.0068 ``reg_rdata[19]``
+ECO       slow    -0.0313 ``cd_ready``  -0.0164 ``rc_data[14]``  +0.0259 ``reg_rdata[19]``  +0.0210 ``reg_rdata[19]``
+ECO       fast    -0.0108 ``cd_ready``  -0.0054 ``rc_data[14]``  +0.0085 ``reg_rdata[19]``  +0.0068 ``reg_rdata[19]``
+========  ======  ====================  =======================  =========================  =========================
 
-Against sign-off's extraction the models are pessimistic for setup and for the
-latest output, and optimistic by up to 0.022 ns for input hold and by up to
-0.017 ns for the earliest output. The top should keep a margin of 0.05 ns on
-every setup, hold and clock-to-output value of the models at both corners,
-the largest difference rounded up. ``make views-compare-signoff`` holds the
-models to that margin.
+Against sign-off's extraction the models err in both directions. They are
+pessimistic by up to 0.031 ns (the setup of ``cd_ready``) and optimistic by up
+to 0.021 ns (the earliest output of ``reg_rdata[19]``). The top should keep a
+margin of 0.05 ns on every setup, hold and clock-to-output value of the models
+at both corners, which covers the largest difference with room to spare.
+``make views-compare-signoff`` holds the models to that margin.
 
 What the timing models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -181,8 +184,8 @@ Outline, pins and supplies
 
 The die is 2,710.56 x 1,810.62 um and the core 2,700.96 x 1,803.06 um, set
 4.80 um in from the west and east edges and 3.78 um in from the south and
-north edges (sign-off run signoff_w1). The outline was fixed at RTL freeze and
-is the same in both revisions.
+north edges (sign-off run of release 1.1). The outline was fixed at the first
+RTL freeze and is the same in both revisions.
 
 Every signal pin lies on the die edge. The pins below are read from each
 revision's final DEF and confirmed in the LEF of ``make views``. Apart from
@@ -193,12 +196,12 @@ pins                                count  edge, layer     pin centres (um)
 ==================================  =====  ==============  ================================
 ``rc_*`` control, lanes 0 to 3      59     west, Metal3    y = 562.80 to 703.08
 ``rc_*`` lanes 4 to 7               52     west, Metal3    y = 1,107.12 to 1,149.96
-``cd_*``, base                      74     north, Metal2   x = 2,087.04 to 2,262.72
+``cd_*``, base                      74     north, Metal2   x = 2,046.72 to 2,223.36
 ``cd_*``, ECO                       74     east, Metal3    y = 1,306.20 to 1,796.76
-``clk_reg``                         1      south, Metal2   x = 845.76
-``reg_*``                           75     south, Metal2   x = 864.00 to 935.04
-``rst_reg_n``                       1      south, Metal2   x = 959.04
-``rst_core_n``                      1      south, Metal2   x = 1,176.96
+``reg_*``                           75     south, Metal2   x = 1,047.36 to 1,161.60
+``clk_reg``                         1      south, Metal2   x = 1,084.80, between ``reg_req`` and ``reg_wdata[0]``
+``rst_reg_n``                       1      south, Metal2   x = 1,162.56
+``rst_core_n``                      1      south, Metal2   x = 1,170.24
 ``test_mode``, ``scan_en``          2      south, Metal2   x = 1,286.40 and 1,287.36
 ``scan_in[k]``, ``scan_out[k]``     16     south, Metal2   x = 1,288.32 + 1.92 k and 0.96 um east of it
 ``clk_core``                        1      south, Metal2   x = 1,579.20
@@ -228,15 +231,16 @@ The supplies and the routing layers are these:
 * Signals are routed on Metal2 to Metal5, and the LEF blocks Metal1 to Metal5
   and TopMetal1 over the whole die, so the top can cross the block on
   TopMetal2 alone.
-* The block draws 58.2 mW at the typical corner on the workload test, 11.6 mW
-  of it in the clock network (sign-off run signoff_w1).
+* The block draws 38.5 mW at the typical corner on the workload test, 6.8 mW
+  of it in the clock network (sign-off run of release 1.1). The ECO's
+  sign-off run gives the same figures (38.48 against 38.46 mW).
 * The block's own static drop at the typical corner (1.20 V) with that power
-  is 0.047% of the supply on ``VDD`` (0.56 mV) and 0.034% on ``VSS``
-  (0.41 mV), against a budget of 3% (sign-off run signoff_w1, IR check). It
-  is taken with the supply ideal at every TopMetal1 pin, so the drop of the
-  top's own grid and bumps adds to it. The ECO's supply wiring is identical
-  to the base's in the final DEF, and the ECO only moves 74 buffers, so the
-  power and the drop hold for both revisions.
+  is 0.042% of the supply on ``VDD`` (0.51 mV) and 0.035% on ``VSS``
+  (0.42 mV), against a budget of 3% (sign-off run of release 1.1, IR check).
+  It is taken with the supply ideal at every TopMetal1 pin, so the drop of
+  the top's own grid and bumps adds to it. The ECO's supply wiring is
+  identical to the base's in the final DEF, and its sign-off run reads the
+  same drop on both rails.
 
 Corrected-data pins, base
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -245,7 +249,7 @@ In the base the 74 ``cd_*`` pins lie on the north edge, on Metal2, inside the
 650 um at its east end that ends 10 um short of the core's east edge
 (x = 2,045.76 to 2,695.76 um). The pin placer of the floorplan stage chooses
 their order and places, so these are read from the base's LEF. In the present
-base they take x = 2,087.04 to 2,259.84 um (LEF of ``make views``).
+base they take x = 2,046.72 to 2,223.36 um (LEF of ``make views``).
 
 Corrected-data pins, ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -277,8 +281,8 @@ layer, pitch and span, and its pin stage reports the same span
 
 The plan follows from where the output stage sits. Its 73 output registers
 (``u_out.cd_data``, ``cd_status`` and ``cd_valid``) lie in the north-east
-corner, 312 to 512 um west of the east edge, in the rows from y = 1,349 to
-1,656 um. The ECO does not move them. The span starts just below the corner
+corner, 363 to 641 um west of the east edge, in the rows from y = 1,383 to
+1,561 um. The ECO does not move them. The span starts just below the corner
 and ends 35 um above the decode cluster's map macros (top edge at
 y = 1,271.26 um), so it covers every row of the output registers and no pin
 faces a macro. Each bus wire then runs east on Metal3 to a port buffer at the
@@ -311,48 +315,56 @@ Clocks, resets and timing
   =======================  ===========  ===========
   worst slack              base         ECO
   =======================  ===========  ===========
-  ``cd_*`` outputs         2.906 ns     2.820 ns
-  ``cd_ready``             1.088 ns     1.070 ns
-  ``rc_*`` inputs          1.992 ns     1.992 ns
-  ``rc_ready``             3.723 ns     3.723 ns
-  setup, whole block       0.915 ns     0.915 ns
-  hold, slow corner        0.379 ns     0.379 ns
-  hold, fast corner        0.125 ns     0.125 ns
+  ``cd_*`` outputs         2.857 ns     1.878 ns
+  ``cd_ready``             1.036 ns     0.912 ns
+  ``rc_*`` inputs          2.505 ns     2.471 ns
+  ``rc_ready``             3.557 ns     3.485 ns
+  setup, whole block       0.924 ns     0.785 ns
+  hold, slow corner        0.312 ns     0.311 ns
+  hold, fast corner        0.134 ns     0.138 ns
   =======================  ===========  ===========
 
-  Sign-off run signoff_w1, with its own extraction, times the base at the base
-  budgets with a worst setup slack of 0.722 ns and a worst hold slack of
-  0.113 ns over both modes and its three corners.
+  The report reads the base's final SPEF at nominal capacitance in both
+  corners, whereas the ECO's stages scale it by 1.12 and 0.88 as sign-off
+  does, so the base's column is the more optimistic of the two. With the
+  scaled capacitance the base's own final stage reads 0.785 ns of setup slack
+  and 0.311 and 0.138 ns of hold slack, as the ECO does.
+
+  The sign-off run of release 1.1, with its own extraction, times the base at
+  the base budgets with a worst setup slack of 0.824 ns and a worst hold slack
+  of 0.138 ns over both modes and its three corners. The ECO's sign-off run
+  gives the same two figures at the final budgets.
 * The clock tree is the same in both revisions. ``make eco-clock-tree`` finds
-  the 1,642 clock buffers, 8 clock gates and 9,606 clock sinks of the ECO
-  unchanged from the base. Sign-off reads these mean arrivals at the block's
-  registers, with maximum RC at the slow corner and minimum RC at the fast one
-  (sign-off run signoff_w1):
+  the 1,920 clock buffers, 42 clock gates and 9,606 clock sinks of the ECO
+  unchanged from the base. Every clock gate takes ``scan_en`` as its test
+  enable. Sign-off reads these mean arrivals at the block's registers, with
+  maximum RC at the slow corner and minimum RC at the fast one (sign-off run
+  of release 1.1):
 
   ============  ==========  ==========  ==========
   clock         slow        typical     fast
   ============  ==========  ==========  ==========
-  ``clk_core``  1.397 ns    0.919 ns    0.648 ns
-  ``clk_reg``   0.634 ns    0.412 ns    0.288 ns
+  ``clk_core``  1.451 ns    0.946 ns    0.657 ns
+  ``clk_reg``   0.864 ns    0.550 ns    0.371 ns
   ============  ==========  ==========  ==========
 
   The top balances its own trees against these arrivals.
 * The clock report (``make clock-report`` on each final layout and its SPEF)
   takes the late arrival at the slow corner. ``clk_core`` reaches its 9,208
-  sinks, 12 of them SRAM clock pins, between 1.122 and 1.459 ns, which gives
-  an insertion delay of 1.459 ns against the 3.0 ns limit and a skew of
-  0.338 ns against 0.7 ns. Its 191 port registers lie within 0.129 ns of the
-  mean of 1.359 ns, and the 52 port registers of ``clk_reg`` within 0.008 ns
-  of its mean of 0.626 ns, against limits of 0.5 and 0.6 ns. The base and the
-  ECO give the same figures to the picosecond, so the sign-off arrivals above
-  hold for the ECO too.
+  sinks, 12 of them SRAM clock pins, between 1.238 and 1.603 ns, which gives
+  an insertion delay of 1.603 ns against the 3.0 ns limit and a skew of
+  0.365 ns against 0.7 ns. Its 191 port registers lie within 0.100 ns of the
+  mean of 1.474 ns, and the 52 port registers of ``clk_reg`` within 0.013 ns
+  of its mean of 0.894 ns, against limits of 0.5 and 0.6 ns. The base and the
+  ECO give the same figures to the picosecond, and the ECO's sign-off run
+  reads the arrivals above within 1 ps.
 * Both resets are asynchronous and low active. Each is synchronized inside the
   block, and either may be asserted alone. The constraints bound each reset at
   8 ns from its pin to the synchronizers' clear pins. Behind the
-  synchronizers, sign-off run signoff_w1 finds recovery met with 2.314 ns and
-  removal with 0.388 ns to spare in functional mode. The ECO routes again only
-  the nets of its 74 moved buffers, so these paths are the same in both
-  revisions. The buffer manager counts
+  synchronizers, the sign-off run of release 1.1 finds recovery met with
+  2.290 ns and removal with 0.394 ns to spare in functional mode. The ECO
+  routes again only the nets of its 74 moved buffers, and its sign-off run
+  reads the same two slacks. The buffer manager counts
   390 words a set, so its receive side must be reset with ``rst_core_n``.
 * In functional mode ``test_mode`` and ``scan_en`` must be held at 0.
 

@@ -185,9 +185,11 @@ four-state reset check. ``+cases=DIR`` reads cases from another folder.
 Results
 -------
 
-We ran the bench on the frozen 4-lane RTL of commit c7cd810 with seed 1
-(``make tb-verilator``, ``make tb-sim``, ``make tb-xcheck``). Both simulators
-give the same result in every run, and all ten runs pass.
+The sign-off run of release 1.1 ran the bench in Verilator with seed 1 on
+the gated 4-lane RTL (frozen at commit be9ed47), and all ten runs pass. The
+table gives its figures. Every run also passes in the four-state simulator
+on the same RTL (``make -j4 tb-sim`` on a clean checkout of commit ed34194,
+5 seconds), with the same figures as in Verilator.
 
 ============ ======= ======================= =====================================
 run          result  largest ``ITER_CYCLES`` set
@@ -200,7 +202,7 @@ limits       pass    1,606                   decode_limits set 1
 regs         pass    1,542                   enable set 1
 core_reset   pass    1,559                   set after the resets in C1
 reg_reset    pass    1,558                   small set 1
-config       pass    1,557                   fusion set 1
+config       pass    1,560                   set opened under limit 1
 xcheck       pass
 ============ ======= ======================= =====================================
 
@@ -210,6 +212,18 @@ bound in the same run, 1,726 of 2,392 (decode_limits set 2). The workload
 prints lanes 4, fuse_cycles 1,024 and iteration_cycles 1,563, which is 512
 and 781.5 at the 8-lane scale. ``xcheck`` finds no unknown output once reset has
 acted.
+
+In the same sign-off run every bench run passed on the synthesized and on the
+final netlist, from three random start states and from all ones (gatesim
+20 of 20). Coverage reached 99.4% of lines (1,575 of 1,584) and 97.8% of
+branches (788 of 806).
+
+The clock gates changed the RTL after its freeze. ``make equiv-frozen``
+proved the synthesized netlist of the gated RTL equal to the RTL of commit
+c7cd810, cycle by cycle at the ports, with ``scan_en`` held at 0, the
+registers free and the SRAMs compared at their pins. It compared 2,771
+points (107 outputs, 24 register inputs and 2,640 SRAM pins) and found no
+difference (runs/018).
 
 The last step of ``core_reset`` first failed on the RTL of commit 8443ca3:
 the status of a set was lost when the core was reset right after the set's
@@ -231,13 +245,15 @@ Mutants
 Sign-off's mutant check draws 30 mutants over all modules and 20 more in
 control logic, and runs every bench run on each in Verilator, on a flat
 netlist that Yosys writes from the RTL. Since the part-select writes were
-rewritten (runs/012) that netlist passes every run with no mutant on. On the
-4-lane RTL of commit c7cd810 the check catches 27 of 30 (bar 26) and 19 of 20
-in control logic (bar 14).
+rewritten (runs/012) that netlist passes every run with no mutant on. In the
+sign-off run of release 1.1, on the gated RTL, the check catches 26 of 30
+(bar 26) and 19 of 20 in control logic (bar 14).
 
-None of the four survivors can be told apart from the design by a test at the
-ports, and we give the reason for each below (runs/015). These are our own
-arguments. The check did not decide them within its time, so they are not
+None of the five survivors can be told apart from the design by a test at the
+ports, and we give the reason for each below. The first four survived the
+draw on the RTL of release 1.0 too (runs/015), the iteration control's at
+another line, and the aligner's is new in this draw (runs/018). These are our
+own arguments. The check did not decide them within its time, so they are not
 proved.
 
 .. list-table::
@@ -246,7 +262,7 @@ proved.
    * - survivor
      - change
      - why no test at the ports shows it
-   * - ``rfe_iter.v:581``
+   * - ``rfe_iter.v:635``
      - ``ITER_CYCLES`` cleared to 8, not 0
      - The last iteration of every set counts at least 896 cycles at 4 lanes,
        so the largest count is never below 8 when the snapshot is taken.
@@ -264,6 +280,11 @@ proved.
      - ``fill_request`` one cycle longer after a grant
      - In that cycle the granted bank already holds the fill role, so no
        second grant can follow.
+   * - ``rfe_align.v:562``
+     - ``fill_end_row`` never reset
+     - The register is read only through ``fill_last_word``, which is low
+       while ``fill_active`` is low. ``fill_active`` resets to 0 and rises
+       only in the cycle in which ``fill_end_row`` is loaded.
 
 Two of them break a rule at a unit's own interface, which the unit benches now
 check:
@@ -344,6 +365,11 @@ many shifts as the chain has flops. A chain that is short, long, crossed with
 another or stuck therefore fails, and the bench reports after how many shifts
 the pattern was seen, if at all.
 
+In the clean ``make signoff`` of release 1.1 the trace finds all 9,594 scan
+flops of each revision's final netlist on the eight chains, 398 on chain 0
+and 1,313 or 1,314 on each of chains 1 to 7 (398 + 2 x 1,313 + 5 x 1,314).
+Every chain shows its pattern after as many shifts as it has flops.
+
 ``make scan-shift-cases`` runs four bad copies of the netlist, written by
 ``tests/cases/scan_*.tcl``:
 
@@ -360,7 +386,7 @@ the pattern was seen, if at all.
      - fails, pattern never seen
    * - ``scan_cut_chain``
      - SCD of the 101st flop of chain 5 left open
-     - fails, chain 5 ends after 100 flops and 1,284 flops lie on no chain
+     - fails, chain 5 ends after 100 flops and 1,214 flops lie on no chain
      - fails, pattern never seen
    * - ``scan_held_reset``
      - reset of the 50th flop of chain 6 tied low
@@ -373,5 +399,7 @@ the pattern was seen, if at all.
 
 The shift of a case is judged against the chain lengths of the good netlist,
 so that it stands apart from the trace. The cases show that each half finds
-faults that the other cannot.
+faults that the other cannot. The outcomes above are those of the placed
+netlist of release 1.0.1, which has as many scan flops and the same chain
+lengths. The cases were not run on the netlist of release 1.1.
 

@@ -54,3 +54,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 017c_release_1_0_1_eco_final,eco_final,0.947,0.0,0.138,,0,1289060
 017_signoff_base,signoff,0.983,0.0,0.140,,0,1289082
 017_signoff_eco,signoff,0.960,0.0,0.140,,0,1289082
+018_gated_placed,5_dpl,-0.343,-2.6,-0.615,,,1185634
+018_gated_grt,6_grt,0.941,0.0,0.100,2134,,1225823
+018_gated_final,6_final,0.785,0.0,0.138,,0,1237858
+018_gated_eco_final,eco_final,0.785,0.0,0.138,,0,1237858
+018_signoff_base,signoff,0.824,0.0,0.138,,0,1237858
+018_signoff_eco,signoff,0.824,0.0,0.138,,0,1237858

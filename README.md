@@ -10,64 +10,93 @@ symbol lanes through fusion and the C1 syndromes.
 
 ![floorplan: SRAMs, cell density, registers by unit, channels and pin groups](doc/floorplan.png)
 
-The picture is drawn from the final DEF of the base revision by
+The picture is drawn from the final DEF of release 1.1's base revision by
 `make floorplan-picture` (scripts/floorplan_picture.py).
 
 ## Status
 
-Two revisions are delivered from the same frozen RTL.
+Both revisions of every release are signed off. The latest is release 1.1.
 
-| revision | pins of `cd_*` | budgets | verdict | run |
-|---|---|---|---|---|
-| base | north edge, east end | `rc_*` 4.2 ns in, `cd_*` 3.3 ns | SIGNOFF PASS; release run SIGNOFF PASS | `make signoff` from a clean checkout of 2b9b2d8, then `signoff run signoff/rfe.toml --release` (runs/016) |
-| ECO | upper east edge | `rc_*` 4.2 ns in, `cd_*` 4.0 ns | SIGNOFF PASS; release run SIGNOFF PASS | the same `make signoff`, then `signoff run signoff/rfe_eco.toml --release` (runs/016) |
+| release | commit | what changed | base | ECO | record |
+|---|---|---|---|---|---|
+| 1.1 | ed34194 | clock gates on 34 register banks of the RTL; workload power 58.1 to 38.5 mW | SIGNOFF PASS, release run SIGNOFF PASS | SIGNOFF PASS, release run SIGNOFF PASS | runs/018 |
+| 1.0.1 | 0bcbb35 | scan pins in one ordered group; the flow extracts as sign-off does; timing views at the sign-off corners, compared with flat timing | SIGNOFF PASS, release run SIGNOFF PASS | SIGNOFF PASS, release run SIGNOFF PASS | runs/017 |
+| 1.0 | 2b9b2d8 | first release | SIGNOFF PASS, release run SIGNOFF PASS | SIGNOFF PASS, release run SIGNOFF PASS | runs/016 |
 
-**Release 1.0** is commit 2b9b2d8. `make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of it, with an empty build folder, rebuilt both
-revisions to GDS and gave SIGNOFF PASS for signoff/rfe.toml and
-signoff/rfe_eco.toml, and every project script passed (clock report, final
-floorplan check, scan shift on both netlists, four-state reset check, the
-east pin plan at the final budgets, the ECO's equivalence proof and clock tree
-comparison, the hand-off views of both revisions). `signoff run --release`
-then gave SIGNOFF PASS on both configurations, with the same figures as the
-table below. The commits after 2b9b2d8 add the recorded figures
-(runs/signoff.csv), the run records and documents, and change no RTL,
-constraint, flow script, build stage or sign-off configuration.
+Each verdict comes from `make signoff SIGNOFF_ARGS=--record` run from a
+clean checkout of the release's commit with an empty build folder, which
+rebuilds both revisions to GDS and runs both sign-off configurations and
+every project script, followed by `signoff run --release` on both
+configurations in the same checkout. Every release builds again from its own
+commit in the same way (`git checkout COMMIT`, an empty build folder, then
+`make signoff`). Release 1.0's checkout keeps the die-area goal of its day
+(5,074,600 um2), so against the present locked limits its lock check fails on
+that one value, while its layouts build as recorded. The commits after
+release 1.1's commit add its recorded figures, run records and documents, and
+change no RTL, constraint, flow script, build stage or sign-off
+configuration.
 
-**RTL freeze** was declared at commit c7cd810, which holds the 4-lane top,
-the part-select rewrite (runs/012) and the status order of the output stage
-(commit c59f04f). From then on an RTL change needs a reason from a report, a
-review finding or a failing test. `make equiv-frozen` proves the synthesized
-netlist against the RTL of that commit. The outline was derived at the freeze
-from the 4-lane netlist: core 2,700.96 x 1,803.06 um, die 2,710.56 x
-1,810.62 um.
+**Release 1.1** (commit ed34194) gates the clocks of 34 register banks that
+load under one enable, through the existing clock gate wrapper (42 gates in
+all, 8,023 of 9,594 registers behind one). The workload draws 38.46 mW
+against 58.2 mW in release 1.0 (goal at most 46.5 mW, now in both sign-off
+configurations). This RTL change after the freeze was proved equal to the
+RTL of release 1.0 (commit c7cd810), cycle by cycle at the ports, by
+`make equiv-frozen`, and the locked testbench passes unchanged. The RTL was
+frozen again at commit be9ed47. Outline, SRAM places and pin plan are those
+of release 1.0.1 (runs/018).
+
+**Release 1.0.1** (commit 0bcbb35) keeps the RTL of release 1.0 and changes
+three things (runs/017):
+
+- The 16 scan pins are one ordered group on the south edge beside `scan_en`
+  and `test_mode`, each `scan_in[k]` next to its `scan_out[k]`, and every
+  chain starts and ends in the bottom band of its strip. The floorplan check
+  holds the order.
+- Every extraction of the flow sets the technology LEF's cut resistances
+  (the database kept the wire estimate's, a tenth of them) and times the
+  slow corner at 1.12 and the fast at 0.88 times the capacitance, as sign-off
+  does. The flow's final slack is now within 34 ps of sign-off's.
+- The hand-off views hold a slow SPEF and Liberty model from maximum RC and
+  a fast pair from minimum RC. `make views-compare` holds each model to flat
+  timing of its layout within 0.02 ns, and `make views-compare-signoff` to
+  flat timing on sign-off's parasitics within the 0.05 ns margin that
+  doc/integration.rst gives the top.
+
+**RTL freeze.** Release 1.0 froze the RTL at commit c7cd810, and release 1.1
+at commit be9ed47 after the gates. An RTL change needs a reason from a
+report, a review finding or a failing test. `make equiv-frozen` proves the
+synthesized netlist against the RTL of release 1.0 (`FROZEN_COMMIT`). The
+outline was derived at the first freeze from the 4-lane netlist: core
+2,700.96 x 1,803.06 um, die 2,710.56 x 1,810.62 um.
 
 ## Targets and results
 
-Figures are from `make signoff` run from a clean checkout of commit
-2b9b2d8 (runs/016), whose layouts equal those of the frozen RTL
-c7cd810, unless the row names another run. runs/signoff.csv holds the
-recorded figures of both revisions.
+Figures of release 1.1 are from the clean `make signoff` of commit ed34194
+(runs/018), and those of release 1.0.1 from that of commit 0bcbb35
+(runs/017), unless the row names another run. The release runs gave the same
+figures. runs/signoff.csv holds the recorded figures of release 1.1.
 
-| target | requirement | base | ECO | source |
-|---|---|---|---|---|
-| core clock | 120 MHz, setup and hold at slow, typical and fast | setup +0.722 ns (slow), hold +0.113 ns (fast), both modes | setup +0.722 ns, hold +0.113 ns, both modes; `cd_*` timed at 4.0 ns | sign-off slack, runs/016 |
-| port budgets | `rc_*` 4.2 ns in; `cd_*` 3.3 ns (base), 4.0 ns (ECO); `reg_*` 9 ns; `scan_*` 10 ns | met | met; at the final budgets `cd_*` out +2.820 ns, `cd_ready` +1.070 ns, `rc_*` in +1.992 ns | sign-off sdc and slack; ECO stage report, runs/016 |
-| insertion delay | at most 3.0 ns | 1.459 ns at the latest of 9,208 `clk_core` sinks, SRAM clock pins included; 1.397 ns mean arrival | same tree | clock report; sign-off clocks |
-| clock skew | at most 0.7 ns | 0.338 ns (clock report), 0.294 ns (sign-off) | same tree | clock report; sign-off clocks |
-| port registers | sign-off's bar, at most 0.5 ns (`clk_core`) and 0.6 ns (`clk_reg`) from the mean arrival | 0.141 ns (`clk_core`), 0.007 ns (`clk_reg`) | same | sign-off clocks |
-| ECO clock tree | buffers, gates and sinks as placed | | 1,642 buffers, 8 gates, 9,606 sinks, 0 differences | `make eco-clock-tree`, sign-off frozen |
-| ECO disturbance | at most 4% of standard cells added or moved | | 74 moved (the `cd_*` port buffers), 0 added, 0.09% of 81,004 | ECO final stage, sign-off frozen |
-| static IR drop | at most 3% per rail | 0.047% (`VDD`), 0.034% (`VSS`) | 0.047% (`VDD`), 0.034% (`VSS`) | sign-off ir |
-| utilization | 54% | 54.8% on the final layout, fill left out | same cells | `make check-floorplan` on the final DEF |
-| size | estimate about 31,000 cells | 69,624 synthesized cells (sign-off size), of which the two decoders take about 53,000 (runs/lanes.rst) | same netlist | sign-off size |
-| fusion cycles at 8 lanes | at most 512 | 1,024 at 4 lanes, 512 at the 8-lane scale | same RTL | bench `workload` |
-| iteration cycles at 8 lanes | at most 1,100 plus 2 per corrected word | 1,563 at 4 lanes on the workload, 781.5 at the 8-lane scale; every set of every run within the limit | same RTL | bench (each set checked) |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | same RTL | sign-off coverage |
-| mutants | 85% of all, 70% in control | 27 of 30 (90%), 19 of 20 (95%) | same RTL | sign-off mutants; survivors in runs/015 |
-| DRC, LVS | clean | clean (the kit's extra rules and density not run) | clean (same decks) | sign-off drc, lvs |
-| scan | 8 chains, no mixed clocks | 398 + 2 x 1,313 + 5 x 1,314 flops, shift simulation passes | same chains | `make scan-shift` on each final netlist |
-| power | | 58.2 mW on the workload | same | sign-off power |
+| target | requirement | 1.1 base | 1.1 ECO | 1.0.1 base and ECO | source |
+|---|---|---|---|---|---|
+| core clock | 120 MHz, setup and hold at slow, typical and fast | setup +0.824 ns (slow), hold +0.138 ns (fast), both modes | setup +0.824 ns, hold +0.138 ns, both modes; `cd_*` timed at 4.0 ns | setup +0.983 / +0.960 ns, hold +0.140 ns | sign-off slack |
+| port budgets | `rc_*` 4.2 ns in; `cd_*` 3.3 ns (base), 4.0 ns (ECO); `reg_*` 9 ns; `scan_*` 10 ns | met | met; at the final budgets `cd_*` out +1.878 ns, `cd_ready` +0.912 ns, `rc_*` in +2.471 ns | met; ECO at the final budgets `cd_*` out +2.275 ns, `cd_ready` +0.947 ns, `rc_*` in +2.044 ns | sign-off sdc and slack; ECO final stage |
+| insertion delay | at most 3.0 ns | 1.603 ns at the latest of 9,208 `clk_core` sinks, SRAM clock pins included; 1.451 ns mean arrival | same tree | 1.548 ns; 1.409 ns mean | clock report; sign-off clocks |
+| clock skew | at most 0.7 ns | 0.365 ns (clock report), 0.243 ns (sign-off) | same tree | 0.359 ns, 0.264 ns | clock report; sign-off clocks |
+| port registers | sign-off's bar, at most 0.5 ns (`clk_core`) and 0.6 ns (`clk_reg`) from the mean arrival | 0.100 ns (`clk_core`), 0.013 ns (`clk_reg`) | same | 0.118 ns, 0.005 ns | clock report; sign-off clocks |
+| ECO clock tree | buffers, gates and sinks as placed | | 1,920 buffers, 42 gates, 9,606 sinks, 0 differences | 1,639 buffers, 8 gates, 9,607 sinks, 0 differences | `make eco-clock-tree`, sign-off frozen |
+| ECO disturbance | at most 4% of standard cells added or moved | | 74 moved (the `cd_*` port buffers), 0 added, 0.10% of 73,454 | 74 moved, 0 added, 0.091% | ECO final stage, sign-off frozen |
+| static IR drop | at most 3% per rail | 0.042% | 0.042% | 0.051% | sign-off ir |
+| power on the workload | at most 46.5 mW (release 1.1) | 38.46 mW | 38.48 mW | 58.07 mW | sign-off power |
+| utilization | 54% | 53.7% on the final layout, fill left out | same cells | 54.8% | `make check-floorplan` on the final DEF |
+| size | estimate about 31,000 cells | 60,254 synthesized cells, of which the two decoders take most (runs/lanes.rst) | same netlist | 69,624 | sign-off size |
+| fusion cycles at 8 lanes | at most 512 | 1,024 at 4 lanes, 512 at the 8-lane scale | same RTL | same | bench `workload` |
+| iteration cycles at 8 lanes | at most 1,100 plus 2 per corrected word | 1,563 at 4 lanes on the workload, 781.5 at the 8-lane scale; every set of every run within the limit | same RTL | same | bench (each set checked) |
+| coverage | 90% of lines and branches | 99.4% of lines, 97.8% of branches | same RTL | 99.4%, 98.2% | sign-off coverage |
+| mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 19 of 20 (95%) | same RTL | 27 of 30, 19 of 20 | sign-off mutants; survivors in runs/015 and runs/018 |
+| DRC, LVS | clean | clean (the kit's extra rules and density not run) | clean (same decks) | clean | sign-off drc, lvs |
+| scan | 8 chains, no mixed clocks | 398 + 2 x 1,313 + 5 x 1,314 flops, shift simulation passes | same chains | same | `make scan-shift` on each final netlist |
+| timing views | slow and fast at the sign-off corners | within 0.004 ns of flat timing on its own extraction, 0.028 ns against sign-off's parasitics | within 0.004 ns of flat timing on its own extraction, 0.031 ns against sign-off's parasitics | within 0.014 ns of flat timing, 0.040 ns against sign-off's parasitics | `make views-compare`, `make views-compare-signoff` |
 
 ## Open items and known limits
 
@@ -81,21 +110,35 @@ limits of what was run are known:
   at the base budget. The ECO's first and last stages stand in: they read the
   constraints back as the timer holds them and stop on any `cd_*` port below
   4.0 ns or `rc_*` input below 4.2 ns (`make eco-budget-case` shows the stop,
-  runs/013).
-- Four mutants survive the draw (runs/015). No test at the ports can tell
-  them from the design, by our own argument for each, which the tool has not
-  proved. Unit bench checks catch two of them at their units' interfaces.
-- The rtl check proves 31,525 of 31,535 compare points; 10 in the C1 Chien
-  search rest on 64 random runs of 20,000 cycles.
+  runs/013). Tried again with sign-off 1.6d on the clean build of release
+  1.1: a copy of the ECO configuration whose `func` constraints are
+  tests/cases/eco_short_budget.sdc (`cd_data[5]` at 3.3 ns) still passed the
+  sdc check, 23 of 23 items (runs/018).
+- Five mutants survive the draw on the gated RTL (runs/015, runs/018). No
+  test at the ports can tell them from the design, by our own argument for
+  each, which the tool has not proved. Unit bench checks catch two of them at
+  their units' interfaces.
+- The rtl check proves 31,524 of 31,535 compare points; 11 in the C1 Chien
+  search rest on 64 random runs of 20,000 cycles (12 in release 1.0.1).
 - The kit's extra DRC rules and the density check were not run: sign-off
   leaves the extra rules out above 10,000 cells, at release too.
-- The hand-off timing models use the flow's nominal extraction at both corners
-  and leave out exceptions with `-through` or `-to` (doc/integration.rst).
-- `scan_in[0]` and `scan_in[1]` sit at the south-west corner, away from the
-  other scan pins, and `scan_out` is not in bit order along the edge.
-- The frozen RTL missed placement by 0.464 ns (5.6% of the period, plan 5%)
-  on a count of the iteration control; the tree stage's repair met it, and it
-  stays met to sign-off (runs/016).
+- The hand-off timing models leave out exceptions with `-through` or `-to`,
+  carry no derate on their delays and no crosstalk, and there is no typical
+  model (doc/integration.rst).
+- SRAMs are read on some cycles whose data is not used (a second read of each
+  word at 4 lanes, map reads during C2, passes outside a set's mask), worth
+  about 4 mW on the workload. They were left as they are, because the proof
+  against the frozen RTL compares the macros at their pins (runs/018).
+- Several gated banks hardly open on the workload, so part of the power
+  saving belongs to it. The gates' effect on capture-mode test coverage was
+  not measured.
+- The ECO's first stage times the base before the move on the base's nominal
+  SPEF at both corners, so its base column reads setup 0.924 ns where the
+  base's own final stage reads 0.785 ns. The ECO's own figures take the
+  corner extraction. The script is left as released.
+- The ECO's worst `cd_*` output path (+1.878 ns at 4.0 ns) runs from
+  `u_out.cd_status[2]` through a small hold buffer that drives 0.181 pF to
+  the east edge. It is met, with the least margin of the moved bus.
 
 ## Using it
 
@@ -113,8 +156,9 @@ the checkout.
 | `make signoff` | both revisions to GDS, both sign-off runs and the project's own checks on both final layouts, then the hand-off views; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make tb-verilator`, `make tb-sim` | every testbench run in two or four states |
 | `make unit` | the unit benches at `LANES` lanes |
-| `make equiv-frozen` | the synthesized netlist against the RTL of the freeze |
-| `make views` | the hand-off views of both revisions (GDS, LEF, Liberty for slow and fast, netlist, SPEF, SDC) |
+| `make equiv-frozen` | the synthesized netlist against the RTL of release 1.0 |
+| `make views` | the hand-off views of both revisions (GDS, LEF, netlist, SDC, and Liberty and SPEF for the slow and the fast corner) |
+| `make views-compare`, `make views-compare-signoff` | each timing model against flat timing of its layout, on its own parasitics or on those of the last sign-off runs |
 | `make floorplan-picture` | the picture above, from the final DEF |
 | `signoff run signoff/rfe.toml`, `signoff run signoff/rfe_eco.toml` | the whole sign-off of one revision |
 
