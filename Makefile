@@ -215,7 +215,7 @@ ci-flow-cases: $(BUILD)/3_pdn.odb
 
 # CONTINUOUS INTEGRATION
 # The order follows cost, so a fault in the sources stops early.
-CI_STEPS := model bench unit ci-flow scan-shift equiv early check-floorplan tb-xcheck
+CI_STEPS := model bench unit unit-invariant-cases mutant-proofs ci-flow scan-shift equiv early check-floorplan tb-xcheck
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
@@ -516,3 +516,58 @@ views-compare-case:
 	else \
 	  grep "FAIL" $(BUILD)/logs/view_compare_missing.log; \
 	fi
+
+# MUTANT AND INVARIANT CASES
+# Each case patches a copy of the RTL. A case whose second line names a unit
+# bench runs that bench on its copy, through a copy of the unit bench script,
+# and must end as its first line says: failing with the message given there,
+# or passing. A case whose second line names a unit, its clock and its reset
+# is proved against the RTL from a reset, and the proof must end as the first
+# line says.
+include tools/mutant.mk
+
+UNIT_CASES ?= build/unit_cases
+MUTANT_PROOFS ?= build/mutant_proofs
+
+.PHONY: unit-invariant-cases mutant-proofs
+
+unit-invariant-cases:
+	@for case in tests/cases/mutant_*.diff tests/cases/invariant_*.diff; do \
+	  bench=$$(sed -n '2s/^# bench: //p' $$case); \
+	  if [ -z "$$bench" ]; then continue; fi; \
+	  name=$$(basename $$case .diff); dir=$(UNIT_CASES)/$$name; \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  rm -rf $$dir; mkdir -p $$dir/scripts; \
+	  cp -r rtl tb $$dir/; cp scripts/unit_benches.sh $$dir/scripts/; \
+	  patch -p1 --batch --forward --fuzz=0 -d $$dir < $$case > /dev/null || exit 1; \
+	  if LANES=$(LANES) $$dir/scripts/unit_benches.sh $(abspath $(UNIT_CASES))/$$name/out $$bench > $$dir/unit.log 2>&1; then \
+	    if [ "$$expect" != pass ]; then echo "$$case: unit $$bench passed"; exit 1; fi; \
+	    echo "$$case: unit $$bench passed, as it must"; \
+	  elif [ "$$expect" = pass ]; then \
+	    echo "$$case: unit $$bench failed"; exit 1; \
+	  elif ! grep -qF "$$expect" $$dir/out/$$bench.log; then \
+	    echo "$$case: unit $$bench failed without '$$expect'"; exit 1; \
+	  else \
+	    echo "$$case: unit $$bench failed with '$$expect'"; \
+	  fi; \
+	done
+
+mutant-proofs:
+	@for case in tests/cases/mutant_*.diff tests/cases/invariant_*.diff; do \
+	  proof=$$(sed -n '2s/^# proof: //p' $$case); \
+	  if [ -z "$$proof" ]; then continue; fi; \
+	  set -- $$proof; \
+	  name=$$(basename $$case .diff); dir=$(MUTANT_PROOFS)/$$name; log=$(MUTANT_PROOFS)/$$name.log; \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/; \
+	  patch -p1 --batch --forward --fuzz=0 -d $$dir < $$case > /dev/null || exit 1; \
+	  if $(EQUIV_MUTANT) $(MUTANT_PROOFS)/equiv_$$name $(EQUIV_MUTANT_WALL_S) $(EQUIV_MUTANT_THREADS) $$1 $$2 $$3 "" \
+	      rtl $$dir/rtl > $$log 2>&1; then status=proved; else status=open; fi; \
+	  verdict=$$(grep -e "^equivalence proved " -e "^designs differ " -e "^equivalence not decided " $$log | tail -n 1); \
+	  if [ "$$expect" = "equivalence proved" ] && [ $$status != proved ]; then \
+	    echo "$$case: $${verdict:-no verdict, see $$log}"; exit 1; \
+	  elif [ "$${verdict#$$expect }" = "$$verdict" ]; then \
+	    echo "$$case: $${verdict:-no verdict, see $$log}, not '$$expect'"; exit 1; \
+	  fi; \
+	  echo "$$case: $$verdict"; \
+	done

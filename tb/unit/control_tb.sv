@@ -491,12 +491,10 @@ module control_tb #(
       crossing_copied[k] = 0;
       return;
     end
-    if (crossing_ack[k] && crossing_seen[k] && !ack) begin
-      fail($sformatf("%s acknowledge fell while the request was still seen high", name));
-    end
-    if (copy && crossing_copied[k]) begin
-      fail($sformatf("%s copied twice in one transfer", name));
-    end
+    assert (!(crossing_ack[k] && crossing_seen[k] && !ack))
+      else $error("%s acknowledge fell while the request was still seen high", name);
+    assert (!(copy && crossing_copied[k]))
+      else $error("%s copied twice in one transfer", name);
     if (copy) begin
       crossing_copies[k]++;
     end
@@ -591,6 +589,24 @@ module control_tb #(
       expect_unresolved[s] = ran_c2 ? last_columns[119:0] : 120'd0;
     end
   end
+
+  // ITERATION CYCLES AT THE SNAPSHOT
+  // The last iteration of a set runs until stop and holds a whole C1 read
+  // pass, 512 reads here, less two cycles for each word the set writes. The
+  // snapshot of ITER_CYCLES is therefore never near its cleared value.
+  int snapshots = 0;
+  wire [2:0] set_loaded = 3'(snapshots < SETS ? snapshots : SETS - 1);
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && status_load) begin
+      snapshots <= snapshots + 1;
+    end
+  end
+
+  a_iteration_cycles: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+      status_load |-> int'(status_iteration_cycles) >= 512 - 2 * (expect_c1_words[set_loaded] + expect_c2_words[set_loaded]))
+    else $error("set %0d: ITER_CYCLES %0d at the snapshot, below one read pass less the writes",
+                $sampled(set_loaded), $sampled(status_iteration_cycles));
 
   // OUTPUT CHECK
   logic [71:0] expected_words [$];

@@ -107,6 +107,18 @@ module fuse_tb #(
     end
   endgenerate
 
+  // MACRO PINS
+  // Write-through is never used, so a pass store's macros read only in cycles
+  // that do not write them.
+  for (genvar p = 0; p < 4; p++) begin : g_pins
+    a_symbols_read: assert property (@(posedge clk) disable iff (!rst_n)
+        g_store[p].u_pass.u_sym.u_macro.A_WEN |-> !g_store[p].u_pass.u_sym.u_macro.A_REN)
+      else $error("pass store %0d: symbol macro read during a write", p);
+    a_reliability_read: assert property (@(posedge clk) disable iff (!rst_n)
+        g_store[p].u_pass.u_rel.u_macro.A_WEN |-> !g_store[p].u_pass.u_rel.u_macro.A_REN)
+      else $error("pass store %0d: reliability macro read during a write", p);
+  end
+
   // BOOKKEEPING
   integer errors = 0;
   integer cycles = 0;
@@ -302,9 +314,8 @@ module fuse_tb #(
       end
       // A taken set no longer waits, so the request stays low from set_taken
       // to fill_done. Another grant in that time would start the set again.
-      if ((set_taken || fusing) && fill_request) begin
-        fail($sformatf("fill_request in set %0d after the set was taken", set_number));
-      end
+      assert (!((set_taken || fusing) && fill_request))
+        else $error("fill_request in set %0d after the set was taken", set_number);
       if (set_taken) begin
         fusing = 1'b1;
       end
