@@ -12,8 +12,8 @@ check_final_budgets
 file delete $build_dir/reports/eco_budgets.rpt $build_dir/reports/eco_disturbance.rpt
 
 # BASE AT THE FINAL BUDGETS
-read_spef -corner slow $base_dir/6_final.spef
-read_spef -corner fast $base_dir/6_final.spef
+# Each corner reads the base's extraction at its own capacitance, as the base's final stage does.
+read_corner_spefs $base_dir/6_final.spef $build_dir
 report_budgets base
 
 # The base's cells, for the disturbance count of every later stage.

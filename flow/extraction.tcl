@@ -33,6 +33,17 @@ proc scale_spef {source target factor} {
   close $writer
 }
 
+# A nominal SPEF read at each timing corner's capacitance.
+proc read_corner_spefs {spef folder} {
+  global corner_capacitance
+  dict for {corner factor} $corner_capacitance {
+    set scaled [file join $folder [file rootname [file tail $spef]]_$corner.spef]
+    scale_spef $spef $scaled $factor
+    read_spef -corner $corner $scaled
+    file delete $scaled
+  }
+}
+
 # Extraction with nominal wires into spef, then each timing corner read at its
 # own capacitance from a scaled copy.
 proc extract_corners {spef} {
@@ -40,10 +51,5 @@ proc extract_corners {spef} {
   set_cut_resistances
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
-  dict for {corner factor} $corner_capacitance {
-    set scaled [file rootname $spef]_$corner.spef
-    scale_spef $spef $scaled $factor
-    read_spef -corner $corner $scaled
-    file delete $scaled
-  }
+  read_corner_spefs $spef [file dirname $spef]
 }
