@@ -53,7 +53,7 @@ $(BUILD)/%.sum: FORCE
 $(BUILD)/1_synth.sum: $(RTL) $(FUNC_SDC) flow/settings.tcl tools/synth.tcl
 $(BUILD)/2_floorplan.sum: $(BUILD)/1_synth.v $(FLOW) $(FUNC_SDC) flow/floorplan.tcl flow/scan_swap.tcl
 $(BUILD)/3_pdn.sum: $(BUILD)/2_floorplan.odb $(FLOW) flow/pdn.tcl
-$(BUILD)/4_gpl.sum: $(BUILD)/3_pdn.odb $(FLOW) $(FUNC_SDC) flow/global_place.tcl flow/scan_stitch.tcl
+$(BUILD)/4_gpl.sum: $(BUILD)/3_pdn.odb $(FLOW) $(FUNC_SDC) flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl
 $(BUILD)/5_dpl.sum: $(BUILD)/4_gpl.odb $(FLOW) $(FUNC_SDC) flow/detail_place.tcl flow/report_timing.tcl
 $(BUILD)/6_cts.sum: $(BUILD)/5_dpl.odb $(LATE_FLOW) $(FUNC_SDC) flow/cts.tcl
 $(BUILD)/6_route.sum: $(BUILD)/6_cts.odb $(LATE_FLOW) $(FUNC_SDC) flow/route.tcl

@@ -171,6 +171,12 @@ foreach gate $gates {
 }
 detailed_placement -max_displacement $detail_max_displacement
 
+# SPARE FLOPS
+# The tree builder cannot connect a dont_touch flop, so the spares' flops are
+# released until their clock pins hang on the tree.
+set spare_flops [get_cells -quiet -filter "ref_name == $spare_flop" spare_*]
+unset_dont_touch $spare_flops
+
 # TRUNK
 # A root buffer at the pin drives one tap buffer for each region up the spine.
 set root [insert_buffer -buffer_cell $clock_root_cell -net [get_nets clk_core] \
@@ -192,6 +198,7 @@ set_dont_touch $taps
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]]
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 report_cts -out_file $build_dir/reports/6_cts.rpt
+set_dont_touch $spare_flops
 
 # REPAIR
 # Port budgets follow the tree through the SDC's mean clock arrival.

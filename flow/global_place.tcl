@@ -19,6 +19,9 @@ detailed_placement -max_displacement $detail_max_displacement
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
+# SPARES
+source flow/spares.tcl
+
 # CHECKS
 global_connect
 check_macros

@@ -95,6 +95,30 @@ set scan_flop_map {
 set scan_reg_clock clk_reg
 set scan_core_clock clk_core
 
+# SPARES
+# The grid pitch follows from the group count, so that the groups take about
+# 2% of the cells; see the specification's floorplan section.
+set spare_pitch_x 260.0
+set spare_pitch_y 180.0
+set spare_offset_x 30.0
+set spare_offset_y 90.0
+set spare_shift 30.0                  ;# sideways off a keep-out
+set spare_mix {
+  nand2 sg13g2_nand2_1 1
+  nor2 sg13g2_nor2_1 1
+  inv sg13g2_inv_2 2
+  buf sg13g2_buf_2 1
+  and2 sg13g2_and2_1 1
+  or2 sg13g2_or2_1 1
+  xor2 sg13g2_xor2_1 1
+  xnor2 sg13g2_xnor2_1 1
+  mux2 sg13g2_mux2_1 1
+  aoi21 sg13g2_a21oi_1 1
+  oai21 sg13g2_o21ai_1 1
+}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_tie_fanout 8                ;# Liberty fanout limit
+
 # CLOCK TREE
 set clock_root_cell sg13g2_buf_16
 set clock_tap_cell sg13g2_buf_16

@@ -15,6 +15,7 @@ proc fault {text} {
   lappend faults $text
 }
 proc um {value} { expr {$value / double($::dbu)} }
+proc ladd {values} { tcl::mathop::+ 0 {*}$values }
 
 # UTILIZATION
 # Fill cells of a routed layout only cover what the logic leaves free.
@@ -279,7 +280,9 @@ proc first_stage {flop clock} {
 }
 
 set scan_masters [dict values $scan_flop_map]
-set scan_flops [lmap inst $cells { expr {[[$inst getMaster] getName] in $scan_masters ? $inst : [continue]} }]
+set scan_flops [lmap inst $cells {
+  expr {[[$inst getMaster] getName] in $scan_masters && ![string match spare_* [$inst getName]] ? $inst : [continue]}
+}]
 set stitched [lmap inst $scan_flops { expr {[[$inst findITerm SCD] getNet] ne "NULL" ? $inst : [continue]} }]
 if {[llength $scan_flops] == 0} {
   fault "no scan flops"
@@ -319,6 +322,108 @@ if {[llength $scan_flops] == 0} {
   if {$on_chain != [llength $scan_flops]} {
     fault "[llength $scan_flops] scan flops, of which $on_chain lie on the chains"
   }
+}
+
+# SPARES
+# Every group holds the whole mix, each spare keeps its master, its inputs on
+# its own group's tie cells and its outputs open, and every row position lies
+# within spare_reach of a group.
+set spare_reach 165.0
+set spare_masters [dict create core_flop $spare_flop reg_flop $spare_flop \
+  tiehigh [lindex $tie_high 0] tielow [lindex $tie_low 0]]
+foreach {kind master count} $spare_mix { dict set spare_masters $kind $master }
+set groups [dict create]
+set spare_count 0
+foreach inst $cells {
+  if {![regexp {^(spare_\d+_\d+)_([a-z0-9_]+)_(\d+)$} [$inst getName] -> group kind index]} {
+    if {[string match spare_* [$inst getName]]} { fault "[$inst getName] is not a spare name" }
+    continue
+  }
+  incr spare_count
+  dict lappend groups $group $inst
+  if {![dict exists $spare_masters $kind]} { fault "[$inst getName] is of no spare kind"; continue }
+  if {[[$inst getMaster] getName] ne [dict get $spare_masters $kind]} {
+    fault "[$inst getName] is a [[$inst getMaster] getName], not a [dict get $spare_masters $kind]"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      if {[string match tie* $kind]} {
+        if {$net eq "NULL" || ![string match ${group}_* [$net getName]]} { fault "[$inst getName] drives no tie net of $group" }
+      } elseif {$net ne "NULL"} {
+        fault "[$inst getName] output $pin drives net [$net getName]"
+      }
+    } elseif {[$iterm isInputSignal]} {
+      if {$pin eq "CLK"} {
+        set want [expr {$kind eq "reg_flop" ? $scan_reg_clock : $scan_core_clock}]
+        if {[clock_port $iterm] ne $want} { fault "[$inst getName] is not clocked by $want" }
+        continue
+      }
+      set tie [expr {$net eq "NULL" ? "" : [source_of $iterm]}]
+      if {$tie eq "" || ![string match ${group}_tie* [$tie getName]]} {
+        fault "[$inst getName] input $pin is not on a tie cell of $group"
+      }
+    }
+  }
+}
+
+set centers {}
+set reg_groups 0
+dict for {group insts} $groups {
+  set kinds [dict create]
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    regexp {^spare_\d+_\d+_([a-z0-9_]+)_\d+$} [$inst getName] -> kind
+    dict incr kinds $kind
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  foreach {kind master count} [concat $spare_mix core_flop $spare_flop 2 tielow - 1 tiehigh - 1] {
+    set have [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]
+    if {$have < $count} { fault "spare group $group holds $have of $count $kind" }
+  }
+  if {[dict exists $kinds reg_flop]} { incr reg_groups }
+  lappend centers [list [expr {[ladd $xs] / double([llength $xs])}] [expr {[ladd $ys] / double([llength $ys])}]]
+}
+if {[dict size $groups] == 0} {
+  fault "no spare groups"
+} else {
+  if {$reg_groups == 0} { fault "no spare group holds $scan_reg_clock flops" }
+
+  # Row positions every 10 um on every fourth row, off the macros and halos.
+  set reach 0.0
+  set farthest ""
+  set step [expr {round(10.0 * $dbu)}]
+  set rows [$block getRows]
+  for {set index 0} {$index < [llength $rows]} {incr index 4} {
+    set box [[lindex $rows $index] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+      set blocked 0
+      foreach keepout $keepouts {
+        lassign $keepout name left bottom right top
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} { set blocked 1; break }
+      }
+      if {$blocked} continue
+      set nearest inf
+      foreach center $centers {
+        set distance [expr {hypot($x - [lindex $center 0], $y - [lindex $center 1])}]
+        if {$distance < $nearest} { set nearest $distance }
+      }
+      if {$nearest > $reach} {
+        set reach $nearest
+        set farthest [format "(%.0f, %.0f)" [um $x] [um $y]]
+      }
+    }
+  }
+  set reach [um $reach]
+  set share [expr {100.0 * $spare_count / [llength $cells]}]
+  puts [format "spares: %d groups, %d of them with %s flops, %d cells, %.2f %% of %d standard cells, farthest row position %.1f um from a group at %s" \
+    [dict size $groups] $reg_groups $scan_reg_clock $spare_count $share [llength $cells] $reach $farthest]
+  if {$reach > $spare_reach} { fault [format "row position %s lies %.1f um from the nearest spare group" $farthest $reach] }
 }
 
 # VERDICT

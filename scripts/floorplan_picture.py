@@ -35,6 +35,7 @@ DENSITY_COLORS = [0xededed, 0xdadada, 0xc6c6c6, 0xb1b1b1, 0x9a9a9a, 0x828282]
 REGISTER_MASTER = re.compile(r"^sg13g2_(s?dfr|s?dfbb|dl[hl])")
 FILLER_MASTER = re.compile(r"^sg13g2_(fill|decap)_")
 MACRO_ROLE = re.compile(r"^u_(pass|bank)(\d+)\.u_(sym|rel|map)\.")
+SPARE_GROUP = re.compile(r"^spare_(\d+_\d+)_")
 ROTATED = {"E", "W", "FE", "FW"}
 
 
@@ -283,6 +284,7 @@ def main():
     macros = []
     cell_boxes = []
     registers = []
+    spares = {}
     for name, master, where in components:
         if master not in sizes:
             raise PictureError(f"{name}: master {master} is in none of the LEFs")
@@ -299,7 +301,10 @@ def main():
             macros.append((role, box))
         elif not FILLER_MASTER.match(master):
             cell_boxes.append(box)
-            if REGISTER_MASTER.match(master):
+            spare = SPARE_GROUP.match(name)
+            if spare:
+                spares.setdefault(spare.group(1), []).append(box)
+            elif REGISTER_MASTER.match(master):
                 registers.append((unit_of(name), box))
     if not macros:
         raise PictureError(f"{options.def_file} holds no macro")
@@ -330,6 +335,15 @@ def main():
         x = (left + right) / 2
         y = (bottom + top) / 2
         picture.box(unit_layers[key], x - dot, y - dot, x + dot, y + dot)
+
+    # SPARES
+    # Each group is drawn as a frame around its cells, widened to stay visible.
+    spare_layer = picture.layer(0xffffff, 0xc00000, width=3)
+    frame = 14.0
+    for boxes in spares.values():
+        x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2
+        y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2
+        picture.box(spare_layer, x - frame, y - frame, x + frame, y + frame)
 
     # MACROS
     macro_colors = {"P": 0xff7f0e, "D": 0x9467bd}
@@ -454,6 +468,10 @@ def main():
     for key, label, _ in UNITS:
         if counts.get(key):
             entry(unit_layers[key], label.upper(), swatch=22)
+    if spares:
+        y -= 24
+        heading("SPARES")
+        entry(spare_layer, f"{len(spares)} GROUPS", swatch=28)
     y -= 24
     heading("CELL DENSITY")
     swatch = 90
