@@ -230,10 +230,14 @@ proc first_stage {inst clock} {
 }
 
 # CHAINS
+# Spare flops stay off the chains, with their scan inputs tied.
 set scan_flops {}
+set spare_flops {}
 foreach inst [array names master] {
   if {![is_flop $inst]} continue
-  if {[is_scan_flop $inst]} {
+  if {[string match {spare_*} $inst]} {
+    lappend spare_flops $inst
+  } elseif {[is_scan_flop $inst]} {
     lappend scan_flops $inst
   } else {
     fault "flop $inst ($master($inst)) has no scan input"
@@ -364,7 +368,7 @@ close $handle
 
 puts "chain clock    length inverted first ... last"
 puts [join $report \n]
-puts "scan shift: [llength $scan_flops] scan flops, [dict size $on_chain] on $chain_count chains"
+puts "scan shift: [llength $scan_flops] scan flops, [dict size $on_chain] on $chain_count chains, [llength $spare_flops] spare flops off the chains"
 if {[llength $faults]} {
   puts "scan shift: chains FAILED with [llength $faults] faults"
   exit 1
