@@ -8,7 +8,8 @@ second reading of the plan against the requirements gave the findings S1 to
 S6, which were settled in the specification the same way. S7 was found later
 by the testbench and settled the same way. G1 to G5 are the hazards of the
 clock gates added for power after the RTL freeze, each with the run that
-covers it. No requirement was eased.
+covers it. SP1 to SP4 are the hazards of the spare cells and of the
+metal-only fix stage. No requirement was eased.
 
 The last column names the bench run, assertion or flow run that covers the
 finding. Runs are those of tb/rfe_tb.sv (``+test=NAME``), listed in
@@ -233,3 +234,32 @@ doc/verification.rst.
      - moderate
      - Such registers feed the status path only after their first load.
      - ``make tb-xcheck``; sign-off gatesim from random and all-ones starts
+   * - SP1
+     - A repair step resizes, uses or removes a spare, so a later fix finds a
+       cell that differs from the base's record.
+     - serious
+     - Spares are locked in place and dont_touch from their insertion on. The
+       flops are released only while the tree builder connects their clocks.
+     - floorplan check on both final layouts (each spare's master, tie nets
+       and open outputs); ``make check-floorplan-cases``
+   * - SP2
+     - A spare flop hangs on no clock tree, or on the wrong clock, so a fix
+       that uses it must add a clock buffer.
+     - serious
+     - Spare flops are sinks of their clock's tree in the base.
+     - clock report (spare flops among its sinks); floorplan check (clock of
+       each spare flop); ECO clock tree comparison
+   * - SP3
+     - A spare flop joins a scan chain or shifts unknown data into one, so the
+       chains lose their balance or their pattern.
+     - moderate
+     - Spare flops stay off the chains, with their scan inputs tied low.
+     - ``make scan-shift`` on both final netlists
+   * - SP4
+     - A metal-only fix adds, moves or resizes a cell (fill, taps or antenna
+       diodes included), so the base masks change.
+     - serious
+     - The metal-only stage compares every instance after routing and stops
+       on any difference, and adds no antenna diode.
+     - metal-only case runs on both revisions, judged with ``base_layers``
+       frozen

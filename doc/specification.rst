@@ -563,6 +563,66 @@ follow the data flow:
 * Static IR drop is at most 3% of the supply per rail. We budget 32 mV, 3% of
   the slow corner's 1.08 V.
 
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry spare groups, so that a fix found after the base masks
+are made can be done in the metal and via layers alone. A small fix in any
+unit needs a gate or two in a control path, an inverted or re-timed bit, or a
+changed constant. Each group therefore holds one cell of each common function
+and two flip-flops:
+
+=================== ===== ==================================================
+cell                count use in a fix
+=================== ===== ==================================================
+``sg13g2_nand2_1``  1     gate in a control path
+``sg13g2_nor2_1``   1     gate in a control path
+``sg13g2_inv_2``    2     inverted bit, or an inverter pair as a delay
+``sg13g2_buf_2``    1     split or delayed net
+``sg13g2_and2_1``   1     qualified enable
+``sg13g2_or2_1``    1     extra set or clear term
+``sg13g2_xor2_1``   1     conditional inversion, parity
+``sg13g2_xnor2_1``  1     compare
+``sg13g2_mux2_1``   1     select, or a hold path ahead of a spare flop
+``sg13g2_a21oi_1``  1     two-level term
+``sg13g2_o21ai_1``  1     two-level term
+``sg13g2_sdfrbpq_1`` 2    re-timed bit on ``clk_core``
+``sg13g2_tiehi``    1     reset pins and six gate inputs
+``sg13g2_tielo``    3     every other input
+=================== ===== ==================================================
+
+* A group has 18 cells and 288 um2 of area. Every input is tied to one of
+  the group's own tie cells, at most 8 a cell (the Liberty fanout limit), and
+  every output is open. A changed constant is a pin moved from one tie net to
+  the other.
+* The groups stand on a regular grid of 260 um by 180 um, whose first point
+  lies 30 um and 90 um from the core's corner. Its rows run through the south
+  band, channel A (630 um), channel E (810 um), channel B (1,170 um) and the
+  north band, and the spine and the west strip get a group at every row. A
+  grid point on a macro or its halo moves up to 30 um sideways, or is dropped.
+  That gives 87 groups. The cell mix sets the group's size and the count sets
+  the pitch. At 260 um the groups take about 2% of the standard cells and
+  leave every row position within about 160 um of a group. A 220 um pitch
+  would bring that to 145 um, for 2.4% of the cells.
+* The four groups of the bottom row under the register file (x 252 to
+  1,143 um) hold two more flops on ``clk_reg``, for a fix on the register
+  port side, and a fourth low tie cell.
+* No group holds a spare clock gate. A gate that a fix starts to use hangs a
+  new branch on a tree that was balanced without it, in a fix that may not
+  move a clock buffer. An enable is made instead with the group's
+  multiplexer ahead of a spare flop.
+* Spares are inserted after the first global placement and the scan stitch,
+  and legalized while every other cell is held. They are then locked in
+  place and marked dont_touch, so no repair step can use, resize or remove
+  one. The tree builder cannot connect a dont_touch flop, so the spare flops
+  are released just before the clock tree is built and held again after it.
+  They are sinks of their clock's tree in the base, and a fix that uses one
+  changes no clock buffer, gate or sink assignment.
+* Spare flops stay out of the scan chains, with their scan inputs tied low.
+  On a chain a spare flop would be a shift path that hold repair buffers, and
+  a fix would have to keep the chain whole. A fix that uses a spare flop
+  therefore adds a register that is not scanned, and its record must say so.
+
 ECO
 ---
 

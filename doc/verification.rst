@@ -250,50 +250,51 @@ sign-off run of release 1.1, on the gated RTL, the check catches 26 of 30
 (bar 26) and 19 of 20 in control logic (bar 14).
 
 None of the five survivors can be told apart from the design by a test at the
-ports, and we give the reason for each below. The first four survived the
-draw on the RTL of release 1.0 too (runs/015), the iteration control's at
-another line, and the aligner's is new in this draw (runs/018). These are our
-own arguments. The check did not decide them within its time, so they are not
-proved.
+ports of the block. The first four survived the draw on the RTL of release
+1.0 too (runs/015), and the aligner's is new in the gated RTL (runs/018).
+Each now has a proof, or a unit bench assertion that fails on a copy of the
+RTL that carries the mutant or breaks the invariant that hides it
+(runs/019). Sign-off counts only the top-level bench, so the draw's score
+stays 26 of 30.
 
 .. list-table::
    :header-rows: 1
 
    * - survivor
      - change
-     - why no test at the ports shows it
-   * - ``rfe_iter.v:635``
-     - ``ITER_CYCLES`` cleared to 8, not 0
-     - The last iteration of every set counts at least 896 cycles at 4 lanes,
-       so the largest count is never below 8 when the snapshot is taken.
-   * - ``rfe_handshake_receive.v:25``
-     - the configuration acknowledge falls while the request is still seen
-     - The core copies the same held value again, and only the arrival time
-       of a write moves. It stays far inside the 64 ``clk_core`` cycles of the
-       interface.
-   * - ``rfe_sram_512x64.v:16``
-     - read enable of ``u_pass3.u_sym`` on during writes
-     - The written word reaches the capture register, and the next read
-       replaces it before fusion uses it. The aligner never writes a store
-       while fusion reads it.
-   * - ``rfe_fuse.v:73``
-     - ``fill_request`` one cycle longer after a grant
-     - In that cycle the granted bank already holds the fill role, so no
-       second grant can follow.
+     - answer
    * - ``rfe_align.v:562``
      - ``fill_end_row`` never reset
-     - The register is read only through ``fill_last_word``, which is low
-       while ``fill_active`` is low. ``fill_active`` resets to 0 and rises
-       only in the cycle in which ``fill_end_row`` is loaded.
+     - Proved equal to the design at the aligner's ports from a reset
+       (``make mutant-proofs``).
+   * - ``rfe_handshake_receive.v:25``
+     - the configuration acknowledge falls while the request is still seen
+     - Killed in the control bench, whose crossing rules are now assertions:
+       a receiver copies once a request and holds its acknowledge high while
+       it sees the request.
+   * - ``rfe_sram_512x64.v:16``
+     - read enable of ``u_pass3.u_sym`` on during writes
+     - Killed in the fusion bench, which asserts that no pass store macro
+       reads in a cycle that writes it.
+   * - ``rfe_fuse.v:73``
+     - ``fill_request`` one cycle longer after a grant
+     - Killed in the fusion bench, which asserts that ``fill_request`` is low
+       from ``set_taken`` to ``fill_done``.
+   * - ``rfe_iter.v:635``
+     - ``ITER_CYCLES`` cleared to 8, not 0
+     - Not proved and not killed. The hiding invariant is asserted in the
+       control bench: at each snapshot ``ITER_CYCLES`` is at least one C1
+       read pass less two cycles for each word the set writes. A copy of the
+       RTL that restarts the count at every C1 read fails it.
 
-Two of them break a rule at a unit's own interface, which the unit benches now
-check:
-
-* The control bench checks both crossings of the register file. A receiver
-  copies once for each request it sees, and its acknowledge stays high until
-  it sees the request low.
-* The fusion bench checks that ``fill_request`` is low from ``set_taken`` to
-  ``fill_done``.
+``make unit-invariant-cases`` applies each patch of tests/cases to a copy of
+the RTL and expects its unit bench to fail with the named message (the
+iteration control mutant itself must pass), and ``make mutant-proofs``
+expects the aligner proof to pass and fail on a copy that also drops the
+register's load. Both run in CI. The proofs of the whole block were not
+decided within 600 s, even for the unchanged RTL, so only the aligner
+survivor is proved. The iteration control's assertion is checked against the
+control bench's stand-in decoders, not the real ones.
 
 Looking into the configuration survivor showed that no run let a set take an
 iteration limit written after an earlier set had run. The config run now
@@ -354,6 +355,10 @@ trace fails when:
   one whose D comes from the other clock or from a constant)
 * a flop has no scan input or lies on no chain, or an SCE pin or a clock
   gate's test enable is not driven by ``scan_en``
+
+Spare flops (names that begin with ``spare_``) are counted apart, because
+they stay off the chains. The floorplan check holds their scan inputs on
+their group's tie cells.
 
 The trace writes the length of each chain, and the simulator then runs the
 netlist with ``tb/scan/scan_shift_tb.sv`` on the kit's cell and SRAM models,
