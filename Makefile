@@ -571,3 +571,69 @@ mutant-proofs:
 	  fi; \
 	  echo "$$case: $$verdict"; \
 	done
+
+# METAL-ONLY ECO
+# A patch of spare connections goes onto a copy of a routed final database,
+# in metal and vias alone. The ECO revision takes METAL_BASE=$(ECO_BUILD)
+# and METAL_SDC=$(ECO_FUNC_SDC).
+METAL_BASE ?= $(BUILD)
+METAL_BUILD ?= build/metal/base
+METAL_PATCH ?= tests/cases/metal_neutral_base.patch
+METAL_SDC ?= $(FUNC_SDC)
+METAL_CASES ?= build/metal/cases
+METAL_FLOW := $(LATE_FLOW) eco/metal.tcl eco/metal_patch.tcl
+METAL_ENV = BUILD_DIR=$(METAL_BUILD) BASE_DIR=$(METAL_BASE) METAL_PATCH=$(METAL_PATCH) SDC_FILE=$(METAL_SDC) ROUTER_THREADS=$(ROUTER_THREADS)
+
+.PHONY: metal-eco metal-eco-gds metal-eco-cases
+
+metal-eco: $(METAL_BUILD)/6_final.odb
+metal-eco-gds: $(METAL_BUILD)/6_final.gds
+
+$(METAL_BUILD)/metal_eco.sum $(METAL_BUILD)/metal_gds.sum: FORCE
+	@mkdir -p $(@D)/reports $(@D)/logs
+	@{ echo "LANES=$(LANES)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(METAL_BUILD)/metal_eco.sum: $(METAL_BASE)/6_final.odb $(METAL_BASE)/6_final.spef $(METAL_FLOW) $(METAL_SDC) $(METAL_PATCH)
+$(METAL_BUILD)/metal_gds.sum: $(METAL_BUILD)/6_final.odb flow/gds.py $(GDS_LIBRARIES)
+
+$(METAL_BUILD)/6_final.odb: $(METAL_BUILD)/metal_eco.sum
+	rm -f $@
+	$(METAL_ENV) $(ROUTER) eco/metal.tcl 2>&1 | tee $(METAL_BUILD)/logs/metal_eco.log
+
+$(METAL_BUILD)/6_final.gds: $(METAL_BUILD)/metal_gds.sum
+	rm -f $@
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(METAL_BUILD)/6_final.def -rd out_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_LIBRARIES)" \
+	  2>&1 | tee $(METAL_BUILD)/logs/6_gds.log
+	test -s $@
+
+# Each bad patch must stop the stage with the fault that its first line names,
+# before it writes a database. A second line '# base: patched' applies the
+# patch to the output of metal-eco. Each hook case applies METAL_PATCH and then
+# spoils the routed database, which the checks after routing must refuse.
+metal-eco-cases: $(METAL_BUILD)/6_final.odb
+	@for case in tests/cases/metal_bad_*.patch tests/cases/metal_hook_*.tcl; do \
+	  name=$$(basename $${case%.*}); dir=$(METAL_CASES)/$$name; log=$(METAL_CASES)/$$name.log; \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  base=$(METAL_BASE); patch=$$case; hook=; \
+	  if [ "$$(sed -n '2s/^# base: //p' $$case)" = patched ]; then base=$(METAL_BUILD); fi; \
+	  case $$case in *.tcl) patch=$(METAL_PATCH); hook=$$case ;; esac; \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  if BUILD_DIR=$$dir BASE_DIR=$$base METAL_PATCH=$$patch METAL_ROUTE_HOOK=$$hook SDC_FILE=$(METAL_SDC) \
+	      ROUTER_THREADS=$(ROUTER_THREADS) $(ROUTER) eco/metal.tcl > $$log 2>&1; then \
+	    echo "$$case: the metal ECO passed"; exit 1; \
+	  elif ! grep -qF "$$expect" $$log; then \
+	    echo "$$case: the metal ECO failed without '$$expect'"; exit 1; \
+	  elif [ -e $$dir/6_final.odb ]; then \
+	    echo "$$case: the metal ECO failed with '$$expect', but wrote a database"; exit 1; \
+	  else \
+	    echo "$$case: the metal ECO failed with '$$expect'"; \
+	  fi; \
+	done
+	@if BUILD_DIR=$(METAL_CASES)/missing BASE_DIR=$(METAL_BASE) METAL_PATCH=$(METAL_CASES)/missing.patch SDC_FILE=$(METAL_SDC) \
+	    ROUTER_THREADS=$(ROUTER_THREADS) $(ROUTER) eco/metal.tcl > $(METAL_CASES)/missing.log 2>&1; then \
+	  echo "a missing patch passed the metal ECO"; exit 1; \
+	else \
+	  grep "no patch file" $(METAL_CASES)/missing.log; \
+	fi
