@@ -6,13 +6,14 @@ specified in the Markdorf-RFE interface, and its floorplan and clocking in
 the Markdorf-RFE specification. These notes cover what the top needs beyond
 them.
 
-The figures below are read from the two layouts of release 1.1 (the gated
-RTL frozen at commit be9ed47, four lanes), the base as built by ``make gds``
-and the ECO as built by ``make eco``, both from the clean ``make signoff`` of
-release 1.1. Each figure names the command or sign-off run that made it. The
-sign-off run of release 1.1 is the whole sign-off of the base layout, and the
-ECO's sign-off run that of the ECO layout. Where a figure is taken from the
-base alone, the text gives the reason that it holds for the ECO too.
+The figures below are read from the two layouts of release 1.2 (commit
+6517b23, the gated RTL frozen at commit be9ed47, four lanes), the base as
+built by ``make gds`` and the ECO as built by ``make eco``, both from the
+clean ``make signoff`` of release 1.2. Each figure names the command or
+sign-off run that made it. The sign-off run of release 1.2 is the whole
+sign-off of the base layout, and the ECO's sign-off run that of the ECO
+layout. Where a figure is taken from the base alone, the text gives the
+reason that it holds for the ECO too.
 
 Revisions
 ---------
@@ -23,7 +24,7 @@ revision is built from the base's final database. It moves the bus to the
 east edge, with the bus's 74 port buffers, and closes it at the final budget.
 Every other cell, the clock tree, the SRAMs, the outline and every other pin
 are the same in both. The ECO's disturbance report (``make eco``) counts 74 of
-the base's 73,454 cells moved and none added, removed or resized (0.10%), and
+the base's 75,417 cells moved and none added, removed or resized (0.10%), and
 the equivalence tool proves the ECO's netlist equal to the RTL in the same run.
 
 ==========  ===================  ====================  ============================================
@@ -33,24 +34,32 @@ base        north edge, Metal2   3.3 ns in and out     ``constraints/func.sdc``,
 ECO         east edge, Metal3    4.0 ns in and out     ``constraints/eco_func.sdc``, ``eco_shift.sdc``
 ==========  ===================  ====================  ============================================
 
+Both revisions carry 87 spare groups (1,578 cells) in their base layers, for
+a later fix in the metal and via layers alone. A metal-only fix with the
+spares changes the block's metal and vias, its netlist, its GDS and its
+timing views. Its LEF, pins and outline stay as delivered, and the top's
+floorplan needs no change for it. The spares draw about 2.3 mW on the
+workload, 0.92 mW in the spare flops and 1.36 mW in the extra clock buffers
+that serve them (sign-off run of release 1.2, power check).
+
 Views
 -----
 
 ``make views`` writes the hand-off views of the base into build/rfe/views/
 and those of the ECO into build/rfe_eco/views/, each from its own final
-database and constraints. In the clean ``make signoff`` of release 1.1 it
+database and constraints. In the clean ``make signoff`` of release 1.2 it
 wrote every view of both revisions without redoing a stage of either layout:
 
 ============================  ================================================  ============  ============
 file                          content                                           base          ECO
 ============================  ================================================  ============  ============
-``rfe.gds``                   layout, cells and SRAMs merged from the PDK       92.3 MB       92.4 MB
-``rfe.lef``                   abstract, every used layer blocked over the die   127 kB        121 kB
-``rfe_slow.lib``              timing model, slow corner (1.08 V, 125 C)         854 kB        828 kB
-``rfe_fast.lib``              timing model, fast corner (1.32 V, -40 C)         843 kB        835 kB
-``rfe_slow.spef``             parasitics, slow corner, capacitance x 1.12       111.8 MB      112.0 MB
-``rfe_fast.spef``             parasitics, fast corner, capacitance x 0.88       111.8 MB      112.0 MB
-``rfe.v``                     final netlist with scan                           16.1 MB       16.1 MB
+``rfe.gds``                   layout, cells and SRAMs merged from the PDK       93.3 MB       93.3 MB
+``rfe.lef``                   abstract, every used layer blocked over the die   125 kB        120 kB
+``rfe_slow.lib``              timing model, slow corner (1.08 V, 125 C)         837 kB        831 kB
+``rfe_fast.lib``              timing model, fast corner (1.32 V, -40 C)         848 kB        842 kB
+``rfe_slow.spef``             parasitics, slow corner, capacitance x 1.12       114.0 MB      114.0 MB
+``rfe_fast.spef``             parasitics, fast corner, capacitance x 0.88       114.0 MB      114.0 MB
+``rfe.v``                     final netlist with scan                           16.2 MB       16.2 MB
 ``func.sdc``, ``shift.sdc``   the revision's constraints by mode                4.4, 3.5 kB   4.3, 3.8 kB
 ============================  ================================================  ============  ============
 
@@ -68,9 +77,9 @@ resistances of the router's wire estimate, a tenth of those in the technology
 LEF (2 ohm for a ``Via1`` cut instead of 20), so the session first sets the
 cut layers to sign-off's values: 22 ohm for ``Cont``, 20 ohm for ``Via1`` to
 ``Via4``, 4 ohm for ``TopVia1`` and 2.2 ohm for ``TopVia2``.
-With them the base's ``rfe_slow.spef`` adds up to 12.91 MOhm of resistance,
-against 12.96 MOhm in the slow parasitics of the sign-off run of release 1.1,
-and to 3% more capacitance (832 against 809 pF).
+With them the base's ``rfe_slow.spef`` adds up to 13.10 MOhm of resistance,
+against 13.15 MOhm in the slow parasitics of the sign-off run of release 1.2,
+and to 3% more capacitance (846 against 822 pF).
 
 Each timing model is written in a session that holds only its own corner, so
 that the fast model does not carry slow delays. The models are written without
@@ -107,38 +116,41 @@ The largest differences (model minus flat, in ns) are these, with the port
 where each lies. A positive value is a model that gives more slack or a later
 output.
 
-========  ======  ===================  ===================  =========================  =========================
-revision  corner  setup                hold                 latest output              earliest output
-========  ======  ===================  ===================  =========================  =========================
-base      slow    +0.0031 ``reg_we``   -0.0035 ``reg_we``   +0.0040 ``reg_rdata[3]``   +0.0027 ``reg_rdata[15]``
-base      fast    +0.0016 ``reg_we``   -0.0018 ``reg_we``   +0.0021 ``cd_valid``       +0.0013 ``reg_ack``
-ECO       slow    +0.0031 ``reg_we``   -0.0035 ``reg_we``   +0.0040 ``reg_rdata[3]``   +0.0027 ``reg_rdata[15]``
-ECO       fast    +0.0016 ``reg_we``   -0.0018 ``reg_we``   +0.0021 ``reg_rdata[3]``   +0.0013 ``reg_ack``
-========  ======  ===================  ===================  =========================  =========================
+========  ======  ===================  =======================  =========================  =========================
+revision  corner  setup                hold                     latest output              earliest output
+========  ======  ===================  =======================  =========================  =========================
+base      slow    +0.0067 ``reg_we``   -0.0075 ``reg_addr[5]``  +0.0084 ``reg_rdata[24]``  +0.0063 ``reg_rdata[15]``
+base      fast    +0.0043 ``reg_we``   -0.0047 ``reg_req``      +0.0051 ``reg_rdata[27]``  +0.0041 ``reg_ack``
+ECO       slow    +0.0067 ``reg_we``   -0.0075 ``reg_addr[5]``  +0.0084 ``reg_rdata[24]``  +0.0063 ``reg_rdata[15]``
+ECO       fast    +0.0043 ``reg_we``   -0.0047 ``reg_req``      +0.0051 ``reg_rdata[27]``  +0.0041 ``reg_ack``
+========  ======  ===================  =======================  =========================  =========================
 
 Where several ports share the largest difference to the fourth decimal, the
 table names the first in the report. Every one of them comes from the driven
 context, where the models' tables are read between their indices. The models
-thus reproduce flat timing on the block's own extraction within 4 ps.
+thus reproduce flat timing on the block's own extraction within 9 ps.
 ``make views-compare-signoff`` compares
 the same models in the same way with flat timing on the parasitics of the two
-sign-off runs, here those of the clean ``make signoff``:
+sign-off runs, here those of the clean ``make signoff`` of release 1.2:
 
-========  ======  ====================  =======================  =========================  =========================
-revision  corner  setup                 hold                     latest output              earliest output
-========  ======  ====================  =======================  =========================  =========================
-base      slow    -0.0277 ``cd_ready``  -0.0164 ``rc_data[14]``  +0.0259 ``reg_rdata[19]``  +0.0210 ``reg_rdata[19]``
-base      fast    -0.0097 ``cd_ready``  -0.0054 ``rc_data[14]``  +0.0085 ``reg_rdata[19]``  +0.0068 ``reg_rdata[19]``
-ECO       slow    -0.0313 ``cd_ready``  -0.0164 ``rc_data[14]``  +0.0259 ``reg_rdata[19]``  +0.0210 ``reg_rdata[19]``
-ECO       fast    -0.0108 ``cd_ready``  -0.0054 ``rc_data[14]``  +0.0085 ``reg_rdata[19]``  +0.0068 ``reg_rdata[19]``
-========  ======  ====================  =======================  =========================  =========================
+========  ======  ====================  ========================  =========================  =========================
+revision  corner  setup                 hold                      latest output              earliest output
+========  ======  ====================  ========================  =========================  =========================
+base      slow    -0.0440 ``cd_ready``  -0.0152 ``rc_data[3]``    +0.0258 ``reg_rdata[1]``   +0.0208 ``reg_rdata[1]``
+base      fast    -0.0143 ``cd_ready``  -0.0067 ``reg_wdata[0]``  +0.0106 ``reg_rdata[1]``   +0.0084 ``reg_rdata[25]``
+ECO       slow    -0.0495 ``cd_ready``  -0.0152 ``rc_data[3]``    +0.0258 ``reg_rdata[1]``   +0.0208 ``reg_rdata[1]``
+ECO       fast    -0.0162 ``cd_ready``  -0.0067 ``reg_wdata[0]``  +0.0106 ``reg_rdata[1]``   +0.0084 ``reg_rdata[25]``
+========  ======  ====================  ========================  =========================  =========================
 
 Against sign-off's extraction the models err in both directions. They are
-pessimistic by up to 0.031 ns (the setup of ``cd_ready``) and optimistic by up
-to 0.021 ns (the earliest output of ``reg_rdata[19]``). The top should keep a
-margin of 0.05 ns on every setup, hold and clock-to-output value of the models
-at both corners, which covers the largest difference with room to spare.
-``make views-compare-signoff`` holds the models to that margin.
+pessimistic by up to 0.0495 ns (the setup of ``cd_ready`` in the ECO at the
+slow corner) and optimistic by up to 0.021 ns (the earliest output of
+``reg_rdata[1]``). The top should keep a margin of 0.05 ns on every setup,
+hold and clock-to-output value of the models at both corners.
+``make views-compare-signoff`` holds the models to that margin. Note that the
+ECO's ``cd_ready`` setup difference lies only 0.5 ps inside it. The model is
+pessimistic on that path and gives less slack than flat timing, which costs
+the top setup slack on ``cd_ready`` but hides no violation.
 
 What the timing models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -184,7 +196,7 @@ Outline, pins and supplies
 
 The die is 2,710.56 x 1,810.62 um and the core 2,700.96 x 1,803.06 um, set
 4.80 um in from the west and east edges and 3.78 um in from the south and
-north edges (sign-off run of release 1.1). The outline was fixed at the first
+north edges (sign-off run of release 1.2). The outline was fixed at the first
 RTL freeze and is the same in both revisions.
 
 Every signal pin lies on the die edge. The pins below are read from each
@@ -231,12 +243,12 @@ The supplies and the routing layers are these:
 * Signals are routed on Metal2 to Metal5, and the LEF blocks Metal1 to Metal5
   and TopMetal1 over the whole die, so the top can cross the block on
   TopMetal2 alone.
-* The block draws 38.5 mW at the typical corner on the workload test, 6.8 mW
-  of it in the clock network (sign-off run of release 1.1). The ECO's
-  sign-off run gives the same figures (38.48 against 38.46 mW).
+* The block draws 40.8 mW at the typical corner on the workload test, 8.2 mW
+  of it in the clock network (sign-off run of release 1.2). The ECO's
+  sign-off run gives the same figures (40.79 against 40.78 mW).
 * The block's own static drop at the typical corner (1.20 V) with that power
-  is 0.042% of the supply on ``VDD`` (0.51 mV) and 0.035% on ``VSS``
-  (0.42 mV), against a budget of 3% (sign-off run of release 1.1, IR check).
+  is 0.041% of the supply on ``VDD`` (0.49 mV) and 0.037% on ``VSS``
+  (0.45 mV), against a budget of 3% (sign-off run of release 1.2, IR check).
   It is taken with the supply ideal at every TopMetal1 pin, so the drop of
   the top's own grid and bumps adds to it. The ECO's supply wiring is
   identical to the base's in the final DEF, and its sign-off run reads the
@@ -315,54 +327,56 @@ Clocks, resets and timing
   =======================  ===========  ===========
   worst slack              base         ECO
   =======================  ===========  ===========
-  ``cd_*`` outputs         2.857 ns     1.878 ns
-  ``cd_ready``             1.036 ns     0.912 ns
-  ``rc_*`` inputs          2.505 ns     2.471 ns
-  ``rc_ready``             3.557 ns     3.485 ns
-  setup, whole block       0.924 ns     0.785 ns
-  hold, slow corner        0.312 ns     0.311 ns
-  hold, fast corner        0.134 ns     0.138 ns
+  ``cd_*`` outputs         2.805 ns     2.056 ns
+  ``cd_ready``             0.683 ns     0.655 ns
+  ``rc_*`` inputs          2.174 ns     2.174 ns
+  ``rc_ready``             3.377 ns     3.377 ns
+  setup, whole block       0.639 ns     0.639 ns
+  hold, slow corner        0.313 ns     0.313 ns
+  hold, fast corner        0.137 ns     0.137 ns
   =======================  ===========  ===========
 
-  The report reads the base's final SPEF at nominal capacitance in both
-  corners, whereas the ECO's stages scale it by 1.12 and 0.88 as sign-off
-  does, so the base's column is the more optimistic of the two. With the
-  scaled capacitance the base's own final stage reads 0.785 ns of setup slack
-  and 0.311 and 0.138 ns of hold slack, as the ECO does.
+  The report reads the base's final SPEF with its capacitance scaled by 1.12
+  at the slow corner and by 0.88 at the fast corner, as the ECO's stages and
+  the base's own final stage do. The two columns thus differ only on the
+  ``cd_*`` ports, and the base's column agrees with its final stage.
 
-  The sign-off run of release 1.1, with its own extraction, times the base at
-  the base budgets with a worst setup slack of 0.824 ns and a worst hold slack
-  of 0.138 ns over both modes and its three corners. The ECO's sign-off run
-  gives the same two figures at the final budgets.
+  The sign-off run of release 1.2, with its own extraction, times the base at
+  the base budgets with a worst setup slack of 0.705 ns and a worst hold slack
+  of 0.137 ns over both modes and its three corners. At the final budgets the
+  ECO's sign-off run reads 0.651 ns of setup slack, on a ``cd_ready`` path,
+  and 0.136 ns of hold slack.
 * The clock tree is the same in both revisions. ``make eco-clock-tree`` finds
-  the 1,920 clock buffers, 42 clock gates and 9,606 clock sinks of the ECO
+  the 2,002 clock buffers, 42 clock gates and 9,788 clock sinks of the ECO
   unchanged from the base. Every clock gate takes ``scan_en`` as its test
   enable. Sign-off reads these mean arrivals at the block's registers, with
   maximum RC at the slow corner and minimum RC at the fast one (sign-off run
-  of release 1.1):
+  of release 1.2):
 
   ============  ==========  ==========  ==========
   clock         slow        typical     fast
   ============  ==========  ==========  ==========
-  ``clk_core``  1.451 ns    0.946 ns    0.657 ns
-  ``clk_reg``   0.864 ns    0.550 ns    0.371 ns
+  ``clk_core``  1.509 ns    0.984 ns    0.683 ns
+  ``clk_reg``   0.809 ns    0.513 ns    0.345 ns
   ============  ==========  ==========  ==========
 
   The top balances its own trees against these arrivals.
 * The clock report (``make clock-report`` on each final layout and its SPEF)
-  takes the late arrival at the slow corner. ``clk_core`` reaches its 9,208
-  sinks, 12 of them SRAM clock pins, between 1.238 and 1.603 ns, which gives
-  an insertion delay of 1.603 ns against the 3.0 ns limit and a skew of
-  0.365 ns against 0.7 ns. Its 191 port registers lie within 0.100 ns of the
-  mean of 1.474 ns, and the 52 port registers of ``clk_reg`` within 0.013 ns
-  of its mean of 0.894 ns, against limits of 0.5 and 0.6 ns. The base and the
-  ECO give the same figures to the picosecond, and the ECO's sign-off run
-  reads the arrivals above within 1 ps.
+  takes the late arrival at the slow corner. ``clk_core`` reaches its 9,382
+  sinks, 12 of them SRAM clock pins, between 1.323 and 1.680 ns, which gives
+  an insertion delay of 1.680 ns against the 3.0 ns limit and a skew of
+  0.357 ns against 0.7 ns. Its 191 port registers lie within 0.138 ns of the
+  mean of 1.533 ns, and the 52 port registers of ``clk_reg`` within 0.011 ns
+  of its mean of 0.835 ns, against limits of 0.5 and 0.6 ns. The base and the
+  ECO give the same figures to the picosecond, except that the farthest port
+  register of ``clk_core`` (``u_out.cd_status[4]``) lies 0.136 ns from the
+  mean in the ECO. The ECO's sign-off run reads the arrivals above within
+  1 ps.
 * Both resets are asynchronous and low active. Each is synchronized inside the
   block, and either may be asserted alone. The constraints bound each reset at
   8 ns from its pin to the synchronizers' clear pins. Behind the
-  synchronizers, the sign-off run of release 1.1 finds recovery met with
-  2.290 ns and removal with 0.394 ns to spare in functional mode. The ECO
+  synchronizers, the sign-off run of release 1.2 finds recovery met with
+  1.614 ns and removal with 0.374 ns to spare in functional mode. The ECO
   routes again only the nets of its 74 moved buffers, and its sign-off run
   reads the same two slacks. The buffer manager counts
   390 words a set, so its receive side must be reset with ``rst_core_n``.

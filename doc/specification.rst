@@ -572,26 +572,26 @@ unit needs a gate or two in a control path, an inverted or re-timed bit, or a
 changed constant. Each group therefore holds one cell of each common function
 and two flip-flops:
 
-=================== ===== ==================================================
-cell                count use in a fix
-=================== ===== ==================================================
-``sg13g2_nand2_1``  1     gate in a control path
-``sg13g2_nor2_1``   1     gate in a control path
-``sg13g2_inv_2``    2     inverted bit, or an inverter pair as a delay
-``sg13g2_buf_2``    1     split or delayed net
-``sg13g2_and2_1``   1     qualified enable
-``sg13g2_or2_1``    1     extra set or clear term
-``sg13g2_xor2_1``   1     conditional inversion, parity
-``sg13g2_xnor2_1``  1     compare
-``sg13g2_mux2_1``   1     select, or a hold path ahead of a spare flop
-``sg13g2_a21oi_1``  1     two-level term
-``sg13g2_o21ai_1``  1     two-level term
-``sg13g2_sdfrbpq_1`` 2    re-timed bit on ``clk_core``
-``sg13g2_tiehi``    1     reset pins and six gate inputs
-``sg13g2_tielo``    3     every other input
-=================== ===== ==================================================
+==================== ===== ==================================================
+cell                 count use in a fix
+==================== ===== ==================================================
+``sg13g2_nand2_1``   1     gate in a control path
+``sg13g2_nor2_1``    1     gate in a control path
+``sg13g2_inv_2``     2     inverted bit, or an inverter pair as a delay
+``sg13g2_buf_2``     1     split or delayed net
+``sg13g2_and2_1``    1     qualified enable
+``sg13g2_or2_1``     1     extra set or clear term
+``sg13g2_xor2_1``    1     conditional inversion, parity
+``sg13g2_xnor2_1``   1     compare
+``sg13g2_mux2_1``    1     select, or a hold path ahead of a spare flop
+``sg13g2_a21oi_1``   1     two-level term
+``sg13g2_o21ai_1``   1     two-level term
+``sg13g2_sdfrbpq_1`` 2     re-timed bit on ``clk_core``
+``sg13g2_tiehi``     1     reset pins and six gate inputs
+``sg13g2_tielo``     3     every other input
+==================== ===== ==================================================
 
-* A group has 18 cells and 288 um2 of area. Every input is tied to one of
+* A group has 18 cells and 278 um2 of area. Every input is tied to one of
   the group's own tie cells, at most 8 a cell (the Liberty fanout limit), and
   every output is open. A changed constant is a pin moved from one tie net to
   the other.
@@ -658,6 +658,36 @@ disturbed when the ECO adds it, removes it, moves it (location or
 orientation) or gives it another master, all by instance name against the
 base's final layout. A cell that is both moved and resized counts twice. The
 disturbed cells must be at most 4% of the base's counted cells.
+
+Metal-only ECO
+--------------
+
+A metal-only ECO connects spare cells of the base layers into the design by
+changing metal and vias alone, on the routed final database of either
+revision. Its patch has one change a line, and ``#`` starts a comment:
+
+============================ ==================================================
+line                         meaning
+============================ ==================================================
+``connect SPARE/PIN NET``    a pin of an unused spare leaves its tie net and
+                             joins NET
+``move CELL/PIN NET``        a pin of a cell outside the spare groups leaves
+                             its net and joins NET
+============================ ==================================================
+
+A NET that does not exist is created. A spare is in use once any input other
+than CLK is off its group's tie nets, or an output has a net. The stage
+refuses the whole patch, before any change, when a ``connect`` names a cell
+that is not a spare, a spare is already in use, a pin is named twice, a line
+names an unknown cell or asks for a cell change (add, remove, resize, swap),
+or a net would be left with no driver or with two.
+
+The stage routes again every net that gained or lost a pin, the spares' tie
+nets included, through an incremental global route and the detailed router.
+It then fails if any instance differs from the start in master, place or
+orientation (fill and taps included), or if the DRC or antenna check finds a
+violation, because it may not add a diode. A fix that the router can only
+close with a new cell needs new base layers.
 
 Unit boundaries
 ---------------
