@@ -60,3 +60,14 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 018_gated_eco_final,eco_final,0.785,0.0,0.138,,0,1237858
 018_signoff_base,signoff,0.824,0.0,0.138,,0,1237858
 018_signoff_eco,signoff,0.824,0.0,0.138,,0,1237858
+020_spares_placed,5_dpl,-0.343,-2.6,-0.615,,,1210323
+020_spares_cts,6_cts,0.869,0.0,0.100,,,1248755
+020_spares_grt,6_grt,0.880,0.0,0.100,1386,,1254759
+020_spares_final,6_final,0.639,0.0,0.137,,0,1267536
+020_spares_eco_final,eco_final,0.639,0.0,0.137,,0,1267536
+020_signoff_base,signoff,0.705,0.0,0.137,,0,1267536
+020_signoff_eco,signoff,0.651,0.0,0.136,,0,1267536
+021_metal_base,metal,0.639,0.0,0.137,,0,1267536
+021_metal_eco,metal,0.639,0.0,0.137,,0,1267536
+021_signoff_metal_base,signoff,0.705,0.0,0.137,,0,1267536
+021_signoff_metal_eco,signoff,0.651,0.0,0.136,,0,1267536
