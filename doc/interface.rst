@@ -60,6 +60,14 @@ configuration has arrived from the register side, which takes at most 16
 of ``clk_core`` that samples ``rst_core_n`` high as edge 1, ``rc_ready`` rises
 on edge 6 at the earliest, so the first beat can be accepted on edge 7.
 
+While the ``enable`` bit of CONTROL is 0, ``rc_ready`` is low, inside an open
+set too. A set in flight then pauses with every beat it has accepted kept, and
+goes on with the next beat once ``enable`` is 1 again. Sets that have already
+closed are fused, decoded and sent as usual. A write of ``enable`` reaches the
+core like any other configuration, so ``rc_ready`` falls, or may rise again, at
+most 64 ``clk_core`` cycles after the ``clk_reg`` edge on which the write takes
+effect. The sender can therefore stall the read link without ending the pass.
+
 A set with ``k`` passes of 512 beats each takes ``512 k`` cycles of input
 plus the fill words of short passes. After it closes, ``rc_ready`` stays low
 until fusion has read the pass stores (about 1,030 cycles at 4 lanes), and for
@@ -107,7 +115,7 @@ read as 0.
 ======= =============== ====== ===============================================
 address name            access fields (reset value)
 ======= =============== ====== ===============================================
-0x00    ID              RO     [31:16] 0x5246, [15:8] version 0x01,
+0x00    ID              RO     [31:16] 0x5246, [15:8] version 0x02,
                                [7:0] ``LANES``
 0x01    CONTROL         RW     [0] enable (1)
 0x02    FUSION          RW     [2:0] confidence threshold (2),
@@ -130,13 +138,31 @@ address name            access fields (reset value)
                                pass ``p``
 ======= =============== ====== ===============================================
 
-* A write of 0 to the iteration limit stores 1, and a write of 5 to 7 stores 4.
+* The version field tells the revisions apart: 0x01 up to release 1.2, 0x02
+  from revision 1.3 on.
+* A write of 0 to the iteration limit stores 4, the default, so that software
+  that clears the register does not cut decoding to one iteration. A write of
+  5 to 7 stores 4 as well. Up to release 1.2 a write of 0 stored 1.
 * Status registers read 0 until the first set after a register reset has been
   reported. The sequence number of the first set after a core reset is 1 more
   than the last one reported, and that of the first set after power-up is 1.
 * The counters of a pass that is not in the pass mask are 0.
 * The decoding cycle count runs from the first C1 read of the set to the end
   of its decoding, and saturates at 65,535.
+
+Revision 1.3
+------------
+
+Revision 1.3 changes three points after the base masks of release 1.2, so it
+is made in the metal and via layers alone:
+
+* ID reads version 0x02, so that software can tell the metal revision from
+  release 1.2.
+* A write of 0 to the DECODE iteration limit stores 4 instead of 1.
+* ``rc_ready`` is low while ``enable`` is 0 inside an open set too, and not only
+  while no set is open. The set in flight pauses.
+
+Everything else behaves as in release 1.2.
 
 Requests that meet
 ------------------
@@ -170,4 +196,24 @@ core reset in mid-set                               The set is lost, the pass ma
 register reset in mid-set                           The set in flight keeps its configuration. The next
                                                     set to open uses the defaults unless they are
                                                     written again first.
+``enable`` falls with beats in the skid buffer       Beats already accepted, up to two in the skid buffer
+                                                    and the one presented in the cycle ``rc_ready``
+                                                    falls, are placed as usual. None is lost or taken
+                                                    twice.
+``enable`` falls while a lost row is filled         The fill runs to its end. ``rc_ready``, low during
+                                                    the fill, stays low after it until ``enable`` is 1.
+``enable`` falls in the cycle a pass closes         The pass closes. If it was not the set's last, the
+                                                    set stays open and its next pass waits for
+                                                    ``enable``. Beats with ``rc_first`` are not dropped.
+``enable`` falls in the cycle a set closes          The set closes and is fused, decoded and sent as
+                                                    usual. The next set waits for ``enable``.
+``enable`` rises again                              ``rc_ready`` rises once the value has reached the
+                                                    core and the skid buffer has room. The paused set
+                                                    goes on from the next beat with its row, symbol
+                                                    count, pass and counters as they were.
+``enable`` written 0 and 1 within the crossing      The core may see only the last value, so a pulse
+                                                    shorter than 64 ``clk_core`` cycles may not stall
+                                                    the link.
+core reset while ``enable`` is 0                    The paused set is lost as in any core reset, and
+                                                    ``rc_ready`` stays low while ``enable`` is 0.
 =================================================== =====================================================

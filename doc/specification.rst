@@ -16,8 +16,12 @@ measured at 4 lanes (see Lanes). The engine is built once at full size.
 
 This document is the plan of record. The port and register tables, the link
 handshakes and the outcome of colliding requests are in the interface
-specification (doc/interface.rst). Figures in this document are targets
-unless a run is named.
+specification. Figures in this document are targets unless a run is named.
+
+This is revision 1.3. It changes three points of release 1.2 in the metal and
+via layers alone: the ID version reads 0x02, a write of 0 to the iteration
+limit stores 4, and ``enable`` at 0 stalls the read channel inside an open set
+too. Section Revision 1.3 gives the reasons and how the change is built.
 
 Set format
 ----------
@@ -121,7 +125,16 @@ it, so a beat presented in the cycle that ``rc_ready`` falls is still taken.
   received from the register side,
 * while the aligner writes fill words,
 * from the close of a set until fusion has read that set from the pass stores,
-* while the ``enable`` bit is 0 and no set is open.
+* while the ``enable`` bit is 0, inside an open set too (revision 1.3; up to
+  release 1.2 only while no set was open).
+
+A set in flight pauses while ``enable`` is 0. The aligner keeps its row,
+symbol count, pass and counters, places the beats already in the skid buffer,
+and finishes a fill that has started. It goes on with the next beat once
+``enable`` is 1 again. A set that has closed is fused and decoded as usual.
+The pause lets the drive stall the read link at once, without ending a pass.
+The interface specification, section Requests that meet, gives the outcome
+where ``enable`` changes next to a fill or the close of a pass or set.
 
 Anchor aligner
 --------------
