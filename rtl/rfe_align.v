@@ -595,11 +595,14 @@ module rfe_align (
   // only given while the skid has room for both that beat and the next.
   wire room = ({1'b0, skid_count_next} + {2'd0, rc_ready}) <= 3'd1;
 
+  // While enable is 0 ready stays low, inside an open set too (revision 1.3;
+  // before, only while no set was open). A set in flight pauses with its
+  // state held and goes on with the next beat once enable is 1 again.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rc_ready <= 1'b0;
     end else begin
-      rc_ready <= config_valid & (config_enable | (set_state != SET_IDLE)) & ~fill_active & ~end_pending &
+      rc_ready <= config_valid & config_enable & ~fill_active & ~end_pending &
                   ~set_state[1] & room;
     end
   end

@@ -55,7 +55,9 @@ module rfe_regs_port #(
   reg [5:0] split;
   reg [2:0] limit;
 
-  wire [2:0] limit_written = (write_low == 3'd0) ? 3'd1 :
+  // A write of 0 stores the default of 4 (revision 1.3; 1 before), so that
+  // software that clears the register keeps full decoding.
+  wire [2:0] limit_written = (write_low == 3'd0) ? 3'd4 :
                              (write_low > 3'd4)  ? 3'd4 :
                              write_low;
 
@@ -190,7 +192,8 @@ module rfe_regs_port #(
 
     case (address)
       8'h00: begin
-        read_value = {16'h5246, 8'h01, LANES[7:0]};
+        // version 0x02 marks the metal revision 1.3 (0x01 up to release 1.2)
+        read_value = {16'h5246, 8'h02, LANES[7:0]};
       end
       8'h01: begin
         read_value = {31'd0, enable};
