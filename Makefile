@@ -637,3 +637,50 @@ metal-eco-cases: $(METAL_BUILD)/6_final.odb
 	else \
 	  grep "no patch file" $(METAL_CASES)/missing.log; \
 	fi
+
+# MASK COMPARISON
+# A metal-only revision may change the metal and via layers alone. The
+# comparison fails on any other layer that differs and on a layout that it
+# cannot read. It compares the files as they are and builds neither.
+MASK_BUILD := build/masks
+MASK_OLD ?= $(METAL_BASE)/6_final.gds
+MASK_NEW ?= $(METAL_BUILD)/6_final.gds
+MASK_REPORT ?= $(MASK_BUILD)/mask_compare.rpt
+MASK_CASES := $(MASK_BUILD)/cases
+
+.PHONY: mask-compare mask-compare-cases
+
+mask-compare:
+	@mkdir -p $(dir $(MASK_REPORT))
+	$(KLAYOUT) -zz -r scripts/mask_compare.py -rd old=$(MASK_OLD) -rd new=$(MASK_NEW) -rd report=$(MASK_REPORT)
+
+# Each case spoils a copy of MASK_OLD, and the comparison of the two must fail
+# with the text that the case's first line names. A missing layout must fail
+# it too.
+mask-compare-cases:
+	@mkdir -p $(MASK_CASES)
+	@for case in tests/cases/mask_*.py; do \
+	  name=$$(basename $$case .py); copy=$(MASK_CASES)/$$name.gds; log=$(MASK_CASES)/$$name.log; \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  rm -f $$copy; \
+	  if ! $(KLAYOUT) -zz -r $$case -rd source=$(MASK_OLD) -rd target=$$copy > $$log 2>&1; then \
+	    echo "$$case: could not write the spoiled copy"; exit 1; \
+	  elif $(KLAYOUT) -zz -r scripts/mask_compare.py -rd old=$(MASK_OLD) -rd new=$$copy \
+	      -rd report=$(MASK_CASES)/$$name.rpt >> $$log 2>&1; then \
+	    echo "$$case: passed the comparison"; exit 1; \
+	  elif ! grep -qF "$$expect" $$log; then \
+	    echo "$$case: failed without '$$expect'"; exit 1; \
+	  else \
+	    echo "$$case: failed with '$$expect'"; \
+	  fi; \
+	  rm -f $$copy; \
+	done
+	@rm -f $(MASK_CASES)/missing.gds
+	@if $(KLAYOUT) -zz -r scripts/mask_compare.py -rd old=$(MASK_OLD) -rd new=$(MASK_CASES)/missing.gds \
+	    -rd report=$(MASK_CASES)/missing.rpt > $(MASK_CASES)/missing.log 2>&1; then \
+	  echo "a missing layout passed the comparison"; exit 1; \
+	elif ! grep -qF "cannot read the new layout" $(MASK_CASES)/missing.log; then \
+	  echo "a missing layout failed without 'cannot read the new layout'"; exit 1; \
+	else \
+	  echo "a missing layout failed with 'cannot read the new layout'"; \
+	fi
