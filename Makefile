@@ -167,17 +167,22 @@ floorplan-picture-cases:
 	fi
 
 # FLOORPLAN CHECK
+# SPARE_PATCH names the metal-only patch of a patched layout, whose spares are
+# then in use.
+SPARE_PATCH ?=
 check-floorplan:
-	DEF_FILE=$(CHECK_DEF) $(OPENROAD) scripts/check_floorplan.tcl
+	DEF_FILE=$(CHECK_DEF) SPARE_PATCH=$(SPARE_PATCH) $(OPENROAD) scripts/check_floorplan.tcl
 
 # Each case must fail the check with the fault that its first line names, and
-# a layout that cannot be read must fail it too.
+# a layout that cannot be read must fail it too. A second line '# patch: FILE'
+# checks the case as a layout patched by FILE.
 check-floorplan-cases:
 	@mkdir -p $(BUILD)/logs
 	@for case in tests/cases/floorplan_*.def; do \
 	  log=$(BUILD)/logs/check_$$(basename $$case .def).log; \
 	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
-	  if DEF_FILE=$$case $(OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	  patch=$$(sed -n '2s/^# patch: //p' $$case); \
+	  if DEF_FILE=$$case SPARE_PATCH=$$patch $(OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1; then \
 	    echo "$$case: passed the check"; exit 1; \
 	  elif ! grep -qF "$$expect" $$log; then \
 	    echo "$$case: failed without '$$expect'"; exit 1; \
@@ -244,7 +249,8 @@ unit-case:
 # EQUIVALENCE WITH THE FROZEN RTL
 # The synthesized netlist of the present RTL against a reference made from the
 # RTL of the freeze, so that a rewrite of the RTL is shown to keep its function.
-FROZEN_COMMIT ?= c7cd810
+# The RTL was frozen again at revision 1.3's change.
+FROZEN_COMMIT ?= eae8f0d
 FROZEN_RTL := $(BUILD)/frozen_rtl
 
 .PHONY: equiv-frozen equiv-frozen-case
@@ -329,22 +335,93 @@ scan-shift-cases: scan-shift
 	  fi; \
 	done
 
+# RELEASE 1.3
+# Revision 1.3 is release 1.2's two layouts with one patch in metal and vias
+# alone. Release 1.2 is built again from its own commit in a folder of its
+# own, and its final DEFs must be the recorded ones byte for byte before the
+# patch goes on. The revision's RTL is synthesized as files.synth of both.
+BASE_RELEASE := 6517b23
+BASE_RELEASE_DIR := build/release_1_2
+BASE_RELEASE_BUILD := $(BASE_RELEASE_DIR)/src/build
+REVISION_PATCH := eco/revision_1_3.patch
+REVISION_BASE := build/rev13/rfe
+REVISION_ECO := build/rev13/rfe_eco
+
+.PHONY: release-1-2 revision
+
+release-1-2: $(BASE_RELEASE_DIR)/layouts.ok
+
+$(BASE_RELEASE_DIR)/release.sum: FORCE
+	@mkdir -p $(@D)
+	@{ git rev-parse $(BASE_RELEASE); cat eco/release_1_2.sha256; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BASE_RELEASE_DIR)/layouts.ok: $(BASE_RELEASE_DIR)/release.sum
+	rm -rf $(BASE_RELEASE_DIR)/src $@
+	mkdir -p $(BASE_RELEASE_DIR)/src
+	git archive $(BASE_RELEASE) | tar -x -C $(BASE_RELEASE_DIR)/src
+	$(MAKE) -C $(BASE_RELEASE_DIR)/src --no-print-directory build/rfe/6_final.gds build/rfe_eco/6_final.gds \
+	  > $(BASE_RELEASE_DIR)/build.log 2>&1 || { tail -n 20 $(BASE_RELEASE_DIR)/build.log; exit 1; }
+	cd $(BASE_RELEASE_DIR)/src && sha256sum -c $(CURDIR)/eco/release_1_2.sha256
+	touch $@
+
+revision: $(BASE_RELEASE_DIR)/layouts.ok
+	$(MAKE) --no-print-directory metal-eco-gds METAL_BASE=$(BASE_RELEASE_BUILD)/rfe METAL_BUILD=$(REVISION_BASE) \
+	  METAL_PATCH=$(REVISION_PATCH) METAL_SDC=$(FUNC_SDC)
+	$(MAKE) --no-print-directory metal-eco-gds METAL_BASE=$(BASE_RELEASE_BUILD)/rfe_eco METAL_BUILD=$(REVISION_ECO) \
+	  METAL_PATCH=$(REVISION_PATCH) METAL_SDC=$(ECO_FUNC_SDC)
+
+# The registers whose next state differs between release 1.2's synthesis and
+# the revision's, with the cone of each in release 1.2's final netlist, where
+# the patch joins it.
+REVISION_REGISTERS := u_align.rc_ready u_regs.u_port.limit[0] u_regs.u_port.limit[2] \
+  u_regs.u_port.reg_rdata[8] u_regs.u_port.reg_rdata[9]
+CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: revision-diff
+revision-diff: $(BASE_RELEASE_DIR)/layouts.ok $(BUILD)/1_synth.v
+	@mkdir -p build/rev13
+	$(NETLIST_DIFF) $(BASE_RELEASE_BUILD)/rfe/1_synth.v $(BUILD)/1_synth.v build/rev13/diff $(THREADS) \
+	  | tee build/rev13/revision_diff.log
+	for register in $(REVISION_REGISTERS); do \
+	  python3 scripts/eco_cones.py --netlist $(BASE_RELEASE_BUILD)/rfe/6_final.v --lib $(CELL_LIB) \
+	    --def $(BASE_RELEASE_BUILD)/rfe/6_final.def cone $$register 3 || exit 1; \
+	done | tee build/rev13/revision_cones.txt
+
 # SIGN-OFF
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the whole runs.
 SIGNOFF_ARGS ?=
 
-# Everything from a clean checkout to GDS, then the whole sign-off run and the
-# project's own checks on the final layout. It runs outside CI.
-signoff: $(BUILD)/6_final.gds
+# Everything from a clean checkout: release 1.2's layouts, the revision patch
+# on both, the whole sign-off run of each revision, the ECO revision's frozen
+# check against release 1.2, and the project's own checks on the final
+# layouts. It runs outside CI.
+signoff: revision $(BUILD)/1_synth.v
 	signoff run signoff/rfe.toml $(SIGNOFF_ARGS) --out build/signoff/rfe
-	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(BUILD)/6_final.def CLOCK_SPEF=$(BUILD)/6_final.spef
-	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/6_final.def
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v
+	signoff run signoff/rfe_eco.toml $(SIGNOFF_ARGS) --out build/signoff/rfe_eco
+	signoff run signoff/rfe_eco_frozen.toml --only frozen --out build/signoff/rfe_eco_frozen
+	$(MAKE) --no-print-directory revision-checks
+
+# The project's checks on both revisions of release 1.3.
+REVISION_VARS := BUILD=$(REVISION_BASE) ECO_BUILD=$(REVISION_ECO)
+
+.PHONY: revision-checks
+revision-checks:
+	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(REVISION_BASE)/6_final.def CLOCK_SPEF=$(REVISION_BASE)/6_final.spef BUILD=$(REVISION_BASE)
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(REVISION_BASE)/6_final.def SPARE_PATCH=$(REVISION_PATCH)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REVISION_BASE)/6_final.v
 	$(MAKE) --no-print-directory tb-xcheck
-	$(MAKE) --no-print-directory signoff-eco
-	$(MAKE) --no-print-directory views-compare
-	$(MAKE) --no-print-directory views-compare-signoff
-	$(MAKE) --no-print-directory views-compare-case
+	$(MAKE) --no-print-directory eco-clock-tree $(REVISION_VARS)
+	DEF_FILE=$(REVISION_ECO)/6_final.def SPEF_FILE=$(REVISION_ECO)/6_final.spef $(OPENROAD) scripts/clock_report.tcl \
+	  2>&1 | tee $(REVISION_ECO)/logs/clock_report.log
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REVISION_ECO)/6_final.v SCAN_BUILD=build/scan_eco
+	$(MAKE) --no-print-directory views-compare $(REVISION_VARS)
+	$(MAKE) --no-print-directory views-compare-signoff $(REVISION_VARS)
+	$(MAKE) --no-print-directory views-compare-case $(REVISION_VARS)
+	$(MAKE) --no-print-directory mask-compare MASK_OLD=$(BASE_RELEASE_BUILD)/rfe/6_final.gds \
+	  MASK_NEW=$(REVISION_BASE)/6_final.gds MASK_REPORT=build/rev13/masks_base.rpt
+	$(MAKE) --no-print-directory mask-compare MASK_OLD=$(BASE_RELEASE_BUILD)/rfe_eco/6_final.gds \
+	  MASK_NEW=$(REVISION_ECO)/6_final.gds MASK_REPORT=build/rev13/masks_eco.rpt
 
 # ECO
 # The corrected-data bus moves from the north edge to the east edge on a copy
@@ -356,7 +433,7 @@ ECO_FLOW := $(LATE_FLOW) eco/settings.tcl eco/common.tcl
 ROUTER_THREADS ?=
 ECO_ENV = BUILD_DIR=$(ECO_BUILD) BASE_DIR=$(BUILD) SDC_FILE=$(ECO_FUNC_SDC) ROUTER_THREADS=$(ROUTER_THREADS)
 
-.PHONY: eco eco-pins eco-repair eco-final eco-gds eco-budget-case eco-equiv eco-clock-tree signoff-eco views views-base views-eco
+.PHONY: eco eco-pins eco-repair eco-final eco-gds eco-budget-case eco-equiv eco-clock-tree views views-base views-eco
 
 eco: $(ECO_BUILD)/6_final.gds
 	$(MAKE) --no-print-directory eco-equiv
@@ -421,14 +498,6 @@ eco-clock-tree:
 	BASE_DEF=$(BUILD)/6_final.def ECO_DEF=$(ECO_BUILD)/6_final.def $(OPENROAD) scripts/clock_compare.tcl \
 	  2>&1 | tee $(ECO_BUILD)/logs/clock_compare.log
 
-# The ECO's sign-off run and the project's own checks on its final layout.
-signoff-eco: eco
-	signoff run signoff/rfe_eco.toml $(SIGNOFF_ARGS) --out build/signoff/rfe_eco
-	$(MAKE) --no-print-directory eco-clock-tree
-	DEF_FILE=$(ECO_BUILD)/6_final.def SPEF_FILE=$(ECO_BUILD)/6_final.spef $(OPENROAD) scripts/clock_report.tcl \
-	  2>&1 | tee $(ECO_BUILD)/logs/clock_report.log
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_BUILD)/6_final.v SCAN_BUILD=build/scan_eco
-
 # HAND-OFF VIEWS
 # Each revision's views come from its own final database and constraints. Each
 # corner's parasitics and timing model are written in a session of their own.
@@ -447,10 +516,14 @@ endef
 
 views: views-base views-eco
 
-views-base: $(BUILD)/6_final.gds
+# The layouts are built first, by make gds and make eco-gds or by make revision
+# with BUILD and ECO_BUILD set to the revision's folders.
+views-base:
+	test -s $(BUILD)/6_final.gds
 	$(call hand_off_views,$(BUILD),$(FUNC_SDC),constraints/shift.sdc)
 
-views-eco: $(ECO_BUILD)/6_final.gds
+views-eco:
+	test -s $(ECO_BUILD)/6_final.gds
 	$(call hand_off_views,$(ECO_BUILD),$(ECO_FUNC_SDC),constraints/eco_shift.sdc)
 
 # VIEW COMPARISON

@@ -332,8 +332,22 @@ set spare_reach 165.0
 set spare_masters [dict create core_flop $spare_flop reg_flop $spare_flop \
   tiehigh [lindex $tie_high 0] tielow [lindex $tie_low 0]]
 foreach {kind master count} $spare_mix { dict set spare_masters $kind $master }
+
+# A layout with a metal-only patch (SPARE_PATCH) holds the spares that the
+# patch connects in use, and those alone.
+set patched_spares [dict create]
+if {[info exists ::env(SPARE_PATCH)] && $::env(SPARE_PATCH) ne ""} {
+  if {[catch {open $::env(SPARE_PATCH)} channel]} { fault "cannot read the patch $::env(SPARE_PATCH)" }
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*connect\s+(spare_[^/\s]+)/} $line -> name]} { dict set patched_spares $name 1 }
+  }
+  close $channel
+  if {![dict size $patched_spares]} { fault "the patch $::env(SPARE_PATCH) connects no spare" }
+}
+
 set groups [dict create]
 set spare_count 0
+set used_count 0
 foreach inst $cells {
   if {![regexp {^(spare_\d+_\d+)_([a-z0-9_]+)_(\d+)$} [$inst getName] -> group kind index]} {
     if {[string match spare_* [$inst getName]]} { fault "[$inst getName] is not a spare name" }
@@ -344,6 +358,12 @@ foreach inst $cells {
   if {![dict exists $spare_masters $kind]} { fault "[$inst getName] is of no spare kind"; continue }
   if {[[$inst getMaster] getName] ne [dict get $spare_masters $kind]} {
     fault "[$inst getName] is a [[$inst getMaster] getName], not a [dict get $spare_masters $kind]"
+  }
+  if {[dict exists $patched_spares [$inst getName]]} {
+    set driven [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]} }]
+    if {![llength $driven]} { fault "[$inst getName] is connected by the patch but drives no net" }
+    incr used_count
+    continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -421,8 +441,8 @@ if {[dict size $groups] == 0} {
   }
   set reach [um $reach]
   set share [expr {100.0 * $spare_count / [llength $cells]}]
-  puts [format "spares: %d groups, %d of them with %s flops, %d cells, %.2f %% of %d standard cells, farthest row position %.1f um from a group at %s" \
-    [dict size $groups] $reg_groups $scan_reg_clock $spare_count $share [llength $cells] $reach $farthest]
+  puts [format "spares: %d groups, %d of them with %s flops, %d cells (%d in use by the patch), %.2f %% of %d standard cells, farthest row position %.1f um from a group at %s" \
+    [dict size $groups] $reg_groups $scan_reg_clock $spare_count $used_count $share [llength $cells] $reach $farthest]
   if {$reach > $spare_reach} { fault [format "row position %s lies %.1f um from the nearest spare group" $farthest $reach] }
 }
 

@@ -1,10 +1,12 @@
 include = "signoff/rfe.limits.toml"
 design = "design.json"
 
+# Revision 1.3 is release 1.2's base layout with the revision patch in metal
+# and vias. Its reference is the synthesis of the revision's RTL.
 [files]
 synth = "build/rfe/1_synth.v"
-def = "build/rfe/6_final.def"
-gds = "build/rfe/6_final.gds"
+def = "build/rev13/rfe/6_final.def"
+gds = "build/rev13/rfe/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -19,6 +21,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# FROZEN
+# Every cell of release 1.2, fill and taps included, keeps its master, place
+# and orientation, and the clock tree, pins and outline stay. The logic is
+# not kept, since the patch changes it.
+[frozen]
+start = "build/release_1_2/src/build/rfe/6_final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+reason = "revision 1.3 (ID version 0x02, a write of 0 to the iteration limit stores 4, enable at 0 stalls an open set) is made in metal and vias alone on release 1.2's base layers"
 
 # Workload power of release 1.1, 20% below release 1.0's 58.2 mW.
 [[goal]]

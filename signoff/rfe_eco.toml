@@ -1,11 +1,12 @@
 include = "signoff/rfe.limits.toml"
 design = "design.json"
 
-# The logic is unchanged, so the base's synthesized netlist stays the reference.
+# Revision 1.3 of the ECO is release 1.2's ECO layout with the revision patch.
+# Its logic is the base's, so the revision's synthesis is the reference.
 [files]
 synth = "build/rfe/1_synth.v"
-def = "build/rfe_eco/6_final.def"
-gds = "build/rfe_eco/6_final.gds"
+def = "build/rev13/rfe_eco/6_final.def"
+gds = "build/rev13/rfe_eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,7 +26,7 @@ reason = "scan chains are stitched by location after the first global placement"
 # The ECO starts from the base's final layout. Only the corrected-data pins may
 # change, and the clock tree keeps every cell, place and sink.
 [frozen]
-start = "build/rfe/6_final.def"
+start = "build/rev13/rfe/6_final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 except = ["cd_*"]
 reason = "the corrected-data bus moves from the north edge to the east edge, so its 74 pins change place, edge and order"
