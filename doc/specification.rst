@@ -702,6 +702,43 @@ orientation (fill and taps included), or if the DRC or antenna check finds a
 violation, because it may not add a diode. A fix that the router can only
 close with a new cell needs new base layers.
 
+Revision 1.3
+------------
+
+Revision 1.3 changes three points after release 1.2's base masks, and both
+layout revisions take it in metal and vias alone:
+
+* The ID version reads 0x02, so that software can tell the metal revision
+  from release 1.2.
+* A write of 0 to the iteration limit stores 4, the default. Software that
+  clears the register would otherwise cut decoding to one iteration.
+* ``enable`` at 0 holds ``rc_ready`` low inside an open set too, so that the
+  drive can stall the read link at once. The set in flight pauses.
+
+The revision's RTL is synthesized with the release scripts. Against release
+1.2's synthesis, five registers change their next state, and nothing else:
+
+=========================== ============ ==========================================
+register                    clock        change of the next state
+=========================== ============ ==========================================
+``u_align.rc_ready``        clk_core     ``enable | set open`` becomes ``enable``
+``u_regs.u_port.limit[0]``  clk_reg      a write of 0 stores 0 (it stored 1)
+``u_regs.u_port.limit[2]``  clk_reg      a write of 0 stores 1 (it stored 0)
+``u_regs.u_port.reg_rdata`` clk_reg      bits 8 and 9 of a read of 0x00 swap
+=========================== ============ ==========================================
+
+The patch (eco/revision_1_3.patch) applies to the final layouts of both
+revisions, whose cells and nets keep the same names there. Two changes are
+pin moves onto nets that already carry what is needed: the gate that forms
+``enable | set open`` takes its enable input twice, and the limit's bit 0 takes
+the register's write enable in place of a decoded term. The other three use
+five cells of spare group ``spare_03_00``, the group nearest the register file
+(an AOI21 and a MUX2 for the limit's bit 2, and a buffer, a NOR2 and an OR2
+for the read data). Each stands at most 134 um from the logic it joins. No
+spare flop is used, so the scan chains and the unscanned register count
+stay as in release 1.2. The nearby group held every cell the change needed,
+so the spare plan stands as it is.
+
 Unit boundaries
 ---------------
 
