@@ -23,8 +23,10 @@ class Config:
 
     @classmethod
     def from_registers(cls, control, fusion, decode_register):
+        # a limit of 0 stores the default of 4, as do 5 to 7
         limit = decode_register & 7
-        limit = min(max(limit, 1), 4)
+        if limit == 0 or limit > 4:
+            limit = 4
         return cls(enable=control & 1,
                    threshold=fusion & 7,
                    split=(fusion >> 8) & 0x3F,

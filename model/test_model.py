@@ -6,6 +6,7 @@ from pathlib import Path
 
 import pytest
 
+import gen_cases
 import gf
 from aligner import COLUMNS, ROWS, Aligner, Beat
 from channel import Read, encode_product, random_user_data, set_beats
@@ -593,10 +594,43 @@ def test_core_reset_loses_open_set(array):
 
 
 def test_register_clamps():
-    assert Config.from_registers(1, 0x402, 0).limit == 1
     assert Config.from_registers(1, 0x402, 7).limit == 4
     config = Config.from_registers(0xFFFFFFFF, 0xFFFFFFFF, 3)
     assert (config.enable, config.threshold, config.split, config.limit) == (1, 7, 63, 3)
+
+
+def test_limit_write_of_zero_stores_four():
+    # revision 1.3: 0 stores the default of 4 (it stored 1 up to release 1.2)
+    stored = [Config.from_registers(1, 0x402, value).limit for value in range(8)]
+    assert stored == [4, 1, 2, 3, 4, 4, 4, 4]
+    assert Config.from_registers(1, 0x402, 0xFFFFFFF8).limit == 4
+    assert Config.from_registers(1, 0x402, 0).registers() == (1, 0x402, 4)
+
+
+def test_set_opened_after_limit_zero_takes_four_iterations(array):
+    rng = random.Random(8)
+    read = Read(array, 0)
+    for row in range(4):
+        for column in range(8):
+            read.corrupt(rng, row, column, 4)
+        read.corrupt(rng, row, 20, 12)
+    beats = set_beats([read])
+    outcome = run_case(Config.from_registers(1, 0x402, 0), beats)[0]
+    assert (outcome.result.iterations, outcome.result.clean) == (4, False)
+    assert (outcome.status[0x10] >> 4) & 7 == 4
+    cut = run_case(Config.from_registers(1, 0x402, 1), beats)[0]
+    assert cut.result.iterations == 1
+
+
+def test_fill_marks_name_the_anchor_beats_that_fill(array):
+    # row 3 keeps 80 symbols, so row 4's anchor is the 11th beat of row 3
+    read = Read(array, 0)
+    read.lose(3, 80, COLUMNS - 80)
+    case = gen_cases.Case("marks", 1, mark_fills=True)
+    case.beats = set_beats([read])
+    assert gen_cases.fill_marks(case) == {3 * 16 + 10}
+    case.beats = set_beats([Read(array, 0)])
+    assert gen_cases.fill_marks(case) == set()
 
 
 def test_generated_cases_are_current(tmp_path):
