@@ -79,7 +79,9 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=config",
-      "+test=xcheck"
+      "+test=xcheck",
+      "+test=revision",
+      "+test=pause"
     ]
   },
   "spec": "doc/specification.rst",

@@ -31,6 +31,7 @@ module rfe_tb;
   localparam logic [7:0] ADDRESS_DECODE  = 8'h03;
   localparam logic [7:0] ADDRESS_STATUS  = 8'h10;
 
+  localparam logic [23:0] IDENTITY      = 24'h5246_02;   // version 0x02 from revision 1.3
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0001;
   localparam logic [31:0] FUSION_RESET  = 32'h0000_0402;
   localparam logic [31:0] DECODE_RESET  = 32'h0000_0004;
@@ -387,9 +388,7 @@ module rfe_tb;
       ADDRESS_FUSION:  return {18'd0, data[13:8], 5'd0, data[2:0]};
       ADDRESS_DECODE: begin
         limit = data[2:0];
-        if (limit == 3'd0)
-          limit = 3'd1;
-        else if (limit > 3'd4)
+        if (limit == 3'd0 || limit > 3'd4)
           limit = 3'd4;
         return {29'd0, limit};
       end
@@ -722,6 +721,9 @@ module rfe_tb;
   real core_release_time = 0.0;
   int  beats_accepted = 0;
   int  last_progress = 0;
+  bit  ready_sampled = 0;            // rc_ready at the edge before
+  int  stretch_next = 0;             // beats accepted before rc_ready last fell
+  real ready_high_time = 0.0;        // latest edge that saw rc_ready high
 
   // A junk beat is a whole set of one beat, so one that is wrongly taken
   // adds a set or cuts the open one short.
@@ -803,6 +805,11 @@ module rfe_tb;
           else if (drive_kind == DRIVE_BEAT)
             beat_taken();
         end
+        if (rc_ready === 1'b1)
+          ready_high_time = $realtime;
+        else if (ready_sampled)
+          stretch_next = beat_next;
+        ready_sampled = rc_ready === 1'b1;
         if (measure_ready_rise && rst_core_n === 1'b1 && rc_ready === 1'b1) begin
           measure_ready_rise = 1'b0;
           if ($realtime - core_period - core_release_time > 16.0 * reg_period + 16.0 * core_period + 0.01)
@@ -1014,6 +1021,36 @@ module rfe_tb;
     rdata_edge_1 = reg_rdata;
   end
 
+  // ENABLE MONITOR
+  // A write takes effect on the clk_reg edge that raises reg_ack, one edge
+  // before the host sees it. While enable is 0, rc_ready must be low from 64
+  // clk_core cycles after that edge, inside an open set too (revision 1.3).
+  // The bench samples at the edge, so it judges every edge later than that.
+  bit  enable_written = 1'b1;
+  real enable_low_time = 0.0;
+  real enable_high_time = 0.0;
+  int  enable_low_cycles = 0;        // edges judged with enable at 0
+
+  function automatic void enable_effect(bit value);
+    if (enable_written && !value)
+      enable_low_time = $realtime - reg_period;
+    else if (!enable_written && value)
+      enable_high_time = $realtime - reg_period;
+    enable_written = value;
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge clk_core);
+      if (checks_on && !enable_written && $realtime > enable_low_time + 64.0 * core_period + 0.001) begin
+        enable_low_cycles++;
+        if (rc_ready !== 1'b0)
+          fail($sformatf("rc_ready is %b %0.1f ns after enable was written 0, beyond 64 clk_core cycles",
+                         rc_ready, $realtime - enable_low_time));
+      end
+    end
+  end
+
   // REGISTER PORT HOST
   bit          reg_busy = 0;
 
@@ -1045,6 +1082,8 @@ module rfe_tb;
       end
     end while (reg_ack !== 1'b1);
     read_data = reg_rdata;
+    if (reg_we && reg_addr == ADDRESS_CONTROL)
+      enable_effect(reg_wdata[0]);
 
     // the host may change everything but reg_req once reg_ack is high
     #(REG_DRIVE);
@@ -1301,8 +1340,8 @@ module rfe_tb;
   task automatic read_identity();
     logic [31:0] value;
     reg_read(ADDRESS_ID, value);
-    if (value[31:8] !== 24'h5246_01 || (value[7:0] !== 8'd4 && value[7:0] !== 8'd8)) begin
-      fail($sformatf("ID reads %h, expected 524601 and 4 or 8 lanes", value));
+    if (value[31:8] !== IDENTITY || (value[7:0] !== 8'd4 && value[7:0] !== 8'd8)) begin
+      fail($sformatf("ID reads %h, expected %h and 4 or 8 lanes", value, IDENTITY));
       lanes = 8;
     end
     else
@@ -1418,6 +1457,7 @@ module rfe_tb;
     rst_reg_n = 1'b0;
     for (int i = 0; i < STATUS_REGS; i++)
       status_last_seq[i] = 0;
+    enable_written = CONTROL_RESET[0];
     config_control = CONTROL_RESET;
     config_fusion = FUSION_RESET;
     config_decode = DECODE_RESET;
@@ -1656,6 +1696,7 @@ module rfe_tb;
     logic [31:0] pattern;
     int z1;
     int z2;
+    int paused;
     set_traffic(1000, 0, 300, 1'b1);
     power_up();
 
@@ -1663,7 +1704,7 @@ module rfe_tb;
     for (int a = 0; a < 256; a++) begin
       reg_read(8'(a), value);
       case (8'(a))
-        ADDRESS_ID:      expected = {24'h5246_01, 8'(lanes)};
+        ADDRESS_ID:      expected = {IDENTITY, 8'(lanes)};
         ADDRESS_CONTROL: expected = CONTROL_RESET;
         ADDRESS_FUSION:  expected = FUSION_RESET;
         ADDRESS_DECODE:  expected = DECODE_RESET;
@@ -1686,7 +1727,7 @@ module rfe_tb;
     for (int v = 0; v < 8; v++) begin
       pattern = (random_word() & 32'hFFFF_FFF8) | v;
       reg_write(ADDRESS_DECODE, pattern);
-      expect_read(ADDRESS_DECODE, (v == 0) ? 32'd1 : (v > 4) ? 32'd4 : v, "iteration limit");
+      expect_read(ADDRESS_DECODE, (v == 0 || v > 4) ? 32'd4 : v, "iteration limit");
     end
 
     // read-only and unmapped addresses
@@ -1700,7 +1741,7 @@ module rfe_tb;
           continue;
         reg_write(8'(a), pattern);
         if (a % 32 == 31) begin
-          expect_read(ADDRESS_ID, {24'h5246_01, 8'(lanes)}, $sformatf("after writes up to %h", a));
+          expect_read(ADDRESS_ID, {IDENTITY, 8'(lanes)}, $sformatf("after writes up to %h", a));
           expect_read(ADDRESS_CONTROL, 32'd1, $sformatf("after writes up to %h", a));
           expect_read(ADDRESS_FUSION, 32'h0000_1503, $sformatf("after writes up to %h", a));
           expect_read(ADDRESS_DECODE, 32'd2, $sformatf("after writes up to %h", a));
@@ -1711,7 +1752,8 @@ module rfe_tb;
     for (int i = 0; i < STATUS_REGS; i++)
       expect_read(status_address(i), 32'd0, "status before any set");
 
-    // the enable bit holds off a set that has not opened, never one that has
+    // The enable bit holds off a set that has not opened and, from revision
+    // 1.3 on, pauses one that has.
     poll_on = 1'b1;
     status_coverage = 1'b1;
     program_config(32'd0, FUSION_RESET, DECODE_RESET);
@@ -1724,7 +1766,14 @@ module rfe_tb;
     reg_write(ADDRESS_CONTROL, 32'd1);
     wait_until_accepted(z1, 100);
     reg_write(ADDRESS_CONTROL, 32'd0);
+    repeat (300) @(posedge clk_core);
+    paused = set_accepted[z1];
+    repeat (300) @(posedge clk_core);
+    if (paused >= 512 || set_accepted[z1] != paused)
+      fail($sformatf("enable at 0 did not pause the open set: %0d beats, then %0d", paused, set_accepted[z1]));
+    reg_write(ADDRESS_CONTROL, 32'd1);
     wait_until_accepted(z1, 512);
+    reg_write(ADDRESS_CONTROL, 32'd0);
 
     // The skid buffer may still take a beat offered in the cycle after the
     // closing beat, so the next set is offered a little later.
@@ -1742,7 +1791,7 @@ module rfe_tb;
     for (int i = 0; i < STATUS_REGS; i++)
       reg_write(status_address(i), 32'hFFFF_FFFF);
     reg_write(ADDRESS_ID, 32'd0);
-    expect_read(ADDRESS_ID, {24'h5246_01, 8'(lanes)}, "ID after a write");
+    expect_read(ADDRESS_ID, {IDENTITY, 8'(lanes)}, "ID after a write");
     finish_traffic();
   endtask
 
@@ -1919,7 +1968,7 @@ module rfe_tb;
     reg_reset_release();
     reg_complete(value, edges);
     reg_busy = 1'b0;
-    if (value !== {24'h5246_01, 8'(lanes)})
+    if (value !== {IDENTITY, 8'(lanes)})
       fail($sformatf("a read held through a register reset returned %h", value));
     if (edges > 8)
       fail($sformatf("a read held through a register reset took %0d edges after the reset", edges));
@@ -2019,6 +2068,253 @@ module rfe_tb;
     finish_traffic();
   endtask
 
+  // REVISION 1.3
+  // ID reads version 0x02, and a write of 0 to the iteration limit stores 4.
+  // The first set needs two iterations and is opened under a limit of 1.
+  // Limit 0 is then written over it, and the sets of case limit_zero need 4
+  // and 2 iterations.
+  task automatic test_revision();
+    int three [] = '{5, 12, 20};
+    logic [31:0] pattern;
+    set_traffic(800, 10, 200, 1'b1);
+    power_up();
+    expect_read(ADDRESS_ID, {IDENTITY, 8'(lanes)}, "ID of revision 1.3");
+
+    for (int v = 0; v < 8; v++) begin
+      pattern = (random_word() & 32'hFFFF_FFF8) | v;
+      reg_write(ADDRESS_DECODE, pattern);
+      expect_read(ADDRESS_DECODE, (v == 0 || v > 4) ? 32'd4 : v, $sformatf("iteration limit written as %0d", v));
+    end
+    reg_write(ADDRESS_DECODE, 32'd1);
+    expect_read(ADDRESS_DECODE, 32'd1, "iteration limit written as 1");
+    reg_write(ADDRESS_DECODE, 32'd0);
+    expect_read(ADDRESS_DECODE, 32'd4, "iteration limit written as 0 after 1");
+
+    poll_on = 1'b1;
+    status_coverage = 1'b1;
+    reg_write(ADDRESS_DECODE, 32'd1);
+    settle_config();
+    build_failed_rows(three, 40, '{3}, '{1, 1, 1, 1, 1, 1, 1, 1});
+    void'(append_built_set(4'b0001, 0, "set opened under limit 1"));
+    beat_limit = beat_tail;
+    wait_sets_done();
+
+    load_case("limit_zero", 1'b1);
+    if (config_decode != 32'd4)
+      fail($sformatf("case limit_zero programs DECODE %h, which must store 4", config_decode));
+    settle_config();
+    beat_limit = beat_tail;
+    finish_traffic();
+  endtask
+
+  // Pauses a set by writing enable 0, and returns the beats accepted before
+  // rc_ready fell. It returns once the 64-cycle limit has passed, so the
+  // monitor above already judges rc_ready.
+  int pauses = 0;
+
+  task automatic pause_begin(output int taken);
+    reg_write(ADDRESS_CONTROL, 32'd0);
+    while ($realtime <= enable_low_time + 64.0 * core_period + 0.001 && !failed)
+      @(posedge clk_core);
+    #(CORE_DRIVE / 4.0);
+    taken = stretch_next;
+    pauses++;
+  endtask
+
+  // Holds the pause, in which no beat may be taken, and ends it. With
+  // check_rise, nothing else holds rc_ready low, so it must rise within 64
+  // cycles of the write of 1.
+  task automatic pause_end(int hold, bit check_rise);
+    int accepted;
+    bit rose;
+    accepted = beat_next;
+    repeat (hold) @(posedge clk_core);
+    if (beat_next != accepted)
+      fail($sformatf("%0d beats were taken while enable was 0", beat_next - accepted));
+    reg_write(ADDRESS_CONTROL, 32'd1);
+    rose = ready_high_time > enable_high_time;
+    while (!rose && $realtime <= enable_high_time + 64.0 * core_period + 0.001) begin
+      @(posedge clk_core);
+      rose = rc_ready === 1'b1;
+    end
+    if (check_rise && !rose)
+      fail("rc_ready is still low 64 clk_core cycles after enable was written 1");
+  endtask
+
+  // A pause that began in a fill: its low stretch started right after the
+  // beat whose anchor fills (bit 109 in the case), or the one after it.
+  function automatic bit began_in_fill(int taken);
+    for (int i = taken - 2; i < taken; i++)
+      if (i >= 0 && beat_vec[i][109])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void same_set(int first, int second);
+    for (int w = 0; w < SET_WORDS; w++)
+      if (word_vec[set_word_base[first] + w] !== word_vec[set_word_base[second] + w])
+        fail($sformatf("%s and %s differ in word %0d", set_label[first], set_label[second], w));
+    for (int i = 0; i < STATUS_REGS; i++)
+      if (status_expected[set_seq[first]][i][23:0] !== status_expected[set_seq[second]][i][23:0])
+        fail($sformatf("%s and %s differ in status register %h", set_label[first], set_label[second], status_address(i)));
+  endfunction
+
+  task automatic wait_words_out(int set);
+    last_progress = core_cycle;
+    while (set_words_out[set] < SET_WORDS && !failed) begin
+      @(posedge clk_core);
+      if (core_cycle - last_progress > STALL_LIMIT) begin
+        stall_report();
+        return;
+      end
+    end
+  endtask
+
+  // Enable at 0 inside an open set (revision 1.3). The case sends one set
+  // straight through and then the same beats with pauses, which must give
+  // the same words and status.
+  task automatic test_pause();
+    int reference;
+    int paused;
+    int early;
+    int closing;
+    int next;
+    int taken;
+    int mark;
+    int in_fill = 0;
+    int in_stream = 0;
+    int at_pass_close = 0;
+    int after_pass_close = 0;
+    int at_set_close = 0;
+    int delays [6] = '{0, 15, 30, 45, 60, 75};
+    int pass_ends [$];
+    set_traffic(700, 0, 300, 1'b1);
+    power_up();
+    poll_on = 1'b1;
+    status_coverage = 1'b1;
+    load_case("enable_pause", 1'b1);
+    reference = case_set(0);
+    paused = case_set(1);
+    early = case_set(2);
+    same_set(reference, paused);
+    settle_config();
+
+    beat_limit = set_first_beat[paused];
+    wait_until_accepted(reference, set_close_beat[reference] - set_first_beat[reference] + 1);
+
+    // Ten pauses while pass 0 streams, one every 37 beats. Its rows end
+    // early and fill, so a pause may begin in a fill with both skid entries
+    // taken, or while beats stream with one in flight.
+    beat_limit = set_first_beat[early];
+    for (int k = 0; k < 10; k++) begin
+      wait_until_accepted(paused, 20 + 37 * k);
+      pause_begin(taken);
+      if (began_in_fill(taken))
+        in_fill++;
+      else
+        in_stream++;
+      pause_end(150, 1'b1);
+    end
+
+    // one pause 40 beats ahead of the rule 2 refill in pass 1, then three
+    // pulses of 0 and 1 shorter than the crossing
+    mark = -1;
+    for (int i = set_first_beat[paused]; i <= set_close_beat[paused]; i++)
+      if (beat_vec[i][109])
+        mark = i - set_first_beat[paused];
+    if (mark < 40)
+      fail("case enable_pause: the paused set has no fill mark in pass 1");
+    wait_until_accepted(paused, mark - 40);
+    pause_begin(taken);
+    if (began_in_fill(taken))
+      in_fill++;
+    else
+      in_stream++;
+    pause_end(150, 1'b1);
+    for (int k = 0; k < 3; k++) begin
+      wait_until_accepted(paused, mark + 30 + 50 * k);
+      reg_write(ADDRESS_CONTROL, 32'd0);
+      reg_write(ADDRESS_CONTROL, 32'd1);
+    end
+    wait_until_accepted(paused, set_close_beat[paused] - set_first_beat[paused] + 1);
+
+    // Six passes end early, each filled for six rows before it closes, and
+    // none is the last. Each pause is written 15 cycles later after its
+    // pass's last beat than the one before, so that enable reaches the core
+    // before the close or, for the latest, in the next pass.
+    for (int i = set_first_beat[early]; i < set_close_beat[early]; i++)
+      if (beat_vec[i][107])
+        pass_ends.push_back(i);
+    if (pass_ends.size() != 6)
+      fail($sformatf("case enable_pause: %0d passes end early, expected 6", pass_ends.size()));
+    beat_limit = set_close_beat[early] + 1;
+    foreach (pass_ends[k]) begin
+      wait_until_accepted(early, pass_ends[k] - set_first_beat[early] + 1);
+      repeat (delays[k]) @(posedge clk_core);
+      pause_begin(taken);
+      if (taken >= pass_ends[k] + 1 && taken <= pass_ends[k] + 3)
+        at_pass_close++;
+      else
+        after_pass_close++;
+      pause_end(200, 1'b1);
+    end
+    wait_until_accepted(early, set_close_beat[early] - set_first_beat[early] + 1);
+
+    // A pause at the close of a set: the first write comes 30 beats ahead
+    // of the closing beat, the second right after it. A set closed in the
+    // pause must fuse, decode and leave, while the next set waits.
+    for (int k = 0; k < 2; k++) begin
+      closing = append_zero_set(4'b0001, 8, 2, $sformatf("set %0d closed near a pause", k + 1));
+      next = append_zero_set(4'b0001, 8, 2, $sformatf("set %0d after a pause at a close", k + 1));
+      beat_limit = set_first_beat[next];
+      wait_until_accepted(closing, (k == 0) ? 482 : 512);
+      pause_begin(taken);
+      if (set_accepted[closing] == 512) begin
+        at_set_close++;
+        repeat (8) @(posedge clk_core);
+        beat_limit = beat_tail;
+        wait_words_out(closing);
+        if (set_accepted[next] != 0)
+          fail($sformatf("%0d beats of the next set were taken while enable was 0", set_accepted[next]));
+        pause_end(200, 1'b1);
+      end
+      else begin
+        pause_end(200, 1'b1);
+        wait_until_accepted(closing, 512);
+        repeat (8) @(posedge clk_core);
+        beat_limit = beat_tail;
+      end
+      wait_sets_done();
+    end
+
+    // A core reset in a pause loses the set, and rc_ready stays low after
+    // the reset until enable is 1.
+    closing = append_zero_set(4'b0011, 8, 2, "set lost in a core reset while paused");
+    beat_limit = beat_tail;
+    wait_until_accepted(closing, 600);
+    pause_begin(taken);
+    repeat (100) @(posedge clk_core);
+    core_reset_assert();
+    repeat (4) @(posedge clk_core);
+    next = append_zero_set(4'b0110, 8, 2, "set after a core reset while paused");
+    beat_limit = beat_tail;
+    core_reset_release();
+    repeat (400) @(posedge clk_core);
+    if (set_accepted[next] != 0)
+      fail("a beat was taken after a core reset with enable at 0");
+    pause_end(0, 1'b1);
+    finish_traffic();
+
+    $display("pause: %0d pauses, %0d began in a fill and %0d while beats streamed, %0d at a pass close and %0d after it, %0d at a set close, %0d edges judged with enable at 0",
+             pauses, in_fill, in_stream, at_pass_close, after_pass_close, at_set_close, enable_low_cycles);
+    if (in_fill == 0 || in_stream == 0)
+      fail("bench could not place a pause both in a fill and while beats stream");
+    if (at_pass_close == 0)
+      fail("bench could not place a pause at the close of a pass");
+    if (at_set_close == 0)
+      fail("bench could not place a pause at the close of a set");
+  endtask
+
   // Four-state check that no output is unknown once reset has acted.
   task automatic test_xcheck();
     logic [31:0] value;
@@ -2072,6 +2368,8 @@ module rfe_tb;
       "core_reset": test_core_reset();
       "reg_reset":  test_reg_reset();
       "config":     test_config();
+      "revision":   test_revision();
+      "pause":      test_pause();
       "xcheck":     test_xcheck();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
