@@ -58,6 +58,10 @@ ports:
   asserted and in the first cycle after it ends. ``rc_ready`` must rise within
   16 ``clk_reg`` plus 16 ``clk_core`` cycles after the reset ends, and never
   before the sixth ``clk_core`` edge that samples the reset high.
+* While ``enable`` is 0, ``rc_ready`` must be low at every ``clk_core`` edge
+  later than 64 cycles after the ``clk_reg`` edge on which the write of 0
+  took effect, inside an open set or not, and until the write of 1 takes
+  effect. This is judged in every run (section Revision 1.3).
 * ``reg_ack`` at a ``clk_reg`` edge equals ``reg_req`` two edges before, which
   is the interface's timing for a host that holds its request until the
   acknowledge. ``reg_ack`` is low during a register reset, and ``reg_rdata``
@@ -73,7 +77,7 @@ ports:
 * The pass mask in ``SET_STATUS`` equals the passes that the bench opened, and
   the counters of a pass outside the mask are 0.
 * The cycle registers of every set keep to the limits below, on every read.
-  ``LANES`` is read from the ID register, which must read 0x524601 and then 4
+  ``LANES`` is read from the ID register, which must read 0x524602 and then 4
   or 8.
 
 Cycle limits scale by 8 / ``LANES``. In the table ``I`` is the set's
@@ -113,8 +117,8 @@ captured.
 Runs
 ----
 
-The bench takes ``+test=NAME`` and optionally ``+seed=N``. Sign-off runs the ten
-runs below from ``tb/bench.json``.
+The bench takes ``+test=NAME`` and optionally ``+seed=N``. Sign-off runs the
+twelve runs below, as ``design.json`` lists them.
 
 ============ ================================================================== ==========
 run          what it exercises                                                  findings
@@ -141,11 +145,12 @@ decode       case ``decode_capacity``: C1 and C2 at capacity, a word            
              rows, and five failed rows plus a row that holds a C1
              codeword
 limits       cases ``decode_limits`` and ``clean``: rows beyond the             R5
-             erasure limit, C2 errors-only, a limit of 1, the one-pass
-             set that ends at row 20, early stop
+             erasure limit, C2 errors-only, a limit of 1 (written as 1),
+             the one-pass set that ends at row 20, early stop
 regs         every address after power-up, fields, the clamp of the             R6
              iteration limit, writes to read-only and unmapped
-             addresses, the enable bit with a set open and with none,
+             addresses, the enable bit with no set open, in an open set
+             (which must pause and go on) and after a set has closed,
              with the status of both sets polled
 core_reset   ``rst_core_n`` alone, once 24 words into the output of a           R6, R7
              set and once while one decodes, each time with the next
@@ -167,6 +172,11 @@ config       the first two sets of case ``fusion``, each with a far-off         
              flight
 xcheck       short four-state run: no output is unknown once reset has
              acted (``scan_out`` aside)
+revision     ID version 0x02, a write of 0 to the iteration limit,
+             case ``limit_zero`` (section Revision 1.3)
+pause        ``enable`` at 0 inside an open set, each case of the
+             interface that meets it, case ``enable_pause`` (section
+             Revision 1.3)
 ============ ================================================================== ==========
 
 Findings R8, R9 and R12 to R15 concern layout, timing and scan, and are covered
@@ -180,7 +190,9 @@ Running
 ``tools/sim.mk`` builds the bench and runs each run in Verilator
 (``make tb-verilator``, or ``make tb-verilator-NAME``) and in the four-state
 simulator (``make tb-sim``, ``make tb-sim-NAME``). ``make tb-xcheck`` is the
-four-state reset check. ``+cases=DIR`` reads cases from another folder.
+four-state reset check. ``+cases=DIR`` reads cases from another folder. The
+list of runs in ``tools/sim.mk`` still has the first ten, so the two runs of
+revision 1.3 are run by name or with ``SIM_RUNS``.
 
 Results
 -------
@@ -238,6 +250,197 @@ At 8 lanes, the third whole sign-off run (runs/011) passed the bench 14 of 14
 items, the runs passed on the synthesized and final netlists (gatesim 20 of
 20), and coverage reached 99.3% of lines and 98.0% of branches. The workload
 printed lanes 8, fuse_cycles 512 and iteration_cycles 1,035.
+
+Revision 1.3
+------------
+
+Revision 1.3 changes three points: ID reads version 0x02, a write of 0 to the
+iteration limit stores 4 (it stored 1), and ``rc_ready`` is low while
+``enable`` is 0 inside an open set too, where it used to be low only with no
+set open. The set in flight pauses. Two runs cover these points, and one check
+of the enable rule runs in every run.
+
+Enable check
+~~~~~~~~~~~~
+
+The host knows the edge on which each write takes effect, the ``clk_reg`` edge
+that raises ``reg_ack``, which is one edge before the host sees it. From a
+write that clears ``enable`` until a write that sets it, ``rc_ready`` must be
+low at every ``clk_core`` edge later than 64 cycles after that edge. It is
+judged each cycle, whether a set is open or not, through core resets, and it
+ends at a register reset, which sets ``enable`` again. A pulse of 0 shorter
+than 64 cycles is never judged, because the interface lets the core miss it.
+The enable rule of release 1.2 fails this check in the regs and pause runs.
+
+Run revision
+~~~~~~~~~~~~
+
+* ID must read 0x5246_02 followed by ``LANES``, at power-up as in every run
+  and once more after it.
+* Every limit from 0 to 7 is written with random upper bits and must read back
+  4, 1, 2, 3, 4, 4, 4, 4. A 0 written over a 1 must read 4.
+* A built set whose three failed rows need a second iteration is opened under
+  a limit of 1 and must stop after one iteration.
+* Case ``limit_zero`` then writes 0 over that limit. Its first set needs four
+  iterations (C1 miscorrects rows 0 to 3, and C2 fails 9 columns until the
+  limit), and its second needs two. The model decoded both under a limit of
+  4, so ``SET_STATUS`` must show 4 and 2 iterations, which a limit of 1 cannot
+  give.
+
+Run pause
+~~~~~~~~~
+
+The bench sends case ``enable_pause`` without gaps, so a beat is in
+flight whenever ``rc_ready`` falls. The case holds one set twice. Its pass 0
+has 30 rows cut to 66 to 88 symbols, so the next anchor takes rule 1 and the
+aligner fills the row, and its pass 1 loses 70 symbols of row 5 (rule 2). The
+bench checks that both copies have the same words and status in the case
+files, sends the first straight through and pauses the second, which must
+then give the same words and status. Each pause holds for at least 150
+cycles after the 64-cycle limit, in which no beat may be taken, and after the
+write of 1 ``rc_ready`` must rise within 64 cycles wherever nothing else holds
+it low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface case
+     - stimulus
+     - checked
+   * - ``enable`` falls with beats in the skid buffer
+     - ten pauses in pass 0 of the second copy, one every 37 beats
+     - words and status equal to the first copy's, so no beat is lost or
+       taken twice
+   * - ``enable`` falls while a lost row is filled
+     - the same pauses, and one 40 beats ahead of the rule 2 refill of pass 1
+     - the filled symbols and ``FILLED_p`` as in the first copy, and
+       ``rc_ready`` low after the fill
+   * - ``enable`` rises again
+     - the end of each pause
+     - ``rc_ready`` high within 64 cycles, and the set goes on as the first
+       copy did
+   * - ``enable`` written 0 and 1 within the crossing
+     - three pairs of writes back to back in pass 1, about 10 ``clk_core``
+       cycles apart
+     - the set's outcome only
+   * - ``enable`` falls in the cycle a pass closes
+     - a third set whose passes 0, 1, 2, 0, 1, 2 end at row 26 and are
+       filled for six rows before its last pass, with a pause written 0 to
+       75 cycles after each of their last beats
+     - no beat taken in the pause past the 64-cycle limit, and the mask and
+       words show that no beat with ``rc_first`` was dropped
+   * - ``enable`` falls in the cycle a set closes
+     - two sets built by the bench, paused 30 beats before the closing beat
+       and right after it
+     - the set leaves whole while the next set takes no beat
+   * - core reset while ``enable`` is 0
+     - a set paused after 600 beats, then a core reset
+     - the paused set is lost, and the next set takes no beat for 400 cycles
+       after the reset and runs once ``enable`` is 1
+
+The bench cannot see when ``enable`` reaches the core, so it places the pauses
+by the counts above and judges afterwards where each one fell. The model marks
+each beat whose anchor makes the aligner fill (bit 109 of a case beat, which
+never reaches the block). A pause began in a fill when ``rc_ready`` fell right
+after such a beat or the one after it, and then both skid entries are taken.
+It fell at a pass close when ``rc_ready`` stayed low from the pass's last beat
+on. The run fails unless it has placed at least one pause in a fill, one while
+beats stream, one at a pass close and one at a set close. Over seeds 1 to 21
+it placed 5 to 9 pauses in a fill, 2 to 6 while beats stream, 4 to 6 at a
+pass close and 1 or 2 at a set close.
+
+Changed checks
+~~~~~~~~~~~~~~
+
+The older runs and benches checked the release 1.2 function in these places,
+which now follow revision 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - release 1.2
+     - revision 1.3
+   * - ID at power-up (every run), in regs and in reg_reset
+     - 0x524601
+     - 0x524602
+   * - register model of the bench, clamp loop of regs
+     - a limit of 0 stores 1
+     - stores 4
+   * - regs, ``enable`` written 0 after 100 beats of an open set
+     - the set ran to its end
+     - the set must take no beat in the last 300 of 600 cycles and go on
+       once ``enable`` is 1, which is then cleared after the close as before
+   * - case ``decode_limits``
+     - DECODE written 0 for a limit of 1
+     - written 1, with the same words and status
+   * - control unit bench
+     - ID, and a limit written 0 reads 1
+     - ID, and a limit written 1 then 0 reads 1 then 4
+   * - top_smoke unit bench
+     - ID
+     - ID
+   * - model, configuration from the registers
+     - a limit of 0 is 1
+     - a limit of 0 is 4
+
+The aligner unit bench keeps its check that ``rc_ready`` is low while enable
+is 0 and no set is open. It also drops enable while about 320 beats inside a
+pass are presented (a fifth of them right after a beat that starts a fill),
+and fails when ``rc_ready`` is high in an open set from the first edge that
+samples enable at 0. The pass stores and counters of every set must still
+match the model, and the bench must reach a beat in flight, a fill and a full
+skid buffer with enable at 0.
+
+Results and bad inputs
+~~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL of revision 1.3 (commit eae8f0d) all twelve runs pass with seed 1,
+in Verilator and in the four-state simulator, with the same figures. The
+revision run takes 16,571 ``clk_core`` cycles and the pause run 30,596, 2.3 s
+and 3.1 s in Verilator, and all twelve runs took 32 s there. The sign-off
+bench passed 16 of 16 items, with 5.7 s of simulation for the twelve runs
+against 4.5 s for the ten of release 1.2, and coverage did not move: 99.4%
+of lines (1,575 of 1,584) and 97.8% of branches (788 of 806). The model's 50
+tests pass, and so do the six unit benches at 4 and at 8 lanes. The mutant
+check, whose flat netlist must pass every run with no mutant on, caught 27 of
+30 and 19 of 20 in control logic, as before. Sign-off's gate-level check,
+run on a synthesized netlist of revision 1.3 that was at hand, passed all
+twelve runs from its four start states. No final netlist of revision 1.3 was
+there to run.
+
+Each new check was seen to fail on a bad copy of the RTL, made in the build
+folder only. The patches stand in ``tests/cases/bench_bad`` and are applied by
+hand to a copy of ``rtl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - change
+     - first failure
+   * - release 1.2
+     - ``rfe_align.v`` and ``rfe_regs_port.v`` of commit 6517b23
+     - Every run fails at power-up: ID reads 52460104, expected 524602.
+   * - ``identity_version_one``
+     - ID version 0x01
+     - Every run fails at power-up, as above.
+   * - ``limit_zero_one``
+     - a limit of 0 stores 1
+     - revision and regs: register 03 reads 00000001, expected 00000004.
+   * - ``enable_open_set``
+     - ``enable`` at 0 lowers ``rc_ready`` only with no set open (the rule
+       of release 1.2)
+     - pause and regs: rc_ready is 1 541.0 ns (535.4 ns in regs) after
+       enable was written 0, beyond 64 clk_core cycles. The aligner unit
+       bench, on the aligner of release 1.2: rc_ready while enable is 0
+       inside an open set.
+   * - ``enable_link_take``
+     - the link register takes a beat only while ``enable`` is 1, so the
+       beats in flight when it falls are lost
+     - pause: word 0 of the paused copy has cd_status ff, expected 00.
+       regs: FILLED_0 of enable set 1 reads 01000010, expected 01000000.
+       The aligner unit bench: set 0 pass 0 filled 2319, expected 2296.
 
 Mutants
 -------
@@ -318,7 +521,9 @@ unit-case`` runs the fusion bench on a corrupted stimulus, which must fail.
 ========== ====================================================================
 bench      what it drives
 ========== ====================================================================
-align      the aligner against the model's beats and set records, 12 sets
+align      the aligner against the model's beats and set records, 12 sets,
+           with ``enable`` dropped for 6 to 40 cycles while about 320 beats
+           inside a pass are presented
 fuse       fusion with stand-in pass stores, random sets, the read-to-write
            latency, 512 * 8 / ``LANES`` reads and writes a set, and every
            symbol written once (two half-word writes a word at 4 lanes)

@@ -17,6 +17,7 @@ GARBLE_BIT = 121         # write other configuration values while the set is ope
 ENABLE_BIT = 122         # hold enable low for a while before applying
 STEADY_BIT = 123         # the beat must be taken in the cycle it is presented
 RESET_BIT = 124          # reset the core before presenting the beat
+PAUSE_BIT = 125          # enable falls while the beat is presented, inside an open set
 CONFIG_SHIFT = 128       # {limit, split, threshold}
 SETS_SHIFT = 144         # sets closed before this beat
 
@@ -235,6 +236,7 @@ def build(seed, sets):
     stream = Stream(rng)
     reference = Reference()
     plan = []
+    quiet = set()            # lines of steady and reset sets, never paused
 
     profiles = ["clean", "slips", "slips", "early_end", "late_start", "extra_rows", "one_beat"]
     for number in range(sets):
@@ -268,6 +270,7 @@ def build(seed, sets):
             stream.add(broken[cut:cut + 20])
             stream.mark(position, reset=True)
             stream.mark(set_start, apply=True, config=config)
+            quiet.update(range(set_start, len(stream.lines)))
             continue
 
         for number in range(passes):
@@ -313,18 +316,35 @@ def build(seed, sets):
                 stream.mark(len(stream.lines) - len(beats) + 20, garble=True, config=random_config(rng))
 
         stream.mark(set_start, apply=True, config=config, enable=rng.random() < 0.3)
+        if kind == "steady":
+            quiet.update(range(set_start, len(stream.lines)))
         if kind == "last":
             stream.add(junk(rng, 3))
 
+    # PAUSES
+    # Enable falls while a beat inside an open pass is presented: at random,
+    # and on the beat after one whose anchor starts a fill, so that the skid
+    # buffer holds beats. They draw from a generator of their own, so the
+    # stream stays as it was.
+    pauser = random.Random(seed * 7 + 3)
+    pause_next = False
+
     # REFERENCE
     lines = []
-    for beat, gap, control in stream.lines:
+    for position, (beat, gap, control) in enumerate(stream.lines):
         closed = len(reference.sets)
         if control.get("reset"):
             reference.reset()
         if control.get("apply"):
             reference.config = control["config"]
+        inside = reference.current is not None and not beat[4] and position not in quiet
+        if inside and (pause_next or pauser.random() < 0.015):
+            control["pause"] = True
+        filled = sum(counters["filled"] for counters in reference.counters)
         reference.beat(beat)
+        pause_next = (reference.current is not None and not beat[5]
+                      and sum(counters["filled"] for counters in reference.counters) > filled
+                      and pauser.random() < 0.5)
         data, rel, anchor, index, first, last, final = beat
         value = data | rel << 64 | anchor << 96 | index << 104 | first << 106 | last << 107 | final << 108
         value |= gap << GAP_SHIFT
@@ -333,6 +353,7 @@ def build(seed, sets):
         value |= int(bool(control.get("enable"))) << ENABLE_BIT
         value |= int(bool(control.get("steady"))) << STEADY_BIT
         value |= int(bool(control.get("reset"))) << RESET_BIT
+        value |= int(bool(control.get("pause"))) << PAUSE_BIT
         threshold, split, limit = control.get("config", (0, 0, 0))
         value |= (limit << 9 | split << 3 | threshold) << CONFIG_SHIFT
         value |= closed << SETS_SHIFT

@@ -13,6 +13,7 @@ module align_tb;
   localparam ENABLE_BIT   = 122;
   localparam STEADY_BIT   = 123;
   localparam RESET_BIT    = 124;
+  localparam PAUSE_BIT    = 125;
   localparam CONFIG_SHIFT = 128;
   localparam SETS_SHIFT   = 144;
 
@@ -132,6 +133,9 @@ module align_tb;
   bit     corrupt = 1'b0;
   bit     early_free = 1'b0;
   bit     force_ready = 1'b0;
+  integer pauses = 0;
+  integer pause_left = 0;
+  integer enable_low_edges = 0;
 
   task automatic fail(input string message);
     errors = errors + 1;
@@ -154,11 +158,32 @@ module align_tb;
     if (rc_ready && (set_ready || fusing)) begin
       fail("rc_ready while a closed set waits for fusion");
     end
+    if (rc_ready && enable_low_edges > 0 && u_align.set_state == 2'd1) begin
+      fail("rc_ready while enable is 0 inside an open set");
+    end
     config_seen = config_valid && rst_n;
   end
 
+  // ENABLE
+  // Ready is registered, so it must be low from the first edge that samples
+  // enable at 0. A pause ends by itself after its cycles.
+  always @(posedge clk) begin
+    if (config_enable) begin
+      enable_low_edges = 0;
+    end else begin
+      enable_low_edges = enable_low_edges + 1;
+    end
+    if (pause_left > 0) begin
+      #1;
+      pause_left = pause_left - 1;
+      if (pause_left == 0) begin
+        config_enable = 1'b1;
+      end
+    end
+  end
+
   // COVERAGE
-  localparam CASES = 16;
+  localparam CASES = 19;
   integer covered [0:CASES-1];
   string  case_name [0:CASES-1];
   wire [CASES-1:0] case_hit;
@@ -179,6 +204,9 @@ module align_tb;
   assign case_hit[13] = u_align.do_anchor_fill & ~u_align.refill_valid;
   assign case_hit[14] = u_align.skid_count == 2'd2;
   assign case_hit[15] = u_align.do_place & u_align.start_pass & u_align.head_last;
+  assign case_hit[16] = ~config_enable & (u_align.set_state == 2'd1) & u_align.link_take;
+  assign case_hit[17] = ~config_enable & (u_align.set_state == 2'd1) & u_align.fill_active;
+  assign case_hit[18] = ~config_enable & (u_align.set_state == 2'd1) & (u_align.skid_count == 2'd2);
 
   initial begin
     case_name[0]  = "rule 1, tail in the next word";
@@ -197,6 +225,9 @@ module align_tb;
     case_name[13] = "anchor past row 31";
     case_name[14] = "skid buffer full";
     case_name[15] = "pass of one beat";
+    case_name[16] = "beat in flight while enable is 0 in a set";
+    case_name[17] = "fill while enable is 0 in a set";
+    case_name[18] = "skid buffer full while enable is 0 in a set";
     for (int number = 0; number < CASES; number++) begin
       covered[number] = 0;
     end
@@ -253,7 +284,7 @@ module align_tb;
 
   task automatic apply_config(input reg [159:0] line);
     integer number;
-    while (released != line[SETS_SHIFT+:8]) begin
+    while (released != line[SETS_SHIFT+:8] || pause_left > 0) begin
       idle_cycle();
     end
     repeat (16) idle_cycle();
@@ -293,6 +324,11 @@ module align_tb;
     rc_first  = line[106];
     rc_last   = line[107];
     rc_final  = line[108];
+    if (line[PAUSE_BIT] && pause_left == 0) begin
+      config_enable = 1'b0;
+      pause_left = $urandom_range(6, 40);
+      pauses = pauses + 1;
+    end
     first_look = 1'b1;
     taken = 1'b0;
     while (!taken) begin
@@ -473,8 +509,8 @@ module align_tb;
         fail($sformatf("not reached: %s", case_name[number]));
       end
     end
-    $display("align_tb: %0d beats, %0d sets, %0d words compared, %0d steady beats with %0d stalls, %0d cycles",
-             beat_count, sets_checked, words_checked, steady_beats, stalls, cycles);
+    $display("align_tb: %0d beats, %0d sets, %0d words compared, %0d steady beats with %0d stalls, %0d pauses, %0d cycles",
+             beat_count, sets_checked, words_checked, steady_beats, stalls, pauses, cycles);
     if (errors != 0) begin
       $fatal(1, "align_tb: FAIL with %0d errors", errors);
     end

@@ -5,7 +5,7 @@ module control_tb #(
   parameter int LANES = 4
 );
 
-  localparam logic [31:0] IDENTITY = {24'h5246_01, 8'(LANES)};
+  localparam logic [31:0] IDENTITY = {24'h5246_02, 8'(LANES)};
 
   // CLOCKS AND RESETS
   logic clk_core = 1'b0;
@@ -758,8 +758,10 @@ module control_tb #(
     reg_expect(8'h03, 32'h0000_0004);
     reg_expect(8'h10, 32'h0000_0000);
     reg_expect(8'h40, 32'h0000_0000);
-    reg_write(8'h03, 32'h0000_0000);
+    reg_write(8'h03, 32'h0000_0001);
     reg_expect(8'h03, 32'h0000_0001);
+    reg_write(8'h03, 32'h0000_0000);
+    reg_expect(8'h03, 32'h0000_0004);
     reg_write(8'h03, 32'h0000_0007);
     reg_expect(8'h03, 32'h0000_0004);
     reg_write(8'h03, 32'hffff_fffb);

@@ -5,7 +5,7 @@ module top_smoke_tb #(
   parameter int LANES = 4
 );
 
-  localparam logic [31:0] IDENTITY  = {24'h5246_01, 8'(LANES)};
+  localparam logic [31:0] IDENTITY  = {24'h5246_02, 8'(LANES)};
   localparam int          FUSION    = 512 * 8 / LANES;
   localparam int          ITERATION = 1100 * 8 / LANES;
 
