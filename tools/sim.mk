@@ -5,7 +5,7 @@
 # Run from the project root: make tb-verilator, make tb-sim, make tb-xcheck,
 # or one run as make tb-sim-core_reset.
 
-SIM_RUNS   ?= workload align fusion decode limits regs core_reset reg_reset config xcheck
+SIM_RUNS   ?= workload align fusion decode limits regs core_reset reg_reset config xcheck revision pause
 SIM_SEED   ?= 1
 SIM_PERIOD ?= 8.333
 SIM_BUILD  ?= build/bench
