@@ -9,7 +9,8 @@ S6, which were settled in the specification the same way. S7 was found later
 by the testbench and settled the same way. G1 to G5 are the hazards of the
 clock gates added for power after the RTL freeze, each with the run that
 covers it. SP1 to SP4 are the hazards of the spare cells and of the
-metal-only fix stage. No requirement was eased.
+metal-only fix stage. RV1 to RV8 are the hazards of revision 1.3, the
+functional change made in metal and vias alone. No requirement was eased.
 
 The last column names the bench run, assertion or flow run that covers the
 finding. Runs are those of tb/rfe_tb.sv (``+test=NAME``), listed in
@@ -263,3 +264,69 @@ doc/verification.rst.
        on any difference, and adds no antenna diode.
      - metal-only case runs on both revisions, judged with ``base_layers``
        frozen
+   * - RV1
+     - The patch for the version byte also flips bit 8 or 9 of another
+       register's read, since both bits come from one read multiplexer.
+     - serious
+     - The patch gates both bits with the existing decode of an access to
+       0x00 alone.
+     - ``+test=revision`` and ``+test=regs`` on the RTL and in sign-off's
+       gatesim on both patched netlists; ``make equiv-change`` with only the
+       version byte of reads of 0x00 masked
+   * - RV2
+     - A write of 0 to the iteration limit stores 4, but a write of 1 to 7
+       now stores something else, or the set decodes with the old limit.
+     - moderate
+     - Only the stored value of a write of 0 changes. Every value is read
+       back, and a set opened after a write of 0 decodes up to 4 iterations.
+     - ``+test=revision``; ``make equiv-change`` with writes of 0 held off
+   * - RV3
+     - ``enable`` falls with beats in the skid buffer, and a beat is lost or
+       taken twice when ``rc_ready`` falls inside a set.
+     - serious
+     - ``rc_ready`` is a register whose skid buffer keeps room for the beat
+       in flight. The pause only stops new beats, and the buffered ones are
+       placed as usual.
+     - ``+test=pause`` (words and status of a paused set equal those of the
+       same set sent straight through); skid assertion in the aligner
+   * - RV4
+     - ``enable`` falls during the fill of a lost row, and the fill stops, or
+       ``rc_ready`` rises when the fill ends although ``enable`` is 0.
+     - moderate
+     - The fill engine does not look at ``enable``, and ``rc_ready`` stays
+       low after the fill while ``enable`` is 0.
+     - ``+test=pause`` (it fails unless a pause fell in a fill); the bench's
+       enable check in every run
+   * - RV5
+     - ``enable`` falls in the cycle a pass or a set closes, and the set is
+       left open for ever, or the next pass's ``rc_first`` is dropped.
+     - serious
+     - Closing a pass or set does not depend on ``rc_ready``. A set that
+       stays open waits for its next pass, and the beat with ``rc_first`` is
+       accepted once ``enable`` is 1.
+     - ``+test=pause`` (pauses at pass and set closes)
+   * - RV6
+     - ``enable`` rises again and the paused set restarts with another row,
+       symbol count or pass, or its counters restart.
+     - serious
+     - The pause holds no state of its own. Row, count, pass and counters
+       stay in their registers, which only accepted beats change.
+     - ``+test=pause``; unit bench ``align`` (paused set completes unchanged)
+   * - RV7
+     - A short 0-1 pulse of ``enable`` is lost in the crossing, or ``enable``
+       at 0 over a core reset leaves ``rc_ready`` high after it.
+     - minor
+     - The interface states that a pulse shorter than the crossing may not
+       stall the link. After a core reset ``rc_ready`` rises only with a
+       received configuration, whose ``enable`` is 0.
+     - ``+test=pause`` (short pulses, core reset in a pause)
+   * - RV8
+     - The patch changes a cell, a base layer or the clock tree, or loads a
+       net beyond its limits on the way to the spares.
+     - serious
+     - Two changes are pin moves on nets that reach the cells already, and
+       five spares of the nearest group carry the rest. The buffer keeps the
+       fanout of the read decode at 7.
+     - sign-off frozen with ``base_layers`` against release 1.2 on both
+       revisions; ``make mask-compare``; sign-off electrical and slack;
+       sign-off equiv and rtl on the patched netlists
