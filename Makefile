@@ -757,3 +757,93 @@ mask-compare-cases:
 	else \
 	  echo "a missing layout failed with 'cannot read the new layout'"; \
 	fi
+
+# CHANGE-ONLY PROOF
+# The present RTL against that of release 1.2, from a reset, cycle by cycle at
+# the ports, behind the holds of tb/proof/rfe_change_holds.v. The whole block
+# was not decided within 30 minutes, so the two changed modules are proved
+# apart, every other RTL file must match the release byte for byte, and a
+# formal check shows that the enable hold keeps config_enable at 1, which the
+# aligner proof assumes.
+include tools/change.mk
+
+RELEASE_COMMIT ?= 6517b23
+CHANGE_BUILD ?= build/change
+RELEASE_RTL := $(CHANGE_BUILD)/release_rtl
+CHANGED_RTL := rfe_align.v rfe_regs_port.v
+CHANGE_HOLDS := tb/proof/rfe_change_holds.v
+CHANGE_CHECKS := tb/proof/rfe_change_checks.sby
+FORMAL ?= sby
+
+CHANGE_PROOF = $(EQUIV_CHANGE) -threads $(EQUIV_CHANGE_THREADS) -golden $(RELEASE_RTL)/rtl -candidate rtl
+CHANGE_PORT = -top rfe_regs_port_change_top -clocks clk_reg -resets rst_reg_n -zeros "test_mode scan_en"
+CHANGE_ALIGN = -top rfe_align -clocks clk -resets rst_n
+CHANGE_BLOCK = -top rfe_change_top -params "LANES=$(LANES)" -clocks "clk_core clk_reg" \
+  -resets "rst_core_n rst_reg_n" -zeros "scan_en test_mode" -remove scan_out
+
+# $(call change_run,NAME,ARGUMENTS,EXPECTED) runs one proof into
+# $(CHANGE_BUILD)/NAME.log and fails unless its verdict starts as expected.
+change_run = \
+	$(CHANGE_PROOF) -work $(CHANGE_BUILD)/equiv_$(1) $(2) > $(CHANGE_BUILD)/$(1).log 2>&1; \
+	verdict=$$(grep -e "^equivalence proved " -e "^designs differ " -e "^equivalence not decided " $(CHANGE_BUILD)/$(1).log | tail -n 1); \
+	if [ "$${verdict\#$(3) }" = "$$verdict" ]; then \
+	  echo "$(1): $${verdict:-no verdict, see $(CHANGE_BUILD)/$(1).log}, not '$(3)'"; exit 1; \
+	fi; \
+	echo "$(1): $$verdict"; grep "^first difference" $(CHANGE_BUILD)/$(1).log || true
+
+.PHONY: equiv-change equiv-change-cases equiv-change-block change-release-rtl change-files
+
+change-release-rtl:
+	@rm -rf $(RELEASE_RTL)
+	@mkdir -p $(RELEASE_RTL)
+	@git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_RTL)
+
+# Every RTL file but the changed ones is the release's, and each changed file
+# holds only the module of its name, so the unit proofs cover every change.
+change-files: change-release-rtl
+	@if ! diff <(ls $(RELEASE_RTL)/rtl) <(ls rtl) > /dev/null; then \
+	  echo "change-files: the RTL files are not those of $(RELEASE_COMMIT)"; exit 1; \
+	fi
+	@for file in $$(ls rtl); do \
+	  case " $(CHANGED_RTL) " in *" $$file "*) continue ;; esac; \
+	  if ! cmp -s rtl/$$file $(RELEASE_RTL)/rtl/$$file; then \
+	    echo "change-files: rtl/$$file differs from $(RELEASE_COMMIT)"; exit 1; \
+	  fi; \
+	done
+	@for file in $(CHANGED_RTL); do \
+	  for dir in rtl $(RELEASE_RTL)/rtl; do \
+	    modules=$$(sed -n 's/^\s*module\s\+\([A-Za-z0-9_]\+\).*/\1/p' $$dir/$$file); \
+	    if [ "$$modules" != "$${file%.v}" ]; then \
+	      echo "change-files: $$dir/$$file declares '$$modules', not $${file%.v} alone"; exit 1; \
+	    fi; \
+	  done; \
+	done
+	@echo "change-files: $$(ls rtl | wc -l) RTL files, all but $(CHANGED_RTL) the same as in $(RELEASE_COMMIT)"
+
+equiv-change: change-files
+	@$(call change_run,port,-wall $(EQUIV_CHANGE_WALL_S) $(CHANGE_PORT) -params "LANES=$(LANES) HOLD_ENABLE=0" $(CHANGE_HOLDS),equivalence proved)
+	@$(call change_run,align,-wall $(EQUIV_CHANGE_WALL_S) $(CHANGE_ALIGN) -ones config_enable,equivalence proved)
+	@rm -rf $(CHANGE_BUILD)/checks_held
+	@$(FORMAL) -f --prefix $(CHANGE_BUILD)/checks $(CHANGE_CHECKS) held > $(CHANGE_BUILD)/checks_held.log 2>&1 || \
+	  { tail -n 5 $(CHANGE_BUILD)/checks_held.log; echo "checks: the holds' checks did not pass"; exit 1; }
+	@echo "checks: $$(grep -o 'DONE (.*' $(CHANGE_BUILD)/checks_held.log)"
+
+# Each hold lifted in turn must give a difference. The enable hold is lifted
+# at the aligner, whose config_enable is then free, and in the formal check,
+# which must then fail on config_enable.
+equiv-change-cases: change-release-rtl
+	@$(call change_run,limit_lifted,-wall $(EQUIV_CHANGE_WALL_S) $(CHANGE_PORT) -params "LANES=$(LANES) HOLD_ENABLE=0 HOLD_LIMIT=0" $(CHANGE_HOLDS),designs differ)
+	@$(call change_run,version_lifted,-wall $(EQUIV_CHANGE_WALL_S) $(CHANGE_PORT) -params "LANES=$(LANES) HOLD_ENABLE=0 HOLD_VERSION=0" $(CHANGE_HOLDS),designs differ)
+	@$(call change_run,enable_lifted,-wall $(EQUIV_CHANGE_WALL_S) $(CHANGE_ALIGN),designs differ)
+	@rm -rf $(CHANGE_BUILD)/checks_lifted
+	@if $(FORMAL) -f --prefix $(CHANGE_BUILD)/checks $(CHANGE_CHECKS) lifted > $(CHANGE_BUILD)/checks_lifted.log 2>&1; then \
+	  echo "checks: config_enable stayed at 1 without the enable hold"; exit 1; \
+	elif ! grep -q "failed assertion .*rfe_change_checks.sv:$$(grep -n 'assert (config_enable)' tb/proof/rfe_change_checks.sv | cut -d: -f1)\." \
+	    $(CHANGE_BUILD)/checks_lifted.log; then \
+	  tail -n 5 $(CHANGE_BUILD)/checks_lifted.log; echo "checks: the check without the enable hold failed otherwise"; exit 1; \
+	fi
+	@echo "checks_lifted: $$(grep -o 'failed assertion.*' $(CHANGE_BUILD)/checks_lifted.log | head -n 1)"
+
+# The whole block behind all three holds, which was not decided in its budget.
+equiv-change-block: change-release-rtl
+	@$(call change_run,block,-wall $(EQUIV_CHANGE_BLOCK_WALL_S) $(CHANGE_BLOCK) $(CHANGE_HOLDS),equivalence proved)
