@@ -136,8 +136,8 @@ the port. With either change alone in the golden it was again not decided
 (432 s and 429 s). ``rfe_regs_port`` on its own was proved in 5 s, so
 the proof is split at that module. An equivalence run that was to show
 ``config_enable`` at 1 (``rfe_regs`` behind the holds against the same with
-``config_enable`` tied to 1) was not decided after 444 s either, so the formal check stands
-in for it.
+``config_enable`` tied to 1) was not decided after 444 s either, so the
+formal check stands in for it.
 
 Each check was also seen to fail on a bad input. ``make change-files`` with
 RELEASE_COMMIT=c7cd810 stopped at ``rtl/rfe.v differs from c7cd810``, and with
