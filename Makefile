@@ -220,7 +220,7 @@ ci-flow-cases: $(BUILD)/3_pdn.odb
 
 # CONTINUOUS INTEGRATION
 # The order follows cost, so a fault in the sources stops early.
-CI_STEPS := model bench unit unit-invariant-cases mutant-proofs ci-flow scan-shift equiv early check-floorplan tb-xcheck
+CI_STEPS := model bench unit unit-invariant-cases mutant-proofs equiv-change equiv-change-cases ci-flow scan-shift equiv early check-floorplan tb-xcheck
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
