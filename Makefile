@@ -388,6 +388,22 @@ revision-diff: $(BASE_RELEASE_DIR)/layouts.ok $(BUILD)/1_synth.v
 	    --def $(BASE_RELEASE_BUILD)/rfe/6_final.def cone $$register 3 || exit 1; \
 	done | tee build/rev13/revision_cones.txt
 
+# Slack of the changed registers on a final layout, with the parasitics of a
+# sign-off run (SLACK_RUN).
+REVISION_ENDPOINTS := u_align.rc_ready$$_DFF_PP0_/D u_regs.u_port.limit\[0\]$$_DFFE_PP0P_/D \
+  u_regs.u_port.limit\[2\]$$_DFFE_PP1P_/D u_regs.u_port.reg_rdata\[8\]$$_DFFE_PP0P_/D \
+  u_regs.u_port.reg_rdata\[9\]$$_DFFE_PP0P_/D
+SLACK_DEF ?= $(REVISION_BASE)/6_final.def
+SLACK_RUN ?= build/signoff/rfe
+SLACK_SDC ?= $(FUNC_SDC)
+SLACK_REPORT ?= build/rev13/endpoint_slack_base.txt
+
+.PHONY: revision-slacks
+revision-slacks:
+	@mkdir -p $(dir $(SLACK_REPORT))
+	DEF_FILE=$(SLACK_DEF) SDC_FILE=$(SLACK_SDC) SPEF_SLOW=$(SLACK_RUN)/$(SIGNOFF_SPEF_slow) SPEF_FAST=$(SLACK_RUN)/$(SIGNOFF_SPEF_fast) \
+	  ENDPOINTS='$(REVISION_ENDPOINTS)' $(OPENROAD) scripts/endpoint_slack.tcl 2>&1 | tee $(SLACK_REPORT)
+
 # SIGN-OFF
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the whole runs.
 SIGNOFF_ARGS ?=
@@ -418,6 +434,9 @@ revision-checks:
 	$(MAKE) --no-print-directory views-compare $(REVISION_VARS)
 	$(MAKE) --no-print-directory views-compare-signoff $(REVISION_VARS)
 	$(MAKE) --no-print-directory views-compare-case $(REVISION_VARS)
+	$(MAKE) --no-print-directory revision-slacks
+	$(MAKE) --no-print-directory revision-slacks SLACK_DEF=$(REVISION_ECO)/6_final.def SLACK_RUN=build/signoff/rfe_eco \
+	  SLACK_SDC=$(ECO_FUNC_SDC) SLACK_REPORT=build/rev13/endpoint_slack_eco.txt
 	$(MAKE) --no-print-directory mask-compare MASK_OLD=$(BASE_RELEASE_BUILD)/rfe/6_final.gds \
 	  MASK_NEW=$(REVISION_BASE)/6_final.gds MASK_REPORT=build/rev13/masks_base.rpt
 	$(MAKE) --no-print-directory mask-compare MASK_OLD=$(BASE_RELEASE_BUILD)/rfe_eco/6_final.gds \
