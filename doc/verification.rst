@@ -190,9 +190,8 @@ Running
 ``tools/sim.mk`` builds the bench and runs each run in Verilator
 (``make tb-verilator``, or ``make tb-verilator-NAME``) and in the four-state
 simulator (``make tb-sim``, ``make tb-sim-NAME``). ``make tb-xcheck`` is the
-four-state reset check. ``+cases=DIR`` reads cases from another folder. The
-list of runs in ``tools/sim.mk`` still has the first ten, so the two runs of
-revision 1.3 are run by name or with ``SIM_RUNS``.
+four-state reset check. ``+cases=DIR`` reads cases from another folder. Both
+targets run all twelve runs.
 
 Results
 -------
