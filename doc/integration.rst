@@ -6,10 +6,12 @@ specified in the Markdorf-RFE interface, and its floorplan and clocking in
 the Markdorf-RFE specification. These notes cover what the top needs beyond
 them.
 
-The figures below are read from the two layouts of release 1.2 (commit
-6517b23, the gated RTL frozen at commit be9ed47, four lanes), the base as
-built by ``make gds`` and the ECO as built by ``make eco``, both from the
-clean ``make signoff`` of release 1.2. Each figure names the command or
+Release 1.3 is release 1.2's two layouts with revision 1.3 patched in metal
+and vias alone (section Revision 1.3 below). The figures below are read from
+the two layouts of release 1.2 (commit 6517b23, the gated RTL frozen at
+commit be9ed47, four lanes), the base as built by ``make gds`` and the ECO as
+built by ``make eco``, both from the clean ``make signoff`` of release 1.2,
+unless they name release 1.3. Each figure names the command or
 sign-off run that made it. The sign-off run of release 1.2 is the whole
 sign-off of the base layout, and the ECO's sign-off run that of the ECO
 layout. Where a figure is taken from the base alone, the text gives the
@@ -41,6 +43,30 @@ timing views. Its LEF, pins and outline stay as delivered, and the top's
 floorplan needs no change for it. The spares draw about 2.3 mW on the
 workload, 0.92 mW in the spare flops and 1.36 mW in the extra clock buffers
 that serve them (sign-off run of release 1.2, power check).
+
+Revision 1.3
+~~~~~~~~~~~~
+
+Release 1.3 changes three points of the function (Markdorf-RFE interface,
+section Revision 1.3). The top sees them as follows:
+
+* ID reads ``0x5246_02_04``. Software that checks the version must accept
+  0x02.
+* A write of 0 to the iteration limit stores 4.
+* ``rc_ready`` falls inside an open set while ``enable`` is 0, so the read
+  channel's sender must hold a beat for as long as ``enable`` is 0. Nothing
+  else of the link changes.
+
+Both revisions took the change in metal and vias alone. Every cell of release
+1.2, fill and taps included, keeps its master, place and orientation, and the
+clock tree, pins and outline are unchanged (sign-off frozen check of release
+1.3 against release 1.2, both revisions). The LEF written from the layouts of
+release 1.3 is the one of release 1.2, byte for byte, so the top's floorplan
+and abstract need no change. The GDS differs in Metal1 to Metal5 and Via1 to
+Via4 alone (``make mask-compare``), and the netlist differs in the 21 pin
+connections of the patch, five of them to spares of group ``spare_03_00``.
+The top must take the new GDS, netlist, SPEF and timing models of release
+1.3.
 
 Views
 -----
@@ -112,16 +138,16 @@ port has a path on one side only, or where a file is missing. The
 flat timing, on a slow model whose ``cd_ready`` setup is 30 ps late, on one
 without the arcs of ``rc_valid``, and on a missing model.
 
-The largest differences (model minus flat, in ns) are these, with the port
-where each lies. A positive value is a model that gives more slack or a later
+The largest differences (model minus flat, in ns) in the clean ``make
+signoff`` of release 1.3 are these, with the port where each lies. A positive value is a model that gives more slack or a later
 output.
 
 ========  ======  ===================  =======================  =========================  =========================
 revision  corner  setup                hold                     latest output              earliest output
 ========  ======  ===================  =======================  =========================  =========================
-base      slow    +0.0067 ``reg_we``   -0.0075 ``reg_addr[5]``  +0.0084 ``reg_rdata[24]``  +0.0063 ``reg_rdata[15]``
+base      slow    +0.0067 ``reg_we``   -0.0075 ``reg_we``       +0.0084 ``reg_rdata[24]``  +0.0063 ``reg_rdata[15]``
 base      fast    +0.0043 ``reg_we``   -0.0047 ``reg_req``      +0.0051 ``reg_rdata[27]``  +0.0041 ``reg_ack``
-ECO       slow    +0.0067 ``reg_we``   -0.0075 ``reg_addr[5]``  +0.0084 ``reg_rdata[24]``  +0.0063 ``reg_rdata[15]``
+ECO       slow    +0.0067 ``reg_we``   -0.0075 ``reg_we``       +0.0084 ``reg_rdata[24]``  +0.0063 ``reg_rdata[15]``
 ECO       fast    +0.0043 ``reg_we``   -0.0047 ``reg_req``      +0.0051 ``reg_rdata[27]``  +0.0041 ``reg_ack``
 ========  ======  ===================  =======================  =========================  =========================
 
@@ -131,15 +157,15 @@ context, where the models' tables are read between their indices. The models
 thus reproduce flat timing on the block's own extraction within 9 ps.
 ``make views-compare-signoff`` compares
 the same models in the same way with flat timing on the parasitics of the two
-sign-off runs, here those of the clean ``make signoff`` of release 1.2:
+sign-off runs, here those of the clean ``make signoff`` of release 1.3:
 
 ========  ======  ====================  ========================  =========================  =========================
 revision  corner  setup                 hold                      latest output              earliest output
 ========  ======  ====================  ========================  =========================  =========================
-base      slow    -0.0440 ``cd_ready``  -0.0152 ``rc_data[3]``    +0.0258 ``reg_rdata[1]``   +0.0208 ``reg_rdata[1]``
-base      fast    -0.0143 ``cd_ready``  -0.0067 ``reg_wdata[0]``  +0.0106 ``reg_rdata[1]``   +0.0084 ``reg_rdata[25]``
-ECO       slow    -0.0495 ``cd_ready``  -0.0152 ``rc_data[3]``    +0.0258 ``reg_rdata[1]``   +0.0208 ``reg_rdata[1]``
-ECO       fast    -0.0162 ``cd_ready``  -0.0067 ``reg_wdata[0]``  +0.0106 ``reg_rdata[1]``   +0.0084 ``reg_rdata[25]``
+base      slow    -0.0440 ``cd_ready``  -0.0152 ``rc_data[3]``    +0.0257 ``reg_rdata[1]``   +0.0207 ``reg_rdata[1]``
+base      fast    -0.0143 ``cd_ready``  -0.0067 ``reg_wdata[0]``  +0.0106 ``reg_rdata[1]``   +0.0085 ``reg_rdata[25]``
+ECO       slow    -0.0495 ``cd_ready``  -0.0152 ``rc_data[3]``    +0.0257 ``reg_rdata[1]``   +0.0207 ``reg_rdata[1]``
+ECO       fast    -0.0162 ``cd_ready``  -0.0067 ``reg_wdata[0]``  +0.0106 ``reg_rdata[1]``   +0.0085 ``reg_rdata[25]``
 ========  ======  ====================  ========================  =========================  =========================
 
 Against sign-off's extraction the models err in both directions. They are

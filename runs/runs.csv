@@ -71,3 +71,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 021_metal_eco,metal,0.639,0.0,0.137,,0,1267536
 021_signoff_metal_base,signoff,0.705,0.0,0.137,,0,1267536
 021_signoff_metal_eco,signoff,0.651,0.0,0.136,,0,1267536
+022_revision_base,metal,0.639,0.0,0.137,,0,1267536
+022_revision_eco,metal,0.639,0.0,0.137,,0,1267536
+022_signoff_base,signoff,0.705,0.0,0.137,,0,1267536
+022_signoff_eco,signoff,0.651,0.0,0.136,,0,1267536

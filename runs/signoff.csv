@@ -12,11 +12,11 @@ rfe,hold_slack_ns,0.136752
 rfe,iteration_cycles_at_8_lanes,781.5
 rfe,max_delays_ns,8
 rfe,period_ns,8.333
-rfe,power_mw,40.78
+rfe,power_mw,40.7807
 rfe,setup_slack_ns,0.705219
-rfe,synth_cells,60254
+rfe,synth_cells,60346
 rfe,timed_endpoints,42844
-rfe,wire_length_um,4.90017e+06
+rfe,wire_length_um,4.90096e+06
 rfe_eco,bench_fuse_cycles,1024
 rfe_eco,bench_iteration_cycles,1563
 rfe_eco,bench_lanes,4
@@ -32,8 +32,8 @@ rfe_eco,hold_slack_ns,0.135856
 rfe_eco,iteration_cycles_at_8_lanes,781.5
 rfe_eco,max_delays_ns,8
 rfe_eco,period_ns,8.333
-rfe_eco,power_mw,40.7883
-rfe_eco,setup_slack_ns,0.650885
-rfe_eco,synth_cells,60254
+rfe_eco,power_mw,40.789
+rfe_eco,setup_slack_ns,0.650938
+rfe_eco,synth_cells,60346
 rfe_eco,timed_endpoints,42844
-rfe_eco,wire_length_um,4.92016e+06
+rfe_eco,wire_length_um,4.92094e+06
