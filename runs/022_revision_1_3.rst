@@ -30,7 +30,9 @@ patched netlists, which differ from release 1.2 in these five cones alone,
 are proved equal to the revision's RTL (below). ``make revision-diff`` also writes the cone of
 each register in release 1.2's final netlist (build/rev13/revision_cones.txt),
 and scripts/eco_cones.py found the nets that already carry a needed function
-by simulating the netlist on random and biased patterns.
+by simulating the netlist on random and biased patterns. Given one netlist
+twice, the comparison stops with ``netlist diff: the tool ended with exit 0,
+not with a list of differences``.
 
 The patch
 ---------
@@ -102,7 +104,9 @@ pin                           setup, slow          hold, fast
 
 Slack at each changed register's data pin on sign-off's parasitics
 (``make revision-slacks``; release 1.2 with the parasitics of its clean
-sign-off run, release 1.3 with those of this one). The worst path into
+sign-off run, release 1.3 with those of this one, both run from commit
+1dd53e3 on the layouts of the clean checkout). Given a pin that the layout
+lacks, the report stops with ``endpoint slack: FAIL, no pin nothing/D``. The worst path into
 ``rc_ready`` is its skid-room logic, which the patch does not touch.
 
 ============================  ===========================  ========================
