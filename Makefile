@@ -401,7 +401,7 @@ SLACK_REPORT ?= build/rev13/endpoint_slack_base.txt
 .PHONY: revision-slacks
 revision-slacks:
 	@mkdir -p $(dir $(SLACK_REPORT))
-	DEF_FILE=$(SLACK_DEF) SDC_FILE=$(SLACK_SDC) SPEF_SLOW=$(SLACK_RUN)/$(SIGNOFF_SPEF_slow) SPEF_FAST=$(SLACK_RUN)/$(SIGNOFF_SPEF_fast) \
+	BUILD_DIR=$(dir $(SLACK_REPORT)) DEF_FILE=$(SLACK_DEF) SDC_FILE=$(SLACK_SDC) SPEF_SLOW=$(SLACK_RUN)/$(SIGNOFF_SPEF_slow) SPEF_FAST=$(SLACK_RUN)/$(SIGNOFF_SPEF_fast) \
 	  ENDPOINTS='$(REVISION_ENDPOINTS)' $(OPENROAD) scripts/endpoint_slack.tcl 2>&1 | tee $(SLACK_REPORT)
 
 # SIGN-OFF

@@ -1,14 +1,6 @@
 # Setup slack at the slow corner and hold slack at the fast corner of named
 # register data pins, on a final DEF with given parasitics per corner.
-source flow/settings.tcl
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs { read_lef $lef }
-define_corners slow fast
-read_liberty -corner slow $slow_cell_lib
-foreach lib $slow_macro_libs { read_liberty -corner slow $lib }
-read_liberty -corner fast $fast_cell_lib
-foreach lib $fast_macro_libs { read_liberty -corner fast $lib }
+source flow/corners.tcl
 
 proc fail {text} {
   puts "endpoint slack: FAIL, $text"
