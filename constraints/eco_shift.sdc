@@ -20,6 +20,13 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# TRANSITIONS
+# Every net's transition stays at 0.6 ns or less. At the slow corner a flop's
+# setup then stays within 0.2 ns of its value at a sharp edge (0.51 against
+# 0.32 ns), and a one-x driver keeps to a short net; release 1.3's slowest
+# paths ended in edges of 1.0 to 1.4 ns that took 0.64 ns of setup.
+set_max_transition 0.6 [current_design]
+
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
@@ -66,13 +73,13 @@ set_output_delay {*}$reg_clock -min 0.0 $reg_outputs
 # CROSSINGS
 # No chain mixes the clocks, so only the functional crossings join them. They
 # keep the bound of the functional mode and lose the hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # RESETS
 # With the synchronizers bypassed the resets reach every flop's clear pin. The
 # tester holds them still while shifting, so they are bounded like a crossing.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]

@@ -1,5 +1,12 @@
 # CLOCKS
-create_clock -name clk_core -period 8.333 [get_ports clk_core]
+# clk_core runs at 120 MHz in the mission and at 133 MHz in the faster speed
+# grade. The layout is built at the faster grade and signed off at both, so
+# the period comes from CORE_PERIOD where it is set.
+set core_period 8.333
+if {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} {
+  set core_period $::env(CORE_PERIOD)
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_reg -period 20.0 [get_ports clk_reg]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -17,6 +24,13 @@ set_timing_derate -late 1.05 -net_delay
 # Functional mode: scan shift and the reset bypass are off.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+
+# TRANSITIONS
+# Every net's transition stays at 0.6 ns or less. At the slow corner a flop's
+# setup then stays within 0.2 ns of its value at a sharp edge (0.51 against
+# 0.32 ns), and a one-x driver keeps to a short net; release 1.3's slowest
+# paths ended in edges of 1.0 to 1.4 ns that took 0.64 ns of setup.
+set_max_transition 0.6 [current_design]
 
 # PORT DRIVERS AND LOADS
 # The hand-off timing views are written without the drivers, because the
@@ -78,14 +92,15 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 # CROSSINGS
 # Every path between the asynchronous clocks ends in a two-flop synchronizer or
 # in a held register that a synchronized request qualifies. Bound the wire and
-# logic delay instead of timing against unrelated edges, and drop the hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# logic delay at 7.0 ns, below the core period of both speed grades, instead of
+# timing against unrelated edges, and drop the hold check.
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # RESETS
 # Resets are asserted asynchronously and reach only the reset synchronizers'
 # clear pins here. Bound them like a crossing, since they have no clock.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
