@@ -25,6 +25,12 @@ KLAYOUT := klayout
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(FUNC_SDC)
 
+# SPEED GRADE
+# The layouts are built at the faster speed grade, clk_core at 7.5 ns (133 MHz),
+# and signed off at both grades. The SDCs take the period from CORE_PERIOD.
+CORE_PERIOD ?= 7.5
+export CORE_PERIOD
+
 THREADS ?= 8
 
 .PHONY: signoff ci model bench unit unit-case views early synth floorplan pdn place cts route repair final gds ci-flow equiv picture floorplan-picture floorplan-picture-cases check-floorplan check-floorplan-cases ci-flow-cases clock-report clock-report-case FORCE
@@ -47,15 +53,15 @@ FORCE:
 # rewritten only when its contents differ, so dates alone redo nothing.
 $(BUILD)/%.sum: FORCE
 	@mkdir -p $(@D)/reports $(@D)/logs
-	@{ echo "LANES=$(LANES)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@{ echo "LANES=$(LANES) CORE_PERIOD=$(CORE_PERIOD)"; sha256sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/1_synth.sum: $(RTL) $(FUNC_SDC) flow/settings.tcl tools/synth.tcl
-$(BUILD)/2_floorplan.sum: $(BUILD)/1_synth.v $(FLOW) $(FUNC_SDC) flow/floorplan.tcl flow/scan_swap.tcl
+$(BUILD)/2_floorplan.sum: $(BUILD)/1_synth.v $(FLOW) $(FUNC_SDC) flow/floorplan.tcl flow/scan_swap.tcl flow/pin_places.tcl
 $(BUILD)/3_pdn.sum: $(BUILD)/2_floorplan.odb $(FLOW) flow/pdn.tcl
-$(BUILD)/4_gpl.sum: $(BUILD)/3_pdn.odb $(FLOW) $(FUNC_SDC) flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl
-$(BUILD)/5_dpl.sum: $(BUILD)/4_gpl.odb $(FLOW) $(FUNC_SDC) flow/detail_place.tcl flow/report_timing.tcl
-$(BUILD)/6_cts.sum: $(BUILD)/5_dpl.odb $(LATE_FLOW) $(FUNC_SDC) flow/cts.tcl
+$(BUILD)/4_gpl.sum: $(BUILD)/3_pdn.odb $(FLOW) $(FUNC_SDC) flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/capture_strips.tcl flow/fusion_lanes.tcl
+$(BUILD)/5_dpl.sum: $(BUILD)/4_gpl.odb $(FLOW) $(FUNC_SDC) flow/detail_place.tcl flow/capture_moves.tcl flow/report_timing.tcl
+$(BUILD)/6_cts.sum: $(BUILD)/5_dpl.odb $(LATE_FLOW) $(FUNC_SDC) flow/cts.tcl flow/capture_moves.tcl flow/sram_lead.tcl
 $(BUILD)/6_route.sum: $(BUILD)/6_cts.odb $(LATE_FLOW) $(FUNC_SDC) flow/route.tcl
 $(BUILD)/6_repair.sum: $(BUILD)/6_route.odb $(LATE_FLOW) $(FUNC_SDC) flow/route_repair.tcl
 $(BUILD)/6_final.sum: $(BUILD)/6_repair.odb $(LATE_FLOW) $(FUNC_SDC) flow/final.tcl

@@ -28,7 +28,7 @@ proc repair_round {round} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
-  repair_design -slew_margin $extracted_margin -cap_margin $extracted_margin
+  with_mode_pins_free { repair_design -slew_margin $extracted_margin -cap_margin $extracted_margin }
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
   legalize_changed $before $detail_max_displacement
@@ -50,12 +50,10 @@ for {set round 0} {$round <= $eco_repair_rounds} {incr round} {
   source flow/report_stage.tcl
   report_budgets repair$round
   report_disturbance repair$round $base_cells
-  # SRAM outputs carry a capacitance limit of 0 in the flow's view of the
-  # 512x64 macro, which no repair can meet, so they are left out of the count.
-  sta::with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+  with_mode_pins_free { sta::with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators } }
   set misses 0
   foreach line [split $limits "\n"] {
-    if {[string match *VIOLATED* $line] && ![string match *u_macro/* $line]} { incr misses }
+    if {[string match *VIOLATED* $line]} { incr misses }
   }
   set hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
   set setup [worst_slack -max -corner slow]

@@ -75,3 +75,16 @@ proc check_supplies {power ground} {
     error "$faults supply pins unconnected"
   }
 }
+
+# MODE PINS
+# The functional mode holds scan_en and test_mode still, so the timer gives
+# their nets no transitions to repair, and sign-off reads their trees against
+# the same limits as every other net. Repairs and their counts run with the
+# two pins free, and the mode is held again after.
+proc with_mode_pins_free {script} {
+  set pins [get_ports {scan_en test_mode}]
+  unset_case_analysis $pins
+  set code [catch {uplevel 1 $script} result]
+  set_case_analysis 0 $pins
+  return -code $code $result
+}

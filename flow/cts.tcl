@@ -4,12 +4,6 @@ read_constraints $::env(SDC_FILE)
 source $wire_rc_script
 set_dont_use $place_dont_use
 
-# PORT BUFFERS
-# Sign-off wants a buffer between every switching port and its logic, and the
-# outputs come straight from registers.
-buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
-detailed_placement -max_displacement $detail_max_displacement
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
@@ -90,48 +84,7 @@ proc pin_center {iterm} {
 }
 
 # SRAM CAPTURE REGISTERS
-# Each SRAM output goes through buffers at most into its capture register, and
-# the read leaves under a nanosecond for that wire. Registers that placement
-# left farther than capture_reach from their pin move beside it, with their
-# buffers, on the channel side of the pin edge.
-proc capture_cells {iterm} {
-  set cells {}
-  set net [$iterm getNet]
-  if {$net eq "NULL"} { return {} }
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal]} continue
-    set inst [$load getInst]
-    set function [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $function] || [string match sg13g2_dlygate* $function]} {
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal]} { set cells [concat $cells [list $inst] [capture_cells $out]] }
-      }
-    } elseif {$function in [dict values $::scan_flop_map]} {
-      lappend cells $inst
-    }
-  }
-  return $cells
-}
-set moved 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set below [expr {[$inst getOrient] eq "R0"}]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    lassign [pin_center $iterm] x y
-    set cells [capture_cells $iterm]
-    if {[llength $cells] == 0} continue
-    set register [[lindex $cells end] getBBox]
-    if {abs([um [$register xCenter]] - $x) + abs([um [$register yCenter]] - $y) <= $capture_reach} continue
-    set target_y [expr {$below ? $y - $pin_edge_clearance - 2 * $row_height : $y + $pin_edge_clearance}]
-    foreach cell $cells {
-      $cell setLocation [expr {round($x * $dbu)}] [expr {round($target_y * $dbu)}]
-      $cell setPlacementStatus PLACED
-    }
-    incr moved
-  }
-}
-puts "capture registers moved beside their SRAM pins: $moved"
+source flow/capture_moves.tcl
 
 # CLOCK GATES
 # Each gate moves to the entry of its cluster: the point of its sinks' box
@@ -199,13 +152,14 @@ set_dont_touch [get_nets -of_objects [get_pins -of_objects $root -filter "direct
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 report_cts -out_file $build_dir/reports/6_cts.rpt
 set_dont_touch $spare_flops
+source flow/sram_lead.tcl
 
 # REPAIR
 # Port budgets follow the tree through the SDC's mean clock arrival.
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
-repair_design -slew_margin $repair_margin -cap_margin $capacitance_margin
+with_mode_pins_free { repair_design -slew_margin $repair_margin -cap_margin $capacitance_margin }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $detail_max_displacement

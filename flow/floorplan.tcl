@@ -207,55 +207,14 @@ foreach keepout $keepouts {
 }
 
 # PINS
-# The read channel enters level with channels A and B, the corrected data at the
-# east end of the north edge, and the rest on the south edge.
-proc port_names {patterns} {
-  lmap port [get_ports $patterns] { get_full_name $port }
-}
-proc span {edge low high} { format "%s:%.2f-%.2f" $edge $low $high }
-set lanes_low {}
-set lanes_high {}
-foreach bus {rc_data rc_rel rc_anchor} width {64 32 8} {
-  set half [expr {$width / 2}]
-  for {set bit 0} {$bit < $width} {incr bit} {
-    if {$bit < $half} { lappend lanes_low "$bus\[$bit\]" } else { lappend lanes_high "$bus\[$bit\]" }
-  }
-}
-set rc_control [port_names {rc_valid rc_ready rc_pass[*] rc_first rc_last rc_final}]
-set_io_pin_constraint -pin_names [concat $rc_control $lanes_low] -region [span left {*}$channel_a]
-set_io_pin_constraint -pin_names $lanes_high -region [span left {*}$channel_b]
-set north_end [expr {$core_x + $core_width - $north_pin_margin}]
-set_io_pin_constraint -pin_names [port_names {cd_*}] \
-  -region [span top [expr {$north_end - $north_pin_span}] $north_end]
-set pass_east [expr {$core_x + $west_strip + $pass_width}]
-set scan_west [expr {$pass_east - 30.0}]   ;# 18 pins two Metal2 tracks apart take 17.3 um
-set south_pins [port_names {reg_* clk_reg rst_core_n rst_reg_n}]
-set_io_pin_constraint -pin_names $south_pins -region [span bottom $core_x $scan_west]
-
-# The scan pins form one ordered group at the east end of the pass cluster,
-# because about half the scan flops lie west of it and half east, and every
-# chain starts and ends in the bottom band of its strip. Each scan_in sits
-# beside its own scan_out, and the pairs run west to east in chain order.
-set scan_pins {test_mode scan_en}
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-set_io_pin_constraint -pin_names $scan_pins -region [span bottom $scan_west $pass_east]
-set_io_pin_constraint -group -order -pin_names $scan_pins
-
-# Register port buses stay whole and in bit order, so that the write data bits
-# that no register reads do not stray along the edge.
-foreach bus {reg_addr reg_wdata reg_rdata} width {8 32 32} {
-  set bits {}
-  for {set bit 0} {$bit < $width} {incr bit} { lappend bits "$bus\[$bit\]" }
-  set_io_pin_constraint -group -order -pin_names $bits
-}
-
-# clk_core enters at the south end of the spine.
-set spine_x [expr {($core_x + $west_strip + $pass_width + $decode_x - $halo) / 2}]
-place_pin -pin_name clk_core -layer $vertical_pin_layer -location [list $spine_x 0] \
-  -pin_size [list $pin_width $pin_depth] -force_to_die_boundary
-place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -min_distance 2 -min_distance_in_tracks
+# Release 2.0 keeps release 1.3's pins, so that the top keeps its floorplan:
+# each signal pin goes to its recorded place, layer and shape. The read
+# channel enters level with channels A and B, the corrected data at the east
+# end of the north edge, clk_core at the south end of the spine and the rest
+# on the south edge, the scan pins as one ordered group and the register
+# buses in bit order. flow/pin_places.tcl is generated from release 1.3's
+# base layout (make pin-places).
+source flow/pin_places.tcl
 
 # SCAN FLOPS
 source flow/scan_swap.tcl

@@ -11,6 +11,8 @@ repair_tie_fanout [join $tie_low /]
 repair_tie_fanout [join $tie_high /]
 
 # PLACEMENT
+source flow/capture_strips.tcl
+source flow/fusion_lanes.tcl
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # The chains are stitched on legal places, and the keep-out check holds from here on.

@@ -17,7 +17,7 @@ global_route -congestion_report_file $build_dir/reports/6_congestion.rpt -verbos
 estimate_parasitics -global_routing
 # Sign-off extracts with maximum RC, about 12% over the flow's nominal wires.
 global_route -start_incremental
-repair_design -slew_margin $repair_margin -cap_margin $capacitance_margin
+with_mode_pins_free { repair_design -slew_margin $repair_margin -cap_margin $capacitance_margin }
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $detail_max_displacement

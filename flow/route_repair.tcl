@@ -34,7 +34,10 @@ proc repair_round {round} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
-  repair_design -slew_margin $extracted_margin -cap_margin $extracted_margin
+  with_mode_pins_free { repair_design -slew_margin $extracted_margin -cap_margin $extracted_margin }
+  # Slew buffers on a long net can cost a path its setup margin (0.2 ns on a
+  # fusion lane in one round), so setup is repaired again before hold.
+  repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement -max_displacement $detail_max_displacement
 
@@ -69,12 +72,10 @@ for {set round 0} {$round <= $repair_rounds} {incr round} {
   extract_round $round
   set stage repair$round
   source flow/report_stage.tcl
-  # SRAM outputs carry a capacitance limit of 0 in the flow's view of the
-  # 512x64 macro, which no repair can meet, so they are left out of the count.
-  sta::with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+  with_mode_pins_free { sta::with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators } }
   set misses 0
   foreach line [split $limits "\n"] {
-    if {[string match *VIOLATED* $line] && ![string match *u_macro/* $line]} { incr misses }
+    if {[string match *VIOLATED* $line]} { incr misses }
   }
   set hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
   puts [format "route repair round %d: hold %.3f ns, %d slew or capacitance misses" $round $hold $misses]

@@ -3,8 +3,11 @@ set design_top rfe
 set thread_count 8
 
 # KIT
-# The flow reads the views that sign-off reads: the router platform's copies of
-# the kit where it has them, the kit's own otherwise.
+# The flow reads the router platform's copies of the kit's cell views and LEFs.
+# The SRAMs' Liberty comes from the kit itself: the platform's copy of the
+# 512x64 views writes the read data's capacitance limit as "6.4e-14" pF where
+# the kit gives 0.064 pF, which had repair put a buffer on each of its 64
+# outputs, in the read path.
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
@@ -17,9 +20,7 @@ foreach master $sram_masters {
   set lef $platform_dir/lef/$master.lef
   if {![file exists $lef]} { set lef $kit_dir/sg13g2_sram/lef/$master.lef }
   lappend macro_lefs $lef
-  set lib $platform_dir/lib/${master}_slow_1p08V_125C.lib
-  if {![file exists $lib]} { set lib $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }
-  lappend slow_macro_libs $lib
+  lappend slow_macro_libs $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
 set wire_rc_script $platform_dir/setRC.tcl
 
@@ -27,9 +28,7 @@ set wire_rc_script $platform_dir/setRC.tcl
 set fast_cell_lib $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set fast_macro_libs {}
 foreach master $sram_masters {
-  set lib $platform_dir/lib/${master}_fast_1p32V_m55C.lib
-  if {![file exists $lib]} { set lib $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }
-  lappend fast_macro_libs $lib
+  lappend fast_macro_libs $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
 
 # SYNTHESIS
@@ -61,8 +60,6 @@ set west_strip 80.0
 set spine_width 190.0
 set pin_width 0.20
 set pin_depth 0.60
-set horizontal_pin_layer Metal3
-set vertical_pin_layer Metal2
 set north_pin_span 650.0              ;# cd_* at the east end of the north edge
 set north_pin_margin 10.0
 set east_pin_span 640.0               ;# cd_* after the ECO, at the top of the east edge
@@ -85,6 +82,9 @@ set top_reserved_layer TopMetal2
 # PLACEMENT
 set place_density 0.62
 set detail_max_displacement {500 100}
+set fusion_spine_clearance 20.0      ;# um between the fusion lanes' boxes and the macro halos
+set fusion_lane_width 240.0          ;# um, each lane's box in the spine
+set capture_strip 20.0                ;# um along an SRAM's pin edge, outside its halo, for its capture registers
 
 # SCAN
 set scan_chain_count 8
@@ -124,6 +124,12 @@ set clock_root_cell sg13g2_buf_16
 set clock_tap_cell sg13g2_buf_16
 set cts_cluster_size 8                ;# Liberty fanout limit
 set cts_max_skew 0.2
+# Each SRAM's clock pin leads its capture registers by 0.10 to 0.20 ns: the
+# read path gains it, and the lead plus the registers' spread stays within the
+# 0.7 ns skew limit. A lead that the tree leaves too large takes one of these.
+set lead_low 0.10
+set lead_high 0.20
+set lead_delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 set setup_margin 0.6                  ;# global routes read about 0.6 ns worse than the tree's estimate
 set hold_margin 0.1                   ;# SRAM input hold at the fast corner
 set capture_reach 100.0               ;# SRAM output pin to its capture register
