@@ -33,7 +33,7 @@ export CORE_PERIOD
 
 THREADS ?= 8
 
-.PHONY: signoff ci model bench unit unit-case views early synth floorplan pdn place cts route repair final gds ci-flow equiv picture floorplan-picture floorplan-picture-cases check-floorplan check-floorplan-cases ci-flow-cases clock-report clock-report-case FORCE
+.PHONY: signoff ci configs early-133 model bench unit unit-case views early synth floorplan pdn place cts route repair final gds ci-flow equiv picture floorplan-picture floorplan-picture-cases check-floorplan check-floorplan-cases ci-flow-cases clock-report clock-report-case FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -226,7 +226,7 @@ ci-flow-cases: $(BUILD)/3_pdn.odb
 
 # CONTINUOUS INTEGRATION
 # The order follows cost, so a fault in the sources stops early.
-CI_STEPS := model bench unit unit-invariant-cases mutant-proofs equiv-change equiv-change-cases ci-flow scan-shift equiv early check-floorplan tb-xcheck
+CI_STEPS := model bench configs unit unit-invariant-cases mutant-proofs equiv-change equiv-change-cases ci-flow scan-shift equiv early early-133 check-floorplan tb-xcheck
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
@@ -283,6 +283,17 @@ equiv-frozen-case: $(BUILD)/1_synth.v
 
 early: $(BUILD)/4_gpl.odb
 	signoff run signoff/rfe.toml --early $(BUILD)/4_gpl.def --out build/signoff/ci_early
+
+# The early check of the same placement against the 133 MHz limits at 7.5 ns.
+early-133: $(BUILD)/4_gpl.odb
+	signoff run signoff/rfe_133.toml --early $(BUILD)/4_gpl.def --out build/signoff/ci_early_133
+
+# The lock and design checks of the other three configurations; bench runs
+# them for signoff/rfe.toml.
+configs:
+	signoff run signoff/rfe_eco.toml --only lock,design --out build/signoff/ci_rfe_eco
+	signoff run signoff/rfe_133.toml --only lock,design --out build/signoff/ci_rfe_133
+	signoff run signoff/rfe_133_eco.toml --only lock,design --out build/signoff/ci_rfe_133_eco
 
 # SCAN SHIFT
 # Every chain is traced in the netlist from scan_in to scan_out and then
@@ -341,19 +352,19 @@ scan-shift-cases: scan-shift
 	  fi; \
 	done
 
-# RELEASE 1.3
-# Revision 1.3 is release 1.2's two layouts with one patch in metal and vias
-# alone. Release 1.2 is built again from its own commit in a folder of its
-# own, and its final DEFs must be the recorded ones byte for byte before the
-# patch goes on. The revision's RTL is synthesized as files.synth of both.
+# RELEASE 1.3'S FOOTPRINT
+# Release 2.0 is built again at 7.5 ns on release 1.3's footprint, which is
+# release 1.2's: revision 1.3 changed metal and vias alone. Release 1.2 is
+# built again from its own commit in a folder of its own, and its final DEFs
+# must be the recorded ones byte for byte. Its base layout is the reference of
+# the footprint check and of sign-off's frozen pins, and the source of the
+# committed pin places.
 BASE_RELEASE := 6517b23
 BASE_RELEASE_DIR := build/release_1_2
 BASE_RELEASE_BUILD := $(BASE_RELEASE_DIR)/src/build
-REVISION_PATCH := eco/revision_1_3.patch
-REVISION_BASE := build/rev13/rfe
-REVISION_ECO := build/rev13/rfe_eco
+FOOTPRINT_DEF := $(BASE_RELEASE_BUILD)/rfe/6_final.def
 
-.PHONY: release-1-2 revision
+.PHONY: release-1-2 pin-places footprint-check footprint-check-cases
 
 release-1-2: $(BASE_RELEASE_DIR)/layouts.ok
 
@@ -371,82 +382,100 @@ $(BASE_RELEASE_DIR)/layouts.ok: $(BASE_RELEASE_DIR)/release.sum
 	cd $(BASE_RELEASE_DIR)/src && sha256sum -c $(CURDIR)/eco/release_1_2.sha256
 	touch $@
 
-revision: $(BASE_RELEASE_DIR)/layouts.ok
-	$(MAKE) --no-print-directory metal-eco-gds METAL_BASE=$(BASE_RELEASE_BUILD)/rfe METAL_BUILD=$(REVISION_BASE) \
-	  METAL_PATCH=$(REVISION_PATCH) METAL_SDC=$(FUNC_SDC)
-	$(MAKE) --no-print-directory metal-eco-gds METAL_BASE=$(BASE_RELEASE_BUILD)/rfe_eco METAL_BUILD=$(REVISION_ECO) \
-	  METAL_PATCH=$(REVISION_PATCH) METAL_SDC=$(ECO_FUNC_SDC)
+# flow/pin_places.tcl, the floorplan's pins, written from the reference.
+pin-places: $(BASE_RELEASE_DIR)/layouts.ok
+	python3 scripts/pin_places.py --def $(FOOTPRINT_DEF) --out flow/pin_places.tcl
 
-# The registers whose next state differs between release 1.2's synthesis and
-# the revision's, with the cone of each in release 1.2's final netlist, where
-# the patch joins it.
-REVISION_REGISTERS := u_align.rc_ready u_regs.u_port.limit[0] u_regs.u_port.limit[2] \
-  u_regs.u_port.reg_rdata[8] u_regs.u_port.reg_rdata[9]
-CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The die, the SRAMs' masters, places and orientations, the pins and the
+# power grid of a layout against the reference.
+FOOTPRINT_LAYOUT ?= $(BUILD)/6_final.def
+footprint-check: $(BASE_RELEASE_DIR)/layouts.ok
+	python3 scripts/footprint_compare.py --reference $(FOOTPRINT_DEF) --layout $(FOOTPRINT_LAYOUT)
 
-.PHONY: revision-diff
-revision-diff: $(BASE_RELEASE_DIR)/layouts.ok $(BUILD)/1_synth.v
-	@mkdir -p build/rev13
-	$(NETLIST_DIFF) $(BASE_RELEASE_BUILD)/rfe/1_synth.v $(BUILD)/1_synth.v build/rev13/diff $(THREADS) \
-	  | tee build/rev13/revision_diff.log
-	for register in $(REVISION_REGISTERS); do \
-	  python3 scripts/eco_cones.py --netlist $(BASE_RELEASE_BUILD)/rfe/6_final.v --lib $(CELL_LIB) \
-	    --def $(BASE_RELEASE_BUILD)/rfe/6_final.def cone $$register 3 || exit 1; \
-	done | tee build/rev13/revision_cones.txt
+# Each case spoils a copy of the reference, which must fail the check with the
+# fault that the case's first line names; a missing layout must fail it too.
+FOOTPRINT_CASES := build/footprint_cases
+footprint-check-cases: $(BASE_RELEASE_DIR)/layouts.ok
+	@mkdir -p $(FOOTPRINT_CASES)
+	@for case in tests/cases/footprint_*.sed; do \
+	  name=$$(basename $$case .sed); copy=$(FOOTPRINT_CASES)/$$name.def; log=$(FOOTPRINT_CASES)/$$name.log; \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  sed -f $$case $(FOOTPRINT_DEF) > $$copy; \
+	  if cmp -s $$copy $(FOOTPRINT_DEF); then echo "$$case: left the layout as it was"; exit 1; fi; \
+	  if python3 scripts/footprint_compare.py --reference $(FOOTPRINT_DEF) --layout $$copy > $$log 2>&1; then \
+	    echo "$$case: passed the check"; exit 1; \
+	  elif ! grep -qF "$$expect" $$log; then \
+	    echo "$$case: failed without '$$expect'"; exit 1; \
+	  else \
+	    echo "$$case: failed with '$$expect'"; \
+	  fi; \
+	  rm -f $$copy; \
+	done
+	@if python3 scripts/footprint_compare.py --reference $(FOOTPRINT_DEF) --layout $(FOOTPRINT_CASES)/missing.def \
+	    > $(FOOTPRINT_CASES)/missing.log 2>&1; then \
+	  echo "a missing layout passed the check"; exit 1; \
+	else \
+	  grep "FAIL" $(FOOTPRINT_CASES)/missing.log; \
+	fi
 
-# Slack of the changed registers on a final layout, with the parasitics of a
-# sign-off run (SLACK_RUN).
-REVISION_ENDPOINTS := u_align.rc_ready$$_DFF_PP0_/D u_regs.u_port.limit\[0\]$$_DFFE_PP0P_/D \
-  u_regs.u_port.limit\[2\]$$_DFFE_PP1P_/D u_regs.u_port.reg_rdata\[8\]$$_DFFE_PP0P_/D \
-  u_regs.u_port.reg_rdata\[9\]$$_DFFE_PP0P_/D
-SLACK_DEF ?= $(REVISION_BASE)/6_final.def
-SLACK_RUN ?= build/signoff/rfe
-SLACK_SDC ?= $(FUNC_SDC)
-SLACK_REPORT ?= build/rev13/endpoint_slack_base.txt
+# TIMING BY CLASS
+# A final layout at a grade's period on the parasitics of a sign-off run, its
+# misses counted by the class of their path (scripts/grade_timing.tcl).
+GRADE_DEF ?= $(BUILD)/6_final.def
+GRADE_SDC ?= $(FUNC_SDC)
+GRADE_RUN ?= build/signoff/rfe
+GRADE_REPORT ?= build/grade/rfe_133
 
-.PHONY: revision-slacks
-revision-slacks:
-	@mkdir -p $(dir $(SLACK_REPORT))
-	BUILD_DIR=$(dir $(SLACK_REPORT)) DEF_FILE=$(SLACK_DEF) SDC_FILE=$(SLACK_SDC) SPEF_SLOW=$(SLACK_RUN)/$(SIGNOFF_SPEF_slow) SPEF_FAST=$(SLACK_RUN)/$(SIGNOFF_SPEF_fast) \
-	  ENDPOINTS='$(REVISION_ENDPOINTS)' $(OPENROAD) scripts/endpoint_slack.tcl 2>&1 | tee $(SLACK_REPORT)
+.PHONY: grade-timing
+grade-timing:
+	@mkdir -p $(GRADE_REPORT)
+	CORE_PERIOD=$(GRADE_PERIOD) BUILD_DIR=$(GRADE_REPORT) REPORT_DIR=$(GRADE_REPORT) DEF_FILE=$(GRADE_DEF) SDC_FILE=$(GRADE_SDC) \
+	  SPEF_SLOW=$(GRADE_RUN)/$(SIGNOFF_SPEF_slow) SPEF_FAST=$(GRADE_RUN)/$(SIGNOFF_SPEF_fast) \
+	  $(ROUTER) scripts/grade_timing.tcl 2>&1 | tee $(GRADE_REPORT)/grade_timing.log
+GRADE_PERIOD ?= 7.5
 
 # SIGN-OFF
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the whole runs.
+# Both revisions at both speed grades: rfe and rfe_eco against the mission's
+# limits at 8.333 ns, rfe_133 and rfe_133_eco against the 133 MHz limits at
+# 7.5 ns, each pair of one revision side by side. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv, and SIGNOFF_ARGS=--release runs the release bars.
 SIGNOFF_ARGS ?=
 
-# Everything from a clean checkout: release 1.2's layouts, the revision patch
-# on both, the whole sign-off run of each revision, the ECO revision's frozen
-# check against release 1.2, and the project's own checks on the final
-# layouts. It runs outside CI.
-signoff: revision $(BUILD)/1_synth.v
-	signoff run signoff/rfe.toml $(SIGNOFF_ARGS) --out build/signoff/rfe
-	signoff run signoff/rfe_eco.toml $(SIGNOFF_ARGS) --out build/signoff/rfe_eco
-	signoff run signoff/rfe_eco_frozen.toml --only frozen --out build/signoff/rfe_eco_frozen
-	$(MAKE) --no-print-directory revision-checks
+.PHONY: signoff release-checks
+signoff-%:
+	@mkdir -p build/signoff
+	signoff run signoff/$*.toml $(SIGNOFF_ARGS) --out build/signoff/$* > build/signoff/$*.log 2>&1 || \
+	  { tail -n 30 build/signoff/$*.log; exit 1; }
+	@tail -n 1 build/signoff/$*.log
 
-# The project's checks on both revisions of release 1.3.
-REVISION_VARS := BUILD=$(REVISION_BASE) ECO_BUILD=$(REVISION_ECO)
+# Everything from a clean checkout: release 1.2's layouts as the footprint's
+# reference, both revisions of release 2.0 to GDS, the four sign-off runs and
+# the project's own checks on both layouts. It runs outside CI.
+signoff: $(BASE_RELEASE_DIR)/layouts.ok $(BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds
+	$(MAKE) --no-print-directory -j 2 signoff-rfe signoff-rfe_133
+	$(MAKE) --no-print-directory -j 2 signoff-rfe_eco signoff-rfe_133_eco
+	$(MAKE) --no-print-directory release-checks
 
-.PHONY: revision-checks
-revision-checks:
-	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(REVISION_BASE)/6_final.def CLOCK_SPEF=$(REVISION_BASE)/6_final.spef BUILD=$(REVISION_BASE)
-	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(REVISION_BASE)/6_final.def SPARE_PATCH=$(REVISION_PATCH)
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REVISION_BASE)/6_final.v
+# The project's checks on both layouts of release 2.0.
+release-checks:
+	$(MAKE) --no-print-directory footprint-check
+	$(MAKE) --no-print-directory footprint-check-cases
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/6_final.def
+	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(BUILD)/6_final.def CLOCK_SPEF=$(BUILD)/6_final.spef
+	DEF_FILE=$(ECO_BUILD)/6_final.def SPEF_FILE=$(ECO_BUILD)/6_final.spef $(OPENROAD) scripts/clock_report.tcl \
+	  2>&1 | tee $(ECO_BUILD)/logs/clock_report.log
+	$(MAKE) --no-print-directory eco-clock-tree
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_BUILD)/6_final.v SCAN_BUILD=build/scan_eco
 	$(MAKE) --no-print-directory tb-xcheck
-	$(MAKE) --no-print-directory eco-clock-tree $(REVISION_VARS)
-	DEF_FILE=$(REVISION_ECO)/6_final.def SPEF_FILE=$(REVISION_ECO)/6_final.spef $(OPENROAD) scripts/clock_report.tcl \
-	  2>&1 | tee $(REVISION_ECO)/logs/clock_report.log
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REVISION_ECO)/6_final.v SCAN_BUILD=build/scan_eco
-	$(MAKE) --no-print-directory views-compare $(REVISION_VARS)
-	$(MAKE) --no-print-directory views-compare-signoff $(REVISION_VARS)
-	$(MAKE) --no-print-directory views-compare-case $(REVISION_VARS)
-	$(MAKE) --no-print-directory revision-slacks
-	$(MAKE) --no-print-directory revision-slacks SLACK_DEF=$(REVISION_ECO)/6_final.def SLACK_RUN=build/signoff/rfe_eco \
-	  SLACK_SDC=$(ECO_FUNC_SDC) SLACK_REPORT=build/rev13/endpoint_slack_eco.txt
-	$(MAKE) --no-print-directory mask-compare MASK_OLD=$(BASE_RELEASE_BUILD)/rfe/6_final.gds \
-	  MASK_NEW=$(REVISION_BASE)/6_final.gds MASK_REPORT=build/rev13/masks_base.rpt
-	$(MAKE) --no-print-directory mask-compare MASK_OLD=$(BASE_RELEASE_BUILD)/rfe_eco/6_final.gds \
-	  MASK_NEW=$(REVISION_ECO)/6_final.gds MASK_REPORT=build/rev13/masks_eco.rpt
+	$(MAKE) --no-print-directory equiv-frozen
+	$(MAKE) --no-print-directory views-compare
+	$(MAKE) --no-print-directory views-compare-signoff
+	$(MAKE) --no-print-directory views-compare-case
+	$(MAKE) --no-print-directory grade-timing GRADE_PERIOD=7.5 GRADE_REPORT=build/grade/rfe_133
+	$(MAKE) --no-print-directory grade-timing GRADE_PERIOD=7.5 GRADE_DEF=$(ECO_BUILD)/6_final.def GRADE_SDC=$(ECO_FUNC_SDC) \
+	  GRADE_RUN=build/signoff/rfe_eco GRADE_REPORT=build/grade/rfe_133_eco
+	$(MAKE) --no-print-directory metal-checks
 
 # ECO
 # The corrected-data bus moves from the north edge to the east edge on a copy
@@ -469,7 +498,7 @@ eco-gds: $(ECO_BUILD)/6_final.gds
 
 $(ECO_BUILD)/%.sum: FORCE
 	@mkdir -p $(@D)/reports $(@D)/logs
-	@{ echo "LANES=$(LANES)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@{ echo "LANES=$(LANES) CORE_PERIOD=$(CORE_PERIOD)"; sha256sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_BUILD)/eco_pins.sum: $(BUILD)/6_final.odb $(ECO_FLOW) $(ECO_FUNC_SDC) eco/pins.tcl
@@ -524,82 +553,110 @@ eco-clock-tree:
 	  2>&1 | tee $(ECO_BUILD)/logs/clock_compare.log
 
 # HAND-OFF VIEWS
-# Each revision's views come from its own final database and constraints. Each
+# Each revision's views come from its own final database and constraints, for
+# each speed grade in a folder of its own: views_133 at 7.5 ns, the grade that
+# the layouts are built at, and views_120 at the mission's 8.333 ns. Each
 # corner's parasitics and timing model are written in a session of their own.
+# The folder's func.sdc is the revision's with the grade's period written in.
+GRADE_PERIOD_133 := 7.5
+GRADE_PERIOD_120 := 8.333
+
+# $(call hand_off_views,BUILD,FUNC_SDC,SHIFT_SDC,GRADE)
 define hand_off_views
-	mkdir -p $(1)/views $(1)/logs
-	rm -f $(1)/views/rfe.spef
-	BUILD_DIR=$(1) SDC_FILE=$(2) ROUTER_THREADS=$(ROUTER_THREADS) VIEW_CORNER=slow $(ROUTER) flow/views.tcl 2>&1 | tee $(1)/logs/views_slow.log
-	BUILD_DIR=$(1) SDC_FILE=$(2) ROUTER_THREADS=$(ROUTER_THREADS) VIEW_CORNER=fast $(ROUTER) flow/views.tcl 2>&1 | tee $(1)/logs/views_fast.log
-	cp $(1)/6_final.gds $(1)/views/rfe.gds
-	cp $(1)/6_final.v $(1)/views/rfe.v
-	cp $(2) $(1)/views/func.sdc
-	cp $(3) $(1)/views/shift.sdc
-	test -s $(1)/views/rfe.lef
-	for corner in slow fast; do test -s $(1)/views/rfe_$$corner.lib && test -s $(1)/views/rfe_$$corner.spef || exit 1; done
+	mkdir -p $(1)/views_$(4) $(1)/logs
+	for corner in slow fast; do \
+	  BUILD_DIR=$(1) VIEW_DIR=$(1)/views_$(4) CORE_PERIOD=$(GRADE_PERIOD_$(4)) SDC_FILE=$(2) ROUTER_THREADS=$(ROUTER_THREADS) \
+	    VIEW_CORNER=$$corner $(ROUTER) flow/views.tcl > $(1)/logs/views_$(4)_$$corner.log 2>&1 \
+	    || { tail -n 5 $(1)/logs/views_$(4)_$$corner.log; exit 1; }; \
+	done
+	cp $(1)/6_final.gds $(1)/views_$(4)/rfe.gds
+	cp $(1)/6_final.v $(1)/views_$(4)/rfe.v
+	grep -q '^set core_period 8.333$$' $(2)
+	sed 's/^set core_period 8.333$$/set core_period $(GRADE_PERIOD_$(4))/' $(2) > $(1)/views_$(4)/func.sdc
+	cp $(3) $(1)/views_$(4)/shift.sdc
+	test -s $(1)/views_$(4)/rfe.lef
+	for corner in slow fast; do test -s $(1)/views_$(4)/rfe_$$corner.lib && test -s $(1)/views_$(4)/rfe_$$corner.spef || exit 1; done
+	@echo "views of $(1) at $(GRADE_PERIOD_$(4)) ns in $(1)/views_$(4)"
 endef
 
+.PHONY: views views-base views-eco
 views: views-base views-eco
 
-# The layouts are built first, by make gds and make eco-gds or by make revision
-# with BUILD and ECO_BUILD set to the revision's folders.
+# The layouts are built first, by make gds and make eco-gds.
 views-base:
 	test -s $(BUILD)/6_final.gds
-	$(call hand_off_views,$(BUILD),$(FUNC_SDC),constraints/shift.sdc)
+	$(call hand_off_views,$(BUILD),$(FUNC_SDC),constraints/shift.sdc,133)
+	$(call hand_off_views,$(BUILD),$(FUNC_SDC),constraints/shift.sdc,120)
 
 views-eco:
 	test -s $(ECO_BUILD)/6_final.gds
-	$(call hand_off_views,$(ECO_BUILD),$(ECO_FUNC_SDC),constraints/eco_shift.sdc)
+	$(call hand_off_views,$(ECO_BUILD),$(ECO_FUNC_SDC),constraints/eco_shift.sdc,133)
+	$(call hand_off_views,$(ECO_BUILD),$(ECO_FUNC_SDC),constraints/eco_shift.sdc,120)
 
 # VIEW COMPARISON
 # Each timing model against flat timing of its own layout and SPEF on the port
-# paths. The flat session writes the context and its values, and the model
-# session compares. VIEW_MARGIN is the margin the integration notes give the
-# top, which views-compare-signoff holds against sign-off's own extraction.
+# paths, at its grade's period. The flat session writes the context and its
+# values, and the model session compares. VIEW_MARGIN is the margin the
+# integration notes give the top, which views-compare-signoff holds against
+# sign-off's own extraction.
 VIEW_MARGIN := 0.05
 VIEW_CASES := $(BUILD)/view_compare_cases
 SIGNOFF_RUNS ?= build/signoff
 SIGNOFF_SPEF_slow := parasitics/slow_1p08V_125C.spef
 SIGNOFF_SPEF_fast := parasitics/fast_1p32V_m40C.spef
 
+# $(call view_compare,BUILD,CORNER,VARIABLES,LOG,GRADE)
 define view_compare
-	BUILD_DIR=$(1) VIEW_CORNER=$(2) COMPARE_SIDE=flat $(3) ROUTER_THREADS=$(ROUTER_THREADS) $(ROUTER) scripts/view_compare.tcl 2>&1 | tee $(1)/logs/$(4)_$(2).log
-	BUILD_DIR=$(1) VIEW_CORNER=$(2) COMPARE_SIDE=model $(3) ROUTER_THREADS=$(ROUTER_THREADS) $(ROUTER) scripts/view_compare.tcl 2>&1 | tee -a $(1)/logs/$(4)_$(2).log
+	BUILD_DIR=$(1) VIEW_DIR=$(1)/views_$(5) CORE_PERIOD=$(GRADE_PERIOD_$(5)) VIEW_CORNER=$(2) COMPARE_SIDE=flat $(3) \
+	  ROUTER_THREADS=$(ROUTER_THREADS) $(ROUTER) scripts/view_compare.tcl 2>&1 | tee $(1)/logs/$(4)_$(5)_$(2).log
+	BUILD_DIR=$(1) VIEW_DIR=$(1)/views_$(5) CORE_PERIOD=$(GRADE_PERIOD_$(5)) VIEW_CORNER=$(2) COMPARE_SIDE=model $(3) \
+	  ROUTER_THREADS=$(ROUTER_THREADS) $(ROUTER) scripts/view_compare.tcl 2>&1 | tee -a $(1)/logs/$(4)_$(5)_$(2).log
 endef
 
 .PHONY: views-compare views-compare-signoff views-compare-case
 
+own_compare = $(call view_compare,$(1),$(2),COMPARE_DIR=$(1)/view_compare_$(3),view_compare,$(3))
+
 views-compare: views
-	$(call view_compare,$(BUILD),slow,,view_compare)
-	$(call view_compare,$(BUILD),fast,,view_compare)
-	$(call view_compare,$(ECO_BUILD),slow,,view_compare)
-	$(call view_compare,$(ECO_BUILD),fast,,view_compare)
+	$(call own_compare,$(BUILD),slow,133)
+	$(call own_compare,$(BUILD),fast,133)
+	$(call own_compare,$(ECO_BUILD),slow,133)
+	$(call own_compare,$(ECO_BUILD),fast,133)
+	$(call own_compare,$(BUILD),slow,120)
+	$(call own_compare,$(BUILD),fast,120)
+	$(call own_compare,$(ECO_BUILD),slow,120)
+	$(call own_compare,$(ECO_BUILD),fast,120)
 
 # The same models against flat timing on the parasitics of the sign-off runs,
-# which must exist, within VIEW_MARGIN.
-signoff_compare = $(call view_compare,$(1),$(3),COMPARE_DIR=$(1)/view_compare_signoff \
-  VIEW_SPEF=$(SIGNOFF_RUNS)/$(2)/$(SIGNOFF_SPEF_$(3)) VIEW_TOLERANCE=$(VIEW_MARGIN),view_compare_signoff)
+# which must exist, within VIEW_MARGIN. Both grades read the same layouts, so
+# the mission runs' parasitics serve both.
+signoff_compare = $(call view_compare,$(1),$(3),COMPARE_DIR=$(1)/view_compare_signoff_$(4) \
+  VIEW_SPEF=$(SIGNOFF_RUNS)/$(2)/$(SIGNOFF_SPEF_$(3)) VIEW_TOLERANCE=$(VIEW_MARGIN),view_compare_signoff,$(4))
 
 views-compare-signoff:
-	$(call signoff_compare,$(BUILD),rfe,slow)
-	$(call signoff_compare,$(BUILD),rfe,fast)
-	$(call signoff_compare,$(ECO_BUILD),rfe_eco,slow)
-	$(call signoff_compare,$(ECO_BUILD),rfe_eco,fast)
+	$(call signoff_compare,$(BUILD),rfe,slow,133)
+	$(call signoff_compare,$(BUILD),rfe,fast,133)
+	$(call signoff_compare,$(ECO_BUILD),rfe_eco,slow,133)
+	$(call signoff_compare,$(ECO_BUILD),rfe_eco,fast,133)
+	$(call signoff_compare,$(BUILD),rfe,slow,120)
+	$(call signoff_compare,$(BUILD),rfe,fast,120)
+	$(call signoff_compare,$(ECO_BUILD),rfe_eco,slow,120)
+	$(call signoff_compare,$(ECO_BUILD),rfe_eco,fast,120)
 
 # Each case writes a bad slow model of the base from its good views, which
 # must fail the comparison with the fault that its first line names. A missing
 # model must fail it too.
 views-compare-case:
 	@mkdir -p $(VIEW_CASES) $(BUILD)/logs
-	@if ! BUILD_DIR=$(BUILD) VIEW_CORNER=slow COMPARE_SIDE=flat COMPARE_DIR=$(VIEW_CASES) ROUTER_THREADS=$(ROUTER_THREADS) \
+	@if ! BUILD_DIR=$(BUILD) VIEW_DIR=$(BUILD)/views_133 CORE_PERIOD=$(GRADE_PERIOD_133) VIEW_CORNER=slow COMPARE_SIDE=flat COMPARE_DIR=$(VIEW_CASES) ROUTER_THREADS=$(ROUTER_THREADS) \
 	    $(ROUTER) scripts/view_compare.tcl > $(BUILD)/logs/view_compare_case_flat.log 2>&1; then \
 	  tail -n 3 $(BUILD)/logs/view_compare_case_flat.log; echo "views-compare-case: no flat timing to compare with"; exit 1; \
 	fi
 	@for case in tests/cases/view_compare_*.tcl; do \
 	  name=$$(basename $$case .tcl); log=$(BUILD)/logs/$$name.log; \
 	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
-	  tclsh $$case $(BUILD)/views $(VIEW_CASES)/$$name.lib || exit 1; \
-	  if BUILD_DIR=$(BUILD) VIEW_CORNER=slow COMPARE_SIDE=model COMPARE_DIR=$(VIEW_CASES) VIEW_MODEL=$(VIEW_CASES)/$$name.lib \
+	  tclsh $$case $(BUILD)/views_133 $(VIEW_CASES)/$$name.lib || exit 1; \
+	  if BUILD_DIR=$(BUILD) VIEW_DIR=$(BUILD)/views_133 CORE_PERIOD=$(GRADE_PERIOD_133) VIEW_CORNER=slow COMPARE_SIDE=model COMPARE_DIR=$(VIEW_CASES) VIEW_MODEL=$(VIEW_CASES)/$$name.lib \
 	      ROUTER_THREADS=$(ROUTER_THREADS) $(ROUTER) scripts/view_compare.tcl > $$log 2>&1; then \
 	    echo "$$case: passed the comparison"; exit 1; \
 	  elif ! grep -qF "$$expect" $$log; then \
@@ -608,7 +665,7 @@ views-compare-case:
 	    echo "$$case: failed with '$$expect'"; \
 	  fi; \
 	done
-	@if BUILD_DIR=$(BUILD) VIEW_CORNER=slow COMPARE_SIDE=model COMPARE_DIR=$(VIEW_CASES) VIEW_MODEL=$(VIEW_CASES)/missing.lib \
+	@if BUILD_DIR=$(BUILD) VIEW_DIR=$(BUILD)/views_133 CORE_PERIOD=$(GRADE_PERIOD_133) VIEW_CORNER=slow COMPARE_SIDE=model COMPARE_DIR=$(VIEW_CASES) VIEW_MODEL=$(VIEW_CASES)/missing.lib \
 	    ROUTER_THREADS=$(ROUTER_THREADS) $(ROUTER) scripts/view_compare.tcl > $(BUILD)/logs/view_compare_missing.log 2>&1; then \
 	  echo "a missing model passed the comparison"; exit 1; \
 	else \
@@ -689,7 +746,7 @@ metal-eco-gds: $(METAL_BUILD)/6_final.gds
 
 $(METAL_BUILD)/metal_eco.sum $(METAL_BUILD)/metal_gds.sum: FORCE
 	@mkdir -p $(@D)/reports $(@D)/logs
-	@{ echo "LANES=$(LANES)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@{ echo "LANES=$(LANES) CORE_PERIOD=$(CORE_PERIOD)"; sha256sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(METAL_BUILD)/metal_eco.sum: $(METAL_BASE)/6_final.odb $(METAL_BASE)/6_final.spef $(METAL_FLOW) $(METAL_SDC) $(METAL_PATCH)
@@ -735,6 +792,22 @@ metal-eco-cases: $(METAL_BUILD)/6_final.odb
 	else \
 	  grep "no patch file" $(METAL_CASES)/missing.log; \
 	fi
+
+# METAL-ONLY STAGE ON THE RELEASE LAYOUTS
+# The logic-neutral patches on both revisions' final layouts, the bad patches
+# and route hooks on the base, each patched layout's frozen check against its
+# start, and the masks of each patched layout against its start.
+.PHONY: metal-checks
+metal-checks:
+	$(MAKE) --no-print-directory metal-eco-gds
+	$(MAKE) --no-print-directory metal-eco-gds METAL_BASE=$(ECO_BUILD) METAL_BUILD=build/metal/eco \
+	  METAL_PATCH=tests/cases/metal_neutral_eco.patch METAL_SDC=$(ECO_FUNC_SDC)
+	$(MAKE) --no-print-directory metal-eco-cases
+	signoff run tests/cases/metal_neutral_base.toml --only frozen --out build/signoff/metal_base
+	signoff run tests/cases/metal_neutral_eco.toml --only frozen --out build/signoff/metal_eco
+	$(MAKE) --no-print-directory mask-compare MASK_REPORT=$(MASK_BUILD)/base.rpt
+	$(MAKE) --no-print-directory mask-compare MASK_OLD=$(ECO_BUILD)/6_final.gds MASK_NEW=build/metal/eco/6_final.gds \
+	  MASK_REPORT=$(MASK_BUILD)/eco.rpt
 
 # MASK COMPARISON
 # A metal-only revision may change the metal and via layers alone. The

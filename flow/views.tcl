@@ -1,7 +1,10 @@
 source flow/settings.tcl
 set build_dir $::env(BUILD_DIR)
 set corner $::env(VIEW_CORNER)
+# Each speed grade's views go to a folder of their own, views_133 (the build's
+# grade) or views_120, as the Makefile names them.
 set views_dir $build_dir/views
+if {[info exists ::env(VIEW_DIR)] && $::env(VIEW_DIR) ne ""} { set views_dir $::env(VIEW_DIR) }
 if {[info exists ::env(ROUTER_THREADS)] && $::env(ROUTER_THREADS) ne ""} {
   set thread_count $::env(ROUTER_THREADS)
 }

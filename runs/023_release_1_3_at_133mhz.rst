@@ -79,9 +79,10 @@ The SRAMs
 Worst read slack into the capture registers and setup slack at the inputs
 (slow corner), hold at the inputs (fast corner), the clock arrival at the
 macro and its lead on the mean arrival at its capture registers (slow
-corner), and the buffers on the macro's outputs, base layout::
+corner), and the loads on the macro's outputs that are not registers (here
+all repair buffers), base layout::
 
-      macro                     read_ns    in_ns  in_hold clock_ns  lead_ns   bufs
+      macro                     read_ns    in_ns  in_hold clock_ns  lead_ns  gates
       u_bank0.u_map               0.291    2.768    0.193    1.464    0.175      0
       u_bank0.u_sym               0.111    0.316    0.188    1.453    0.196     64
       u_bank1.u_map               0.185    2.081    0.241    1.650    0.047      0

@@ -168,7 +168,8 @@ foreach row [lrange [lsort -real -decreasing -index 0 $rows] 0 29] {
 # For each macro: the worst read path into its capture registers, the worst
 # setup and fast-corner hold slack at its inputs, and the clock lead, which is
 # the mean clock arrival at its capture registers less the arrival at its own
-# clock pin, at the slow corner.
+# clock pin, at the slow corner, and the loads on its outputs that are not
+# registers (buffers, inverters or logic).
 proc capture_flops {pin} {
   set flops {}
   set net [get_nets -quiet -of_objects $pin]
@@ -188,7 +189,7 @@ proc slack_of {paths} {
   return [format %.3f [get_property [lindex $paths 0] slack]]
 }
 puts "SRAM paths at the slow corner (setup) and the fast corner (hold), and the clock lead"
-puts [format "  %-24s %8s %8s %8s %8s %8s %6s" macro read_ns in_ns in_hold clock_ns lead_ns bufs]
+puts [format "  %-24s %8s %8s %8s %8s %8s %6s" macro read_ns in_ns in_hold clock_ns lead_ns gates]
 set macros {}
 foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13*" *] { lappend macros [get_full_name $cell] }
 if {[llength $macros] != 12} { fail "[llength $macros] SRAMs, not 12" }
@@ -201,7 +202,7 @@ foreach macro [lsort $macros] {
     set found [capture_flops $out]
     set flops [concat $flops $found]
     foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $out] -filter "direction == input"] {
-      if {[string match sg13g2_buf_* [get_property [get_cells -of_objects $load] ref_name]]} { incr buffers }
+      if {![get_property [get_cells -of_objects $load] is_sequential]} { incr buffers }
     }
   }
   set total 0.0

@@ -21,8 +21,10 @@ if {$build_dir eq "" || $corner ni {slow fast} || $side ni {flat model}} {
   fail "BUILD_DIR, VIEW_CORNER (slow or fast) and COMPARE_SIDE (flat or model) must be set"
 }
 set compare_dir [env_or COMPARE_DIR $build_dir/view_compare]
-set spef [env_or VIEW_SPEF $build_dir/views/rfe_$corner.spef]
-set model [env_or VIEW_MODEL $build_dir/views/rfe_$corner.lib]
+set views_dir [env_or VIEW_DIR $build_dir/views]
+set spef [env_or VIEW_SPEF $views_dir/rfe_$corner.spef]
+set model [env_or VIEW_MODEL $views_dir/rfe_$corner.lib]
+set core_period [env_or CORE_PERIOD 8.333]
 # The models of both layouts agree with flat timing within 3 ps. 20 ps leaves
 # room for other drivers and loads, and still fails the other corner's model,
 # which is 45 ps off at the least.
@@ -122,7 +124,7 @@ if {$side eq "flat"} {
 
   # CONTEXT CONSTRAINTS
   set channel [open [context_file ideal] w]
-  puts $channel "create_clock -name clk_core -period 8.333 \[get_ports clk_core\]"
+  puts $channel "create_clock -name clk_core -period $core_period \[get_ports clk_core\]"
   puts $channel "create_clock -name clk_reg -period 20.0 \[get_ports clk_reg\]"
   puts $channel "set_propagated_clock \[all_clocks\]"
   puts $channel "set_clock_groups -asynchronous -group clk_core -group clk_reg"

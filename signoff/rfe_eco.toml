@@ -1,152 +1,16 @@
-include = "signoff/rfe.limits.toml"
-design = "design.json"
-
-# Revision 1.3 of the ECO is release 1.2's ECO layout with the revision patch.
-# Its logic is the base's, so the revision's synthesis is the reference.
-[files]
-synth = "build/rfe/1_synth.v"
-def = "build/rev13/rfe_eco/6_final.def"
-gds = "build/rev13/rfe_eco/6_final.gds"
+# ECO revision at the mission's 120 MHz (clk_core 8.333 ns).
+include = ["signoff/rfe.limits.toml", "signoff/rfe_common.toml", "signoff/rfe_eco_layout.toml"]
 
 [[mode]]
 name = "func"
 sdc = ["constraints/eco_func.sdc"]
+vars = { CORE_PERIOD = "8.333" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/eco_shift.sdc"]
 
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by location after the first global placement"
-
-# FROZEN
-# The ECO starts from the base's final layout. Only the corrected-data pins may
-# change, and the clock tree keeps every cell, place and sink.
-[frozen]
-start = "build/rev13/rfe/6_final.def"
-keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-except = ["cd_*"]
-reason = "the corrected-data bus moves from the north edge to the east edge, so its 74 pins change place, edge and order"
-
-# At most 4% of the base's standard cells are added, removed, moved or resized.
-# The base's count is the final count less the added cells and with the removed
-# ones. Fill, antenna diodes and macros are not counted.
-[[goal]]
-figure = "disturbed_cells"
-value = "cells_added + cells_removed + cells_moved + cells_resized"
-
-[[goal]]
-figure = "disturbed_pct"
-value = "100 * (cells_added + cells_removed + cells_moved + cells_resized) / (placed_cells - cells_added + cells_removed)"
-max = 4
-
-# Workload power of release 1.1, 20% below release 1.0's 58.2 mW.
+# Workload power of release 1.1, 20% below release 1.0's 58.2 mW, at 120 MHz.
 [[goal]]
 figure = "power_mw"
 max = 46.5
-
-# PORTS THE LOCKED LIMITS LEAVE OPEN
-# The clock, reset and test pins are driven like the data ports at the top.
-[[timing.port]]
-name = "clk_*"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "rst_*"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "test_mode"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "scan_en"
-driver = "sg13g2_buf_4"
-
-# Scan ports keep their shift budget in func, where the chains only hold data.
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 10.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 10.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# FINAL BUDGETS
-# The read channel's inputs take 4.2 ns and the corrected-data bus 4.0 ns, in
-# func and, at the 40 ns tester clock, in shift. rc_ready keeps 3.3 ns.
-[[timing.port]]
-name = "rc_*"
-input_ns = [0.0, 4.2]
-output_ns = [0.0, 3.3]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "cd_*"
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "reg_*"
-modes = ["shift"]
-input_ns = [0.0, 9.0]
-output_ns = [0.0, 9.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# Every run, the release run included, checks the kit's main DRC rules only.
-# The extra rules run on a single core and take over an hour at this size, and
-# a release of over 10,000 cells leaves them out as well, so they are not run.
-# The density rules are not run either, since the layout carries no metal fill.
-[decks]
-extra_rules = false
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.u_core.u_config_receive.acknowledge", "u_regs.u_core.u_status_send.request", "u_regs.u_port.u_config_send.request", "u_regs.u_port.u_status_receive.acknowledge"]
-reason = "request and acknowledge of the four-phase configuration and status handshakes, each into a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.u_port.u_config_send.held"]
-to = ["u_regs.u_core.config_enable", "u_regs.u_core.config_limit", "u_regs.u_core.config_split", "u_regs.u_core.config_threshold", "u_regs.u_core.last_sequence", "u_regs.u_core.status_valid"]
-reason = "held configuration, loaded only while the request and the synchronized acknowledge are low, taken by the core once it sees the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.u_core.u_status_send.held"]
-to = ["u_regs.u_port.status"]
-reason = "held status snapshot, loaded only while the request and the synchronized acknowledge are low, taken by the register side once it sees the synchronized request"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2"]
-modes = ["func"]
-reason = "core reset pin into its reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_reg_n"]
-to = ["u_reg_reset.stage1", "u_reg_reset.stage2"]
-modes = ["func"]
-reason = "register reset pin into its reset synchronizer"
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "write data bits that lie outside every register field are ignored, as the register map states"

@@ -1,0 +1,15 @@
+# ECO revision at the 133 MHz speed grade (clk_core 7.5 ns).
+include = ["signoff/rfe_133.limits.toml", "signoff/rfe_common.toml", "signoff/rfe_eco_layout.toml"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eco_func.sdc"]
+vars = { CORE_PERIOD = "7.5" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eco_shift.sdc"]
+
+# Workload power at 133 MHz is reported; the 46.5 mW goal holds at 120 MHz.
+[[goal]]
+figure = "power_mw"
