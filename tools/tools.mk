@@ -19,5 +19,3 @@ EQUIV_FROZEN := tclsh tools/equiv_rtl.tcl
 # OPEN TOOLS
 OPENROAD := openroad -threads 8 -no_splash -exit
 
-# NETLIST DIFFERENCE
-NETLIST_DIFF := tclsh tools/netlist_diff.tcl
