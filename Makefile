@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 LANES ?= 4
 BUILD ?= build/rfe
+ECO_BUILD ?= build/rfe_eco
 RTL ?= $(sort $(wildcard rtl/*.v))
 FUNC_SDC := constraints/func.sdc
 FLOW := flow/settings.tcl flow/libraries.tcl flow/checks.tcl
@@ -387,7 +388,9 @@ pin-places: $(BASE_RELEASE_DIR)/layouts.ok
 	python3 scripts/pin_places.py --def $(FOOTPRINT_DEF) --out flow/pin_places.tcl
 
 # The die, the SRAMs' masters, places and orientations, the pins and the
-# power grid of a layout against the reference.
+# power grid of a layout against the reference: the base against release
+# 1.2's base, and the ECO against release 1.2's ECO, whose cd_* pins are on
+# the east edge.
 FOOTPRINT_LAYOUT ?= $(BUILD)/6_final.def
 footprint-check: $(BASE_RELEASE_DIR)/layouts.ok
 	python3 scripts/footprint_compare.py --reference $(FOOTPRINT_DEF) --layout $(FOOTPRINT_LAYOUT)
@@ -459,6 +462,8 @@ signoff: $(BASE_RELEASE_DIR)/layouts.ok $(BUILD)/6_final.gds $(ECO_BUILD)/6_fina
 # The project's checks on both layouts of release 2.0.
 release-checks:
 	$(MAKE) --no-print-directory footprint-check
+	$(MAKE) --no-print-directory footprint-check FOOTPRINT_DEF=$(BASE_RELEASE_BUILD)/rfe_eco/6_final.def \
+	  FOOTPRINT_LAYOUT=$(ECO_BUILD)/6_final.def
 	$(MAKE) --no-print-directory footprint-check-cases
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/6_final.def
 	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(BUILD)/6_final.def CLOCK_SPEF=$(BUILD)/6_final.spef
@@ -481,7 +486,6 @@ release-checks:
 # The corrected-data bus moves from the north edge to the east edge on a copy
 # of the base's final database, which stays as built. Each stage writes its
 # own database into ECO_BUILD.
-ECO_BUILD ?= build/rfe_eco
 ECO_FUNC_SDC := constraints/eco_func.sdc
 ECO_FLOW := $(LATE_FLOW) eco/settings.tcl eco/common.tcl
 ROUTER_THREADS ?=
