@@ -10,7 +10,10 @@ by the testbench and settled the same way. G1 to G5 are the hazards of the
 clock gates added for power after the RTL freeze, each with the run that
 covers it. SP1 to SP4 are the hazards of the spare cells and of the
 metal-only fix stage. RV1 to RV8 are the hazards of revision 1.3, the
-functional change made in metal and vias alone. No requirement was eased.
+functional change made in metal and vias alone. 133-S1 to 133-S4 are the
+findings S1 to S4 of the plan's review, section Speed grade at 133 MHz,
+renamed here because S1 to S7 above are older findings. No requirement was
+eased.
 
 The last column names the bench run, assertion or flow run that covers the
 finding. Runs are those of tb/rfe_tb.sv (``+test=NAME``), listed in
@@ -330,3 +333,48 @@ doc/verification.rst.
      - sign-off frozen with ``base_layers`` against release 1.2 on both
        revisions; ``make mask-compare``; sign-off electrical and slack;
        sign-off equiv and rtl on the patched netlists
+   * - 133-S1
+     - A planned SRAM clock lead of 0.30 ns was oversized. With a register
+       spread of 0.40 ns it sits on the 0.7 ns skew limit, and with a late
+       launching counter the unshared clock path's derates leave the SRAM
+       inputs about 5.9 ns, so an address path of 6.0 to 6.4 ns passed the
+       plan and fails.
+     - serious
+     - The clock script builds a lead of 0.10 to 0.20 ns and none larger
+       (flow/sram_lead.tcl); the skew budget is lead plus register spread
+       within 0.7 ns; the input budget is 5.9 ns, with an address formed a
+       cycle ahead where longer. No address needed it.
+     - every SRAM's read and input paths and its lead at 7.5 ns, in run 023
+       for release 1.3 and by ``make grade-timing`` on the 2.0 layouts
+       (run 025); the clock report's skew on both 2.0 layouts
+   * - 133-S2
+     - Fusion already takes the 5 cycles from the read of the passes to the
+       fused write, so a fusion stage added for timing makes 6.
+     - serious
+     - Fusion closes physically: each lane's transport registers and vote
+       logic share a box in the spine (flow/fusion_lanes.tcl). The RTL is
+       unchanged.
+     - the read-to-write latency assertion of the fusion unit bench (CI
+       ``unit``); the locked bench on the RTL and, as sign-off's gatesim, on
+       both 2.0 netlists in all four configurations
+   * - 133-S3
+     - The data nets quoted from release 1.3 mixed drivers: a one-x cell is
+       limited to 0.30 pF, so the 0.31 pF net is on a two-x buffer, and the
+       one-x nets carry 0.13 to 0.22 pF.
+     - minor
+     - Figures re-quoted from release 1.3's timing on sign-off's parasitics
+       (run 023). A transition limit of 0.6 ns in the constraints keeps
+       one-x drivers on short nets.
+     - run 023's slow-net table; sign-off's electrical check on both 2.0
+       layouts, and the class report's count of nets above 0.6 ns
+   * - 133-S4
+     - The read stage's budget carried two buffers between each SRAM output
+       and its capture register, against the rule that each output goes
+       straight into a register within about 100 um.
+     - minor
+     - The buffers came from the router platform's copy of the 512x64
+       Liberty, which writes the outputs' capacitance limit as about zero.
+       The flow reads the kit's views, places the capture registers along
+       the pin edge and keeps each straight net as built.
+     - the SRAM table of run 023 (64 cells on each 512x64 output) and of the
+       2.0 layouts (run 025); the read class of ``make grade-timing``

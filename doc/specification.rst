@@ -463,7 +463,9 @@ Clocks and modes
 ============ ============ ==========================================
 clock        period       use
 ============ ============ ==========================================
-``clk_core`` 8.333 ns     every unit but the register file
+``clk_core`` 8.333 ns     every unit but the register file; 7.5 ns in
+                          the 133 MHz grade (section Speed grade at
+                          133 MHz)
 ``clk_reg``  20 ns        register port, asynchronous to clk_core
 ============ ============ ==========================================
 
@@ -516,8 +518,8 @@ the reset synchronizers stay on free clocks. Two of the holds are in
 Timing budgets
 --------------
 
-* Period 8.333 ns, setup uncertainty 0.25 ns, hold 0.05 ns, 5% derate early
-  and late on cells and nets. Setup at the slow corner (1.08 V, 125 C), hold at
+* Period 8.333 ns (7.5 ns in the 133 MHz grade), setup uncertainty 0.25 ns,
+  hold 0.05 ns, 5% derate early and late on cells and nets. Setup at the slow corner (1.08 V, 125 C), hold at
   the fast and slow corners.
 * Port budgets (base): ``rc_*`` and ``cd_*`` 3.3 ns in and out, ``reg_*``
   9 ns, ``scan_*`` 10 ns at the 40 ns shift clock. The final budgets for the
@@ -727,8 +729,8 @@ register                    clock        change of the next state
 ``u_regs.u_port.reg_rdata`` clk_reg      bits 8 and 9 of a read of 0x00 swap
 =========================== ============ ==========================================
 
-The patch (eco/revision_1_3.patch) applies to the final layouts of both
-revisions, whose cells and nets keep the same names there. Two changes are
+The patch (eco/revision_1_3.patch of commit 43600f2) applies to the final
+layouts of both revisions, whose cells and nets keep the same names there. Two changes are
 pin moves onto nets that already carry what is needed: the gate that forms
 ``enable | set open`` takes its enable input twice, and the limit's bit 0 takes
 the register's write enable in place of a decoded term. The other three use
@@ -738,6 +740,64 @@ for the read data). Each stands at most 134 um from the logic it joins. No
 spare flop is used, so the scan chains and the unscanned register count
 stay as in release 1.2. The nearby group held every cell the change needed,
 so the spare plan stands as it is.
+
+Release 2.0 carries the same function in the RTL (commit eae8f0d), built anew
+at 133 MHz, so its layouts take it in their base layers and use no spare.
+
+Speed grade at 133 MHz
+----------------------
+
+A faster drive generation runs the engine at 133 MHz, ``clk_core`` at
+7.5 ns, in the same footprint. From release 2.0 on, both revisions are built
+at 7.5 ns and signed off twice, at 8.333 ns against the mission's limits and
+at 7.5 ns against the 133 MHz limits. The function is revision 1.3's and the
+RTL is unchanged (frozen at commit eae8f0d), so the cycle counts, the fusion
+latency of 5 cycles and the one-iteration-a-cycle key-equation loop stay as
+they are.
+
+* Constraints. The SDCs take ``clk_core``'s period from ``CORE_PERIOD``
+  (8.333 ns when it is unset); the build and the 133 MHz configurations set
+  7.5 ns. ``clk_reg`` stays at 20 ns and the shift mode at 40 ns. Crossings
+  and the reset inputs are bounded at 7.0 ns in every mode, which meets both
+  grades' limits. Port budgets stay in nanoseconds, so the block's share of
+  each port path is 0.833 ns shorter.
+* Transitions. Every net's transition is at most 0.6 ns
+  (``set_max_transition`` in all four SDCs). At the slow corner a flop's
+  setup then stays within 0.2 ns of its value at a sharp edge (0.51 against
+  0.32 ns), and a one-x driver keeps to a short net. The trees of
+  ``scan_en`` and ``test_mode``, which the functional mode holds constant,
+  are repaired to the same limit.
+* Footprint. Die, core, the SRAMs' places and orientations, the pins with
+  their layers, shapes and order, and the power grid are release 1.3's,
+  which are release 1.2's. The floorplan places every signal pin from a
+  list written from release 1.2's base layout (flow/pin_places.tcl), and
+  the footprint check compares each final layout with release 1.2's of the
+  same revision.
+* SRAM read. Clock to output is 6.78 ns with derate, setup 0.32 ns and
+  uncertainty 0.25 ns, 7.35 ns in all, so each output goes straight into its
+  capture register with no cell between. Capture registers are placed in a
+  20 um strip along their SRAM's pin edge and moved beside their pins before
+  the first repair, and each net from an output straight into its register
+  is kept as built. The flow reads the kit's SRAM Liberty, whose output
+  capacitance limit is 0.064 pF.
+* SRAM clock lead. The clock script gives each SRAM's clock pin a lead of
+  0.10 to 0.20 ns on the mean clock arrival at its capture registers: a pin
+  that leads less moves up its branch of the tree to a net of the same
+  polarity with room for one more load, and a pin that leads more gets a
+  buffer of its own. A lead larger than 0.20 ns is never built. The lead
+  comes off the SRAMs' input paths, whose launching registers keep about
+  5.9 ns for clock to output, logic and wire; an address whose logic needed
+  more would be formed a cycle ahead and registered beside its bank. None
+  does. The lead adds to the SRAM inputs' hold margin at the fast corner.
+  Lead and register spread stay within the 0.7 ns skew limit.
+* Fusion lanes. Each lane's transport registers, its own registers and the
+  gates between them are placed in a box on the west side of the spine,
+  240 um wide, lane 0 at channel A's height up to lane 3 at channel B's.
+  The transport cycle, which has no logic, then carries the wire from the
+  capture registers along the channels, and the vote cycle stays short.
+  Fusion keeps its 5 cycles from the read of the passes to the fused write.
+* The C2 syndrome stage and the C1 key-equation loop are placed by timing
+  alone; both meet 7.5 ns with margin.
 
 Unit boundaries
 ---------------

@@ -75,3 +75,22 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 022_revision_eco,metal,0.639,0.0,0.137,,0,1267536
 022_signoff_base,signoff,0.705,0.0,0.137,,0,1267536
 022_signoff_eco,signoff,0.651,0.0,0.136,,0,1267536
+023_release_1_3_base_at_7v5,signoff_parasitics,-0.127,-0.474,0.137,,,
+023_release_1_3_eco_at_7v5,signoff_parasitics,-0.127,-0.900,0.136,,,
+024_r1,grt,0.254,0.0,0.100,3943,,1301567
+024_r1,6_final,0.031,0.0,0.137,,0,1317176
+024_r1_signoff_133,signoff_partial,0.121,0.0,0.134,,,
+024_r3,grt,0.204,0.0,0.095,6678,,1322175
+024_r4,grt,0.184,0.0,0.100,2074,,1304759
+024_r4,6_final,0.183,0.0,0.140,,0,1319909
+024_r4_signoff_133,signoff_partial,0.187,0.0,0.138,,,
+024_r4_eco,6_final,0.001,0.0,0.140,,,1320216
+024_r5,grt,0.034,0.0,0.100,844,,1313061
+024_r5,6_final,0.030,0.0,0.104,,0,1328471
+024_r6,grt,0.179,0.0,0.076,3474,,1333254
+024_r6,6_final,-0.035,-0.1,0.120,,0,1353871
+024_r7,grt,0.183,0.0,0.098,798,,1314732
+024_r7,6_final,0.166,0.0,0.111,,0,1331808
+024_r7_signoff_133,signoff_partial,0.170,0.0,0.108,,,
+024_r7_eco,6_final,0.166,0.0,0.120,,,1333687
+024_r7_eco_signoff_133,signoff_partial,0.170,0.0,0.115,,,
