@@ -6,8 +6,12 @@ specified in the Markdorf-RFE interface, and its floorplan and clocking in
 the Markdorf-RFE specification. These notes cover what the top needs beyond
 them.
 
-Release 1.3 is release 1.2's two layouts with revision 1.3 patched in metal
-and vias alone (section Revision 1.3 below). The figures below are read from
+Release 2.0 builds both revisions again at 133 MHz on release 1.3's
+footprint, with revision 1.3's function in the RTL, and signs the same two
+layouts off at 120 and at 133 MHz (section Release 2.0 below, which gives
+its figures). Release 1.3 is release 1.2's two layouts with revision 1.3
+patched in metal and vias alone (section Revision 1.3 below). The other
+figures below are read from
 the two layouts of release 1.2 (commit 6517b23, the gated RTL frozen at
 commit be9ed47, four lanes), the base as built by ``make gds`` and the ECO as
 built by ``make eco``, both from the clean ``make signoff`` of release 1.2,
@@ -68,12 +72,44 @@ connections of the patch, five of them to spares of group ``spare_03_00``.
 The top must take the new GDS, netlist, SPEF and timing models of release
 1.3.
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is the same block at two speed grades: ``clk_core`` at 8.333 ns
+(120 MHz) or at 7.5 ns (133 MHz). Both revisions are built at 7.5 ns and
+each layout is signed off at both periods. For the top:
+
+* Footprint. The die, the SRAMs' places and orientations, every pin with
+  its layer, shape, place and order, and the power grid are those of release
+  1.3, which are release 1.2's. ``make release-checks`` compares each
+  revision's final DEF with release 1.2's of the same revision and finds no
+  difference (footprint check), and sign-off's frozen check holds the base's
+  pins, pin order, outline and ports against release 1.2's base. The top's
+  floorplan needs no change. Every cell, net and wire inside the block is
+  new, so the top takes the new GDS, LEF, netlist, SPEF and timing models.
+* Function. Revision 1.3's (section Revision 1.3 below), from the same RTL.
+* Port budgets are unchanged in nanoseconds (below), so at 133 MHz the
+  block's own share of each port path is 0.833 ns shorter, and the top's
+  share is the same as at 120 MHz.
+* Views. ``make views`` writes each revision's views for both grades, into
+  views_133/ (7.5 ns) and views_120/ (8.333 ns) of the revision's build
+  folder. The two folders differ only in ``func.sdc``, whose ``set
+  core_period`` line carries the grade's period; the timing models hold no
+  period, and those of the two grades are the same file (below).
+* SRAM clock lead. The clock tree gives each SRAM's clock pin a lead on the
+  mean clock arrival at its capture registers (section SRAM clock timing
+  below). It lies inside the block and needs nothing from the top beyond the
+  block's own insertion delay.
+
 Views
 -----
 
-``make views`` writes the hand-off views of the base into build/rfe/views/
-and those of the ECO into build/rfe_eco/views/, each from its own final
-database and constraints. In the clean ``make signoff`` of release 1.2 it
+``make views`` writes the hand-off views of each revision for each speed
+grade: the base's into build/rfe/views_133/ and build/rfe/views_120/, the
+ECO's into build/rfe_eco/views_133/ and views_120/, each from its own final
+database and constraints. The files of a folder are those in the table
+below, and the figures in it are those of release 1.2's views (views/ then).
+In the clean ``make signoff`` of release 1.2 it
 wrote every view of both revisions without redoing a stage of either layout:
 
 ============================  ================================================  ============  ============
@@ -332,8 +368,11 @@ has the least slack of the bus, enters beside the output registers.
 Clocks, resets and timing
 -------------------------
 
-* ``clk_core`` runs at 120 MHz and ``clk_reg`` at 50 MHz. The two are
-  asynchronous, and every crossing inside the block is synchronized.
+* ``clk_core`` runs at 120 MHz, or at 133 MHz in the faster speed grade, and
+  ``clk_reg`` at 50 MHz. The two are asynchronous, and every crossing inside
+  the block is synchronized. The constraints bound each crossing at 7.0 ns
+  in both grades. The figures of the bullets below are release 1.2's; those
+  of release 2.0 are in section Release 2.0 timing.
 * Port budgets count from the mean clock arrival at the block's registers:
 
   =======================  ==========  ==========
@@ -400,13 +439,114 @@ Clocks, resets and timing
   1 ps.
 * Both resets are asynchronous and low active. Each is synchronized inside the
   block, and either may be asserted alone. The constraints bound each reset at
-  8 ns from its pin to the synchronizers' clear pins. Behind the
+  7.0 ns from its pin to the synchronizers' clear pins (8 ns before release
+  2.0). Behind the
   synchronizers, the sign-off run of release 1.2 finds recovery met with
   1.614 ns and removal with 0.374 ns to spare in functional mode. The ECO
   routes again only the nets of its 74 moved buffers, and its sign-off run
   reads the same two slacks. The buffer manager counts
   390 words a set, so its receive side must be reset with ``rst_core_n``.
 * In functional mode ``test_mode`` and ``scan_en`` must be held at 0.
+
+Release 2.0 timing
+------------------
+
+Figures of the clean ``make signoff`` of release 2.0 (runs/025), whose four
+sign-off runs read the same two layouts at both grades.
+
+* Sign-off slack. Functional mode, slow corner: +1.003 ns at 8.333 ns and
+  +0.170 ns at 7.5 ns, on both revisions. Shift mode: +0.535 ns (base) and
+  +0.534 ns (ECO), on the reset inputs' 7.0 ns bound. Hold, worst of both
+  modes: +0.108 ns (base) and +0.115 ns (ECO) at the fast corner, +0.212 ns
+  and +0.223 ns at the typical one, the same at both grades.
+* The ECO's final stage at 7.5 ns and the final budgets: ``cd_*`` outputs
+  +1.568 ns, ``cd_ready`` +0.402 ns, ``rc_*`` inputs +1.556 ns, ``rc_ready``
+  +2.906 ns, hold +0.120 ns at the fast corner.
+* Mean clock arrivals at the block's registers, read by sign-off with
+  maximum RC at the slow corner and minimum RC at the fast one (base):
+
+  ============  ==========  ==========  ==========
+  clock         slow        typical     fast
+  ============  ==========  ==========  ==========
+  ``clk_core``  1.508 ns    0.985 ns    0.686 ns
+  ``clk_reg``   0.869 ns    0.549 ns    0.366 ns
+  ============  ==========  ==========  ==========
+
+  The top balances its own trees against these arrivals, at either grade.
+* The clock report (``make clock-report``): ``clk_core`` reaches its 9,382
+  sinks, 12 of them SRAM clock pins, with an insertion delay of 1.689 ns and
+  a skew of 0.380 ns, the SRAMs' leads included. Its 191 port registers lie
+  within 0.126 ns of the mean of 1.539 ns, and the 52 of ``clk_reg`` within
+  0.022 ns of 0.891 ns. ``make eco-clock-tree`` finds the ECO's tree
+  unchanged from the base's.
+* Workload power is 41.44 mW (base) and 41.46 mW (ECO) at 120 MHz and
+  46.00 and 46.02 mW at 133 MHz, with a static drop of 0.051% and 0.056%.
+
+SRAM clock timing
+~~~~~~~~~~~~~~~~~
+
+The clock script (flow/sram_lead.tcl) gives each SRAM's clock pin a lead on
+the mean clock arrival at its capture registers, planned at 0.10 to 0.20 ns
+on the placement's wires: a pin that leads less moves up its branch, one that
+leads more gets a buffer of its own. The read gains the lead and the inputs
+lose it, so no SRAM input path or hold check of the top is involved. On
+sign-off's parasitics at 7.5 ns (``make grade-timing``, base; the ECO within
+0.033 ns), slow corner for setup and the lead, fast corner for hold:
+
+========================  ========  =========  =========  ========  ========
+SRAM                      read      inputs,    inputs,    clock     lead
+                          setup     setup      hold       arrival
+========================  ========  =========  =========  ========  ========
+``u_bank0.u_map``         +0.229    +2.421     +0.193     1.575     0.106
+``u_bank0.u_sym``         +0.221    +0.598     +0.168     1.500     0.111
+``u_bank1.u_map``         +0.183    +2.562     +0.185     1.487     0.177
+``u_bank1.u_sym``         +0.242    +0.633     +0.156     1.521     0.178
+``u_pass0.u_rel``         +0.283    +3.736     +0.205     1.414     0.214
+``u_pass0.u_sym``         +0.191    +3.824     +0.182     1.470     0.119
+``u_pass1.u_rel``         +0.271    +3.742     +0.199     1.385     0.115
+``u_pass1.u_sym``         +0.180    +3.655     +0.183     1.365     0.199
+``u_pass2.u_rel``         +0.317    +3.983     +0.159     1.409     0.171
+``u_pass2.u_sym``         +0.279    +4.010     +0.128     1.406     0.174
+``u_pass3.u_rel``         +0.222    +4.061     +0.166     1.504     0.090
+``u_pass3.u_sym``         +0.169    +4.139     +0.108     1.502     0.081
+========================  ========  =========  =========  ========  ========
+
+All values in ns. Three leads lie outside the planned range on sign-off's
+parasitics (pass store 3's two below it, pass store 0's reliabilities 14 ps
+above it); every path meets with the margins shown.
+
+Views of release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+The models of views_133 and views_120 are the same files for each revision
+and corner; the folders' ``func.sdc`` differ in the line ``set core_period``
+alone. Largest differences from flat timing (model minus flat, ns), the
+same at both grades, on the block's own extraction (``make views-compare``):
+
+========  ======  ===========================  ===========================  ==========================  ==========================
+revision  corner  setup                        hold                         latest output               earliest output
+========  ======  ===========================  ===========================  ==========================  ==========================
+base      slow    +0.0107 ``reg_we``           -0.0118 ``reg_req``          +0.0130 ``reg_rdata[30]``   +0.0103 ``reg_rdata[30]``
+base      fast    +0.0077 ``reg_req``          -0.0085 ``reg_req``          +0.0086 ``reg_ack``         +0.0075 ``reg_rdata[17]``
+ECO       slow    +0.0107 ``reg_we``           -0.0118 ``reg_req``          +0.0130 ``reg_rdata[30]``   +0.0103 ``reg_rdata[30]``
+ECO       fast    +0.0077 ``reg_req``          -0.0085 ``reg_req``          +0.0086 ``reg_ack``         +0.0075 ``reg_rdata[17]``
+========  ======  ===========================  ===========================  ==========================  ==========================
+
+and on the parasitics of the sign-off runs (``make views-compare-signoff``):
+
+========  ======  ===========================  ===========================  ==========================  ==========================
+revision  corner  setup                        hold                         latest output               earliest output
+========  ======  ===========================  ===========================  ==========================  ==========================
+base      slow    -0.0294 ``cd_ready``         -0.0192 ``reg_wdata[13]``    +0.0383 ``reg_rdata[23]``   +0.0320 ``reg_rdata[12]``
+base      fast    +0.0098 ``reg_wdata[13]``    -0.0108 ``reg_wdata[13]``    +0.0166 ``reg_rdata[23]``   +0.0143 ``reg_rdata[12]``
+ECO       slow    -0.0356 ``cd_ready``         -0.0192 ``reg_wdata[13]``    +0.0383 ``reg_rdata[23]``   +0.0319 ``reg_rdata[12]``
+ECO       fast    +0.0098 ``reg_wdata[13]``    -0.0108 ``reg_wdata[13]``    +0.0166 ``reg_rdata[23]``   +0.0143 ``reg_rdata[12]``
+========  ======  ===========================  ===========================  ==========================  ==========================
+
+The models stay within the 0.05 ns margin that the top should keep on every
+setup, hold and clock-to-output value, at both grades. The earliest outputs
+of ``reg_rdata`` are up to 0.032 ns late in the model, which the margin
+covers on the top's hold checks.
 
 Simulation at the top
 ---------------------

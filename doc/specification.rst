@@ -784,7 +784,9 @@ they are.
   0.10 to 0.20 ns on the mean clock arrival at its capture registers: a pin
   that leads less moves up its branch of the tree to a net of the same
   polarity with room for one more load, and a pin that leads more gets a
-  buffer of its own. A lead larger than 0.20 ns is never built. The lead
+  buffer of its own. The script judges the leads on the placement's wires
+  and builds none above 0.20 ns there; after routing, on sign-off's
+  parasitics, release 2.0's read 0.081 to 0.214 ns (run 025). The lead
   comes off the SRAMs' input paths, whose launching registers keep about
   5.9 ns for clock to output, logic and wire; an address whose logic needed
   more would be formed a cycle ahead and registered beside its bank. None

@@ -250,6 +250,19 @@ items, the runs passed on the synthesized and final netlists (gatesim 20 of
 20), and coverage reached 99.3% of lines and 98.0% of branches. The workload
 printed lanes 8, fuse_cycles 512 and iteration_cycles 1,035.
 
+Release 2.0 keeps revision 1.3's RTL, and the bench and its nine case folders
+are locked for it (as they stand at commit f4ceaa8, pending list ``*``); none
+of them was edited. In each of the four sign-off runs of release 2.0
+(runs/025) the bench passed 16 of 16 items on the RTL and gatesim 24 of 24
+on the synthesized and final netlists, and coverage reached 99.4% of lines
+and 97.8% of branches. The bench runs ``clk_core`` at the design's 8.333 ns
+in all four; the 133 MHz configurations price power on the workload run at
+7.5 ns, which the bench takes from its first ``+period_ns``. The bench is
+cycle based, so its checks and its cycle figures (fuse_cycles 1,024 and
+iteration_cycles 1,563 at 4 lanes) do not depend on the period. The fusion
+unit bench checks that each fused write leaves exactly 5 cycles after the
+read of its word, which covers review finding 133-S2 on the RTL.
+
 Revision 1.3
 ------------
 

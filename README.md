@@ -6,21 +6,24 @@ to four times. The engine places each read by its sync anchors, fuses the reads
 symbol by symbol into one array with erasure flags, and corrects the array in
 place with an iterated C1/C2 Reed-Solomon product-code decoder. It is one flat
 block, `rfe`, in IHP SG13G2 at 120 MHz, with twelve single-port SRAMs and 4
-symbol lanes through fusion and the C1 syndromes.
+symbol lanes through fusion and the C1 syndromes. From release 2.0 the same
+layouts also meet the 133 MHz speed grade.
 
 ![floorplan: SRAMs, cell density, registers by unit, channels and pin groups](doc/floorplan.png)
 
-The picture is drawn from the final DEF of release 1.3's base revision by
-scripts/floorplan_picture.py (`make floorplan-picture` draws a full build's).
-It is the same, byte for byte, as that of release 1.2, whose cells release
-1.3 keeps in place. The red frames are the 87 spare groups.
+The picture is drawn from the final DEF of release 2.0's base revision by
+scripts/floorplan_picture.py (`make floorplan-picture`). The red frames are
+the 87 spare groups. The fusion lanes (red dots) stand in boxes on the west
+side of the spine, between the heights of channels A and B.
 
 ## Status
 
-Both revisions of every release are signed off. The latest is release 1.3.
+Both revisions of every release are signed off. The latest is release 2.0,
+signed off at both speed grades.
 
 | release | commit | what changed | base | ECO | record |
 |---|---|---|---|---|---|
+| 2.0 | d2c40b7 | both revisions built again at 133 MHz on release 1.3's footprint, with revision 1.3's function; each layout signed off at 120 and 133 MHz | 120 MHz: SIGNOFF PASS, release run SIGNOFF PASS; 133 MHz: SIGNOFF PASS, release run SIGNOFF PASS | 120 MHz: SIGNOFF PASS, release run SIGNOFF PASS; 133 MHz: SIGNOFF PASS, release run SIGNOFF PASS | runs/023 to 025 |
 | 1.3 | 43600f2 | revision 1.3 in metal and vias alone on release 1.2's layouts: ID version 0x02, a write of 0 to the iteration limit stores 4, `enable` at 0 stalls an open set | SIGNOFF PASS, release run SIGNOFF PASS | SIGNOFF PASS, release run SIGNOFF PASS | runs/022 |
 | 1.2 | 6517b23 | 87 spare groups in the base layers of both revisions; the ECO's first stage times the base on the corner extraction; answers to the five mutant survivors | SIGNOFF PASS, release run SIGNOFF PASS | SIGNOFF PASS, release run SIGNOFF PASS | runs/020, runs/019 |
 | 1.1 | ed34194 | clock gates on 34 register banks of the RTL; workload power 58.1 to 38.5 mW | SIGNOFF PASS, release run SIGNOFF PASS | SIGNOFF PASS, release run SIGNOFF PASS | runs/018 |
@@ -29,9 +32,10 @@ Both revisions of every release are signed off. The latest is release 1.3.
 
 Each verdict comes from `make signoff SIGNOFF_ARGS=--record` run from a
 clean checkout of the release's commit with an empty build folder, which
-rebuilds both revisions to GDS and runs both sign-off configurations and
-every project script, followed by `signoff run --release` on both
-configurations in the same checkout. Every release builds again from its own
+rebuilds both revisions to GDS and runs the sign-off configurations (two
+until release 1.3, four from release 2.0) and every project script, followed
+by `signoff run --release` on every configuration in the same checkout
+(`make signoff-NAME SIGNOFF_ARGS=--release`). Every release builds again from its own
 commit in the same way (`git checkout COMMIT`, an empty build folder, then
 `make signoff`). Release 1.0's checkout keeps the die-area goal of its day
 (5,074,600 um2), so against the present locked limits its lock check fails on
@@ -48,7 +52,56 @@ rests on release 1.2's commit as well as its own. The commits after release
 1.3's commit add the change-only proof and its CI steps, the endpoint slack
 report among the project checks of `make signoff`, the recorded figures, run
 records and documents. They change no RTL, constraint, build stage, patch or
-sign-off configuration.
+sign-off configuration. Release 2.0's commit d2c40b7 is the one whose
+`make signoff` gave the four verdicts; its own clean run began at 1e9e4c5
+and went on after f868ce5 and d2c40b7 in the same checkout (runs/025). The
+commits after d2c40b7 add the recorded figures, run records and documents.
+Release 1.3's revision targets (`make revision` and the patch) left the
+tree with release 2.0, and release 1.3 builds from its own commit.
+
+**Release 2.0** (commit d2c40b7) is the 133 MHz speed grade of both
+revisions (runs/023, 024 and 025; specification section Speed grade at
+133 MHz):
+
+- Measured first (runs/023): release 1.3's layouts missed 7.5 ns by 0.127 ns
+  at 5 endpoints (base) and 10 (ECO) on sign-off's parasitics, in the fusion
+  vote, the capture into C2 and `cd_ready`, with 1,755 data nets above
+  0.6 ns and a buffer on every output of the six 512x64 SRAMs.
+- Fixed at the causes, without an RTL change (runs/024): the flow reads the
+  kit's SRAM Liberty, where the router platform's 512x64 copy writes the
+  output capacitance limit as about zero and so buffered every read;
+  transitions are at most 0.6 ns in all four SDCs; capture registers are
+  placed along their SRAM's pin edge and their nets kept as built; each
+  fusion lane's transport registers and vote logic share a box in the spine;
+  the clock script plans an SRAM clock lead of 0.10 to 0.20 ns; the scan and
+  mode trees meet the same transition limit; route repair rounds repair
+  setup too. Seven layouts were judged at placement and global route; two
+  placements of the lanes were dropped for congestion and for the iteration
+  control's paths.
+- Footprint: the floorplan places every pin at release 1.3's place from
+  flow/pin_places.tcl (written from release 1.2's base layout, whose pins
+  release 1.3 kept), and `make footprint-check` finds die, SRAM places and
+  orientations, pins and power grid of both revisions equal to release
+  1.2's of the same revision. Sign-off's frozen check holds the base's pins,
+  pin order, outline and ports against release 1.2's base.
+- The clean `make signoff SIGNOFF_ARGS=--record` gave SIGNOFF PASS on all
+  four configurations (30 checks each). It needed two fixes on the way: the
+  Makefile sets `ECO_BUILD` before the sign-off rule (commit f868ce5), and
+  the 133 MHz configurations run the power workload at 7.5 ns (commit
+  d2c40b7), as sign-off's power check asks; see runs/025 for how the run
+  went on in the same checkout. Both final DEFs are byte for byte those of run 024's
+  last layouts. Setup at 7.5 ns +0.170 ns on both revisions, at 8.333 ns
+  +1.003 ns (functional mode; the shift mode's reset bound gives +0.535 ns);
+  hold +0.108 ns (base) and +0.115 ns (ECO). Workload power 41.44 mW at
+  120 MHz and 46.00 mW at 133 MHz.
+- The ECO is built from 2.0's base: 263 cells added, 77 moved and 38
+  resized (0.46%), clock tree 0 differences, equivalence in sign-off.
+- The metal-only stage works on the 2.0 layouts: the logic-neutral patches,
+  written again for the 2.0 netlist with scripts/metal_candidates.tcl,
+  passed sign-off's frozen check with `base_layers` on both revisions, and
+  the masks differ in metal and via layers alone.
+- The locked bench passes unchanged on the RTL and, as gatesim, on both
+  netlists in all four configurations.
 
 **Release 1.3** (commit 43600f2) is revision 1.3 of the specification, made
 in the metal and via layers of release 1.2's two layouts (runs/022):
@@ -61,15 +114,16 @@ in the metal and via layers of release 1.2's two layouts (runs/022):
 - Five registers change their next state. Two take pin moves onto nets that
   already carry what they need, and three take five spares of group
   `spare_03_00` beside the register file, at most 134 um from the logic they
-  join (eco/revision_1_3.patch). No spare flop is used.
-- `make signoff` rebuilds release 1.2 from commit 6517b23, stops unless its
+  join (eco/revision_1_3.patch of commit 43600f2). No spare flop is used.
+- Its `make signoff` rebuilds release 1.2 from commit 6517b23, stops unless its
   final DEFs are the recorded ones byte for byte, patches both revisions with
   the metal-only stage (20 nets rerouted, 16 to 17 s each) and signs both off.
 - Sign-off's frozen check holds `base_layers`, placement, pins, pin order,
   outline, ports and the clock tree against release 1.2 on both revisions,
   with 0 cells added, removed, moved or resized (signoff/rfe.toml and
-  signoff/rfe_eco_frozen.toml). The mask comparison finds only Metal1 to
-  Metal5 and Via1 to Via4 changed (`make mask-compare`). The ECO revision
+  signoff/rfe_eco_frozen.toml of commit 43600f2). The mask comparison finds
+  only Metal1 to Metal5 and Via1 to Via4 changed (`make mask-compare`). The
+  ECO revision
   keeps its frozen check against the base of release 1.3.
 - `make equiv-change` proves the RTL of revision 1.3 equal to release 1.2's,
   from reset and cycle by cycle at the ports, with writes of 0 to the limit
@@ -166,38 +220,44 @@ outline was derived at the first freeze from the 4-lane netlist: core
 
 ## Targets and results
 
-Figures of release 1.3 are from the clean `make signoff` of commit 43600f2
-(runs/022), and those of release 1.2 from that of commit 6517b23 (runs/020),
-unless the row names another run. The release runs gave the same figures.
-runs/signoff.csv holds the recorded figures of release 1.3.
+Figures of release 2.0 are from the clean `make signoff` of runs/025 (sign-off
+runs rfe, rfe_eco, rfe_133 and rfe_133_eco and `make release-checks`), unless
+the row names another run. The release runs gave the same figures.
+runs/signoff.csv holds the recorded figures of release 2.0. Release 1.3's
+figures are in runs/022 and the history of this table.
 
-| target | requirement | 1.3 base | 1.3 ECO | 1.2 base and ECO | source |
-|---|---|---|---|---|---|
-| core clock | 120 MHz, setup and hold at slow, typical and fast | setup +0.705 ns (slow), hold +0.137 ns (fast), both modes | setup +0.651 ns, hold +0.136 ns, both modes; `cd_*` timed at 4.0 ns | the same, revision by revision | sign-off slack |
-| port budgets | `rc_*` 4.2 ns in; `cd_*` 3.3 ns (base), 4.0 ns (ECO); `reg_*` 9 ns; `scan_*` 10 ns | met | met; the port paths are those of release 1.2, whose ECO stage gave `cd_*` out +2.056 ns, `cd_ready` +0.655 ns, `rc_*` in +2.174 ns at the final budgets | met | sign-off sdc and slack; ECO final stage of release 1.2 |
-| insertion delay | at most 3.0 ns | 1.680 ns at the latest of 9,382 `clk_core` sinks, SRAM clock pins and 174 spare flops included; 1.509 ns mean arrival | same tree | 1.680 ns over 9,382 sinks; 1.509 ns mean | clock report; sign-off clocks |
-| clock skew | at most 0.7 ns | 0.357 ns (clock report), 0.285 ns (sign-off) | same tree | 0.357 ns, 0.285 ns | clock report; sign-off clocks |
-| port registers | sign-off's bar, at most 0.5 ns (`clk_core`) and 0.6 ns (`clk_reg`) from the mean arrival | 0.138 ns (`clk_core`), 0.007 ns (`clk_reg`) | 0.136 ns, 0.007 ns | 0.138 ns, 0.011 ns | clock report; sign-off clocks |
-| metal-only change | every cell, fill and tap of release 1.2 in place; clock tree, pins and outline kept | 0 cells added, removed, moved or resized; 20 nets rerouted | 0 cells added, removed, moved or resized against release 1.2's ECO; 20 nets rerouted | | sign-off frozen (`base_layers`) |
-| masks made anew | metal and via layers only | Metal1 to Metal5, Via1 to Via4 | the same nine layers | | `make mask-compare` |
-| ECO clock tree | buffers, gates and sinks as placed | | 2,002 buffers, 42 gates, 9,788 sinks, 0 differences | 2,002 buffers, 42 gates, 9,788 sinks, 0 differences | `make eco-clock-tree`, sign-off frozen |
-| ECO disturbance | at most 4% of standard cells added or moved | | 74 moved (the `cd_*` port buffers), 0 added, 0.10% of 75,418 | the same | sign-off frozen |
-| spare cells | groups over the whole standard-cell area, about 150 um apart, 1.5 to 2% of the cells | 87 groups, 1,578 cells (2.09%), farthest row position 159.1 um; 5 in use by revision 1.3 | the base's spares | 87 groups, none in use | `make check-floorplan` on the final DEF |
-| static IR drop | at most 3% per rail | 0.041% | 0.041% | 0.041% | sign-off ir |
-| power on the workload | at most 46.5 mW (release 1.1) | 40.78 mW | 40.79 mW | 40.78 mW, 40.79 mW | sign-off power |
-| utilization | 54% | 54.3% on the final layout, fill left out | same cells | 54.3% | `make check-floorplan` on the final DEF |
-| size | estimate about 31,000 cells | 60,346 synthesized cells, of which the two decoders take most (runs/lanes.rst) | same netlist | 60,254 | sign-off size |
-| fusion cycles at 8 lanes | at most 512 | 1,024 at 4 lanes, 512 at the 8-lane scale | same RTL | same | bench `workload` |
-| iteration cycles at 8 lanes | at most 1,100 plus 2 per corrected word | 1,563 at 4 lanes on the workload, 781.5 at the 8-lane scale; every set of every run within the limit | same RTL | same | bench (each set checked) |
-| coverage | 90% of lines and branches | 99.4% of lines, 97.8% of branches | same RTL | same | sign-off coverage |
-| mutants | 85% of all, 70% in control | 27 of 30 (90%), 19 of 20 (95%); the draw finds `rfe_align.v:562` equal, and the other four survivors are those of release 1.2, answered as there (runs/019) | same RTL | 26 of 30, 19 of 20 | sign-off mutants |
-| DRC, LVS | clean | clean (the kit's extra rules and density not run) | clean (same decks) | clean | sign-off drc, lvs |
-| scan | 8 chains, no mixed clocks | 398 + 2 x 1,313 + 5 x 1,314 flops, shift simulation passes; 182 spare flops off the chains | same chains | 398 + 2 x 1,313 + 5 x 1,314 | `make scan-shift` on each final netlist |
-| timing views | slow and fast at the sign-off corners | within 0.0084 ns of flat timing on its own extraction, 0.044 ns against sign-off's parasitics | within 0.0084 ns on its own extraction, 0.0495 ns against sign-off's parasitics (`cd_ready` setup, the model pessimistic), inside the 0.05 ns margin | within 0.008 ns on own extraction; 0.044 ns (base) and 0.0495 ns (ECO) against sign-off's parasitics | `make views-compare`, `make views-compare-signoff` |
+| target | requirement | 2.0 at 133 MHz (7.5 ns), base / ECO | 2.0 at 120 MHz (8.333 ns), base / ECO | source |
+|---|---|---|---|---|
+| core clock | setup at slow with 5% derates and 0.25 ns uncertainty, hold at slow, typical and fast with 0.05 ns | setup +0.170 / +0.170 ns (func), +0.535 / +0.534 ns (shift); hold +0.108 / +0.115 ns (fast), +0.212 / +0.223 ns (typical) | setup +1.003 / +1.003 ns (func), +0.535 / +0.534 ns (shift); hold as at 133 MHz | sign-off slack |
+| `clk_reg`, shift | 20 ns; both clocks 40 ns in shift | met | met | sign-off slack |
+| crossings, resets | bounded at 7.0 ns (133 MHz) and 8.0 ns (120 MHz) | 7.0 ns in every mode, no endpoint within 1.0 ns of a miss | the same 7.0 ns bound | sign-off sdc; `make grade-timing` |
+| port budgets | `rc_*` in 4.2 ns; `cd_*` 3.3 ns (base), 4.0 ns (ECO); `reg_*` 9 ns; `scan_*` 10 ns | met; ECO final stage: `cd_*` out +1.568 ns, `cd_ready` +0.402 ns, `rc_*` in +1.556 ns | met | sign-off sdc and slack; ECO final stage |
+| transitions | 0.6 ns on every net (own limit, specification) | met at every corner; no data net above 0.6 ns (release 1.3: 1,755) | met | sign-off electrical; `make grade-timing` |
+| insertion delay | at most 3.0 ns | 1.689 ns at the latest of 9,382 `clk_core` sinks, 12 SRAM clock pins included; 1.508 ns mean arrival | same tree | clock report; sign-off clocks |
+| clock skew | at most 0.7 ns, SRAM lead included | 0.380 ns (clock report), 0.285 / 0.288 ns (sign-off) | same tree | clock report; sign-off clocks |
+| SRAM clock lead | 0.10 to 0.20 ns, planned in the clock script | 0.081 to 0.214 ns on sign-off's parasitics (planned on the placement's wires; three SRAMs outside, runs/025) | same tree | `make grade-timing` |
+| port registers | sign-off's bar, at most 0.5 ns (`clk_core`) and 0.6 ns (`clk_reg`) from the mean arrival | 0.126 ns, 0.022 ns | same | clock report; sign-off clocks |
+| footprint | release 1.3's die, SRAM places and orientations, pins and order, grid | the same on both revisions | same layouts | `make footprint-check`; sign-off frozen (base against release 1.2) |
+| utilization | 54% (floorplan check, within 2 points) | 55.7% (release 1.3: 54.3%) | same layouts | `make check-floorplan` |
+| ECO clock tree | buffers, gates and sinks as placed | 0 differences | same | `make eco-clock-tree`, sign-off frozen |
+| ECO disturbance | at most 4% of standard cells added or moved | 263 added, 77 moved, 38 resized, 0.46% | same | sign-off frozen |
+| spare cells | the 87 groups and rules of release 1.2 | 87 groups, 1,575 cells (1.90%), farthest row position 159.5 um; three groups under the register file hold `clk_reg` flops | same | `make check-floorplan` |
+| metal-only stage | works on the 2.0 layouts | neutral patches on both revisions, `base_layers` frozen 8 of 8, masks differ in metal and via only | same | `make metal-checks` |
+| static IR drop | at most 3% per rail | 0.056% | 0.051% | sign-off ir |
+| power on the workload | at most 46.5 mW at 120 MHz; reported at 133 MHz | 46.00 / 46.02 mW (reported) | 41.44 / 41.46 mW | sign-off power |
+| size | estimate about 31,000 cells | 60,492 synthesized cells, 82,777 / 83,040 placed | same netlist | sign-off size |
+| fusion cycles at 8 lanes | at most 512; 5 cycles from the read of the passes to the fused write | 512; the fusion unit bench checks each write 5 cycles after its read | same RTL | bench `workload`; unit bench `fuse` |
+| iteration cycles at 8 lanes | at most 1,100 plus 2 per corrected word | 781.5 at the 8-lane scale; every set of every run within the limit | same RTL | bench |
+| C1 key-equation loop | one iteration a cycle, never split | RTL unchanged; worst path +0.954 ns at 7.5 ns | same | `make grade-timing` |
+| coverage | 90% of lines and branches | 99.4%, 97.8% | same RTL | sign-off coverage |
+| mutants | 85% of all, 70% in control | 27 of 30, 19 of 20 | same RTL | sign-off mutants |
+| DRC, LVS | clean | clean (the kit's extra rules and density not run) | same layouts | sign-off drc, lvs |
+| scan | 8 chains, no mixed clocks | 398 + 2 x 1,313 + 5 x 1,314 flops, shift passes on both netlists; 180 spare flops off the chains | same | `make scan-shift` |
+| timing views | slow and fast, each grade | views_133 and views_120: the same models; within 0.013 ns of flat timing on their own extraction and 0.0383 ns on sign-off's parasitics, inside the 0.05 ns margin | the same | `make views-compare`, `make views-compare-signoff` |
 
 ## Open items and known limits
 
-signoff/pending is empty: no check of either configuration is open. These
+signoff/pending is empty: no check of any configuration is open. These
 limits of what was run are known:
 
 - Port budgets of the ECO (`tool:` limit of the sign-off command). Sign-off
@@ -207,73 +267,81 @@ limits of what was run are known:
   at the base budget. The ECO's first and last stages stand in: they read the
   constraints back as the timer holds them and stop on any `cd_*` port below
   4.0 ns or `rc_*` input below 4.2 ns (`make eco-budget-case` shows the stop,
-  runs/013). Tried again with sign-off 1.6d on the spare layouts of release
-  1.2: a copy of the ECO configuration whose `func` constraints are
+  runs/013). Tried again on release 2.0's ECO at 7.5 ns: a copy of
+  rfe_133_eco.toml whose `func` constraints are
   tests/cases/eco_short_budget.sdc (`cd_data[5]` at 3.3 ns) still passed the
-  sdc check, 23 of 23 items (runs/020). Tried once more on the patched ECO
-  layout of release 1.3, with the same result (23 of 23, runs/022).
+  sdc check, 23 of 23 items (runs/025), as on releases 1.2 and 1.3.
+- SRAM clock lead. The clock script sets each lead on the placement's wires,
+  within 0.10 to 0.20 ns where a net of the SRAM's branch allows it. On
+  sign-off's parasitics three SRAMs lie outside: pass store 3's two at 0.081
+  and 0.090 ns, for which no branch net gave a lead in range, and pass store
+  0's reliabilities at 0.214 ns, 14 ps over. The script also finds an SRAM's
+  capture registers only through buffers, so it averages over fewer of them
+  (33 of 64 for pass store 3's symbols) than the class report does. Every
+  read keeps +0.169 ns and every input +0.598 ns of setup and +0.108 ns of
+  hold at 7.5 ns (runs/025).
+- Utilization is 55.7% on the final layouts against the 54% of the outline
+  (release 1.3: 54.3%), inside the floorplan check's 2 points: repair at
+  7.5 ns and the transition limit added about 64,000 um2 of cells.
+- At 120 MHz the worst setup path is the shift mode's reset bound (+0.535 ns
+  against 7.0 ns), not a functional path (+1.003 ns).
 - The mutant `rfe_iter.v:635` (`ITER_CYCLES` cleared to 8) is neither proved
   nor killed. Only its hiding invariant is asserted, in the control bench,
   against that bench's stand-in decoders. The three survivors killed in unit
-  benches are not proved equal, and sign-off's draw, which runs only the
-  top-level bench, still counts all five (26 of 30). Proofs of the whole
-  block were not decided within 600 s (runs/019).
-- The rtl check proves 31,522 of 31,535 compare points. 13 in the C1 Chien
-  search rest on 64 random runs of 20,000 cycles (12 in release 1.2, 11 in
-  release 1.1).
-- The farthest row position lies 159.1 um from a spare group, a little over
-  the 150 um aimed at. A finer grid would need about 2.5% of the cells
-  (runs/020). A fix that uses a spare flop adds a register that is not on a
-  scan chain.
-- The spares cost about 2.3 mW on the workload: 0.92 mW in the spare flops'
-  clock pins and 1.36 mW in the 82 extra clock buffers (runs/020).
-- The metal-only stage's patches name the nets of release 1.2's synthesized
-  netlist, which a new synthesis renames, so a patch serves only the layouts
-  it was written for. The router may try to cure an antenna fault with a
-  cell, which the stage then refuses. The revision 1.3 patch routed without
-  one (runs/022).
+  benches are not proved equal. Sign-off's draw finds 27 of 30 and 19 of 20
+  (runs/019, runs/022).
+- The rtl check proves 31,524 of 31,535 compare points. 11 in the C1 Chien
+  search rest on 64 random runs of 20,000 cycles (13 in release 1.3).
+- The farthest row position lies 159.5 um from a spare group, a little over
+  the 150 um aimed at (159.1 um in release 1.2). A finer grid would need
+  about 2.5% of the cells (runs/020). A fix that uses a spare flop adds a
+  register that is not on a scan chain. The register file spans three
+  bottom-row groups now, so three groups, not four, hold `clk_reg` flops.
+- The spares cost about 2.3 mW on the workload at 120 MHz, measured on
+  release 1.2 (runs/020) and not measured again.
+- The metal-only stage's patches name the nets of one synthesized netlist,
+  which a new synthesis renames, so a patch serves only the layouts it was
+  written for; those of tests/cases are written for release 2.0's
+  (scripts/metal_candidates.tcl). The router may try to cure an antenna fault
+  with a cell, which the stage then refuses.
 - The change-only proof of revision 1.3 is not one proof of the whole block.
   The equivalence tool did not decide the block in 30 minutes, nor the
   register file as one unit, so the two changed modules are proved apart, the
   other 29 RTL files are compared byte for byte, and a formal check (with the
   simulation model of the clock gate cell) shows that the enable hold keeps
   the core's `enable` at 1. Nothing with `enable` at 0 is compared, only
-  `LANES` = 4 was proved, and scan mode is not covered (runs/022).
+  `LANES` = 4 was proved, and scan mode is not covered (runs/022). Release
+  2.0 has the same RTL.
 - The bench cannot make a change of `enable` land on a chosen cycle, since the
   crossing's delay is only bounded (64 cycles). It places pauses by beat
-  counts and judges afterwards where each fell. At a set close the pause
-  lands in the fusion window just after the close, not in the closing cycle.
-  The check that a set opened after a write of 0 decodes up to 4 iterations
-  was not seen to fail on its own, because a bad copy of the RTL fails the
-  read-back first (doc/verification.rst, section Revision 1.3).
-- The list of registers whose next state changed comes from an equivalence
-  run that may stop its search after the first differences. It is complete
-  because the patched netlists prove equal to the new RTL (runs/022).
+  counts and judges afterwards where each fell. The check that a set opened
+  after a write of 0 decodes up to 4 iterations was not seen to fail on its
+  own (doc/verification.rst, section Revision 1.3).
+- The bench runs `clk_core` at 8.333 ns in every configuration but the 133
+  MHz power workload, which runs at 7.5 ns. The bench is cycle based, so its
+  checks and cycle figures do not depend on the period.
 - The mask comparison counts layer 235/4, on which the kit's SRAM cells draw
   and which the kit's layer list does not name, as a base layer. It compares
-  shapes exactly, not by area, so metal cut differently over the same area
-  would count as changed.
+  shapes exactly, not by area.
 - The kit's extra DRC rules and the density check were not run: sign-off
   leaves the extra rules out above 10,000 cells, at release too.
 - The hand-off timing models leave out exceptions with `-through` or `-to`,
   carry no derate on their delays and no crosstalk, and there is no typical
-  model (doc/integration.rst).
+  model (doc/integration.rst). The models of the two grades are the same
+  files; only the period in `func.sdc` differs.
+- The timing views stand within 0.0383 ns of flat timing on sign-off's
+  parasitics (release 1.3: 0.0495 ns), inside the 0.05 ns margin that the
+  integration notes give the top.
 - SRAMs are read on some cycles whose data is not used (a second read of each
   word at 4 lanes, map reads during C2, passes outside a set's mask), worth
-  about 4 mW on the workload. They were left as they are, because the proof
-  against the frozen RTL compares the macros at their pins (runs/018).
+  about 4 mW on the workload at 120 MHz (measured on release 1.1). They were
+  left as they are, because the proof against the frozen RTL compares the
+  macros at their pins (runs/018).
 - Several gated banks hardly open on the workload, so part of the power
   saving belongs to it. The gates' effect on capture-mode test coverage was
   not measured, and no unit bench checks a gate's enable on its own.
-- The timing views come close to the 0.05 ns margin that the integration
-  notes give the top: against flat timing on sign-off's parasitics the ECO's
-  slow model reads `cd_ready` setup 0.0495 ns pessimistic and the base's
-  0.044 ns, in release 1.3 as in release 1.2 (0.031 ns in release 1.1). The
-  patch does not touch the port paths.
-- The ECO's worst `cd_*` output path (+2.056 ns at 4.0 ns in the ECO's
-  final stage) runs from `u_out.cd_data[24]` through its port buffer, which
-  drives 0.173 pF to the east edge, and a hold buffer. It is met, with the
-  least margin of the moved bus (release 1.1: `cd_status[2]`, +1.878 ns).
+- The ECO's worst `cd_*` output path keeps +1.568 ns at 4.0 ns and 7.5 ns in
+  the ECO's final stage, and `cd_ready` +0.402 ns.
 
 ## Using it
 
@@ -285,12 +353,16 @@ the checkout.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, testbench with coverage and mutants through sign-off, unit benches with the mutant and invariant cases and the aligner proof, the change-only proof of revision 1.3 with its lifted holds, flow through global placement, scan shift, equivalence, early sign-off, floorplan and four-state reset checks |
-| `make place`, `make gds` | synthesis through detailed placement, or through routing, repair on extracted wires and GDS, into build/rfe/ (a full layout of the present RTL, which no release of 1.3 uses) |
+| `make ci` | the test command: model tests, testbench with coverage and mutants through sign-off, lock and design checks of the other three configurations, unit benches with the mutant and invariant cases and the aligner proof, the change-only proof of revision 1.3 with its lifted holds, flow through global placement, scan shift, equivalence, early sign-off at both grades, floorplan and four-state reset checks |
+| `make place`, `make gds` | synthesis through detailed placement, or through routing, repair on extracted wires and GDS, into build/rfe/, at 7.5 ns (`CORE_PERIOD`) |
 | `make eco` | the ECO revision from the base's final database, into build/rfe_eco/, with its equivalence proof |
-| `make signoff` | release 1.3: release 1.2 rebuilt from its commit and checked against its recorded DEFs, the revision patch on both revisions, both sign-off runs, the ECO revision's frozen check against release 1.2, and the project's own checks on both patched layouts with the hand-off views and the mask comparison; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
-| `make revision` | release 1.2's layouts and the revision 1.3 patch on both, into build/rev13/ |
-| `make revision-diff`, `make revision-slacks` | the registers whose next state changed against release 1.2's synthesis, with their cones; the slack at their data pins on sign-off's parasitics |
+| `make signoff` | release 2.0: release 1.2 rebuilt from its commit as the footprint's reference, both revisions to GDS, the four sign-off runs two at a time, then `make release-checks`; `SIGNOFF_ARGS=--record` renews runs/signoff.csv, `SIGNOFF_ARGS=--release` runs the release bars |
+| `make signoff-NAME` | one sign-off run of signoff/NAME.toml into build/signoff/NAME/ |
+| `make release-checks` | the project's checks on both layouts: footprint and its cases, floorplan, clock reports, ECO clock tree, scan shift, four-state reset run, freeze proof, views and their comparisons at both grades, timing by class at 7.5 ns, metal-only stage |
+| `make footprint-check`, `make footprint-check-cases` | die, SRAM places, pins and grid against release 1.2's layout of the same revision, and the bad copies that must fail it |
+| `make pin-places` | flow/pin_places.tcl written again from release 1.2's base layout |
+| `make grade-timing` | a final layout at `GRADE_PERIOD` on a sign-off run's parasitics, misses and worst paths by class, SRAM paths and leads, slow nets |
+| `make metal-checks` | the metal-only stage on both release layouts with the neutral patches, its bad cases, the frozen checks and the masks |
 | `make equiv-change`, `make equiv-change-cases` | the change-only proof of revision 1.3 against release 1.2, and the same with each hold lifted |
 | `make mask-compare` | two GDS files layer by layer (`MASK_OLD`, `MASK_NEW`); fails when a base layer differs |
 | `make tb-verilator`, `make tb-sim` | every testbench run in two or four states |
@@ -299,16 +371,16 @@ the checkout.
 | `make metal-eco`, `make metal-eco-gds` | a metal-only ECO: the patch `METAL_PATCH` on the final database of `METAL_BASE` (the base by default), into `METAL_BUILD` |
 | `make metal-eco-cases` | the bad patches and route faults that must stop the metal-only ECO stage |
 | `make equiv-frozen` | the synthesized netlist against the RTL frozen at commit eae8f0d |
-| `make views` | the hand-off views of both revisions (GDS, LEF, netlist, SDC, and Liberty and SPEF for the slow and the fast corner) |
-| `make views-compare`, `make views-compare-signoff` | each timing model against flat timing of its layout, on its own parasitics or on those of the last sign-off runs |
+| `make views` | the hand-off views of both revisions for both grades, in views_133/ and views_120/ (GDS, LEF, netlist, SDC, and Liberty and SPEF for the slow and the fast corner) |
+| `make views-compare`, `make views-compare-signoff` | each timing model against flat timing of its layout at its grade, on its own parasitics or on those of the last sign-off runs |
 | `make floorplan-picture` | the picture above, from the final DEF |
-| `signoff run signoff/rfe.toml`, `signoff run signoff/rfe_eco.toml` | the whole sign-off of one revision; `signoff run signoff/rfe_eco_frozen.toml --only frozen` holds the ECO revision against release 1.2's ECO layout |
+| `signoff run signoff/NAME.toml` | the whole sign-off of one configuration: rfe and rfe_eco at 120 MHz, rfe_133 and rfe_133_eco at 133 MHz |
 
 ## Documents
 
 - doc/specification.rst: the specification, with floorplan and clocking
 - doc/interface.rst: ports, registers, handshakes and colliding requests
-- doc/integration.rst: both revisions' views, pins, supplies, budgets and resets for the top
+- doc/integration.rst: both revisions' views at both grades, pins, supplies, budgets, SRAM clock timing and resets for the top
 - doc/design_review.rst: review findings and what covers each
 - doc/verification.rst: the testbench, its runs, mutants and the scan shift check
 - runs/: run table and records
