@@ -6,7 +6,7 @@ Before any new layout, release 1.3's two final layouts were timed at the
 7.0 ns, on the parasitics of release 1.3's sign-off runs ``rfe`` and
 ``rfe_eco`` (slow corner for setup, fast corner for hold). The layouts and
 parasitics are those of the clean ``make signoff`` of commit 43600f2. The
-script is scripts/grade_timing.tcl (``make grade-timing``), run with
+script is scripts/grade_timing.tcl (which ``make grade-timing`` runs), run with
 ``CORE_PERIOD=7.5`` on constraints/func.sdc and eco_func.sdc as they stand
 after the speed-grade change (the period from ``CORE_PERIOD``, crossings at
 7.0 ns). It classes each endpoint by its path; the worst slack of each class

@@ -115,7 +115,8 @@ eight and ten slew buffers.
 r7. Boxes of 240 um on the spine's west side leave its east side to the
 iteration control and C2 logic. Global route overflowed 798 tracks with no
 spot above 100%, one repair round sufficed, and every class has margin. On
-the flow's parasitics (``make grade-timing`` on the flow's SPEF)::
+the flow's parasitics (scripts/grade_timing.tcl with ``SPEF_NOMINAL`` set to the
+flow's final SPEF)::
 
     grade timing at 7.500 ns: setup WNS 0.166 ns, TNS 0.000 ns (slow); hold WNS 0.111 ns (fast), 0.364 ns (slow)
       class                misses    tns_ns  worst_ns  worst endpoint
