@@ -421,6 +421,63 @@ footprint-check-cases: $(BASE_RELEASE_DIR)/layouts.ok
 	  grep "FAIL" $(FOOTPRINT_CASES)/missing.log; \
 	fi
 
+# AREA BY CLASS
+# Standard cell area of a final netlist by class and by unit, with the area
+# that repair gained by resizing the floorplan's cells (scripts/area_classes.py).
+AREA_NETLIST ?= $(BUILD)/6_final.v
+AREA_REFERENCE ?= $(BUILD)/3_pdn.def
+AREA_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+AREA_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+.PHONY: area-classes area-classes-cases
+area-classes:
+	python3 scripts/area_classes.py --netlist $(AREA_NETLIST) --reference $(AREA_REFERENCE) \
+	  --liberty $(AREA_LIBERTY) --lef $(AREA_LEF)
+
+# Each case must stop the table with the fault that its first line names.
+area-classes-cases:
+	@mkdir -p $(BUILD)/logs
+	@for case in tests/cases/area_*.v; do \
+	  log=$(BUILD)/logs/$$(basename $$case .v).log; \
+	  expect=$$(sed -n '1s/^\/\/ expect: //p' $$case); \
+	  if python3 scripts/area_classes.py --netlist $$case --liberty $(AREA_LIBERTY) --lef $(AREA_LEF) > $$log 2>&1; then \
+	    echo "$$case: made a table"; exit 1; \
+	  elif ! grep -qF "$$expect" $$log; then \
+	    echo "$$case: failed without '$$expect'"; exit 1; \
+	  else \
+	    echo "$$case: failed with '$$expect'"; \
+	  fi; \
+	done
+
+# REPAIR BUFFERS AND HOLD CELLS
+# The nets that repair buffered, with the setup slack of their drivers at
+# placement and on the final layout, and the hold cells by endpoint class and
+# cause (scripts/repair_report.tcl, scripts/repair_summary.py).
+REPAIR_LAYOUT ?= $(BUILD)
+REPAIR_REPORT ?= build/repair/rfe
+REPAIR_RUN = CORE_PERIOD=7.5 BUILD_DIR=$(REPAIR_REPORT) REPORT_DIR=$(REPAIR_REPORT) SDC_FILE=$(FUNC_SDC)
+.PHONY: repair-report repair-report-cases
+repair-report:
+	@mkdir -p $(REPAIR_REPORT)
+	$(REPAIR_RUN) MODE=final DEF_FILE=$(REPAIR_LAYOUT)/6_final.def SPEF_NOMINAL=$(REPAIR_LAYOUT)/6_final.spef \
+	  $(ROUTER) scripts/repair_report.tcl > $(REPAIR_REPORT)/final.log 2>&1 || { tail -n 5 $(REPAIR_REPORT)/final.log; exit 1; }
+	$(REPAIR_RUN) MODE=placed DEF_FILE=$(REPAIR_LAYOUT)/5_dpl.def \
+	  $(ROUTER) scripts/repair_report.tcl > $(REPAIR_REPORT)/placed.log 2>&1 || { tail -n 5 $(REPAIR_REPORT)/placed.log; exit 1; }
+	python3 scripts/repair_summary.py --reports $(REPAIR_REPORT) | tee $(REPAIR_REPORT)/summary.txt
+
+# Each case folder must stop the tables with the fault that its notes name.
+repair-report-cases:
+	@for case in tests/cases/repair_*/; do \
+	  expect=$$(sed -n '1s/^expect: //p' $$case/notes.txt); \
+	  if python3 scripts/repair_summary.py --reports $$case > build/repair_case.log 2>&1; then \
+	    echo "$$case: made the tables"; exit 1; \
+	  elif ! grep -qF "$$expect" build/repair_case.log; then \
+	    echo "$$case: failed without '$$expect'"; exit 1; \
+	  else \
+	    echo "$$case: failed with '$$expect'"; \
+	  fi; \
+	done
+
 # TIMING BY CLASS
 # A final layout at a grade's period on the parasitics of a sign-off run, its
 # misses counted by the class of their path (scripts/grade_timing.tcl).
