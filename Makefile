@@ -353,19 +353,16 @@ scan-shift-cases: scan-shift
 	  fi; \
 	done
 
-# RELEASE 1.3'S FOOTPRINT
-# Release 2.0 is built again at 7.5 ns on release 1.3's footprint, which is
-# release 1.2's: revision 1.3 changed metal and vias alone. Release 1.2 is
-# built again from its own commit in a folder of its own, and its final DEFs
-# must be the recorded ones byte for byte. Its base layout is the reference of
-# the footprint check and of sign-off's frozen pins, and the source of the
-# committed pin places.
+# RELEASE 1.2'S PINS
+# Release 1.2 is built again from its own commit in a folder of its own, and
+# its final DEFs must be the recorded ones byte for byte. Its base layout is
+# the reference of sign-off's frozen pins and the source of the committed pin
+# places, which releases 1.3, 2.0 and 2.1 keep.
 BASE_RELEASE := 6517b23
 BASE_RELEASE_DIR := build/release_1_2
 BASE_RELEASE_BUILD := $(BASE_RELEASE_DIR)/src/build
-FOOTPRINT_DEF := $(BASE_RELEASE_BUILD)/rfe/6_final.def
 
-.PHONY: release-1-2 pin-places footprint-check footprint-check-cases
+.PHONY: release-1-2 pin-places footprint-check footprint-check-cases check-floorplan-previous
 
 release-1-2: $(BASE_RELEASE_DIR)/layouts.ok
 
@@ -385,20 +382,49 @@ $(BASE_RELEASE_DIR)/layouts.ok: $(BASE_RELEASE_DIR)/release.sum
 
 # flow/pin_places.tcl, the floorplan's pins, written from the reference.
 pin-places: $(BASE_RELEASE_DIR)/layouts.ok
-	python3 scripts/pin_places.py --def $(FOOTPRINT_DEF) --out flow/pin_places.tcl
+	python3 scripts/pin_places.py --def $(BASE_RELEASE_BUILD)/rfe/6_final.def --out flow/pin_places.tcl
+
+# RELEASE 2.0'S FOOTPRINT
+# Release 2.1 keeps release 2.0's die, SRAMs, pins, pin order and power grid.
+# Release 2.0 is built again from its own commit in a folder of its own, and
+# its final DEFs must be the recorded ones byte for byte. Its layouts are the
+# references of the footprint check, and its base layout must fail the
+# floorplan check's utilization bound.
+PREVIOUS_RELEASE := d2c40b7
+PREVIOUS_RELEASE_DIR := build/release_2_0
+PREVIOUS_RELEASE_BUILD := $(PREVIOUS_RELEASE_DIR)/src/build
+
+.PHONY: release-2-0
+
+release-2-0: $(PREVIOUS_RELEASE_DIR)/layouts.ok
+
+$(PREVIOUS_RELEASE_DIR)/release.sum: FORCE
+	@mkdir -p $(@D)
+	@{ git rev-parse $(PREVIOUS_RELEASE); cat eco/release_2_0.sha256; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PREVIOUS_RELEASE_DIR)/layouts.ok: $(PREVIOUS_RELEASE_DIR)/release.sum
+	rm -rf $(PREVIOUS_RELEASE_DIR)/src $@
+	mkdir -p $(PREVIOUS_RELEASE_DIR)/src
+	git archive $(PREVIOUS_RELEASE) | tar -x -C $(PREVIOUS_RELEASE_DIR)/src
+	$(MAKE) -C $(PREVIOUS_RELEASE_DIR)/src --no-print-directory build/rfe/6_final.odb build/rfe_eco/6_final.odb \
+	  > $(PREVIOUS_RELEASE_DIR)/build.log 2>&1 || { tail -n 20 $(PREVIOUS_RELEASE_DIR)/build.log; exit 1; }
+	cd $(PREVIOUS_RELEASE_DIR)/src && sha256sum -c $(CURDIR)/eco/release_2_0.sha256
+	touch $@
 
 # The die, the SRAMs' masters, places and orientations, the pins and the
 # power grid of a layout against the reference: the base against release
-# 1.2's base, and the ECO against release 1.2's ECO, whose cd_* pins are on
+# 2.0's base, and the ECO against release 2.0's ECO, whose cd_* pins are on
 # the east edge.
+FOOTPRINT_DEF ?= $(PREVIOUS_RELEASE_BUILD)/rfe/6_final.def
 FOOTPRINT_LAYOUT ?= $(BUILD)/6_final.def
-footprint-check: $(BASE_RELEASE_DIR)/layouts.ok
+footprint-check: $(PREVIOUS_RELEASE_DIR)/layouts.ok
 	python3 scripts/footprint_compare.py --reference $(FOOTPRINT_DEF) --layout $(FOOTPRINT_LAYOUT)
 
 # Each case spoils a copy of the reference, which must fail the check with the
 # fault that the case's first line names; a missing layout must fail it too.
 FOOTPRINT_CASES := build/footprint_cases
-footprint-check-cases: $(BASE_RELEASE_DIR)/layouts.ok
+footprint-check-cases: $(PREVIOUS_RELEASE_DIR)/layouts.ok
 	@mkdir -p $(FOOTPRINT_CASES)
 	@for case in tests/cases/footprint_*.sed; do \
 	  name=$$(basename $$case .sed); copy=$(FOOTPRINT_CASES)/$$name.def; log=$(FOOTPRINT_CASES)/$$name.log; \
@@ -419,6 +445,18 @@ footprint-check-cases: $(BASE_RELEASE_DIR)/layouts.ok
 	  echo "a missing layout passed the check"; exit 1; \
 	else \
 	  grep "FAIL" $(FOOTPRINT_CASES)/missing.log; \
+	fi
+
+# Release 2.0's base layout stands at 55.7 % and must fail the utilization bound.
+check-floorplan-previous: $(PREVIOUS_RELEASE_DIR)/layouts.ok
+	@mkdir -p $(BUILD)/logs
+	@if DEF_FILE=$(PREVIOUS_RELEASE_BUILD)/rfe/6_final.def SPARE_PATCH= $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(BUILD)/logs/check_release_2_0.log 2>&1; then \
+	  echo "release 2.0's layout passed the floorplan check"; exit 1; \
+	elif ! grep -qF "is above 54.0 %" $(BUILD)/logs/check_release_2_0.log; then \
+	  echo "release 2.0's layout failed the floorplan check without the utilization fault"; exit 1; \
+	else \
+	  grep "is above 54.0 %" $(BUILD)/logs/check_release_2_0.log; \
 	fi
 
 # AREA BY CLASS
@@ -511,7 +549,7 @@ signoff-%:
 # Everything from a clean checkout: release 1.2's layouts as the footprint's
 # reference, both revisions of release 2.0 to GDS, the four sign-off runs and
 # the project's own checks on both layouts. It runs outside CI.
-signoff: $(BASE_RELEASE_DIR)/layouts.ok $(BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds
+signoff: $(BASE_RELEASE_DIR)/layouts.ok $(PREVIOUS_RELEASE_DIR)/layouts.ok $(BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds
 	$(MAKE) --no-print-directory -j 2 signoff-rfe signoff-rfe_133
 	$(MAKE) --no-print-directory -j 2 signoff-rfe_eco signoff-rfe_133_eco
 	$(MAKE) --no-print-directory release-checks
@@ -519,10 +557,12 @@ signoff: $(BASE_RELEASE_DIR)/layouts.ok $(BUILD)/6_final.gds $(ECO_BUILD)/6_fina
 # The project's checks on both layouts of release 2.0.
 release-checks:
 	$(MAKE) --no-print-directory footprint-check
-	$(MAKE) --no-print-directory footprint-check FOOTPRINT_DEF=$(BASE_RELEASE_BUILD)/rfe_eco/6_final.def \
+	$(MAKE) --no-print-directory footprint-check FOOTPRINT_DEF=$(PREVIOUS_RELEASE_BUILD)/rfe_eco/6_final.def \
 	  FOOTPRINT_LAYOUT=$(ECO_BUILD)/6_final.def
 	$(MAKE) --no-print-directory footprint-check-cases
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/6_final.def
+	$(MAKE) --no-print-directory area-classes AREA_NETLIST=$(ECO_BUILD)/6_final.v
+	$(MAKE) --no-print-directory check-floorplan-previous
 	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(BUILD)/6_final.def CLOCK_SPEF=$(BUILD)/6_final.spef
 	DEF_FILE=$(ECO_BUILD)/6_final.def SPEF_FILE=$(ECO_BUILD)/6_final.spef $(OPENROAD) scripts/clock_report.tcl \
 	  2>&1 | tee $(ECO_BUILD)/logs/clock_report.log
@@ -918,23 +958,26 @@ mask-compare-cases:
 	fi
 
 # CHANGE-ONLY PROOF
-# The present RTL against that of release 1.2, from a reset, cycle by cycle at
-# the ports, behind the holds of tb/proof/rfe_change_holds.v. The whole block
-# was not decided within 30 minutes, so the two changed modules are proved
-# apart, every other RTL file must match the release byte for byte, and a
-# formal check shows that the enable hold keeps config_enable at 1, which the
-# aligner proof assumes.
+# Revision 1.3's RTL against that of release 1.2, from a reset, cycle by cycle
+# at the ports, behind the holds of tb/proof/rfe_change_holds.v. Both sides
+# come from their own commits, so later RTL changes leave the proof as it was.
+# The whole block was not decided within 30 minutes, so the two changed
+# modules are proved apart, every other RTL file must match the release byte
+# for byte, and a formal check shows that the enable hold keeps config_enable
+# at 1, which the aligner proof assumes.
 include tools/change.mk
 
 RELEASE_COMMIT ?= 6517b23
+REVISION_COMMIT ?= 43600f2
 CHANGE_BUILD ?= build/change
 RELEASE_RTL := $(CHANGE_BUILD)/release_rtl
+REVISION_RTL := $(CHANGE_BUILD)/revision_rtl
 CHANGED_RTL := rfe_align.v rfe_regs_port.v
 CHANGE_HOLDS := tb/proof/rfe_change_holds.v
 CHANGE_CHECKS := tb/proof/rfe_change_checks.sby
 FORMAL ?= sby
 
-CHANGE_PROOF = $(EQUIV_CHANGE) -threads $(EQUIV_CHANGE_THREADS) -golden $(RELEASE_RTL)/rtl -candidate rtl
+CHANGE_PROOF = $(EQUIV_CHANGE) -threads $(EQUIV_CHANGE_THREADS) -golden $(RELEASE_RTL)/rtl -candidate $(REVISION_RTL)/rtl
 CHANGE_PORT = -top rfe_regs_port_change_top -clocks clk_reg -resets rst_reg_n -zeros "test_mode scan_en"
 CHANGE_ALIGN = -top rfe_align -clocks clk -resets rst_n
 CHANGE_BLOCK = -top rfe_change_top -params "LANES=$(LANES)" -clocks "clk_core clk_reg" \
@@ -952,38 +995,41 @@ change_run = \
 
 .PHONY: equiv-change equiv-change-cases equiv-change-block change-release-rtl change-files
 
+# The formal check reads revision 1.3's RTL through a copy of its job file.
 change-release-rtl:
-	@rm -rf $(RELEASE_RTL)
-	@mkdir -p $(RELEASE_RTL)
+	@rm -rf $(RELEASE_RTL) $(REVISION_RTL)
+	@mkdir -p $(RELEASE_RTL) $(REVISION_RTL)
 	@git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_RTL)
+	@git archive $(REVISION_COMMIT) rtl | tar -x -C $(REVISION_RTL)
+	@sed -e 's#^tb/#$(CURDIR)/tb/#' -e 's#^rtl/#$(CURDIR)/$(REVISION_RTL)/rtl/#' $(CHANGE_CHECKS) > $(CHANGE_BUILD)/rfe_change_checks.sby
 
 # Every RTL file but the changed ones is the release's, and each changed file
 # holds only the module of its name, so the unit proofs cover every change.
 change-files: change-release-rtl
-	@if ! diff <(ls $(RELEASE_RTL)/rtl) <(ls rtl) > /dev/null; then \
-	  echo "change-files: the RTL files are not those of $(RELEASE_COMMIT)"; exit 1; \
+	@if ! diff <(ls $(RELEASE_RTL)/rtl) <(ls $(REVISION_RTL)/rtl) > /dev/null; then \
+	  echo "change-files: the RTL files of $(REVISION_COMMIT) are not those of $(RELEASE_COMMIT)"; exit 1; \
 	fi
-	@for file in $$(ls rtl); do \
+	@for file in $$(ls $(REVISION_RTL)/rtl); do \
 	  case " $(CHANGED_RTL) " in *" $$file "*) continue ;; esac; \
-	  if ! cmp -s rtl/$$file $(RELEASE_RTL)/rtl/$$file; then \
-	    echo "change-files: rtl/$$file differs from $(RELEASE_COMMIT)"; exit 1; \
+	  if ! cmp -s $(REVISION_RTL)/rtl/$$file $(RELEASE_RTL)/rtl/$$file; then \
+	    echo "change-files: $(REVISION_COMMIT):rtl/$$file differs from $(RELEASE_COMMIT)"; exit 1; \
 	  fi; \
 	done
 	@for file in $(CHANGED_RTL); do \
-	  for dir in rtl $(RELEASE_RTL)/rtl; do \
+	  for dir in $(REVISION_RTL)/rtl $(RELEASE_RTL)/rtl; do \
 	    modules=$$(sed -n 's/^\s*module\s\+\([A-Za-z0-9_]\+\).*/\1/p' $$dir/$$file); \
 	    if [ "$$modules" != "$${file%.v}" ]; then \
 	      echo "change-files: $$dir/$$file declares '$$modules', not $${file%.v} alone"; exit 1; \
 	    fi; \
 	  done; \
 	done
-	@echo "change-files: $$(ls rtl | wc -l) RTL files, all but $(CHANGED_RTL) the same as in $(RELEASE_COMMIT)"
+	@echo "change-files: $$(ls $(REVISION_RTL)/rtl | wc -l) RTL files of $(REVISION_COMMIT), all but $(CHANGED_RTL) the same as in $(RELEASE_COMMIT)"
 
 equiv-change: change-files
 	@$(call change_run,port,-wall $(EQUIV_CHANGE_WALL_S) $(CHANGE_PORT) -params "LANES=$(LANES) HOLD_ENABLE=0" $(CHANGE_HOLDS),equivalence proved)
 	@$(call change_run,align,-wall $(EQUIV_CHANGE_WALL_S) $(CHANGE_ALIGN) -ones config_enable,equivalence proved)
 	@rm -rf $(CHANGE_BUILD)/checks_held
-	@$(FORMAL) -f --prefix $(CHANGE_BUILD)/checks $(CHANGE_CHECKS) held > $(CHANGE_BUILD)/checks_held.log 2>&1 || \
+	@$(FORMAL) -f --prefix $(CHANGE_BUILD)/checks $(CHANGE_BUILD)/rfe_change_checks.sby held > $(CHANGE_BUILD)/checks_held.log 2>&1 || \
 	  { tail -n 5 $(CHANGE_BUILD)/checks_held.log; echo "checks: the holds' checks did not pass"; exit 1; }
 	@echo "checks: $$(grep -o 'DONE (.*' $(CHANGE_BUILD)/checks_held.log)"
 
@@ -995,7 +1041,7 @@ equiv-change-cases: change-release-rtl
 	@$(call change_run,version_lifted,-wall $(EQUIV_CHANGE_WALL_S) $(CHANGE_PORT) -params "LANES=$(LANES) HOLD_ENABLE=0 HOLD_VERSION=0" $(CHANGE_HOLDS),designs differ)
 	@$(call change_run,enable_lifted,-wall $(EQUIV_CHANGE_WALL_S) $(CHANGE_ALIGN),designs differ)
 	@rm -rf $(CHANGE_BUILD)/checks_lifted
-	@if $(FORMAL) -f --prefix $(CHANGE_BUILD)/checks $(CHANGE_CHECKS) lifted > $(CHANGE_BUILD)/checks_lifted.log 2>&1; then \
+	@if $(FORMAL) -f --prefix $(CHANGE_BUILD)/checks $(CHANGE_BUILD)/rfe_change_checks.sby lifted > $(CHANGE_BUILD)/checks_lifted.log 2>&1; then \
 	  echo "checks: config_enable stayed at 1 without the enable hold"; exit 1; \
 	elif ! grep -q "failed assertion .*rfe_change_checks.sv:$$(grep -n 'assert (config_enable)' tb/proof/rfe_change_checks.sv | cut -d: -f1)\." \
 	    $(CHANGE_BUILD)/checks_lifted.log; then \

@@ -37,12 +37,17 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-set tolerance 0.02
-puts [format "utilization %.1f %% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-  [expr {100 * $utilization}] $cell_area $macro_area $core_area]
-if {abs($utilization - $target_utilization) > $tolerance} {
-  fault [format "utilization %.1f %% is not within %.0f points of %.0f %%" \
-    [expr {100 * $utilization}] [expr {100 * $tolerance}] [expr {100 * $target_utilization}]]
+set cell_bound [expr {$target_utilization * $core_area - $macro_area}]
+puts [format "utilization %.4f %% (cells %.1f um2 of at most %.1f um2, macros %.1f um2, core %.1f um2)" \
+  [expr {100 * $utilization}] $cell_area $cell_bound $macro_area $core_area]
+if {$cell_area > $cell_bound} {
+  fault [format "utilization %.4f %% is above %.1f %%: cells %.1f um2, %.1f um2 over" \
+    [expr {100 * $utilization}] [expr {100 * $target_utilization}] $cell_area [expr {$cell_area - $cell_bound}]]
+}
+# An outline far larger than its logic is a fault too.
+if {$utilization < $target_utilization - 0.02} {
+  fault [format "utilization %.4f %% is more than 2 points below %.1f %%" \
+    [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 }
 
 # MACROS

@@ -87,3 +87,10 @@ reason = "register reset pin into its reset synchronizer"
 what = "unread_input"
 names = ["reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "write data bits that lie outside every register field are ignored, as the register map states"
+
+# UTILIZATION
+# Standard cells take at most 54.0 % of the core with the twelve SRAMs
+# (specification, Floorplan): 0.54 x 4,869,992.9 um2 less 1,378,933.8 um2.
+[[goal]]
+figure = "cell_area_um2"
+max = 1250862
