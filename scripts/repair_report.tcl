@@ -53,7 +53,8 @@ proc output_pin {inst} {
 }
 
 proc slack_of {pin kind} {
-  set value [get_property [get_pins $pin] $kind]
+  set object [expr {[string first / $pin] < 0 ? [get_ports $pin] : [get_pins $pin]}]
+  set value [get_property $object $kind]
   if {$value eq "" || $value eq "INF" || abs($value) > 1e6} { return "none" }
   return [format "%.3f" $value]
 }
@@ -75,7 +76,7 @@ if {$mode eq "placed"} {
   foreach line [split [read $channel] "\n"] {
     if {$line eq "" || [string index $line 0] eq "#"} continue
     set pin [lindex [split $line " "] 0]
-    if {[llength [get_pins -quiet $pin]] == 0} {
+    if {[string first / $pin] >= 0 && [llength [get_pins -quiet $pin]] == 0} {
       puts $out "$pin gone"
     } else {
       puts $out "$pin [slack_of $pin slack_max]"
@@ -93,11 +94,21 @@ if {$mode eq "placed"} {
 set out [open $::env(REPORT_DIR)/repair_nets.txt w]
 puts $out "# driver pin, buffers, buffer area (um2), loads past the buffers, setup slack at the driver (ns, slow)"
 set nets 0
+# Drivers are instance outputs and input ports; a port is named as itself.
+set drivers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} { lappend drivers [list [$bterm getName] [$bterm getNet]] }
+}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp $repair_names $name] || [[$inst getMaster] isBlock]} continue
-  set net [output_net $inst]
-  if {$net eq "NULL"} continue
+  if {[regexp $repair_names [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend drivers [list "[$inst getName]/[[$iterm getMTerm] getName]" [$iterm getNet]]
+    }
+  }
+}
+foreach entry $drivers {
+  lassign $entry pin net
   set buffers 0
   set area 0.0
   set loads 0
@@ -119,7 +130,6 @@ foreach inst [$block getInsts] {
     }
   }
   if {$buffers == 0} continue
-  set pin [output_pin $inst]
   puts $out [format "%s %d %.1f %d %s" $pin $buffers $area $loads [slack_of $pin slack_max]]
   incr nets
 }
