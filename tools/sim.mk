@@ -12,6 +12,11 @@ SIM_BUILD  ?= build/bench
 SIM_JOBS   ?= 2
 SIM_THREADS ?= 2
 
+# The bench reads its cases from SIM_CASES. A run on another folder logs under
+# the test's name and the folder's, beside the runs on tests/cases.
+SIM_CASES  ?= tests/cases
+SIM_LOG     = $*$(if $(filter-out tests/cases tests/cases/,$(SIM_CASES)),_$(notdir $(patsubst %/,%,$(SIM_CASES))))
+
 SIM_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_MODELS   = $(SIM_SRAM_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                $(SIM_SRAM_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
@@ -49,8 +54,8 @@ $(SIM_VERILATOR_BIN): $(SIM_SOURCES)
 
 tb-verilator-%: $(SIM_VERILATOR_BIN)
 	@$(SIM_VERILATOR_BIN) +verilator+seed+$(SIM_SEED) +test=$* +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) \
-	  > $(SIM_VERILATOR_DIR)/$*.log 2>&1 || true
-	$(call sim_verdict,$(SIM_VERILATOR_DIR)/$*.log,verilator $*)
+	  +cases=$(SIM_CASES) > $(SIM_VERILATOR_DIR)/$(SIM_LOG).log 2>&1 || true
+	$(call sim_verdict,$(SIM_VERILATOR_DIR)/$(SIM_LOG).log,verilator $(SIM_LOG))
 
 tb-verilator: $(addprefix tb-verilator-,$(SIM_RUNS))
 
@@ -63,8 +68,8 @@ $(SIM_POPPY_DIR)/files.f: $(SIM_SOURCES)
 
 tb-sim-%: $(SIM_POPPY_DIR)/files.f
 	@poppy sim -f $(SIM_POPPY_DIR)/files.f --top rfe_tb --threads $(SIM_THREADS) --seed $(SIM_SEED) \
-	  +test=$* +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) > $(SIM_POPPY_DIR)/$*.log 2>&1 || true
-	$(call sim_verdict,$(SIM_POPPY_DIR)/$*.log,poppy $*)
+	  +test=$* +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) +cases=$(SIM_CASES) > $(SIM_POPPY_DIR)/$(SIM_LOG).log 2>&1 || true
+	$(call sim_verdict,$(SIM_POPPY_DIR)/$(SIM_LOG).log,poppy $(SIM_LOG))
 
 tb-sim: $(addprefix tb-sim-,$(SIM_RUNS))
 
