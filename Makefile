@@ -225,6 +225,16 @@ ci-flow-cases: $(BUILD)/3_pdn.odb
 	  fi; \
 	done
 
+# ALL C2 GROUPS
+# The workload test on sets that correct a column in each of the 16 C2 groups
+# at an iteration limit of 4, where the C2 solvers wait longest.
+ALL_GROUPS_CASES := tests/cases/all_groups
+
+.PHONY: bench-all-groups
+bench-all-groups:
+	@$(MAKE) --no-print-directory tb-verilator-workload SIM_CASES=$(ALL_GROUPS_CASES)
+	@grep -h -e "ITER_CYCLES at most" -e "^FIGURE " $(SIM_VERILATOR_DIR)/workload_$(notdir $(ALL_GROUPS_CASES)).log
+
 # CONTINUOUS INTEGRATION
 # The order follows cost, so a fault in the sources stops early.
 CI_STEPS := model bench configs unit unit-invariant-cases mutant-proofs equiv-change equiv-change-cases ci-flow scan-shift equiv early early-133 check-floorplan tb-xcheck

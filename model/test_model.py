@@ -641,5 +641,6 @@ def test_generated_cases_are_current(tmp_path):
     names = sorted(p.name for p in tmp_path.iterdir())
     assert names, "generator wrote no case"
     for name in names:
-        for path in sorted((tmp_path / name).iterdir()):
-            assert filecmp.cmp(path, committed / name / path.name, shallow=False), path.name
+        for path in sorted(path for path in (tmp_path / name).rglob("*") if path.is_file()):
+            relative = path.relative_to(tmp_path)
+            assert filecmp.cmp(path, committed / relative, shallow=False), str(relative)
