@@ -9,6 +9,7 @@ BUILD ?= build/rfe
 ECO_BUILD ?= build/rfe_eco
 RTL ?= $(sort $(wildcard rtl/*.v))
 FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 FLOW := flow/settings.tcl flow/libraries.tcl flow/checks.tcl
 LATE_FLOW := flow/settings.tcl flow/corners.tcl flow/checks.tcl flow/report_stage.tcl flow/extraction.tcl
 CHECK_DEF ?= $(BUILD)/4_gpl.def
@@ -34,13 +35,14 @@ export CORE_PERIOD
 
 THREADS ?= 8
 
-.PHONY: signoff ci configs early-133 model bench unit unit-case views early synth floorplan pdn place cts route repair final gds ci-flow equiv picture floorplan-picture floorplan-picture-cases check-floorplan check-floorplan-cases ci-flow-cases clock-report clock-report-case FORCE
+.PHONY: signoff ci configs early-133 model bench unit unit-case views early synth floorplan pdn place cts recover route repair final gds ci-flow equiv picture floorplan-picture floorplan-picture-cases check-floorplan check-floorplan-cases ci-flow-cases clock-report clock-report-case FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/5_dpl.odb
 cts: $(BUILD)/6_cts.odb
+recover: $(BUILD)/6_recover.odb
 route: $(BUILD)/6_route.odb
 repair: $(BUILD)/6_repair.odb
 final: $(BUILD)/6_final.odb
@@ -60,11 +62,12 @@ $(BUILD)/%.sum: FORCE
 $(BUILD)/1_synth.sum: $(RTL) $(FUNC_SDC) flow/settings.tcl tools/synth.tcl
 $(BUILD)/2_floorplan.sum: $(BUILD)/1_synth.v $(FLOW) $(FUNC_SDC) flow/floorplan.tcl flow/scan_swap.tcl flow/pin_places.tcl
 $(BUILD)/3_pdn.sum: $(BUILD)/2_floorplan.odb $(FLOW) flow/pdn.tcl
-$(BUILD)/4_gpl.sum: $(BUILD)/3_pdn.odb $(FLOW) $(FUNC_SDC) flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/capture_strips.tcl flow/fusion_lanes.tcl
+$(BUILD)/4_gpl.sum: $(BUILD)/3_pdn.odb $(FLOW) $(FUNC_SDC) flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/capture_strips.tcl flow/fusion_lanes.tcl flow/tie_sharing.tcl
 $(BUILD)/5_dpl.sum: $(BUILD)/4_gpl.odb $(FLOW) $(FUNC_SDC) flow/detail_place.tcl flow/capture_moves.tcl flow/report_timing.tcl
-$(BUILD)/6_cts.sum: $(BUILD)/5_dpl.odb $(LATE_FLOW) $(FUNC_SDC) flow/cts.tcl flow/capture_moves.tcl flow/sram_lead.tcl
-$(BUILD)/6_route.sum: $(BUILD)/6_cts.odb $(LATE_FLOW) $(FUNC_SDC) flow/route.tcl
-$(BUILD)/6_repair.sum: $(BUILD)/6_route.odb $(LATE_FLOW) $(FUNC_SDC) flow/route_repair.tcl
+$(BUILD)/6_cts.sum: $(BUILD)/5_dpl.odb $(LATE_FLOW) $(FUNC_SDC) flow/cts.tcl flow/capture_moves.tcl flow/sram_lead.tcl flow/sram_hold.tcl
+$(BUILD)/6_recover.sum: $(BUILD)/6_cts.odb $(LATE_FLOW) $(FUNC_SDC) $(SHIFT_SDC) flow/recover.tcl flow/recover_shift.tcl flow/recover_common.tcl flow/sram_hold.tcl
+$(BUILD)/6_route.sum: $(BUILD)/6_recover.odb $(LATE_FLOW) $(FUNC_SDC) flow/route.tcl flow/sram_hold.tcl
+$(BUILD)/6_repair.sum: $(BUILD)/6_route.odb $(LATE_FLOW) $(FUNC_SDC) flow/route_repair.tcl flow/sram_hold.tcl
 $(BUILD)/6_final.sum: $(BUILD)/6_repair.odb $(LATE_FLOW) $(FUNC_SDC) flow/final.tcl
 $(BUILD)/6_gds.sum: $(BUILD)/6_final.odb flow/gds.py $(GDS_LIBRARIES)
 
@@ -92,6 +95,12 @@ $(BUILD)/5_dpl.odb: $(BUILD)/5_dpl.sum
 $(BUILD)/6_cts.odb: $(BUILD)/6_cts.sum
 	rm -f $@
 	$(ROUTER) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/6_cts.log
+
+# Buffer removal times the shift mode in a session of its own first.
+$(BUILD)/6_recover.odb: $(BUILD)/6_recover.sum
+	rm -f $@
+	SHIFT_SDC_FILE=$(SHIFT_SDC) $(ROUTER) flow/recover_shift.tcl 2>&1 | tee $(BUILD)/logs/6_recover_shift.log
+	$(ROUTER) flow/recover.tcl 2>&1 | tee $(BUILD)/logs/6_recover.log
 
 $(BUILD)/6_route.odb: $(BUILD)/6_route.sum
 	rm -f $@
@@ -613,7 +622,7 @@ $(ECO_BUILD)/%.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_BUILD)/eco_pins.sum: $(BUILD)/6_final.odb $(ECO_FLOW) $(ECO_FUNC_SDC) eco/pins.tcl
-$(ECO_BUILD)/eco_repair.sum: $(ECO_BUILD)/eco_pins.odb $(ECO_FLOW) $(ECO_FUNC_SDC) eco/repair.tcl
+$(ECO_BUILD)/eco_repair.sum: $(ECO_BUILD)/eco_pins.odb $(ECO_FLOW) $(ECO_FUNC_SDC) eco/repair.tcl flow/sram_hold.tcl
 $(ECO_BUILD)/6_final.sum: $(ECO_BUILD)/eco_repair.odb $(ECO_FLOW) $(ECO_FUNC_SDC) eco/final.tcl
 $(ECO_BUILD)/6_gds.sum: $(ECO_BUILD)/6_final.odb flow/gds.py $(GDS_LIBRARIES)
 

@@ -4,6 +4,7 @@ source eco/common.tcl
 read_db $build_dir/eco_pins.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+source flow/sram_hold.tcl
 source $wire_rc_script
 set_dont_use $place_dont_use
 source $build_dir/base_cells.tcl
@@ -19,7 +20,7 @@ proc extract_round {round} {
 
 proc repair_round {round} {
   global build_dir extracted_margin hold_margin detail_max_displacement fill_cells power_net ground_net
-  global min_signal_layer max_signal_layer layer_adjustments thread_count
+  global min_signal_layer max_signal_layer layer_adjustments thread_count route_setup_margin
   set before [snapshot]
 
   remove_fillers
@@ -29,7 +30,7 @@ proc repair_round {round} {
   }
   global_route -start_incremental
   with_mode_pins_free { repair_design -slew_margin $extracted_margin -cap_margin $extracted_margin }
-  repair_timing -setup
+  repair_timing -setup -setup_margin $route_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   legalize_changed $before $detail_max_displacement
   puts "eco repair round $round: [unroute_changed $before] nets routed again"

@@ -149,7 +149,7 @@ detailed_placement -max_displacement $detail_max_displacement
 # because the tree builder spaces the buffers of long branches itself.
 set_dont_touch $taps
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]]
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -sink_clustering_buffer $cts_sink_buffer
 report_cts -out_file $build_dir/reports/6_cts.rpt
 set_dont_touch $spare_flops
 source flow/sram_lead.tcl
@@ -158,6 +158,7 @@ source flow/sram_lead.tcl
 # Port budgets follow the tree through the SDC's mean clock arrival.
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+source flow/sram_hold.tcl
 estimate_parasitics -placement
 with_mode_pins_free { repair_design -slew_margin $repair_margin -cap_margin $capacitance_margin }
 repair_timing -setup -setup_margin $setup_margin

@@ -1,7 +1,8 @@
 source flow/corners.tcl
-read_db $build_dir/6_cts.odb
+read_db $build_dir/6_recover.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+source flow/sram_hold.tcl
 source $wire_rc_script
 set_dont_use $place_dont_use
 

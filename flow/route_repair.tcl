@@ -2,6 +2,7 @@ source flow/corners.tcl
 read_db $build_dir/6_route.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+source flow/sram_hold.tcl
 source $wire_rc_script
 set_dont_use $place_dont_use
 set block [ord::get_db_block]
@@ -22,7 +23,7 @@ proc extract_round {round} {
 
 proc repair_round {round} {
   global build_dir block extracted_margin hold_margin detail_max_displacement fill_cells power_net ground_net
-  global min_signal_layer max_signal_layer layer_adjustments thread_count
+  global min_signal_layer max_signal_layer layer_adjustments thread_count route_setup_margin
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [placed_state $inst]
@@ -37,7 +38,7 @@ proc repair_round {round} {
   with_mode_pins_free { repair_design -slew_margin $extracted_margin -cap_margin $extracted_margin }
   # Slew buffers on a long net can cost a path its setup margin (0.2 ns on a
   # fusion lane in one round), so setup is repaired again before hold.
-  repair_timing -setup
+  repair_timing -setup -setup_margin $route_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement -max_displacement $detail_max_displacement
 

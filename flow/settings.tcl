@@ -44,6 +44,8 @@ set place_dont_use {
 set clock_gate_cell sg13g2_slgcp_1
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
+set tie_fanout 8                      ;# Liberty fanout limit: SRAM pins that share a tie cell
+set tie_span 30.0                     ;# um along the SRAM's pin edge that one shared tie cell spans
 
 # FLOORPLAN
 set site CoreSite
@@ -80,7 +82,7 @@ set macro_strap_offset 5.0
 set top_reserved_layer TopMetal2
 
 # PLACEMENT
-set place_density 0.62
+set place_density 0.72                ;# closer cells, shorter nets: fewer slew buffers
 set detail_max_displacement {500 100}
 set fusion_spine_clearance 20.0      ;# um between the fusion lanes' boxes and the macro halos
 set fusion_lane_width 240.0          ;# um, each lane's box in the spine
@@ -123,6 +125,7 @@ set spare_tie_fanout 8                ;# Liberty fanout limit
 set clock_root_cell sg13g2_buf_16
 set clock_tap_cell sg13g2_buf_16
 set cts_cluster_size 8                ;# Liberty fanout limit
+set cts_sink_buffer sg13g2_buf_2      ;# drives a cluster of 8 clock pins at under 0.2 ns of slew
 set cts_max_skew 0.2
 # Each SRAM's clock pin leads its capture registers by 0.10 to 0.20 ns: the
 # read path gains it, and the lead plus the registers' spread stays within the
@@ -130,14 +133,23 @@ set cts_max_skew 0.2
 set lead_low 0.10
 set lead_high 0.20
 set lead_delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
-set setup_margin 0.6                  ;# global routes read about 0.6 ns worse than the tree's estimate
-set hold_margin 0.1                   ;# SRAM input hold at the fast corner
+set setup_margin 0.3                  ;# final target 0.15 ns, global routes read 0.07 ns worse than the tree's estimate
+set route_setup_margin 0.2            ;# on extracted wires: the final target and 0.05 ns for sign-off's parasitics
+set hold_margin 0.05                  ;# hold slack that repairs aim at, fast corner (see flow/sram_hold.tcl)
+set sram_hold_extra 0.06              ;# more at the SRAM inputs: they aim at 0.11 ns and keep 0.10 ns
+set sdc_hold_uncertainty 0.05         ;# hold uncertainty of the mode SDCs
 set capture_reach 100.0               ;# SRAM output pin to its capture register
 set port_buffer_cell sg13g2_buf_4
+# Buffer removal after the tree's repair (flow/recover.tcl): a buffer goes where
+# every path through it keeps the tree repair's margin and 0.4 ns more
+# for the slower edge until repair mends it, in both modes.
+set recover_slack [expr {$setup_margin + 0.4}]
+set recover_rounds 2
+set recover_fanout 8                  ;# Liberty fanout limit
 set repair_margin 20                  ;# percent of slew limits, over the flow's nominal wires
 set extracted_margin 15               ;# percent of slew and capacitance limits on extracted wires, below sign-off's maximum RC
 set repair_rounds 3                   ;# repairs on extracted wires
-set hold_floor 0.06                   ;# least hold slack on extracted wires that ends the repairs
+set hold_floor 0.04                   ;# least hold slack on extracted wires that ends the repairs: the stated margin
 set capacitance_margin 30             ;# percent of capacitance limits; sign-off's extraction read 8% over the flow's own
 set cut_resistances {Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2}   ;# ohm a cut, technology LEF
 set corner_capacitance {slow 1.12 fast 0.88}   ;# maximum and minimum RC of sign-off's corners
