@@ -75,6 +75,7 @@ module rfe_c2_control #(
   localparam STORE_EMPTY   = 2'd0;
   localparam STORE_FILLING = 2'd1;
   localparam STORE_FULL    = 2'd2;
+  localparam STORE_LOADED  = 2'd3;    // in the lanes, held for the restore
 
   // the root count takes rows 3c to 3c+2 in cycle c, up to row 31 in cycle 10
   localparam [3:0] ROOT_STEPS = 4'd10;
@@ -366,7 +367,9 @@ module rfe_c2_control #(
         store_zero <= 1'b1;
       end else if (last_step && !next_pair) begin
         store_state <= STORE_FULL;
-      end else if (lane_load || zero_consume) begin
+      end else if (lane_load) begin
+        store_state <= STORE_LOADED;
+      end else if (lane_restore || zero_consume) begin
         store_state <= STORE_EMPTY;
       end
     end

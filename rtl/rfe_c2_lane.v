@@ -156,7 +156,6 @@ module rfe_c2_lane (
   // CHIEN REGISTERS
   reg [7:0]  constant_term;    // lambda_6
   reg [47:0] locator_terms;    // lambda_j alpha^(-r (6 - j)), j = 0..5
-  reg [47:0] locator_copy;
   reg [7:0]  numerator_term;   // omega_0
   reg [39:0] evaluator_terms;  // omega_i alpha^(r i), i = 1..5
   reg [2:0]  degree;
@@ -217,7 +216,6 @@ module rfe_c2_lane (
 
   always @(posedge load_clk) begin
     constant_term <= stored_constant;
-    locator_copy <= stored_locator;
     numerator_term <= stored_numerator;
     degree <= stored_degree;
     balance <= stored_balance;
@@ -229,8 +227,10 @@ module rfe_c2_lane (
       evaluator_terms <= stored_evaluator;
       roots <= 3'd0;
     end else begin
+      // The control holds the store until the restore, so the correcting
+      // sweep restarts from the stored locator.
       if (restore) begin
-        locator_terms <= locator_copy;
+        locator_terms <= stored_locator;
       end else if (locator_step == 2'd3) begin
         locator_terms <= locator_three;
       end else if (locator_step == 2'd2) begin

@@ -8,8 +8,9 @@ module c2_tb;
   localparam int RESET_PASS = 7;
 
   // A pass that writes nothing ends this long after its last read at most:
-  // the solve of the last group (24), its root count (11) and the pipeline.
-  localparam int QUIET_DONE = 42;
+  // the root count of the group before (11), which holds the store, the solve
+  // of the last group (24), its root count (11) and the pipeline.
+  localparam int QUIET_DONE = 56;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
