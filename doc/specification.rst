@@ -325,6 +325,10 @@ C2 pass
   rows (three rows a cycle) has confirmed each column's root count. A failed
   column is never changed. A group with nothing to write skips the second
   sweep.
+* Each column's solution waits in a store for the sweeps. The second sweep
+  restarts from the stored locator, so the store keeps a group's solution
+  until its first sweep ends, and the next group is solved after that
+  (release 2.1).
 * A column's failure is known once its group's first sweep ends. The failed
   columns of the latest C2 pass are kept for the next C1 pass and for the
   status of the output.
@@ -375,7 +379,11 @@ start and control                               at most 16    at most 16
 total, before 2 cycles per corrected word       about 1,600   about 1,089
 =============================================== ============= =============
 
-C2 keeps its 8-column groups at 4 lanes, so only the C1 reads double.
+C2 keeps its 8-column groups at 4 lanes, so only the C1 reads double. From
+release 2.1 a group whose columns need solving takes at least 37 cycles,
+because its solve waits for the first sweep of the group before; a group
+with 3 or more corrected words was already that long, and a group with zero
+syndromes is not solved.
 
 The iteration cycle count of an iteration runs from the first read of its C1
 pass to the first read of the next C1 pass, or to the last write of the set's
@@ -513,7 +521,8 @@ logic, so it settles long before the gate's latch closes at the rising edge.
 The synchronizers, the request and acknowledge registers of the handshakes and
 the reset synchronizers stay on free clocks. Two of the holds are in
 ``clk_reg`` (configuration and the register side's status copy), the rest in
-``clk_core``. Together the gates clock 8,023 of the 9,594 registers.
+``clk_core``. Together the gates clock 7,639 of the 9,210 registers (8,023 of 9,594 until
+release 2.0).
 
 Timing budgets
 --------------
@@ -800,6 +809,49 @@ they are.
   Fusion keeps its 5 cycles from the read of the passes to the fused write.
 * The C2 syndrome stage and the C1 key-equation loop are placed by timing
   alone; both meet 7.5 ns with margin.
+
+Area recovery (release 2.1)
+---------------------------
+
+Release 2.0's final layouts held 1,331,813 um2 (base) and 1,333,693 um2
+(ECO) of standard cells, 55.7% of the core with the SRAMs. Release 2.1
+brings both to the outline's 54.0%, so standard cells take at most 0.54 x
+4,869,992.9 - 1,378,933.8 = 1,250,862 um2, counted as the floorplan check
+counts them, from the cells' LEF outlines, fill left out. The footprint is
+release 2.0's, and both revisions are signed off at both grades.
+
+* Layout. The levers and their sizes are recorded in run 026. SRAM tie-off
+  pins share tie cells, synthesis's buffers are rebuilt on the placed nets,
+  placement density is 0.72, clock clusters are driven by two-x buffers, a
+  removal stage after the tree takes out buffers that no path needs, and the
+  setup margins follow what the routes read.
+* Hold. Every endpoint is repaired to 0.05 ns over the SDC's 0.05 ns hold
+  uncertainty, and repair goes on until each has 0.04 ns, the stated
+  margin. It covers the largest gap seen between the flow's timing and
+  sign-off's parasitics (0.0383 ns, release 2.0's views). The SRAM inputs
+  keep 0.10 ns through a hold uncertainty on the SRAMs' clock pins in the
+  flow (flow/sram_hold.tcl), because their hold figures come from the macro
+  model and they keep the margin that the flow has always given them.
+* C2 restore copy. Each C2 lane held a 48-bit copy of its locator terms for
+  the restart of the second sweep, so that the solver could write the next
+  group's solution while the first sweep ran. The copy (384 registers in 8
+  lanes, about 24,400 um2 with its scan flops) is removed, and the second
+  sweep restarts from the store. The store now stays full from the lane load
+  until the first sweep ends (10 root-count steps and the restore), and the
+  next group's solve starts after that. A group that needs solving then
+  takes at least 37 cycles against 32 before, which costs up to 5 cycles a
+  group where the solver sets the pace. The worst iteration of the sets with
+  corrections in all 16 groups at a limit of 4 (case all_groups) counts
+  2,019 cycles against 1,559 before and the 2,200 allowed, because the next
+  C1 pass starts earlier and the iteration count's window moves with it;
+  the decoding of those sets grows by 116 cycles in all. The fusion and
+  iteration goals of the workload are unchanged (512 and 781.5).
+* A slower C2 sweep would save no registers, and one solver in place of two
+  (about 62,500 um2) took sets with corrections in 15 or 16 groups to 2,208
+  to 2,349 cycles, beyond the 2,200 allowed, so it is not taken.
+* The C1 key-equation loop keeps one iteration a cycle and fusion its 5
+  cycles. The model gives no cycle counts, so it is unchanged; the bench
+  checks the counts against their bounds.
 
 Unit boundaries
 ---------------
