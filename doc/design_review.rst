@@ -12,8 +12,10 @@ covers it. SP1 to SP4 are the hazards of the spare cells and of the
 metal-only fix stage. RV1 to RV8 are the hazards of revision 1.3, the
 functional change made in metal and vias alone. 133-S1 to 133-S4 are the
 findings S1 to S4 of the plan's review, section Speed grade at 133 MHz,
-renamed here because S1 to S7 above are older findings. No requirement was
-eased.
+renamed here because S1 to S7 above are older findings. A1 to A6 are the
+findings of the plan's review, section Area recovery (release 2.1), and C2-1
+to C2-5 the hazards found in the review of the C2 change that release 2.1
+makes (the restore copy removed). No requirement was eased.
 
 The last column names the bench run, assertion or flow run that covers the
 finding. Runs are those of tb/rfe_tb.sv (``+test=NAME``), listed in
@@ -378,3 +380,103 @@ doc/verification.rst.
        the pin edge and keeps each straight net as built.
      - the SRAM table of run 023 (64 cells on each 512x64 output) and of the
        2.0 layouts (run 025); the read class of ``make grade-timing``
+   * - A1
+     - The named levers could not reach 54.0%. The base must lose about
+       81,000 um2, release 1.3 stood at 54.3% without the 7.5 ns repair, and
+       sharing ties saves about 11,000 um2, not 21,900.
+     - serious
+     - Every lever was sized on a layout before it was taken, against release
+       2.0's table by class (scripts/area_classes.py). The layout levers
+       together took 49,800 um2 off the base and 51,400 off the ECO, short of
+       the 81,000 and 83,000 needed, so the C2 restore copy (384 registers)
+       is removed as the structural cut, with its cycle cost derived and
+       measured.
+     - the lever table of run 026 with each size and the sum; the final
+       figures of run 027 against it
+   * - A2
+     - A slower C2 sweep saves no flops, and removing the store or the copy
+       makes a group take 55 to 71 cycles against about 72, with sweep
+       cycles that the 2 cycles per corrected word do not cover.
+     - serious
+     - The cut removes the copy alone. Its cost is derived from the control
+       (37 cycles a solved group, 5 more than the reads) and measured on a
+       case with corrections in all 16 groups at an iteration limit of 4.
+       One solver in place of two was also sized and measured, and refused,
+       because it took such sets past 2,200 cycles.
+     - bench case all_groups (``make bench-all-groups``): ITER_CYCLES at
+       most 1,559 before the cut and 2,019 after, of 2,200 (run 026)
+   * - A3
+     - The floorplan check passed anything within 2 points of 54% and
+       printed one decimal.
+     - serious
+     - The check prints the figure to four decimals and fails above 54.0%.
+       A ``cell_area_um2`` goal of 1,250,862 um2 is in all four
+       configurations.
+     - release 2.0's base failing the floorplan check by 80,951 um2
+       (``make check-floorplan-previous``); the goal in each sign-off run
+       of run 027
+   * - A4
+     - A removal stage timed in ``func.sdc`` is blind to the mode pins, and
+       the reset tree's worst path is timed only in shift.
+     - serious
+     - The removal stage (flow/recover.tcl) times the shift mode in a
+       session of its own and the functional mode with ``scan_en`` and
+       ``test_mode`` free, and keeps the mode, reset and tie nets out of
+       reach. Its report lists what it left alone and why.
+     - sign-off's electrical check and shift timing on the 2.1 layouts (run
+       027); the stage's report reports/6_recover.rpt (run 026)
+   * - A5
+     - A hold target of +0.10 ns everywhere keeps the hold cells.
+     - serious
+     - Repairs aim at 0.05 ns and keep 0.04 ns, the stated margin, derived
+       from the largest gap between the flow's timing and sign-off's. The
+       SRAM inputs keep 0.10 ns through a hold uncertainty on their clock
+       pins (flow/sram_hold.tcl).
+     - hold by endpoint class at the fast corner and the hold cell count
+       against 2.0 (``make repair-report``, runs 026 and 027)
+   * - A6
+     - The change-only proof of revision 1.3 compared the working RTL with
+       release 1.2, so the first RTL change of 2.1 failed it.
+     - minor
+     - The proof compares the RTL of commit 43600f2 with that of 6517b23.
+     - ``make equiv-change`` on the 2.1 RTL change, and CI on it (run 027)
+   * - C2-1
+     - The second sweep now restarts from the store. If the solver wrote the
+       next group's solution before the restore, the sweep would correct
+       with the wrong locator.
+     - serious
+     - The store goes from full to a loaded state at the lane load and is
+       emptied only by the restore, and the solver starts only on an empty
+       store.
+     - the C2 unit bench (corrections against the generator's vectors, CI
+       ``unit``); the locked bench's decode, limits and fusion runs and case
+       all_groups; sign-off's gatesim on both 2.1 netlists
+   * - C2-2
+     - A group whose columns all fail or have zero syndromes ends at its root
+       count. If it left the store loaded, C2 would stall.
+     - serious
+     - The restore comes at the end of every root count, settled or not, and
+       empties the store.
+     - the C2 unit bench's passes without writes (done within 56 cycles of
+       the last read); case all_groups, set 3, whose second C2 pass corrects
+       in 5 groups of 16
+   * - C2-3
+     - The wait for the restore moves the next C1 pass's first read, and with
+       it the iteration count's window, by far more than the cycles added.
+     - serious
+     - The count is measured on the sets that correct in every group and on
+       every locked run, and stays within 2,200.
+     - ``make bench-all-groups`` (2,019 of 2,200); the locked bench's
+       ITER_CYCLES bounds (fusion 1,967, decode 1,945, run 026)
+   * - C2-4
+     - A start or reset in the new loaded state must leave the store empty.
+     - minor
+     - Reset and ``start`` set the store empty from any state.
+     - the locked bench's core_reset and xcheck runs; the four-state reset
+       run of ``make tb-xcheck``
+   * - C2-5
+     - The 384 removed registers were on the scan chains, which are stitched
+       by location and must stay whole.
+     - minor
+     - The chains are stitched again on the 2.1 netlist.
+     - ``make scan-shift`` on both 2.1 netlists (run 027)

@@ -94,3 +94,21 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 024_r7_signoff_133,signoff_partial,0.170,0.0,0.108,,,
 024_r7_eco,6_final,0.166,0.0,0.120,,,1333687
 024_r7_eco_signoff_133,signoff_partial,0.170,0.0,0.115,,,
+026_e1,6_final,0.168,0.0,0.110,,,1321203
+026_e2,6_final,0.193,0.0,0.127,,,1323182
+026_e3,6_final,0.190,0.0,0.136,,,1332933
+026_e4,6_final,0.228,0.0,0.064,,,1315014
+026_e5,6_final,0.061,0.0,0.096,,,1299586
+026_e6,6_final,0.218,0.0,0.090,,,1305214
+026_e7,6_final,0.217,0.0,0.078,,,1298056
+026_e8,6_final,0.086,0.0,0.087,,,1293130
+026_e9,6_final,0.151,0.0,0.089,,,1281607
+026_e10,6_final,0.166,0.0,0.088,,,1286027
+026_e11,6_final,0.189,0.0,0.086,,,1282002
+026_e12,6_final,0.189,0.0,0.086,,,1282002
+026_e13,6_final,0.152,0.0,0.091,,,1252083
+026_e14,6_final,0.162,0.0,0.089,,,1282478
+026_e15,6_final,0.099,0.0,0.089,,,1244653
+026_e16,6_final,0.159,0.0,0.085,,,1278185
+026_e17,6_final,0.210,0.0,0.090,,,1253175
+026_e18,6_final,0.196,0.0,0.089,,,1244836
