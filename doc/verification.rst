@@ -518,6 +518,32 @@ the next set is in flight. The first set must stop after one iteration with
 its three failed rows in ``SET_STATUS``, and the second must take two
 iterations.
 
+Release 2.1 removes the C2 restore copy, which changes cycles, so the RTL
+was frozen again at commit 36835e4. The locked bench was not edited. In
+Verilator every run passes on that RTL, with these largest counts against
+release 2.0's RTL (run 026):
+
+============ =========== ===========
+run          2.0         2.1
+============ =========== ===========
+workload     1,563       1,563
+fusion       1,563       1,967
+decode       1,565       1,945
+limits       1,606       1,651
+all_groups   1,559       2,019
+============ =========== ===========
+
+The other runs keep release 2.0's counts. Case ``all_groups``
+(tests/cases/all_groups, written by model/gen_cases.py) holds four sets that
+correct a column in each of the 16 C2 groups at an iteration limit of 4, as
+the notes of the case say for each C2 pass. The locked bench runs it with
+its workload test on that folder (``make bench-all-groups``). Its largest
+count is 2,019 of 2,200, 92%, because a set whose C2 pass waits for its
+solver lets the next C1 pass start earlier, and the count's window starts
+with that pass. Coverage is 99.4% of lines (1,576 of 1,585) and 97.8% of
+branches (789 of 807), and the mutant draw catches 27 of 30 and 19 of 20,
+as on release 2.0 (``make bench``, sign-off 1.6d, on commit 36835e4).
+
 Unit benches
 ------------
 
@@ -541,7 +567,8 @@ fuse       fusion with stand-in pass stores, random sets, the read-to-write
            symbol written once (two half-word writes a word at 4 lanes)
 c1         C1 against the model, three rounds of passes, every word read
            8 / ``LANES`` times and once more for each correction
-c2         C2 against the model, 51 passes, no write to a failed column
+c2         C2 against the model, 51 passes, no write to a failed column,
+           a pass without writes done within 56 cycles of its last read
 control    iteration control, banks, output stage and register file with
            stand-in fusion and decoders, ``LANES`` in the ID register
 top_smoke  the whole block, two one-pass sets and their status, with the
