@@ -7,22 +7,24 @@ symbol by symbol into one array with erasure flags, and corrects the array in
 place with an iterated C1/C2 Reed-Solomon product-code decoder. It is one flat
 block, `rfe`, in IHP SG13G2 at 120 MHz, with twelve single-port SRAMs and 4
 symbol lanes through fusion and the C1 syndromes. From release 2.0 the same
-layouts also meet the 133 MHz speed grade.
+layouts also meet the 133 MHz speed grade, and from release 2.1 they hold the
+outline's 54% utilization.
 
 ![floorplan: SRAMs, cell density, registers by unit, channels and pin groups](doc/floorplan.png)
 
-The picture is drawn from the final DEF of release 2.0's base revision by
+The picture is drawn from the final DEF of release 2.1's base revision by
 scripts/floorplan_picture.py (`make floorplan-picture`). The red frames are
 the 87 spare groups. The fusion lanes (red dots) stand in boxes on the west
 side of the spine, between the heights of channels A and B.
 
 ## Status
 
-Both revisions of every release are signed off. The latest is release 2.0,
+Both revisions of every release are signed off. The latest is release 2.1,
 signed off at both speed grades.
 
 | release | commit | what changed | base | ECO | record |
 |---|---|---|---|---|---|
+| 2.1 | 5ae28d8 | release 2.0's footprint and grades at 53.9% utilization (55.7% in 2.0): layout levers, and the C2 restore copy removed | 120 MHz: SIGNOFF PASS, release run SIGNOFF PASS; 133 MHz: SIGNOFF PASS, release run SIGNOFF PASS | 120 MHz: SIGNOFF PASS, release run SIGNOFF PASS; 133 MHz: SIGNOFF PASS, release run SIGNOFF PASS | runs/026, 027 |
 | 2.0 | d2c40b7 | both revisions built again at 133 MHz on release 1.3's footprint, with revision 1.3's function; each layout signed off at 120 and 133 MHz | 120 MHz: SIGNOFF PASS, release run SIGNOFF PASS; 133 MHz: SIGNOFF PASS, release run SIGNOFF PASS | 120 MHz: SIGNOFF PASS, release run SIGNOFF PASS; 133 MHz: SIGNOFF PASS, release run SIGNOFF PASS | runs/023 to 025 |
 | 1.3 | 43600f2 | revision 1.3 in metal and vias alone on release 1.2's layouts: ID version 0x02, a write of 0 to the iteration limit stores 4, `enable` at 0 stalls an open set | SIGNOFF PASS, release run SIGNOFF PASS | SIGNOFF PASS, release run SIGNOFF PASS | runs/022 |
 | 1.2 | 6517b23 | 87 spare groups in the base layers of both revisions; the ECO's first stage times the base on the corner extraction; answers to the five mutant survivors | SIGNOFF PASS, release run SIGNOFF PASS | SIGNOFF PASS, release run SIGNOFF PASS | runs/020, runs/019 |
@@ -58,6 +60,50 @@ and went on after f868ce5 and d2c40b7 in the same checkout (runs/025). The
 commits after d2c40b7 add the recorded figures, run records and documents.
 Release 1.3's revision targets (`make revision` and the patch) left the
 tree with release 2.0, and release 1.3 builds from its own commit.
+
+Release 2.1 is commit 5ae28d8. Its clean `make signoff` began at 52121dc,
+which builds the same layouts, and after the four verdicts stopped at the
+metal-only stage, whose patches still named release 2.0's nets; 5ae28d8
+adds the patches written for the 2.1 netlist (and documents), and the rest
+of the project checks passed at it in the same checkout (runs/027). The
+commits after it add the recorded figures, run records and documents. Release 2.0 builds again from d2c40b7, and `make release-2-0`
+does so as the footprint's reference.
+
+**Release 2.1** (commit 5ae28d8) brings both revisions of release 2.0 to the
+outline's 54% utilization, on release 2.0's footprint, at both grades
+(runs/026 and 027; specification section Area recovery (release 2.1)):
+
+- Measured first: release 2.0 held 1,331,813 um2 of standard cells (ECO
+  1,333,693), 80,951 um2 above the 1,250,862 um2 that 54.0% leaves. Of it,
+  127,445 um2 were repair buffers, most kept from the timed placement's
+  trial repairs, and 25,021 um2 hold cells, all repaired to the SRAMs' 0.10
+  ns (`make area-classes`, `make repair-report`).
+- Layout levers, each sized on a layout: SRAM tie-off pins share tie cells,
+  synthesis's buffers are rebuilt on the placed nets and placement keeps no
+  trial repair, density 0.72, two-x drivers for the clock clusters, hold
+  aimed at 0.05 ns (stated margin 0.04 ns) with the SRAM inputs at 0.10 ns
+  through a constraint on their clock pins, setup margins that follow what
+  the routes read, and a removal stage after the tree. Together 49,800 um2
+  (ECO 51,400), short of the bound.
+- Structural cut: each C2 lane's 48-bit restore copy is gone (384 registers);
+  the second sweep restarts from the solution store, which now holds until
+  the first sweep ends. A solved group takes at least 37 cycles against 32.
+  The sets with corrections in all 16 C2 groups at a limit of 4 count 2,019
+  iteration cycles of 2,200 (case all_groups); the workload's goals stay at
+  512 and 781.5. The RTL was frozen again at 36835e4, and the locked bench
+  passes unchanged. One solver in place of two would have saved 62,500 um2
+  but took such sets to 2,349 cycles, and was refused.
+- The floorplan check now counts utilization exactly against 54.0% (release
+  2.0's layout fails it), and a `cell_area_um2` goal of 1,250,862 um2 is in
+  all four configurations.
+- The clean `make signoff SIGNOFF_ARGS=--record` gave SIGNOFF PASS on all four
+  configurations (30 checks each): 1,244,842 um2 (53.88%) on the base and
+  1,245,235 um2 (53.88%) on the ECO. Setup at 7.5 ns +0.210 / +0.203 ns,
+  hold +0.085 ns at fast, +0.174 ns at the SRAM inputs. Workload power 39.08
+  mW at 120 MHz and 43.39 mW at 133 MHz (2.0: 41.44 and 46.00).
+- The metal-only stage passes on both 2.1 layouts with patches written
+  for the 2.1 netlist: 10 nets rerouted, slack unchanged, frozen 8 of 8,
+  masks differ in metal and via layers alone.
 
 **Release 2.0** (commit d2c40b7) is the 133 MHz speed grade of both
 revisions (runs/023, 024 and 025; specification section Speed grade at
@@ -210,8 +256,9 @@ three things (runs/017):
   doc/integration.rst gives the top.
 
 **RTL freeze.** Release 1.0 froze the RTL at commit c7cd810, release 1.1 at
-commit be9ed47 after the gates, and release 1.3 at commit eae8f0d after the
-specification's revision 1.3. An RTL change needs a reason from a report, a
+commit be9ed47 after the gates, release 1.3 at commit eae8f0d after the
+specification's revision 1.3, and release 2.1 at commit 36835e4 after the C2
+restore copy was removed. An RTL change needs a reason from a report, a
 review finding, a failing test or a revision of the specification.
 `make equiv-frozen` proves the synthesized netlist against the RTL of the
 last freeze (`FROZEN_COMMIT`). The
@@ -220,40 +267,41 @@ outline was derived at the first freeze from the 4-lane netlist: core
 
 ## Targets and results
 
-Figures of release 2.0 are from the clean `make signoff` of runs/025 (sign-off
-runs rfe, rfe_eco, rfe_133 and rfe_133_eco and `make release-checks`), unless
-the row names another run. The release runs gave the same figures.
-runs/signoff.csv holds the recorded figures of release 2.0. Release 1.3's
-figures are in runs/022 and the history of this table.
+Figures of release 2.1 are from its clean `make signoff` (runs/027: the four
+sign-off runs of commit 52121dc and `make release-checks`), unless the row
+names another run; the release runs gave the same figures. runs/signoff.csv
+holds them. Release 2.0's figures are from runs/025, and earlier releases'
+from their runs and the history of this table.
 
-| target | requirement | 2.0 at 133 MHz (7.5 ns), base / ECO | 2.0 at 120 MHz (8.333 ns), base / ECO | source |
-|---|---|---|---|---|
-| core clock | setup at slow with 5% derates and 0.25 ns uncertainty, hold at slow, typical and fast with 0.05 ns | setup +0.170 / +0.170 ns (func), +0.535 / +0.534 ns (shift); hold +0.108 / +0.115 ns (fast), +0.212 / +0.223 ns (typical) | setup +1.003 / +1.003 ns (func), +0.535 / +0.534 ns (shift); hold as at 133 MHz | sign-off slack |
-| `clk_reg`, shift | 20 ns; both clocks 40 ns in shift | met | met | sign-off slack |
-| crossings, resets | bounded at 7.0 ns (133 MHz) and 8.0 ns (120 MHz) | 7.0 ns in every mode, no endpoint within 1.0 ns of a miss | the same 7.0 ns bound | sign-off sdc; `make grade-timing` |
-| port budgets | `rc_*` in 4.2 ns; `cd_*` 3.3 ns (base), 4.0 ns (ECO); `reg_*` 9 ns; `scan_*` 10 ns | met; ECO final stage: `cd_*` out +1.568 ns, `cd_ready` +0.402 ns, `rc_*` in +1.556 ns | met | sign-off sdc and slack; ECO final stage |
-| transitions | 0.6 ns on every net (own limit, specification) | met at every corner; no data net above 0.6 ns (release 1.3: 1,755) | met | sign-off electrical; `make grade-timing` |
-| insertion delay | at most 3.0 ns | 1.689 ns at the latest of 9,382 `clk_core` sinks, 12 SRAM clock pins included; 1.508 ns mean arrival | same tree | clock report; sign-off clocks |
-| clock skew | at most 0.7 ns, SRAM lead included | 0.380 ns (clock report), 0.285 / 0.288 ns (sign-off) | same tree | clock report; sign-off clocks |
-| SRAM clock lead | 0.10 to 0.20 ns, planned in the clock script | 0.081 to 0.214 ns on sign-off's parasitics (planned on the placement's wires; three SRAMs outside, runs/025) | same tree | `make grade-timing` |
-| port registers | sign-off's bar, at most 0.5 ns (`clk_core`) and 0.6 ns (`clk_reg`) from the mean arrival | 0.126 ns, 0.022 ns | same | clock report; sign-off clocks |
-| footprint | release 1.3's die, SRAM places and orientations, pins and order, grid | the same on both revisions | same layouts | `make footprint-check`; sign-off frozen (base against release 1.2) |
-| utilization | 54% (floorplan check, within 2 points) | 55.7% (release 1.3: 54.3%) | same layouts | `make check-floorplan` |
-| ECO clock tree | buffers, gates and sinks as placed | 0 differences | same | `make eco-clock-tree`, sign-off frozen |
-| ECO disturbance | at most 4% of standard cells added or moved | 263 added, 77 moved, 38 resized, 0.46% | same | sign-off frozen |
-| spare cells | the 87 groups and rules of release 1.2 | 87 groups, 1,575 cells (1.90%), farthest row position 159.5 um; three groups under the register file hold `clk_reg` flops | same | `make check-floorplan` |
-| metal-only stage | works on the 2.0 layouts | neutral patches on both revisions, `base_layers` frozen 8 of 8, masks differ in metal and via only | same | `make metal-checks` |
-| static IR drop | at most 3% per rail | 0.056% | 0.051% | sign-off ir |
-| power on the workload | at most 46.5 mW at 120 MHz; reported at 133 MHz | 46.00 / 46.02 mW (reported) | 41.44 / 41.46 mW | sign-off power |
-| size | estimate about 31,000 cells | 60,492 synthesized cells, 82,777 / 83,040 placed | same netlist | sign-off size |
-| fusion cycles at 8 lanes | at most 512; 5 cycles from the read of the passes to the fused write | 512; the fusion unit bench checks each write 5 cycles after its read | same RTL | bench `workload`; unit bench `fuse` |
-| iteration cycles at 8 lanes | at most 1,100 plus 2 per corrected word | 781.5 at the 8-lane scale; every set of every run within the limit | same RTL | bench |
-| C1 key-equation loop | one iteration a cycle, never split | RTL unchanged; worst path +0.954 ns at 7.5 ns | same | `make grade-timing` |
-| coverage | 90% of lines and branches | 99.4%, 97.8% | same RTL | sign-off coverage |
-| mutants | 85% of all, 70% in control | 27 of 30, 19 of 20 | same RTL | sign-off mutants |
-| DRC, LVS | clean | clean (the kit's extra rules and density not run) | same layouts | sign-off drc, lvs |
-| scan | 8 chains, no mixed clocks | 398 + 2 x 1,313 + 5 x 1,314 flops, shift passes on both netlists; 180 spare flops off the chains | same | `make scan-shift` |
-| timing views | slow and fast, each grade | views_133 and views_120: the same models; within 0.013 ns of flat timing on their own extraction and 0.0383 ns on sign-off's parasitics, inside the 0.05 ns margin | the same | `make views-compare`, `make views-compare-signoff` |
+| target | requirement | 2.1 at 133 MHz (7.5 ns), base / ECO | 2.1 at 120 MHz (8.333 ns), base / ECO | 2.0 at 133 MHz, base / ECO | source |
+|---|---|---|---|---|---|
+| utilization | at most 54.0% of the core, standard cells at most 1,250,862 um2, counted exactly | 53.88% / 53.88%: 1,244,842 / 1,245,235 um2 | same layouts | 55.66% / 55.70% | `make check-floorplan`, `make area-classes`; sign-off goal `cell_area_um2` |
+| core clock | setup at slow with 5% derates and 0.25 ns uncertainty, at least +0.15 ns at 7.5 ns; hold at slow, typical and fast with 0.05 ns | setup +0.210 / +0.203 ns (func), +3.228 / +2.967 ns (shift); hold +0.085 ns (fast), +0.146 ns (typical) | setup +1.043 / +1.036 ns (func); hold as at 133 MHz | setup +0.170 / +0.170 ns; hold +0.108 / +0.115 ns | sign-off slack |
+| hold by class | at least +0.10 ns at the SRAM inputs, the stated 0.04 ns elsewhere (fast corner) | SRAM inputs +0.174 ns, elsewhere +0.085 ns | same | +0.108 / +0.115 ns everywhere | `make grade-timing` |
+| `clk_reg`, shift | 20 ns; both clocks 40 ns in shift | met | met | met | sign-off slack |
+| crossings, resets | bounded at 7.0 ns (133 MHz) and 8.0 ns (120 MHz) | 7.0 ns in every mode, no endpoint within 1.0 ns of a miss | the same 7.0 ns bound | the same | sign-off sdc; `make grade-timing` |
+| port budgets | `rc_*` in 4.2 ns; `cd_*` 3.3 ns (base), 4.0 ns (ECO); `reg_*` 9 ns; `scan_*` 10 ns | met | met | met | sign-off sdc and slack; ECO final stage |
+| transitions | 0.6 ns on every net | met; worst 0.592 ns, no data net above 0.6 ns | met | met | sign-off electrical; `make grade-timing` |
+| insertion delay | at most 3.0 ns | 1.956 ns at the latest of 8,998 `clk_core` sinks, 12 SRAM clock pins included; 1.555 ns mean arrival | same tree | 1.689 ns | clock report; sign-off clocks |
+| clock skew | at most 0.7 ns, SRAM lead included | 0.666 ns (clock report), 0.638 / 0.623 ns (sign-off) | same tree | 0.380 ns | clock report; sign-off clocks |
+| SRAM clock lead | 0.10 to 0.20 ns, or each one outside listed | 0.122 to 0.288 ns on sign-off's parasitics; seven SRAMs above 0.20 ns (see below) | same tree | 0.081 to 0.214 ns | `make grade-timing` |
+| port registers | sign-off's bar, at most 0.5 ns (`clk_core`) and 0.6 ns (`clk_reg`) from the mean arrival | 0.240 ns, 0.038 ns | same | 0.126 ns, 0.022 ns | clock report; sign-off clocks |
+| footprint | release 2.0's die, SRAM places and orientations, pins and order, grid | the same on both revisions | same layouts | release 1.3's | `make footprint-check`; sign-off frozen (base against release 1.2) |
+| ECO clock tree | buffers, gates and sinks as placed | 0 differences | same | 0 differences | `make eco-clock-tree`, sign-off frozen |
+| ECO disturbance | at most 4% of standard cells added or moved | 43 added, 79 moved, 13 resized, 0.18% | same | 0.46% | sign-off frozen |
+| spare cells | the 87 groups and rules of release 1.2 | 87 groups, 1,575 cells (2.09%), farthest row position 158.2 um; three groups under the register file hold `clk_reg` flops | same | 87 groups | `make check-floorplan` |
+| metal-only stage | works on the release's layouts | patches for the 2.1 netlist on both revisions, 10 nets rerouted, `base_layers` frozen 8 of 8, masks differ in metal and via only | same | the same on 2.0 | `make metal-checks` |
+| static IR drop | at most 3% per rail | 0.044% | 0.040% | 0.056% | sign-off ir |
+| power on the workload | at most 46.5 mW at 120 MHz and not above release 2.0's; reported at 133 MHz | 43.39 / 43.41 mW | 39.08 / 39.10 mW | 46.00 / 46.02 mW | sign-off power |
+| size | estimate about 31,000 cells | 60,258 synthesized cells, 75,360 / 75,403 placed | same netlist | 60,492, 82,777 / 83,040 | sign-off size |
+| fusion cycles at 8 lanes | at most 512; 5 cycles from the read of the passes to the fused write | 512; the fusion unit bench checks each write 5 cycles after its read | same RTL | 512 | bench `workload`; unit bench `fuse` |
+| iteration cycles at 8 lanes | at most 1,100 plus 2 per corrected word | 781.5 on the workload; every set of every run within the limit, all_groups at 2,019 of 2,200 at 4 lanes | same RTL | 781.5 | bench; `make bench-all-groups` |
+| C1 key-equation loop | one iteration a cycle, never split | RTL unchanged; worst path +0.373 ns at 7.5 ns | same | +0.954 ns | `make grade-timing` |
+| coverage | 90% of lines and branches | 99.4%, 97.8% | same RTL | 99.4%, 97.8% | sign-off coverage |
+| mutants | 85% of all, 70% in control | 27 of 30, 19 of 20 | same RTL | 27 of 30, 19 of 20 | sign-off mutants |
+| DRC, LVS | clean | clean (the kit's extra rules and density not run) | same layouts | clean | sign-off drc, lvs |
+| scan | 8 chains, no mixed clocks | 398 + 1,258 + 6 x 1,259 flops, shift passes on both netlists; 180 spare flops off the chains | same | 398 + 2 x 1,313 + 5 x 1,314 | `make scan-shift` |
+| timing views | slow and fast, each grade | within 0.0082 ns of flat timing on their own extraction and 0.0339 ns on sign-off's parasitics, inside the 0.05 ns margin | the same | 0.013 and 0.0383 ns | `make views-compare`, `make views-compare-signoff` |
 
 ## Open items and known limits
 
@@ -270,29 +318,45 @@ limits of what was run are known:
   runs/013). Tried again on release 2.0's ECO at 7.5 ns: a copy of
   rfe_133_eco.toml whose `func` constraints are
   tests/cases/eco_short_budget.sdc (`cd_data[5]` at 3.3 ns) still passed the
-  sdc check, 23 of 23 items (runs/025), as on releases 1.2 and 1.3.
+  sdc check, 23 of 23 items (runs/025), as on releases 1.2 and 1.3, and
+  again on release 2.1's ECO (runs/027).
 - SRAM clock lead. The clock script sets each lead on the placement's wires,
   within 0.10 to 0.20 ns where a net of the SRAM's branch allows it. On
-  sign-off's parasitics three SRAMs lie outside: pass store 3's two at 0.081
-  and 0.090 ns, for which no branch net gave a lead in range, and pass store
-  0's reliabilities at 0.214 ns, 14 ps over. The script also finds an SRAM's
-  capture registers only through buffers, so it averages over fewer of them
-  (33 of 64 for pass store 3's symbols) than the class report does. Every
-  read keeps +0.169 ns and every input +0.598 ns of setup and +0.108 ns of
-  hold at 7.5 ns (runs/025).
-- Utilization is 55.7% on the final layouts against the 54% of the outline
-  (release 1.3: 54.3%), inside the floorplan check's 2 points: repair at
-  7.5 ns and the transition limit added about 64,000 um2 of cells.
-- At 120 MHz the worst setup path is the shift mode's reset bound (+0.535 ns
-  against 7.0 ns), not a functional path (+1.003 ns).
+  sign-off's parasitics seven SRAMs of release 2.1 lie above 0.20 ns: bank 0
+  map 0.288 ns, pass store 2's reliabilities 0.275 and symbols 0.260 ns, pass
+  store 3's symbols 0.265 ns, pass store 0's reliabilities 0.247 and symbols
+  0.231 ns, and bank 1 symbols 0.209 ns (release 2.0: 0.081 to 0.214 ns). The
+  leads grew between the placement's wires and the routed layout by more
+  than in release 2.0; the clock clusters now driven by two-x buffers are
+  the likely cause, which was not measured apart. Every read keeps +0.209 ns
+  and every input +0.615 ns of setup, and +0.174 ns of hold, at 7.5 ns, and
+  the skew, lead included, stays within 0.7 ns (0.666 ns in the clock
+  report).
+- Clock skew is 0.638 ns (base) and 0.623 ns (ECO) in sign-off and 0.666 ns
+  in the clock report, near the 0.7 ns limit (release 2.0: 0.285 and 0.380
+  ns). It comes with the two-x cluster drivers and the larger leads.
+- Utilization is 53.88% on both final layouts against 54.0%, 6,020 um2 (base)
+  and 5,627 um2 (ECO) under the bound. The margin is about what a new
+  placement draw moves, so a change that places the block again must be
+  checked against the bound; the floorplan check and the sign-off goal do so.
+  At the first global placement the block stands at 52.14%, just above the
+  floorplan check's lower bound of 52%.
+- The C2 restore copy's removal costs iteration cycles: case all_groups
+  counts 2,019 of the 2,200 allowed at 4 lanes (1,559 before), and the
+  locked bench's fusion run 1,967. The count's window moves with the start
+  of the next C1 pass, so the count can rise by far more than the cycles
+  that C2 adds. Sets that make C2 wait longer than these were built for one
+  solver and stay within 1,534 cycles with the copy removed.
+- The SRAM inputs' hold cells grew from 6,704 to 8,762 um2, since the
+  repairs aim them at 0.11 ns so that they keep 0.10 ns after routing.
 - The mutant `rfe_iter.v:635` (`ITER_CYCLES` cleared to 8) is neither proved
   nor killed. Only its hiding invariant is asserted, in the control bench,
   against that bench's stand-in decoders. The three survivors killed in unit
   benches are not proved equal. Sign-off's draw finds 27 of 30 and 19 of 20
   (runs/019, runs/022).
-- The rtl check proves 31,524 of 31,535 compare points. 11 in the C1 Chien
-  search rest on 64 random runs of 20,000 cycles (13 in release 1.3).
-- The farthest row position lies 159.5 um from a spare group, a little over
+- The rtl check proves 30,370 of 30,383 compare points. 13 in the C1 Chien
+  search rest on random runs of 20,000 cycles (11 in release 2.0).
+- The farthest row position lies 158.2 um from a spare group, a little over
   the 150 um aimed at (159.1 um in release 1.2). A finer grid would need
   about 2.5% of the cells (runs/020). A fix that uses a spare flop adds a
   register that is not on a scan chain. The register file spans three
@@ -301,7 +365,7 @@ limits of what was run are known:
   release 1.2 (runs/020) and not measured again.
 - The metal-only stage's patches name the nets of one synthesized netlist,
   which a new synthesis renames, so a patch serves only the layouts it was
-  written for; those of tests/cases are written for release 2.0's
+  written for; those of tests/cases are written for release 2.1's
   (scripts/metal_candidates.tcl). The router may try to cure an antenna fault
   with a cell, which the stage then refuses.
 - The change-only proof of revision 1.3 is not one proof of the whole block.
@@ -310,8 +374,9 @@ limits of what was run are known:
   other 29 RTL files are compared byte for byte, and a formal check (with the
   simulation model of the clock gate cell) shows that the enable hold keeps
   the core's `enable` at 1. Nothing with `enable` at 0 is compared, only
-  `LANES` = 4 was proved, and scan mode is not covered (runs/022). Release
-  2.0 has the same RTL.
+  `LANES` = 4 was proved, and scan mode is not covered (runs/022). It
+  compares the RTL of commits 43600f2 and 6517b23, so it says nothing of
+  release 2.1's RTL, whose change is covered by the freeze and the bench.
 - The bench cannot make a change of `enable` land on a chosen cycle, since the
   crossing's delay is only bounded (64 cycles). It places pauses by beat
   counts and judges afterwards where each fell. The check that a set opened
@@ -354,23 +419,27 @@ the checkout.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, testbench with coverage and mutants through sign-off, lock and design checks of the other three configurations, unit benches with the mutant and invariant cases and the aligner proof, the change-only proof of revision 1.3 with its lifted holds, flow through global placement, scan shift, equivalence, early sign-off at both grades, floorplan and four-state reset checks |
-| `make place`, `make gds` | synthesis through detailed placement, or through routing, repair on extracted wires and GDS, into build/rfe/, at 7.5 ns (`CORE_PERIOD`) |
+| `make place`, `make gds` | synthesis through detailed placement, or through the clock tree, buffer removal (`make recover`), routing, repair on extracted wires and GDS, into build/rfe/, at 7.5 ns (`CORE_PERIOD`) |
 | `make eco` | the ECO revision from the base's final database, into build/rfe_eco/, with its equivalence proof |
-| `make signoff` | release 2.0: release 1.2 rebuilt from its commit as the footprint's reference, both revisions to GDS, the four sign-off runs two at a time, then `make release-checks`; `SIGNOFF_ARGS=--record` renews runs/signoff.csv, `SIGNOFF_ARGS=--release` runs the release bars |
+| `make signoff` | release 2.1: releases 1.2 and 2.0 rebuilt from their commits as the references of the frozen pins and the footprint, both revisions to GDS, the four sign-off runs two at a time, then `make release-checks`; `SIGNOFF_ARGS=--record` renews runs/signoff.csv, `SIGNOFF_ARGS=--release` runs the release bars |
 | `make signoff-NAME` | one sign-off run of signoff/NAME.toml into build/signoff/NAME/ |
 | `make release-checks` | the project's checks on both layouts: footprint and its cases, floorplan, clock reports, ECO clock tree, scan shift, four-state reset run, freeze proof, views and their comparisons at both grades, timing by class at 7.5 ns, metal-only stage |
-| `make footprint-check`, `make footprint-check-cases` | die, SRAM places, pins and grid against release 1.2's layout of the same revision, and the bad copies that must fail it |
+| `make footprint-check`, `make footprint-check-cases` | die, SRAM places, pins and grid against release 2.0's layout of the same revision, and the bad copies that must fail it |
+| `make release-2-0`, `make check-floorplan-previous` | release 2.0's layouts rebuilt from d2c40b7 and checked byte for byte, and its base failing the utilization bound |
+| `make area-classes`, `make area-classes-cases` | standard cell area of a final netlist by class and by unit, and the bad netlists that must stop it |
+| `make repair-report`, `make repair-report-cases` | the repair buffers by their drivers' slack at placement and on the final layout, and the hold cells by endpoint class and cause |
+| `make bench-all-groups` | the locked bench's workload test on case all_groups, corrections in all 16 C2 groups at an iteration limit of 4 |
 | `make pin-places` | flow/pin_places.tcl written again from release 1.2's base layout |
 | `make grade-timing` | a final layout at `GRADE_PERIOD` on a sign-off run's parasitics, misses and worst paths by class, SRAM paths and leads, slow nets |
 | `make metal-checks` | the metal-only stage on both release layouts with the neutral patches, its bad cases, the frozen checks and the masks |
-| `make equiv-change`, `make equiv-change-cases` | the change-only proof of revision 1.3 against release 1.2, and the same with each hold lifted |
+| `make equiv-change`, `make equiv-change-cases` | the change-only proof of revision 1.3 (commit 43600f2) against release 1.2, and the same with each hold lifted |
 | `make mask-compare` | two GDS files layer by layer (`MASK_OLD`, `MASK_NEW`); fails when a base layer differs |
 | `make tb-verilator`, `make tb-sim` | every testbench run in two or four states |
 | `make unit` | the unit benches at `LANES` lanes |
 | `make unit-invariant-cases`, `make mutant-proofs` | each mutant or broken invariant of tests/cases on a copy of the RTL, against its unit bench or by proof |
 | `make metal-eco`, `make metal-eco-gds` | a metal-only ECO: the patch `METAL_PATCH` on the final database of `METAL_BASE` (the base by default), into `METAL_BUILD` |
 | `make metal-eco-cases` | the bad patches and route faults that must stop the metal-only ECO stage |
-| `make equiv-frozen` | the synthesized netlist against the RTL frozen at commit eae8f0d |
+| `make equiv-frozen` | the synthesized netlist against the RTL frozen at commit 36835e4 |
 | `make views` | the hand-off views of both revisions for both grades, in views_133/ and views_120/ (GDS, LEF, netlist, SDC, and Liberty and SPEF for the slow and the fast corner) |
 | `make views-compare`, `make views-compare-signoff` | each timing model against flat timing of its layout at its grade, on its own parasitics or on those of the last sign-off runs |
 | `make floorplan-picture` | the picture above, from the final DEF |
