@@ -6,8 +6,10 @@ specified in the Markdorf-RFE interface, and its floorplan and clocking in
 the Markdorf-RFE specification. These notes cover what the top needs beyond
 them.
 
-Release 2.0 builds both revisions again at 133 MHz on release 1.3's
-footprint, with revision 1.3's function in the RTL, and signs the same two
+Release 2.1 keeps release 2.0's footprint, pins and speed grades and brings
+the cell area down to the outline's 54% (section Release 2.1 below, which
+gives its figures for the top). Release 2.0 builds both revisions again at
+133 MHz on release 1.3's footprint, with revision 1.3's function in the RTL, and signs the same two
 layouts off at 120 and at 133 MHz (section Release 2.0 below, which gives
 its figures). Release 1.3 is release 1.2's two layouts with revision 1.3
 patched in metal and vias alone (section Revision 1.3 below). The other
@@ -100,6 +102,40 @@ each layout is signed off at both periods. For the top:
   mean clock arrival at its capture registers (section SRAM clock timing
   below). It lies inside the block and needs nothing from the top beyond the
   block's own insertion delay.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 rebuilds both revisions of release 2.0 with less cell area
+(53.88% of the core against 55.66%) and the C2 restore copy removed. For
+the top:
+
+* Footprint. Die, SRAM places and orientations, pins with their layers,
+  shapes, places and order, and the power grid are release 2.0's. ``make
+  release-checks`` compares each revision's final DEF with release 2.0's of
+  the same revision (rebuilt from its commit) and finds no difference. The
+  top's floorplan needs no change. Every cell, net and wire inside is new,
+  so the top takes the new GDS, LEF, netlist, SPEF and timing models.
+* Function at the ports is revision 1.3's. C2 takes up to 5 more cycles for
+  each group that it solves, so a set's decoding may take longer; the
+  iteration counts stay within their limit (specification, section Area
+  recovery (release 2.1)). No port's timing or protocol changes.
+* Timing of the clean ``make signoff`` (runs/027): setup +0.210 ns (base) and
+  +0.203 ns (ECO) at 7.5 ns, +1.043 and +1.036 ns at 8.333 ns; hold +0.085
+  ns at the fast corner, +0.174 ns at the SRAM inputs. Insertion delay 1.956
+  ns and skew 0.666 ns (clock report), 1.555 ns mean arrival; port registers
+  within 0.240 ns of it (``clk_core``) and 0.038 ns (``clk_reg``). Workload
+  power 39.08 mW at 120 MHz and 43.39 mW at 133 MHz, IR drop 0.044%.
+* Views. The timing models stand within 0.0082 ns of flat timing on the
+  block's own extraction and 0.0339 ns on sign-off's parasitics, at both
+  grades and on both revisions, inside the 0.05 ns margin that the top
+  keeps. Each corner's model is written in a session of its own.
+* SRAM clock leads read 0.122 to 0.288 ns on sign-off's parasitics; seven
+  are above the 0.20 ns aimed at (README, open items). Every read keeps
+  +0.209 ns of setup at 7.5 ns. The leads stay inside the block.
+
+The sections below give release 2.0's and earlier releases' figures, where
+they differ.
 
 Views
 -----
