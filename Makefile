@@ -246,7 +246,7 @@ bench-all-groups:
 
 # CONTINUOUS INTEGRATION
 # The order follows cost, so a fault in the sources stops early.
-CI_STEPS := model bench configs unit unit-invariant-cases mutant-proofs equiv-change equiv-change-cases ci-flow scan-shift equiv early early-133 check-floorplan tb-xcheck
+CI_STEPS := model bench bench-all-groups configs unit unit-invariant-cases mutant-proofs equiv-change equiv-change-cases ci-flow scan-shift equiv early early-133 check-floorplan area-classes-cases repair-report-cases tb-xcheck
 
 ci:
 	scripts/ci.sh $(CI_STEPS)

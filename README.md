@@ -418,7 +418,7 @@ the checkout.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, testbench with coverage and mutants through sign-off, lock and design checks of the other three configurations, unit benches with the mutant and invariant cases and the aligner proof, the change-only proof of revision 1.3 with its lifted holds, flow through global placement, scan shift, equivalence, early sign-off at both grades, floorplan and four-state reset checks |
+| `make ci` | the test command: model tests, testbench with coverage and mutants through sign-off, the bench on case all_groups, lock and design checks of the other three configurations, unit benches with the mutant and invariant cases and the aligner proof, the change-only proof of revision 1.3 with its lifted holds, flow through global placement, scan shift, equivalence, early sign-off at both grades, floorplan check, the bad inputs of the area and repair reports, four-state reset check |
 | `make place`, `make gds` | synthesis through detailed placement, or through the clock tree, buffer removal (`make recover`), routing, repair on extracted wires and GDS, into build/rfe/, at 7.5 ns (`CORE_PERIOD`) |
 | `make eco` | the ECO revision from the base's final database, into build/rfe_eco/, with its equivalence proof |
 | `make signoff` | release 2.1: releases 1.2 and 2.0 rebuilt from their commits as the references of the frozen pins and the footprint, both revisions to GDS, the four sign-off runs two at a time, then `make release-checks`; `SIGNOFF_ARGS=--record` renews runs/signoff.csv, `SIGNOFF_ARGS=--release` runs the release bars |
