@@ -112,3 +112,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 026_e16,6_final,0.159,0.0,0.085,,,1278185
 026_e17,6_final,0.210,0.0,0.090,,,1253175
 026_e18,6_final,0.196,0.0,0.089,,,1244836
+027_rfe,signoff,1.043,0.0,0.085,,0,1244842
+027_rfe_133,signoff,0.210,0.0,0.085,,0,1244842
+027_rfe_eco,signoff,1.036,0.0,0.085,,0,1245235
+027_rfe_133_eco,signoff,0.203,0.0,0.085,,0,1245235
