@@ -520,7 +520,7 @@ iterations.
 
 Release 2.1 removes the C2 restore copy, which changes cycles, so the RTL
 was frozen again at commit 36835e4. The locked bench was not edited. In
-Verilator every run passes on that RTL, with these largest counts against
+Verilator and in the four-state simulator every run passes on that RTL, with these largest counts against
 release 2.0's RTL (run 026):
 
 ============ =========== ===========

@@ -108,11 +108,14 @@ machine; the bench step took 412 s of it. 73fa569 adds three steps to CI:
 the bench on case all_groups and the bad inputs of the area and repair
 reports.
 
+All twelve locked runs and case all_groups also pass in the four-state
+simulator on release 2.1's RTL (``make -j4 tb-sim`` and ``make
+tb-sim-workload SIM_CASES=tests/cases/all_groups``, in the main checkout at
+f413d97), with the same largest counts as in Verilator.
+
 Not run
 -------
 
 * The kit's extra DRC rules and the density check, as in earlier releases.
 * The lever sizes of run 026 are single layouts; no placement draw was
   repeated.
-* Poppy ran the four-state reset run and the bench inside sign-off's gatesim
-  only; the other locked runs on release 2.1's RTL ran in Verilator.
