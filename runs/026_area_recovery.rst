@@ -38,6 +38,31 @@ antenna diodes                  1       5          1       5
 standard cells                  82,777  1,331,813  83,040  1,333,693
 ==============================  ======  =========  ======  =========
 
+The script's own table for the base (``make area-classes
+AREA_NETLIST=build/release_2_0/src/build/rfe/6_final.v
+AREA_REFERENCE=build/release_2_0/src/build/rfe/3_pdn.def``), whose total is
+the floorplan check's to 0.1 um2::
+
+    netlist build/release_2_0/src/build/rfe/6_final.v
+    class                              cells          um2   share  resized  resize um2
+    scan flops                          9594     610242.6  45.82%      546      +976.1
+    flops without scan                     0          0.0   0.00%        0        +0.0
+    synthesized logic                  46597     483154.8  36.28%     1174     +3445.5
+    clock gates                           42       1295.5   0.10%        0        +0.0
+    repair rebuffering                 13515     100024.2   7.51%        0        +0.0
+    fan-out and load-slew repair        3134      27321.2   2.05%        0        +0.0
+    gate copies of repair                  0          0.0   0.00%        0        +0.0
+    hold repair                         3073      25020.6   1.88%        0        +0.0
+    clock tree                          1964      35564.1   2.67%        0        +0.0
+    spares                              1575      24554.3   1.84%        0        +0.0
+    ties at SRAM pins                   1716      12454.0   0.94%        0        +0.0
+    ties at register resets             1312       9522.0   0.71%        0        +0.0
+    ties, other                            0          0.0   0.00%        0        +0.0
+    port buffers                         254       2654.5   0.20%        0        +0.0
+    antenna diodes                         1          5.4   0.00%        0        +0.0
+    taps                                   0          0.0   0.00%        0        +0.0
+    standard cells                     82777    1331813.1
+
 By unit, the C2 decoder held 272,000 um2 of scan flops and 249,000 um2 of
 logic, and C1 95,000 and 141,000. IHP's cell set has no tap cells. Repair
 resized 1,720 cells of the floorplan's netlist, for 4,400 um2.
@@ -53,6 +78,25 @@ whose trial repairs were kept (131,490 um2 in its log) before the detailed
 placement's repair had its say. Buffers whose removal no timing asks for are therefore there for slew
 and load, and the removal stage below shows how much of that holds once the
 cells have settled.
+
+The first table of ``make repair-report
+REPAIR_LAYOUT=build/release_2_0/src/build/rfe``::
+
+    buffered nets by load count and setup slack at the driver at placement (ns)
+    loads                      slack            nets  buffers        um2
+    up to the fan-out limit    below 0             2        4       43.5
+    up to the fan-out limit    0 to 0.3            3        6       47.1
+    up to the fan-out limit    0.3 to 0.6         24       33      244.7
+    up to the fan-out limit    0.6 to 1.0        369      444     3174.2
+    up to the fan-out limit    1.0 and more     4502     6335    52250.2
+    up to the fan-out limit    none                4        5       38.2
+    up to the fan-out limit    gone              161      359     3606.6
+    over the fan-out limit     0.3 to 0.6          5       10       67.2
+    over the fan-out limit     0.6 to 1.0         89      846     6935.9
+    over the fan-out limit     1.0 and more     1355     5897    41811.1
+    over the fan-out limit     none                1     2301    16231.6
+    over the fan-out limit     gone               27      409     2995.0
+    all                                         6542    16649   127445.3
 
 Hold cells by endpoint class and cause (the cause of the worst hold path at
 the first timed endpoint behind each cell):

@@ -80,6 +80,12 @@ parasitics of rfe_133: no miss in any class, the nearest being the SRAM
 reads at +0.209 ns, and SRAM leads of 0.122 to 0.288 ns, seven of
 them above 0.20 ns (README, open items).
 
+The ``cell_area_um2`` goal was run on release 2.0's base layout too, with
+the 2.1 configuration in a copy of release 2.0's checkout (``signoff run
+signoff/rfe_133.toml --only placement,goals``), and failed::
+
+    fail cell_area_um2: 1.3318e+06 (at most 1.2509e+06)
+
 The port-entry limit of the sign-off command was tried again on release
 2.1's ECO: a copy of rfe_133_eco.toml whose functional constraints are
 tests/cases/eco_short_budget.sdc (``cd_data[5]`` at 3.3 ns) passed the sdc
