@@ -63,10 +63,11 @@ tree with release 2.0, and release 1.3 builds from its own commit.
 
 Release 2.1 is commit 5ae28d8. Its clean `make signoff` began at 52121dc,
 which builds the same layouts, and after the four verdicts stopped at the
-metal-only stage, whose patches still named release 2.0's nets; 5ae28d8
-adds the patches written for the 2.1 netlist (and documents), and the rest
-of the project checks passed at it in the same checkout (runs/027). The
-commits after it add the recorded figures, run records and documents. Release 2.0 builds again from d2c40b7, and `make release-2-0`
+metal-only stage, whose patches still named release 2.0's nets. The commits
+up to 5ae28d8 add the patches written for the 2.1 netlist and documents, and
+the metal-only stage then passed in the same checkout (runs/027). The
+commits after it add the recorded figures, three CI steps, run records and
+documents. Release 2.0 builds again from d2c40b7, and `make release-2-0`
 does so as the footprint's reference.
 
 **Release 2.1** (commit 5ae28d8) brings both revisions of release 2.0 to the
