@@ -114,6 +114,16 @@ machine; the bench step took 412 s of it. 73fa569 adds three steps to CI:
 the bench on case all_groups and the bad inputs of the area and repair
 reports.
 
+A second CI run, on ef0a7eb with the machine otherwise idle, passed 17 of
+18: ``mutant-proofs`` stopped on the aligner survivor's proof,
+``equivalence not decided after 435 s (exit 2)``, "the search for a relation
+used up its share". Run again by hand at 4 threads it failed the same way
+twice more (432 and 436 s); at 8 threads it was proved in 14 to 19 s in four
+runs, and beside another proof at 4 threads in 48 s. The proof's RTL is
+release 1.2's aligner, untouched since, so the outcome hangs on the
+checker's threads and the machine's load, not on release 2.1. Commit 9a4a1cb
+runs the mutant proofs at 8 threads.
+
 All twelve locked runs and case all_groups also pass in the four-state
 simulator on release 2.1's RTL (``make -j4 tb-sim`` and ``make
 tb-sim-workload SIM_CASES=tests/cases/all_groups``, in the main checkout at
