@@ -355,6 +355,11 @@ limits of what was run are known:
   against that bench's stand-in decoders. The three survivors killed in unit
   benches are not proved equal. Sign-off's draw finds 27 of 30 and 19 of 20
   (runs/019, runs/022).
+- The proof that the aligner's mutant survivor (`rfe_align.v:562`) is equal
+  to the design depends on the equivalence checker's thread count and the
+  machine's load: at 4 threads it ran out of its search share on an idle
+  machine (three runs), at 8 threads it is proved in 14 to 19 s (four runs).
+  CI runs it at 8 (runs/027).
 - The rtl check proves 30,370 of 30,383 compare points. 13 in the C1 Chien
   search rest on random runs of 20,000 cycles (11 in release 2.0).
 - The farthest row position lies 158.2 um from a spare group, a little over
