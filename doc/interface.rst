@@ -68,8 +68,9 @@ core like any other configuration, so ``rc_ready`` falls, or may rise again, at
 most 64 ``clk_core`` cycles after the ``clk_reg`` edge on which the write takes
 effect. The sender can therefore stall the read link without ending the pass.
 
-A set with ``k`` passes of 512 beats each takes ``512 k`` cycles of input
-plus the fill words of short passes. After it closes, ``rc_ready`` stays low
+A set with ``k`` passes of 512 beats each takes ``512 k + k - 1`` cycles of
+input, because the aligner spends one cycle at the end of each pass, plus the
+fill words of short passes. After it closes, ``rc_ready`` stays low
 until fusion has read the pass stores (about 1,030 cycles at 4 lanes), and for
 longer if both decode banks are busy.
 
@@ -143,9 +144,11 @@ address name            access fields (reset value)
 * A write of 0 to the iteration limit stores 4, the default, so that software
   that clears the register does not cut decoding to one iteration. A write of
   5 to 7 stores 4 as well. Up to release 1.2 a write of 0 stored 1.
-* Status registers read 0 until the first set after a register reset has been
-  reported. The sequence number of the first set after a core reset is 1 more
-  than the last one reported, and that of the first set after power-up is 1.
+* After a register reset, status registers read 0 until the core's latest
+  status has arrived again.
+* The sequence number of the first set after a core reset is 1 more than the
+  last one reported, and 1 when the register side holds no status, as after
+  power-up or a reset of both domains.
 * The counters of a pass that is not in the pass mask are 0.
 * The decoding cycle count runs from the first C1 read of the set to the end
   of its decoding, and saturates at 65,535.
@@ -170,11 +173,12 @@ Requests that meet
 =================================================== =====================================================
 case                                                outcome
 =================================================== =====================================================
-configuration written while a set is in flight      The set keeps the configuration it captured when it
-                                                    opened. The next set to open uses the new value, if
-                                                    the write ended at least 64 ``clk_core`` cycles
-                                                    before that set's first beat. Closer than that, either
-                                                    value may be used.
+configuration written while a set is in flight      The set keeps the configuration it captured when its
+                                                    first beat was accepted. The next set to open uses
+                                                    the new value if the ``clk_reg`` edge on which the
+                                                    write takes effect lies at least 64 ``clk_core``
+                                                    cycles before that set's first beat is accepted.
+                                                    Closer than that, either value may be used.
 status read while a new snapshot arrives            Each register is read whole, from one snapshot. Two
                                                     reads may come from different snapshots, which their
                                                     sequence numbers show.
@@ -194,8 +198,11 @@ core reset in mid-set                               The set is lost, the pass ma
                                                     are dropped until the next ``rc_first``. The register
                                                     file keeps its contents.
 register reset in mid-set                           The set in flight keeps its configuration. The next
-                                                    set to open uses the defaults unless they are
-                                                    written again first.
+                                                    set to open uses the defaults unless they are written
+                                                    again first. A set that opens while the register side
+                                                    is in reset, or less than 64 ``clk_core`` cycles
+                                                    after the reset ends, may use the configuration from
+                                                    before the reset or the defaults.
 ``enable`` falls with beats in the skid buffer       Beats already accepted, up to two in the skid buffer
                                                     and the one presented in the cycle ``rc_ready``
                                                     falls, are placed as usual. None is lost or taken

@@ -168,7 +168,8 @@ the first rule that fits:
    symbol, and it is now started by an anchor.
 #. ``count`` is below 64 and the current row was started by an anchor. The
    anchor is spurious and is ignored. The aligner remembers its column (only
-   the latest one of each row) for rule 2.
+   the latest one of each row) for rule 2. Only anchors ignored by this rule
+   are remembered. The extra set bits of a beat are not.
 
 When ``count`` reaches 128 without an anchor, the next symbol starts the next
 row by count, so a lost anchor costs nothing. An anchor that falls on the
