@@ -246,7 +246,7 @@ bench-all-groups:
 
 # CONTINUOUS INTEGRATION
 # The order follows cost, so a fault in the sources stops early.
-CI_STEPS := model bench bench-all-groups configs unit unit-invariant-cases mutant-proofs equiv-change equiv-change-cases ci-flow scan-shift equiv early early-133 check-floorplan area-classes-cases repair-report-cases tb-xcheck
+CI_STEPS := model bench bench-all-groups configs unit unit-invariant-cases mutant-proofs equiv-change equiv-change-cases ci-flow scan-shift equiv early early-133 check-floorplan area-classes-cases repair-report-cases views-period-cases tb-xcheck
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
@@ -591,6 +591,7 @@ release-checks:
 	$(MAKE) --no-print-directory tb-xcheck
 	$(MAKE) --no-print-directory equiv-frozen
 	$(MAKE) --no-print-directory views-compare
+	$(MAKE) --no-print-directory views-period
 	$(MAKE) --no-print-directory views-compare-signoff
 	$(MAKE) --no-print-directory views-compare-case
 	$(MAKE) --no-print-directory grade-timing GRADE_PERIOD=7.5 GRADE_REPORT=build/grade/rfe_133
@@ -677,7 +678,8 @@ eco-clock-tree:
 # each speed grade in a folder of its own: views_133 at 7.5 ns, the grade that
 # the layouts are built at, and views_120 at the mission's 8.333 ns. Each
 # corner's parasitics and timing model are written in a session of their own.
-# The folder's func.sdc is the revision's with the grade's period written in.
+# The folder's func.sdc is the revision's with the grade's period written in
+# and nothing read from the environment.
 GRADE_PERIOD_133 := 7.5
 GRADE_PERIOD_120 := 8.333
 
@@ -691,8 +693,7 @@ define hand_off_views
 	done
 	cp $(1)/6_final.gds $(1)/views_$(4)/rfe.gds
 	cp $(1)/6_final.v $(1)/views_$(4)/rfe.v
-	grep -q '^set core_period 8.333$$' $(2)
-	sed 's/^set core_period 8.333$$/set core_period $(GRADE_PERIOD_$(4))/' $(2) > $(1)/views_$(4)/func.sdc
+	python3 scripts/handoff_sdc.py --sdc $(2) --period $(GRADE_PERIOD_$(4)) --out $(1)/views_$(4)/func.sdc
 	cp $(3) $(1)/views_$(4)/shift.sdc
 	test -s $(1)/views_$(4)/rfe.lef
 	for corner in slow fast; do test -s $(1)/views_$(4)/rfe_$$corner.lib && test -s $(1)/views_$(4)/rfe_$$corner.spef || exit 1; done
@@ -712,6 +713,55 @@ views-eco:
 	test -s $(ECO_BUILD)/6_final.gds
 	$(call hand_off_views,$(ECO_BUILD),$(ECO_FUNC_SDC),constraints/eco_shift.sdc,133)
 	$(call hand_off_views,$(ECO_BUILD),$(ECO_FUNC_SDC),constraints/eco_shift.sdc,120)
+
+# HAND-OFF PERIOD
+# Each hand-off func.sdc is read in a session whose CORE_PERIOD names no grade
+# and must still time clk_core at its folder's period. The cases check the
+# copies written from both SDCs on the synthesized netlist, and the copy that
+# a rewrite of the period line alone gives, which reads the environment and
+# must fail.
+PERIOD_CASES := build/views_period_cases
+
+# $(call sdc_period,NETLIST,SDC,PERIOD,LOG)
+define sdc_period
+	PERIOD_NETLIST=$(1) PERIOD_SDC=$(2) PERIOD_EXPECTED=$(3) $(OPENROAD) scripts/sdc_period.tcl > $(4) 2>&1 \
+	  || { grep "sdc period" $(4) || tail -n 3 $(4); exit 1; }
+	@grep "sdc period: pass" $(4)
+endef
+
+.PHONY: views-period views-period-cases
+views-period:
+	@mkdir -p $(BUILD)/logs $(ECO_BUILD)/logs
+	$(call sdc_period,$(BUILD)/views_133/rfe.v,$(BUILD)/views_133/func.sdc,$(GRADE_PERIOD_133),$(BUILD)/logs/views_period_133.log)
+	$(call sdc_period,$(BUILD)/views_120/rfe.v,$(BUILD)/views_120/func.sdc,$(GRADE_PERIOD_120),$(BUILD)/logs/views_period_120.log)
+	$(call sdc_period,$(ECO_BUILD)/views_133/rfe.v,$(ECO_BUILD)/views_133/func.sdc,$(GRADE_PERIOD_133),$(ECO_BUILD)/logs/views_period_133.log)
+	$(call sdc_period,$(ECO_BUILD)/views_120/rfe.v,$(ECO_BUILD)/views_120/func.sdc,$(GRADE_PERIOD_120),$(ECO_BUILD)/logs/views_period_120.log)
+
+views-period-cases: $(BUILD)/1_synth.v
+	@mkdir -p $(PERIOD_CASES)
+	@for grade in 133 120; do \
+	  period=$$(case $$grade in 133) echo $(GRADE_PERIOD_133);; 120) echo $(GRADE_PERIOD_120);; esac); \
+	  for sdc in $(FUNC_SDC) $(ECO_FUNC_SDC); do \
+	    name=$$(basename $$sdc .sdc)_$$grade; \
+	    python3 scripts/handoff_sdc.py --sdc $$sdc --period $$period --out $(PERIOD_CASES)/$$name.sdc || exit 1; \
+	    PERIOD_NETLIST=$(BUILD)/1_synth.v PERIOD_SDC=$(PERIOD_CASES)/$$name.sdc PERIOD_EXPECTED=$$period \
+	      $(OPENROAD) scripts/sdc_period.tcl > $(PERIOD_CASES)/$$name.log 2>&1 \
+	      || { grep "sdc period" $(PERIOD_CASES)/$$name.log || tail -n 3 $(PERIOD_CASES)/$$name.log; exit 1; }; \
+	    grep "sdc period: pass" $(PERIOD_CASES)/$$name.log; \
+	  done; \
+	done
+	@sed 's/^set core_period 8.333$$/set core_period $(GRADE_PERIOD_133)/' $(FUNC_SDC) > $(PERIOD_CASES)/period_line_only.sdc
+	@if PERIOD_NETLIST=$(BUILD)/1_synth.v PERIOD_SDC=$(PERIOD_CASES)/period_line_only.sdc PERIOD_EXPECTED=$(GRADE_PERIOD_133) \
+	    $(OPENROAD) scripts/sdc_period.tcl > $(PERIOD_CASES)/period_line_only.log 2>&1; then \
+	  echo "views-period-cases: the copy with the period line alone rewritten passed"; exit 1; \
+	elif ! grep -q "sdc period: FAIL" $(PERIOD_CASES)/period_line_only.log; then \
+	  tail -n 3 $(PERIOD_CASES)/period_line_only.log; echo "views-period-cases: the bad copy failed without a verdict"; exit 1; \
+	else \
+	  grep "sdc period: FAIL" $(PERIOD_CASES)/period_line_only.log; \
+	fi
+	@if python3 scripts/handoff_sdc.py --sdc constraints/shift.sdc --period $(GRADE_PERIOD_133) --out $(PERIOD_CASES)/shift.sdc; then \
+	  echo "views-period-cases: an SDC without the clock block gave a hand-off copy"; exit 1; \
+	fi
 
 # VIEW COMPARISON
 # Each timing model against flat timing of its own layout and SPEF on the port
