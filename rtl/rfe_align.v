@@ -74,13 +74,18 @@ module rfe_align (
   wire link_take = link_valid & link_ready;
 
   // SKID BUFFER
+  // Each entry keeps the configuration of the cycle its beat was taken from
+  // the link, because a beat that opens a set can wait here through a whole
+  // fusion and the set must not see writes made in that time.
   reg [1:0]   skid_count;
-  reg [108:0] skid_first;
-  reg [108:0] skid_second;
+  reg [120:0] skid_first;              // configuration above the beat
+  reg [120:0] skid_second;
+
+  wire [120:0] link_entry = {config_limit, config_split, config_threshold, link_beat};
 
   wire         skid_empty = skid_count == 2'd0;
   wire         head_valid = ~skid_empty | link_take;
-  wire [108:0] head       = skid_empty ? link_beat : skid_first;
+  wire [120:0] head       = skid_empty ? link_entry : skid_first;
   wire         pop;
 
   wire [1:0] skid_count_next = skid_count + {1'b0, link_take} - {1'b0, pop};
@@ -119,21 +124,24 @@ module rfe_align (
   );
 
   always @(posedge skid_first_clk) begin
-    skid_first <= (skid_count == 2'd2) ? skid_second : link_beat;
+    skid_first <= (skid_count == 2'd2) ? skid_second : link_entry;
   end
 
   always @(posedge skid_second_clk) begin
-    skid_second <= link_beat;
+    skid_second <= link_entry;
   end
 
   // HEAD BEAT
-  wire [63:0] head_data   = head[63:0];
-  wire [31:0] head_rel    = head[95:64];
-  wire [7:0]  head_anchor = head[103:96];
-  wire [1:0]  head_pass   = head[105:104];
-  wire        head_first  = head[106];
-  wire        head_last   = head[107];
-  wire        head_final  = head[108];
+  wire [63:0] head_data      = head[63:0];
+  wire [31:0] head_rel       = head[95:64];
+  wire [7:0]  head_anchor    = head[103:96];
+  wire [1:0]  head_pass      = head[105:104];
+  wire        head_first     = head[106];
+  wire        head_last      = head[107];
+  wire        head_final     = head[108];
+  wire [2:0]  head_threshold = head[111:109];
+  wire [5:0]  head_split     = head[117:112];
+  wire [2:0]  head_limit     = head[120:118];
 
   // one 12-bit entry per lane, reliability above symbol
   wire [95:0] head_lanes;
@@ -448,9 +456,9 @@ module rfe_align (
       if (open_set) begin
         set_state     <= SET_OPEN;
         set_mask      <= 4'd1 << head_pass;
-        set_threshold <= config_threshold;
-        set_split     <= config_split;
-        set_limit     <= config_limit;
+        set_threshold <= head_threshold;
+        set_split     <= head_split;
+        set_limit     <= head_limit;
       end else if (do_place && start_pass) begin
         set_mask <= set_mask | (4'd1 << head_pass);
       end else if (close_pass && end_final) begin
