@@ -18,6 +18,7 @@ ENABLE_BIT = 122         # hold enable low for a while before applying
 STEADY_BIT = 123         # the beat must be taken in the cycle it is presented
 RESET_BIT = 124          # reset the core before presenting the beat
 PAUSE_BIT = 125          # enable falls while the beat is presented, inside an open set
+QUEUE_BIT = 126          # presented at once after the beat before, configuration applied as it is taken
 CONFIG_SHIFT = 128       # {limit, split, threshold}
 SETS_SHIFT = 144         # sets closed before this beat
 
@@ -231,6 +232,31 @@ def random_config(rng):
     return (rng.randrange(8), rng.randrange(64), rng.randrange(8))
 
 
+def one_beat(rng, index):
+    beats = to_beats([[rng.randrange(256), rng.randrange(16), rng.random() < 0.5] for _ in range(8)], index)
+    beats[-1][5] = beats[-1][6] = True
+    return beats
+
+
+def queued_sets(stream, rng):
+    """A one-beat set, then a second one and the first beat of a third set
+    right behind it, so that both opening beats wait in the skid buffer while
+    the first set fills and fuses. Each opening beat takes a configuration of
+    its own, and the bench scrambles the configuration while they wait."""
+    set_start = len(stream.lines)
+    stream.add(one_beat(rng, rng.randrange(4)), gap_chance=0.0)
+    stream.mark(set_start, apply=True, config=random_config(rng))
+    position = len(stream.lines)
+    stream.add(one_beat(rng, rng.randrange(4)), gap_chance=0.0)
+    stream.mark(position, queue=True, config=random_config(rng))
+    position = len(stream.lines)
+    beats = to_beats(pass_symbols(rng, "clean"), rng.randrange(4))
+    beats[-1][5] = beats[-1][6] = True
+    stream.add(beats[:1], gap_chance=0.0)
+    stream.add(beats[1:])
+    stream.mark(position, queue=True, config=random_config(rng))
+
+
 def build(seed, sets):
     rng = random.Random(seed)
     stream = Stream(rng)
@@ -257,6 +283,10 @@ def build(seed, sets):
         if rng.random() < 0.5:
             stream.add(junk(rng, rng.randrange(1, 4)))
         set_start = len(stream.lines)
+
+        if kind == "last":
+            queued_sets(stream, random.Random(seed * 11 + 5))
+            set_start = len(stream.lines)
 
         if kind == "reset":
             # a set that is cut by a core reset in the middle of its second pass
@@ -335,7 +365,7 @@ def build(seed, sets):
         closed = len(reference.sets)
         if control.get("reset"):
             reference.reset()
-        if control.get("apply"):
+        if control.get("apply") or control.get("queue"):
             reference.config = control["config"]
         inside = reference.current is not None and not beat[4] and position not in quiet
         if inside and (pause_next or pauser.random() < 0.015):
@@ -354,6 +384,7 @@ def build(seed, sets):
         value |= int(bool(control.get("steady"))) << STEADY_BIT
         value |= int(bool(control.get("reset"))) << RESET_BIT
         value |= int(bool(control.get("pause"))) << PAUSE_BIT
+        value |= int(bool(control.get("queue"))) << QUEUE_BIT
         threshold, split, limit = control.get("config", (0, 0, 0))
         value |= (limit << 9 | split << 3 | threshold) << CONFIG_SHIFT
         value |= closed << SETS_SHIFT
@@ -374,7 +405,7 @@ def cross_check(stream, sets):
     for beat, _, control in stream.lines:
         if control.get("reset"):
             aligner.reset()
-        if control.get("apply"):
+        if control.get("apply") or control.get("queue"):
             aligner.configure(control["config"])
         data, rel, anchor, index, first, last, final = beat
         record = aligner.accept(Beat(data=data, reliability=rel, anchor=anchor, pass_index=index,

@@ -14,6 +14,7 @@ module align_tb;
   localparam STEADY_BIT   = 123;
   localparam RESET_BIT    = 124;
   localparam PAUSE_BIT    = 125;
+  localparam QUEUE_BIT    = 126;
   localparam CONFIG_SHIFT = 128;
   localparam SETS_SHIFT   = 144;
 
@@ -183,7 +184,7 @@ module align_tb;
   end
 
   // COVERAGE
-  localparam CASES = 19;
+  localparam CASES = 20;
   integer covered [0:CASES-1];
   string  case_name [0:CASES-1];
   wire [CASES-1:0] case_hit;
@@ -207,6 +208,7 @@ module align_tb;
   assign case_hit[16] = ~config_enable & (u_align.set_state == 2'd1) & u_align.link_take;
   assign case_hit[17] = ~config_enable & (u_align.set_state == 2'd1) & u_align.fill_active;
   assign case_hit[18] = ~config_enable & (u_align.set_state == 2'd1) & (u_align.skid_count == 2'd2);
+  assign case_hit[19] = (u_align.skid_count == 2'd2) & u_align.skid_first[106] & u_align.skid_second[106];
 
   initial begin
     case_name[0]  = "rule 1, tail in the next word";
@@ -228,6 +230,7 @@ module align_tb;
     case_name[16] = "beat in flight while enable is 0 in a set";
     case_name[17] = "fill while enable is 0 in a set";
     case_name[18] = "skid buffer full while enable is 0 in a set";
+    case_name[19] = "two opening beats in the skid buffer";
     for (int number = 0; number < CASES; number++) begin
       covered[number] = 0;
     end
@@ -251,6 +254,24 @@ module align_tb;
       force u_align.rc_ready = 1'b1;
       repeat (20) @(posedge clk);
       release u_align.rc_ready;
+    end
+  end
+
+  // QUEUED CONFIGURATION
+  // A queued beat follows the beat before at once. Its configuration is
+  // applied just after it is taken, so it holds in the cycle the aligner takes
+  // the beat from the link, and it is scrambled in the cycle after, while the
+  // beat waits in the skid buffer. The stimulus applies it 2 ns after the
+  // edge, after the scramble of a queued beat taken one edge earlier.
+  bit scramble = 1'b0;
+
+  always @(posedge clk) begin
+    if (scramble) begin
+      #1;
+      scramble = 1'b0;
+      config_threshold = $urandom;
+      config_split     = $urandom;
+      config_limit     = $urandom;
     end
   end
 
@@ -312,7 +333,7 @@ module align_tb;
     bit     taken;
     bit     first_look;
     gap = line[GAP_SHIFT+:8];
-    if (!line[STEADY_BIT] && $urandom_range(0, 19) == 0) begin
+    if (!line[STEADY_BIT] && !line[QUEUE_BIT] && $urandom_range(0, 19) == 0) begin
       gap = gap + $urandom_range(1, 4);
     end
     repeat (gap) idle_cycle();
@@ -488,6 +509,13 @@ module align_tb;
         config_limit     = line[CONFIG_SHIFT+9+:3];
       end
       send(line);
+      if (line[QUEUE_BIT]) begin
+        #1;
+        config_threshold = line[CONFIG_SHIFT+:3];
+        config_split     = line[CONFIG_SHIFT+3+:6];
+        config_limit     = line[CONFIG_SHIFT+9+:3];
+        scramble = 1'b1;
+      end
     end
 
     number = 0;
