@@ -1,6 +1,7 @@
 // Sending side of a four-phase crossing with a held data register.
 module rfe_handshake_send #(
-  parameter WIDTH = 8
+  parameter WIDTH  = 8,
+  parameter SETTLE = 3   // cycles after reset with the request held low
 ) (
   input  wire             clk,
   input  wire             rst_n,
@@ -24,8 +25,29 @@ module rfe_handshake_send #(
     .q     (acknowledge_sync)
   );
 
+  // RESET SETTLING
+  // A reset of this side drops the request without waiting for the
+  // acknowledge, and the other side may still copy a request from before the
+  // reset. The request is held low for SETTLE cycles after the reset, which
+  // must last longer than three cycles of the other clock, so that the
+  // other side has seen it low and finished any such copy before a low
+  // acknowledge lets the held register load.
+  localparam SETTLE_BITS = $clog2(SETTLE + 1);
+
+  reg [SETTLE_BITS-1:0] settle;
+
+  wire settled = (settle == SETTLE);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= {SETTLE_BITS{1'b0}};
+    end else if (!settled) begin
+      settle <= settle + 1'b1;
+    end
+  end
+
   // HANDSHAKE
-  wire idle = ~request & ~acknowledge_sync;
+  wire idle = settled & ~request & ~acknowledge_sync;
 
   assign loaded    = idle & load;
   assign delivered = request & acknowledge_sync;

@@ -70,27 +70,51 @@ module rfe_regs_core (
   end
 
   // SEQUENCE
-  // After a core reset the numbering resumes from what the register side
-  // last reported. The held status is sent again only if it is that report.
-  reg [7:0] last_sequence;
-  reg       status_valid;
-  reg       status_unreported;
-  wire      status_loaded;
-  wire      status_delivered;
+  // Each snapshot is numbered as it is taken, and waits as pending until the
+  // sender can load it. A snapshot that the next set replaces while still
+  // pending is lost, and the older held status is no longer sent, so that the
+  // register side shows nothing older than the latest snapshot. After a core
+  // reset the numbering resumes from what the register side last reported,
+  // and the held status is sent again only if it is that report.
+  reg  [7:0] last_sequence;
+  reg        status_valid;
+  reg        status_pending;
+  reg        status_unreported;
+  reg        status_load_seen;
+  wire       status_loaded;
+  wire       status_delivered;
 
-  wire first_copy = config_copy & ~config_valid;
+  wire first_copy    = config_copy & ~config_valid;
+  wire snapshot      = status_load & ~status_load_seen;
+  wire snapshot_lost = status_pending & status_load_seen & ~status_load;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_sequence <= 8'd0;
-      status_valid  <= 1'b0;
+      status_load_seen <= 1'b0;
+      last_sequence    <= 8'd0;
+      status_pending   <= 1'b0;
+      status_valid     <= 1'b0;
     end else begin
+      status_load_seen <= status_load;
+
       if (first_copy) begin
         last_sequence <= reported_valid ? reported_sequence : 8'd0;
-        status_valid  <= reported_valid & (status_held[7:0] == reported_sequence);
-      end else if (status_loaded) begin
+      end else if (snapshot) begin
         last_sequence <= last_sequence + 8'd1;
-        status_valid  <= 1'b1;
+      end
+
+      if (snapshot) begin
+        status_pending <= 1'b1;
+      end else if (status_loaded || snapshot_lost) begin
+        status_pending <= 1'b0;
+      end
+
+      if (first_copy) begin
+        status_valid <= reported_valid & (status_held[7:0] == reported_sequence);
+      end else if (status_loaded) begin
+        status_valid <= 1'b1;
+      end else if (snapshot_lost) begin
+        status_valid <= 1'b0;
       end
     end
   end
@@ -98,7 +122,8 @@ module rfe_regs_core (
   // REPORT
   // A snapshot counts as taken once the register side has acknowledged the
   // transfer that carries it. Until then a core reset would lose it, because
-  // only a reported snapshot is sent again.
+  // only a reported snapshot is sent again. A new snapshot leaves the older
+  // transfer uncounted, so its late acknowledge cannot release the new one.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_unreported <= 1'b0;
@@ -107,7 +132,7 @@ module rfe_regs_core (
       status_taken <= status_unreported & status_delivered;
       if (status_loaded) begin
         status_unreported <= 1'b1;
-      end else if (status_delivered) begin
+      end else if (status_delivered || snapshot) begin
         status_unreported <= 1'b0;
       end
     end
@@ -115,18 +140,19 @@ module rfe_regs_core (
 
   // STATUS SENDER
   rfe_handshake_send #(
-    .WIDTH (302)
+    .WIDTH  (302),
+    .SETTLE (31)
   ) u_status_send (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .send        (status_valid),
-    .load        (status_load & config_valid & ~status_unreported),
+    .load        (status_pending & status_load),
     .data        ({status_ignored, status_dropped, status_filled,
                    status_iteration_cycles, status_decode_cycles, status_fuse_cycles,
                    status_c2_words, status_c1_words,
                    status_columns_failed, status_rows_failed, status_stopped_clean,
-                   status_iterations, status_pass_mask, last_sequence + 8'd1}),
+                   status_iterations, status_pass_mask, last_sequence}),
     .loaded      (status_loaded),
     .delivered   (status_delivered),
     .held        (status_held),

@@ -140,7 +140,8 @@ module rfe_regs_port #(
   // The core learns the last reported sequence number from here, so that
   // numbering continues across a core reset.
   rfe_handshake_send #(
-    .WIDTH (22)
+    .WIDTH  (22),
+    .SETTLE (3)
   ) u_config_send (
     .clk         (clk),
     .rst_n       (rst_n),
