@@ -420,9 +420,12 @@ module rfe #(
   );
 
   // C2 DECODER
-  // C2 always works on groups of eight columns, whatever the lane count.
+  // C2 always works on groups of eight columns, whatever the lane count. At
+  // 8 lanes its reads fill the shared port, so it keeps the restore copy and
+  // solves each group within the group's 32 reads.
   rfe_c2 #(
-    .LANES (8)
+    .LANES        (8),
+    .RESTORE_COPY (LANES == 8)
   ) u_c2 (
     .clk            (clk_core),
     .rst_n          (rst_core_sync_n),
@@ -446,7 +449,9 @@ module rfe #(
   );
 
   // ITERATION CONTROL
-  rfe_iter u_iter (
+  rfe_iter #(
+    .LANES (LANES)
+  ) u_iter (
     .clk                     (clk_core),
     .rst_n                   (rst_core_sync_n),
     .test_enable             (scan_en),

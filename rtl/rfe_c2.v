@@ -1,6 +1,7 @@
 // C2 column decoder, RS(32,26) with errors and erasures over groups of eight columns.
 module rfe_c2 #(
-  parameter LANES = 8
+  parameter LANES = 8,
+  parameter RESTORE_COPY = 0
 ) (
   input  wire                clk,
   input  wire                rst_n,
@@ -83,7 +84,8 @@ module rfe_c2 #(
   wire [1:0]       head;
 
   rfe_c2_control #(
-    .LANES (LANES)
+    .LANES        (LANES),
+    .RESTORE_COPY (RESTORE_COPY)
   ) u_control (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -259,7 +261,9 @@ module rfe_c2 #(
         .gated_clk   (store_clk)
       );
 
-      rfe_c2_lane u_lane (
+      rfe_c2_lane #(
+        .RESTORE_COPY (RESTORE_COPY)
+      ) u_lane (
         .clk            (datapath_clk),
         .store_clk      (store_clk),
         .load_clk       (load_clk),

@@ -1,6 +1,7 @@
 // Schedule of the C2 pass: reads, solvers, sweeps, read-modify-writes and interlocks.
 module rfe_c2_control #(
-  parameter LANES = 8
+  parameter LANES = 8,
+  parameter RESTORE_COPY = 0      // the lanes copy the locator at load
 ) (
   input  wire                 clk,
   input  wire                 rst_n,
@@ -76,6 +77,12 @@ module rfe_c2_control #(
   localparam STORE_FILLING = 2'd1;
   localparam STORE_FULL    = 2'd2;
   localparam STORE_LOADED  = 2'd3;    // in the lanes, held for the restore
+
+  // With the lanes' own copy the store is free from the load, so the next
+  // group's solve overlaps the root count. Without it the store is held
+  // until the restore.
+  localparam [1:0] STORE_AFTER_LOAD = RESTORE_COPY ? STORE_EMPTY : STORE_LOADED;
+  localparam       RESTORE_FROM_STORE = !RESTORE_COPY;
 
   // the root count takes rows 3c to 3c+2 in cycle c, up to row 31 in cycle 10
   localparam [3:0] ROOT_STEPS = 4'd10;
@@ -368,8 +375,8 @@ module rfe_c2_control #(
       end else if (last_step && !next_pair) begin
         store_state <= STORE_FULL;
       end else if (lane_load) begin
-        store_state <= STORE_LOADED;
-      end else if (lane_restore || zero_consume) begin
+        store_state <= STORE_AFTER_LOAD;
+      end else if ((lane_restore && RESTORE_FROM_STORE) || zero_consume) begin
         store_state <= STORE_EMPTY;
       end
     end

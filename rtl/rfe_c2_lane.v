@@ -1,5 +1,7 @@
 // One column of a C2 group: solution store, Chien registers and Forney pipeline.
-module rfe_c2_lane (
+module rfe_c2_lane #(
+  parameter RESTORE_COPY = 0
+) (
   input  wire         clk,
   input  wire         store_clk,       // ticks when this column's solution is written
   input  wire         load_clk,        // ticks on load
@@ -214,6 +216,25 @@ module rfe_c2_lane (
 
   assign failed_next = !({1'b0, pair_roots} == missing && length_fits);
 
+  // RESTORE SOURCE
+  // Without the copy the control holds the store until the restore, so the
+  // correcting sweep restarts from the stored locator.
+  wire [47:0] restore_locator;
+
+  generate
+    if (RESTORE_COPY) begin : g_copy
+      reg [47:0] locator_copy;
+
+      always @(posedge load_clk) begin
+        locator_copy <= stored_locator;
+      end
+
+      assign restore_locator = locator_copy;
+    end else begin : g_store
+      assign restore_locator = stored_locator;
+    end
+  endgenerate
+
   always @(posedge load_clk) begin
     constant_term <= stored_constant;
     numerator_term <= stored_numerator;
@@ -227,10 +248,8 @@ module rfe_c2_lane (
       evaluator_terms <= stored_evaluator;
       roots <= 3'd0;
     end else begin
-      // The control holds the store until the restore, so the correcting
-      // sweep restarts from the stored locator.
       if (restore) begin
-        locator_terms <= stored_locator;
+        locator_terms <= restore_locator;
       end else if (locator_step == 2'd3) begin
         locator_terms <= locator_three;
       end else if (locator_step == 2'd2) begin

@@ -1,5 +1,7 @@
 // Bank roles, C1/C2 pass schedule, decode-port arbiter and per-set status.
-module rfe_iter (
+module rfe_iter #(
+  parameter LANES = 4
+) (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         test_enable,
@@ -328,6 +330,13 @@ module rfe_iter (
   // clears its progress at every start.
   wire c1_view_hold = (c1_start | c1_busy) & ~c2_behind;
 
+  // At 8 lanes each pass keeps the port busy on its own, so C1 is shown none
+  // of C2's rows until C2 has finished row 0 of its last group. A word read
+  // earlier would open the next iteration's cycle count while C1 still waits
+  // for group 15.
+  wire c2_view_closed = (LANES == 8) &
+                        ((c2_written_group < 5'd15) | ((c2_written_group == 5'd15) & (c2_written_row == 6'd0)));
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       c1_written_group <= 5'd0;
@@ -338,6 +347,9 @@ module rfe_iter (
         c1_written_row   <= 6'd0;
       end else if (c2_idle && c2_count != 3'd0) begin
         c1_written_group <= 5'd16;
+        c1_written_row   <= 6'd0;
+      end else if (c2_view_closed) begin
+        c1_written_group <= 5'd0;
         c1_written_row   <= 6'd0;
       end else begin
         c1_written_group <= c2_written_group;
