@@ -244,6 +244,33 @@ bench-all-groups:
 	@$(MAKE) --no-print-directory tb-verilator-workload SIM_CASES=$(ALL_GROUPS_CASES)
 	@grep -h -e "ITER_CYCLES at most" -e "^FIGURE " $(SIM_VERILATOR_DIR)/workload_$(notdir $(ALL_GROUPS_CASES)).log
 
+# EIGHT LANES
+# The bench's runs at LANES = 8, then its workload test on the case folders
+# that load C2 most: all_groups, one pass of random symbols (every group
+# solved) and sets with corrections in many groups. The bench has no lane
+# parameter, so it runs on a copy of the top whose default is 8.
+LANES8_BUILD := build/bench_lanes8
+LANES8_TOP := $(LANES8_BUILD)/rtl/rfe.v
+LANES8_RTL = $(LANES8_TOP) $(filter-out rtl/rfe.v,$(RTL))
+LANES8_CASES ?= tests/cases/all_groups tests/cases/random_symbols tests/cases/many_groups
+LANES8_SIM = SIM_BUILD=$(LANES8_BUILD) SIM_RTL="$(LANES8_RTL)"
+
+$(LANES8_TOP): rtl/rfe.v
+	@mkdir -p $(@D)
+	sed 's/^  parameter LANES = 4$$/  parameter LANES = 8/' $< > $@
+	@grep -q '^  parameter LANES = 8$$' $@ || { echo "$@: no LANES default to set"; rm -f $@; exit 1; }
+
+.PHONY: bench-lanes8
+bench-lanes8: $(LANES8_TOP)
+	@failed=0; \
+	$(MAKE) --no-print-directory -k tb-verilator $(LANES8_SIM) || failed=$$((failed + 1)); \
+	for cases in $(LANES8_CASES); do \
+	  $(MAKE) --no-print-directory tb-verilator-workload $(LANES8_SIM) SIM_CASES=$$cases || failed=$$((failed + 1)); \
+	done; \
+	(cd $(LANES8_BUILD)/verilator && grep -H "ITER_CYCLES at most" *.log) || true; \
+	echo "bench-lanes8: $$failed of $$(( $(words $(LANES8_CASES)) + 1 )) steps failed"; \
+	[ $$failed -eq 0 ]
+
 # CONTINUOUS INTEGRATION
 # The order follows cost, so a fault in the sources stops early.
 CI_STEPS := model bench bench-all-groups configs unit unit-invariant-cases mutant-proofs equiv-change equiv-change-cases ci-flow scan-shift equiv early early-133 check-floorplan area-classes-cases repair-report-cases views-period-cases tb-xcheck

@@ -668,8 +668,122 @@ def all_groups():
     return case
 
 
+# RANDOM SYMBOLS
+# At an iteration limit of 1, sets of one pass of symbols that form no
+# codeword, all at reliability 15, so that nothing is flagged, every row
+# fails C1 and every group is solved with no column corrected. Then two sets
+# whose only C2 pass corrects every group.
+def random_symbols():
+    case = Case("random_symbols/workload", 1101, registers=(1, 0x402, 1))
+    rng = case.rng
+    for _ in range(3):
+        array = [[rng.randrange(256) for _ in range(COLUMNS)] for _ in range(ROWS)]
+        read = Read(array, 0, reliability=15)
+        case.add(set_beats([read]), array,
+                 "one pass of random symbols at reliability 15, nothing flagged",
+                 mask=0x1, iterations=1, clean=False, rows_failed=ROWS, columns_failed=COLUMNS,
+                 words=lambda o: (o.result.c1_words, o.result.c2_words) == (0, 0))
+
+    # the limit ends decoding on a C2 pass that corrects every group
+    array = case.data()
+    read = Read(array, 1, reliability=15)
+    rows = sorted(rng.sample(range(ROWS), 6))
+    for row in rows:
+        errors_in(read, rng, row, range(COLUMNS))
+    case.add(set_beats([read]), array,
+             "rows %s wrong in every column, erased in C2" % ", ".join(map(str, rows)),
+             mask=0x2, iterations=1, clean=False, correct=True, groups=every_group)
+
+    array = case.data()
+    read = Read(array, 2, reliability=15)
+    rows = sorted(rng.sample(range(ROWS), 8))
+    for column in range(COLUMNS):
+        for row in rng.sample(rows, 3):
+            read.corrupt(rng, row, column, SOLID)
+    case.add(set_beats([read]), array,
+             "rows %s fail in C1, three errors in every column, C2 errors-only"
+             % ", ".join(map(str, rows)),
+             mask=0x4, iterations=1, clean=False, correct=True, groups=every_group)
+    return case
+
+
+# MANY C2 GROUPS
+# At the default iteration limit of 4, sets whose C2 passes correct columns in
+# every group, with the corrected rows spread so that the correcting sweeps
+# are long. The last set runs to the limit with every group solved in each
+# of its four C2 passes.
+def many_groups():
+    case = Case("many_groups/workload", 1201)
+    rng = case.rng
+
+    # C2 errors-only: eight failed rows, three errors in every column
+    array = case.data()
+    read = Read(array, 0)
+    rows = sorted(rng.sample(range(ROWS), 8))
+    for column in range(COLUMNS):
+        for row in rng.sample(rows, 3):
+            read.corrupt(rng, row, column, SOLID)
+    case.add(set_beats([read], case.gaps()), array,
+             "rows %s fail in C1, three errors in every column, C2 errors-only"
+             % ", ".join(map(str, rows)),
+             mask=0x1, clean=True, correct=True, groups=every_group)
+
+    # six erased rows, each group corrected in a different mix of them
+    array = case.data()
+    read = Read(array, 1)
+    rows = sorted(rng.sample(range(ROWS), 6))
+    for row in rows:
+        errors_in(read, rng, row, sorted(rng.sample(range(COLUMNS), 64)))
+    case.add(set_beats([read], case.gaps()), array,
+             "64 errors in each of rows %s, erased in C2" % ", ".join(map(str, rows)),
+             mask=0x2, iterations=2, clean=True, correct=True, groups=every_group)
+
+    # one pass with erasures left to C2 in every group and errors for C1
+    array = case.data()
+    read = Read(array, 2)
+    rows = sorted(rng.sample(range(ROWS), 6))
+    columns = spread_columns(rng)
+    for number, row in enumerate(rows):
+        for column in columns[number::len(rows)] + rng.sample(range(COLUMNS), 12):
+            flag(read, row, column, rng)
+    read.corrupt_random(rng, 60, SOLID)
+    case.add(set_beats([read], case.gaps()), array,
+             "rows %s with 9 or more flagged symbols, 60 errors elsewhere" % ", ".join(map(str, rows)),
+             mask=0x4, correct=True, groups=every_group)
+
+    # errors-only C2 that fails columns, then corrects them in iteration 2
+    array = case.data()
+    read = Read(array, 3)
+    rows = rng.sample(range(ROWS), 8)
+    heavy = sorted(rng.sample(range(COLUMNS), 8))
+    for row in rows[:5]:
+        errors_in(read, rng, row, heavy)
+    light = spread_columns(rng, heavy)
+    light += rng.sample([column for column in range(COLUMNS) if column not in heavy + light], 24 - len(light))
+    for number, row in enumerate(rows[5:]):
+        errors_in(read, rng, row, light[number::3])
+    case.add(set_beats([read], case.gaps()), array,
+             "8 rows fail in C1, C2 errors-only leaves columns %s until iteration 2"
+             % ", ".join(map(str, heavy)),
+             mask=0x8, iterations=3, clean=True, correct=True, groups=every_group)
+
+    # random symbols to the limit: every group solved in each of four C2 passes
+    array = [[rng.randrange(256) for _ in range(COLUMNS)] for _ in range(ROWS)]
+    read = Read(array, 0, reliability=15)
+    case.add(set_beats([read]), array,
+             "one pass of random symbols at reliability 15, every row and column failed",
+             mask=0x1, iterations=4, clean=False, rows_failed=ROWS, columns_failed=COLUMNS,
+             words=lambda o: (o.result.c1_words, o.result.c2_words) == (0, 0))
+
+    outcomes = run_case(case.config, case.beats)
+    case.sets = [(array, note + ", " + groups_note(outcome) if any(groups for _, groups in c2_groups(outcome))
+                  else note, expected)
+                 for (array, note, expected), outcome in zip(case.sets, outcomes)]
+    return case
+
+
 CASES = [workload, align_anchors, fusion, decode_capacity, decode_limits, clean, small,
-         limit_zero, enable_pause, all_groups]
+         limit_zero, enable_pause, all_groups, random_symbols, many_groups]
 
 
 def main():

@@ -185,7 +185,7 @@ module control_tb #(
   wire [31:0] decode_read_map     = decode_bank ? bank1_map : bank0_map;
   wire [63:0] output_read_symbols = output_bank ? bank1_symbols : bank0_symbols;
 
-  rfe_iter u_iter (
+  rfe_iter #(.LANES (LANES)) u_iter (
     .clk (clk_core), .rst_n (rst_core_n), .test_enable (1'b0),
     .fill_request, .fill_grant, .fill_done,
     .record_mask, .record_limit, .record_filled, .record_dropped, .record_ignored,
