@@ -302,8 +302,8 @@ unit-case:
 # EQUIVALENCE WITH THE FROZEN RTL
 # The synthesized netlist of the present RTL against a reference made from the
 # RTL of the freeze, so that a rewrite of the RTL is shown to keep its function.
-# The RTL was frozen again at release 2.1's C2 change (the restore copy removed).
-FROZEN_COMMIT ?= 36835e4
+# The RTL was frozen again for release 2.2, with its four RTL fixes.
+FROZEN_COMMIT ?= 6276681
 FROZEN_RTL := $(BUILD)/frozen_rtl
 
 .PHONY: equiv-frozen equiv-frozen-case
