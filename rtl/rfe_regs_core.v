@@ -139,6 +139,8 @@ module rfe_regs_core (
   end
 
   // STATUS SENDER
+  // The older held status is not sent while a snapshot is pending, so that
+  // in the cycle in which a pending snapshot is lost no resend can start.
   rfe_handshake_send #(
     .WIDTH  (302),
     .SETTLE (31)
@@ -146,7 +148,7 @@ module rfe_regs_core (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
-    .send        (status_valid),
+    .send        (status_valid & ~status_pending),
     .load        (status_pending & status_load),
     .data        ({status_ignored, status_dropped, status_filled,
                    status_iteration_cycles, status_decode_cycles, status_fuse_cycles,
