@@ -133,6 +133,10 @@ module crossing_tb #(
         fail($sformatf("%s held loaded while the receiver may copy it (stage1 %b, stage2 %b, acknowledge %b, copy %b)",
                        crossing_name[k], stage1[k], stage2[k], acknowledge[k], copy[k]));
       end
+      // the snapshot fields change once the core withdraws status_load
+      if (k == 1 && status_load !== 1'b1) begin
+        fail("status held loaded after its snapshot was withdrawn");
+      end
     end
   endtask
 
@@ -218,6 +222,10 @@ module crossing_tb #(
   // A snapshot is offered until the register side takes it, or until the
   // next set would start to decode, at least 64 cycles later.
   bit      snapshots_on = 0;
+  bit      withdraw_on_idle = 0;
+  int      directed_snapshots = 0;
+  int      directed_started = 0;
+  logic [15:0] directed_words = 16'd0;
   int      snapshots = 0;
   int      snapshot_gap = 200;
   int      snapshot_hold = 0;
@@ -230,7 +238,11 @@ module crossing_tb #(
       snapshot_age  <= 0;
     end else if (status_load) begin
       snapshot_age <= snapshot_age + 1;
-      if (status_taken || snapshot_age >= snapshot_hold) begin
+      if (withdraw_on_idle) begin
+        if (snapshot_age >= 64 && sender_goes_idle) begin
+          status_load <= 1'b0;
+        end
+      end else if (status_taken || snapshot_age >= snapshot_hold) begin
         status_load <= 1'b0;
         status_pass_mask        <= 4'($urandom);
         status_iterations       <= 3'($urandom);
@@ -247,6 +259,12 @@ module crossing_tb #(
         status_ignored          <= {$urandom, $urandom};
         snapshot_gap            <= $urandom_range(20, 400);
       end
+    end else if (directed_snapshots != directed_started) begin
+      status_load      <= 1'b1;
+      snapshot_age     <= 0;
+      snapshot_hold    <= 300;
+      status_c1_words  <= directed_words;
+      directed_started <= directed_snapshots;
     end else if (snapshots_on && config_valid) begin
       if (snapshot_gap == 0) begin
         status_load   <= 1'b1;
@@ -258,6 +276,12 @@ module crossing_tb #(
       end
     end
   end
+
+  // The status sender's acknowledge synchronizer falls on this edge with the
+  // request low, so the sender is idle from the next cycle on.
+  wire sender_goes_idle = u_regs.u_core.u_status_send.request === 1'b0
+                          && u_regs.u_core.u_status_send.u_ack_sync.stage2 === 1'b1
+                          && u_regs.u_core.u_status_send.u_ack_sync.stage1 === 1'b0;
 
   // RESET EVENTS
   // Most resets are short, down to a fraction of a cycle, because those end
@@ -396,6 +420,38 @@ module crossing_tb #(
     rst_reg_n = 1'b1;
     check_settled("after the failing case");
     $display("failing case: %0d configuration loads, %0d copies", loads[0], copies[0]);
+
+    // WITHDRAWN SNAPSHOT
+    // A snapshot taken during a register reset waits while the resend in
+    // flight is stuck. The core withdraws it, as the next set's decoding
+    // would after 64 cycles, on the edge after which the sender could first
+    // load it. The snapshot is lost, nothing may be loaded from the changed
+    // fields, and the older status is no longer sent.
+    directed_words = 16'h5a5a;
+    directed_snapshots++;
+    repeat (2) @(posedge clk_core);
+    wait (!status_load);
+    repeat (200) @(posedge clk_core);
+    @(posedge clk_reg);
+    #(5.0);
+    rst_reg_n = 1'b0;
+    repeat (5) @(posedge clk_core);
+    withdraw_on_idle = 1;
+    directed_words = 16'ha5a5;
+    directed_snapshots++;
+    #(1000.0);
+    rst_reg_n = 1'b1;
+    wait (!status_load);
+    withdraw_on_idle = 0;
+    repeat (100) @(posedge clk_core);
+    begin
+      logic [31:0] value;
+      reg_read(8'h11, value);
+      if (value !== 32'd0) begin
+        fail($sformatf("C1_WORDS reads %h after a lost snapshot, not 0", value));
+      end
+    end
+    $display("withdrawn snapshot: status_load fell at %0.3f ns", $realtime);
 
     // RANDOM RESETS
     snapshots_on = 1;
