@@ -273,7 +273,7 @@ bench-lanes8: $(LANES8_TOP)
 
 # CONTINUOUS INTEGRATION
 # The order follows cost, so a fault in the sources stops early.
-CI_STEPS := model bench bench-all-groups configs unit unit-invariant-cases mutant-proofs equiv-change equiv-change-cases ci-flow scan-shift equiv early early-133 check-floorplan area-classes-cases repair-report-cases views-period-cases tb-xcheck
+CI_STEPS := model bench bench-all-groups bench-lanes8 configs unit unit-invariant-cases mutant-proofs equiv-change equiv-change-cases ci-flow scan-shift equiv early early-133 check-floorplan area-classes-cases repair-report-cases views-period-cases tb-xcheck
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
@@ -303,7 +303,7 @@ unit-case:
 # The synthesized netlist of the present RTL against a reference made from the
 # RTL of the freeze, so that a rewrite of the RTL is shown to keep its function.
 # The RTL was frozen again for release 2.2, with its four RTL fixes.
-FROZEN_COMMIT ?= 6276681
+FROZEN_COMMIT ?= 7c8dcc3
 FROZEN_RTL := $(BUILD)/frozen_rtl
 
 .PHONY: equiv-frozen equiv-frozen-case
