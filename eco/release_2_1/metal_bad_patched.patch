@@ -1,0 +1,5 @@
+# expect: spare spare_04_01_buf_0 is already in use
+# base: patched
+connect spare_04_01_buf_0/A _020609_
+connect spare_04_01_buf_0/X metal_core_buffered
+move _091043_/B1 metal_core_buffered
