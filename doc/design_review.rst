@@ -15,7 +15,9 @@ findings S1 to S4 of the plan's review, section Speed grade at 133 MHz,
 renamed here because S1 to S7 above are older findings. A1 to A6 are the
 findings of the plan's review, section Area recovery (release 2.1), and C2-1
 to C2-5 the hazards found in the review of the C2 change that release 2.1
-makes (the restore copy removed). No requirement was eased.
+makes (the restore copy removed). D1 to D5 are defects found in release
+2.1 and fixed in release 2.2, each with a test that fails on release 2.1 and
+passes on release 2.2. No requirement was eased.
 
 The last column names the bench run, assertion or flow run that covers the
 finding. Runs are those of tb/rfe_tb.sv (``+test=NAME``), listed in
@@ -180,17 +182,21 @@ doc/verification.rst.
      - A reset of one domain changed held crossing data while the other
        domain could be sampling it.
      - serious
-     - Held data registers are not reset, only the handshake controls, and
-       a sender reloads only after it has seen the acknowledge low.
-     - ``core_reset`` and ``reg_reset``; crossing check of the sign-off
+     - Held data registers are not reset, only the handshake controls. After
+       its own reset a sender keeps its request low and its held register
+       unchanged for longer than three cycles of the receiving clock, and
+       reloads only after it has then seen the acknowledge low (row D2).
+     - ``core_reset`` and ``reg_reset``; the crossing unit bench (the case
+       of row D2 and 300 random resets); crossing check of the sign-off
        command (passes once the crossings are listed, runs/008)
    * - S6
      - "Between sets" was undefined while sets overlap, so a configuration
        change could hit a set in decoding or never take effect.
      - serious
      - Each set captures the configuration when its first beat is accepted
-       and keeps it through fusion and decoding.
-     - ``config``
+       and keeps it through fusion and decoding. Each skid entry keeps the
+       copy sampled with its beat (row D1).
+     - ``config``; the set_config unit bench
    * - S7
      - Found by the bench at 4 lanes. A core reset right after a set's first
        word left lost that set's status, because the snapshot was loaded 21
@@ -480,3 +486,57 @@ doc/verification.rst.
      - minor
      - The chains are stitched again on the 2.1 netlist.
      - ``make scan-shift`` on both 2.1 netlists (run 027)
+   * - D1
+     - A set took a configuration written after its opening beat was
+       accepted. The aligner copied the configuration when the beat left the
+       skid buffer, and an opening beat waits there through the fusion of the
+       set before it.
+     - serious
+     - Each skid entry holds the 12 configuration bits sampled with its beat,
+       and the set takes the copy of its opening beat. Two opening beats that
+       wait together keep a copy each.
+     - the set_config unit bench (an opening beat that waits through a
+       fusion, and a one-beat set with the next set's first beat, at 4 and 8
+       lanes); the aligner unit bench's queued sets
+   * - D2
+     - A register reset reloaded the held configuration while the core could
+       be copying it: the held register changed 3.9 ns before the core's
+       copy edge, on a path bounded at 7.0 ns.
+     - serious
+     - After its own reset a sender keeps its request low and its held
+       register unchanged for 3 ``clk_reg`` cycles (configuration) or 31
+       ``clk_core`` cycles (status), longer than three cycles of the
+       receiving clock, and loads only once the acknowledge has then been
+       seen low.
+     - the crossing unit bench: the case at 950 to 973.9 ns and 300 random
+       resets of either side, failing on any load while the receiver may
+       copy and on any copy less than 7.0 ns after a load
+   * - D3
+     - Sets that ended during a register reset took no sequence numbers,
+       and after the reset the register side showed a status from before
+       it, because a snapshot was numbered only when the crossing loaded it.
+     - minor
+     - Each snapshot is numbered as it is taken. A receiver copies only once
+       it has seen the request low after its own reset. The older status is
+       not resent while a snapshot is pending, and a snapshot that is lost
+       before it was loaded stops its resend.
+     - the status_sequence unit bench (sets A to E around a register reset,
+       every expected value); the crossing unit bench's withdrawn snapshot
+   * - D4
+     - At 8 lanes an iteration took more than 1,100 cycles: C1 and C2 each
+       fill the shared decode port for a whole pass, and a solved C2 group
+       took at least 37 cycles since release 2.1.
+     - serious
+     - At 8 lanes C2 keeps its restore copy, and C1 of the next iteration
+       waits for row 0 of C2's last group before it reads.
+     - ``make bench-lanes8`` (the locked bench's workload run at 8 lanes on
+       cases random_symbols and many_groups); ``make bench-all-groups`` at 4
+       lanes
+   * - D5
+     - The hand-off ``func.sdc`` took the period of ``clk_core`` from
+       ``CORE_PERIOD`` wherever that was set.
+     - serious
+     - The copy states its grade's period in place of the whole clock block
+       and is refused when it would still read the environment.
+     - ``make views-period`` on the four view folders; ``make
+       views-period-cases``

@@ -95,9 +95,11 @@ each layout is signed off at both periods. For the top:
   share is the same as at 120 MHz.
 * Views. ``make views`` writes each revision's views for both grades, into
   views_133/ (7.5 ns) and views_120/ (8.333 ns) of the revision's build
-  folder. The two folders differ only in ``func.sdc``, whose ``set
-  core_period`` line carries the grade's period; the timing models hold no
-  period, and those of the two grades are the same file (below).
+  folder. The two folders differ only in ``func.sdc``, which states the
+  grade's period and reads nothing from the environment, so a top's session
+  with ``CORE_PERIOD`` set still times ``clk_core`` at the grade
+  (``make views-period``). The timing models hold no period, and those of
+  the two grades are the same file (below).
 * SRAM clock lead. The clock tree gives each SRAM's clock pin a lead on the
   mean clock arrival at its capture registers (section SRAM clock timing
   below). It lies inside the block and needs nothing from the top beyond the
@@ -555,8 +557,8 @@ Views of release 2.0
 ~~~~~~~~~~~~~~~~~~~~
 
 The models of views_133 and views_120 are the same files for each revision
-and corner; the folders' ``func.sdc`` differ in the line ``set core_period``
-alone. Largest differences from flat timing (model minus flat, ns), the
+and corner; the folders' ``func.sdc`` differ in the period that they
+state alone. Largest differences from flat timing (model minus flat, ns), the
 same at both grades, on the block's own extraction (``make views-compare``):
 
 ========  ======  ===========================  ===========================  ==========================  ==========================

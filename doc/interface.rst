@@ -58,7 +58,7 @@ in the specification's sections Read channel and passes and Anchor aligner.
 configuration has arrived from the register side, which takes at most 16
 ``clk_reg`` cycles plus 16 ``clk_core`` cycles. Counting the first rising edge
 of ``clk_core`` that samples ``rst_core_n`` high as edge 1, ``rc_ready`` rises
-on edge 6 at the earliest, so the first beat can be accepted on edge 7.
+on edge 7 at the earliest, so the first beat can be accepted on edge 8.
 
 While the ``enable`` bit of CONTROL is 0, ``rc_ready`` is low, inside an open
 set too. A set in flight then pauses with every beat it has accepted kept, and
@@ -145,7 +145,9 @@ address name            access fields (reset value)
   that clears the register does not cut decoding to one iteration. A write of
   5 to 7 stores 4 as well. Up to release 1.2 a write of 0 stored 1.
 * After a register reset, status registers read 0 until the core's latest
-  status has arrived again.
+  status has arrived again, and never show a status from before the reset.
+* Every set that ends takes the next sequence number, so a gap in the numbers
+  shows sets whose status was lost.
 * The sequence number of the first set after a core reset is 1 more than the
   last one reported, and 1 when the register side holds no status, as after
   power-up or a reset of both domains.
@@ -203,7 +205,13 @@ register reset in mid-set                           The set in flight keeps its 
                                                     is in reset, or less than 64 ``clk_core`` cycles
                                                     after the reset ends, may use the configuration from
                                                     before the reset or the defaults.
-``enable`` falls with beats in the skid buffer       Beats already accepted, up to two in the skid buffer
+sets end while ``rst_reg_n`` is asserted            Each takes the next sequence number. After the reset
+                                                    the status registers read 0 until the latest set's
+                                                    status arrives. Earlier sets of the reset, and sets
+                                                    from before it, are not shown.
+``rst_core_n`` during a configuration transfer      The core does not use that transfer, and ``rc_ready``
+                                                    waits for the next one.
+``enable`` falls with beats in the skid buffer      Beats already accepted, up to two in the skid buffer
                                                     and the one presented in the cycle ``rc_ready``
                                                     falls, are placed as usual. None is lost or taken
                                                     twice.

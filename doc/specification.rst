@@ -114,6 +114,13 @@ margin and iteration limit) when the beat that opens a set is accepted. The set
 is fused and decoded with that copy, whatever is written later. A change of
 configuration therefore applies to the next set to open.
 
+Each entry of the skid buffer holds the configuration beside its beat, sampled
+as the beat leaves the link register in the cycle after acceptance. An opening
+beat that waits in the skid buffer while the set before it is fused, or while
+both banks are busy, therefore opens its set with the configuration of its own
+acceptance. Two opening beats can wait together (a one-beat set followed by the
+next set's first beat), and each keeps its own copy.
+
 Flow control
 ~~~~~~~~~~~~
 
@@ -326,10 +333,12 @@ C2 pass
   rows (three rows a cycle) has confirmed each column's root count. A failed
   column is never changed. A group with nothing to write skips the second
   sweep.
-* Each column's solution waits in a store for the sweeps. The second sweep
-  restarts from the stored locator, so the store keeps a group's solution
-  until its first sweep ends, and the next group is solved after that
-  (release 2.1).
+* Each column's solution waits in a store for the sweeps. At 4 lanes the
+  second sweep restarts from the stored locator, so the store keeps a group's
+  solution until its first sweep ends, and the next group is solved after
+  that (release 2.1). At 8 lanes each lane keeps a copy of its locator terms
+  from the load, so the store is free from then on and a solved group takes
+  its 32 reads.
 * A column's failure is known once its group's first sweep ends. The failed
   columns of the latest C2 pass are kept for the next C1 pass and for the
   status of the output.
@@ -353,7 +362,10 @@ waits for the words it needs.
 * C2 reads row ``r`` of any group only once C1 has written (or left unchanged)
   row ``r`` in the same iteration.
 * In iterations 2 to 4, C1 reads word (``r``, ``g``) only once the previous C2
-  pass has written (or left unchanged) row ``r`` of group ``g``.
+  pass has written (or left unchanged) row ``r`` of group ``g``. At 8 lanes it
+  reads no word until the previous C2 pass has finished row 0 of group 15, so
+  that the next C1 pass does not open its iteration window in a gap of the C2
+  reads.
 * A pass starts only once the pass before it is known to be unclean (the
   first row or column with a non-zero syndrome or a failure shows it), and
   never beyond the iteration limit.
@@ -369,22 +381,32 @@ pass in the first iteration, no symbol is unresolved.
 Cycle budget
 ~~~~~~~~~~~~
 
-=============================================== ============= =============
-part of one iteration                           4 lanes       8 lanes
-=============================================== ============= =============
-C1 reads, 32 rows x 16 words                    1,024         512
-C1 to C2 wait (row 31 through solve and search) about 4       about 4
-C2 reads, 16 groups x 32 rows                   512           512
-C2 to C1 wait (group 15 through both sweeps)    about 45      about 45
-start and control                               at most 16    at most 16
-total, before 2 cycles per corrected word       about 1,600   about 1,089
-=============================================== ============= =============
+=============================================== ============== =============
+part of one iteration                           4 lanes        8 lanes
+=============================================== ============== =============
+C1 reads, 32 rows x 16 words                    1,024          512
+C1 to C2 wait (row 31 through solve and search) about 4        about 4
+C2 reads, 16 groups x 32 rows                   512 to 592     512 to 514
+C2 to C1 wait (group 15 through the sweeps)     about 45       about 41
+start and control                               at most 16     at most 16
+total, before 2 cycles per corrected word       about 1,600    about 1,075
+=============================================== ============== =============
 
-C2 keeps its 8-column groups at 4 lanes, so only the C1 reads double. From
-release 2.1 a group whose columns need solving takes at least 37 cycles,
-because its solve waits for the first sweep of the group before; a group
-with 3 or more corrected words was already that long, and a group with zero
-syndromes is not solved.
+C2 keeps its 8-column groups at 4 lanes, so only the C1 reads double. At 4
+lanes a group whose columns need solving takes at least 37 cycles (release
+2.1), because its solve waits for the first sweep of the group before. A
+group with 3 or more corrected words was already that long, and a group with
+zero syndromes is not solved. The next C1 pass may read its first word in a
+gap of the C2 reads, which opens its window early, so sets with corrections
+in all 16 groups count up to 2,148 of the 2,200 cycles allowed (cases
+all_groups and many_groups).
+
+At 8 lanes C1 and C2 each fill the decode port for a whole pass, which leaves
+76 cycles of the 1,100 for every wait. C2 therefore keeps its restore copy,
+so that a solved group takes its 32 reads, and the next C1 pass waits for row
+0 of group 15 before its first read. Every window then holds one C1 pass, one
+C2 pass and group 15's solve and root count, 1,030 to 1,078 cycles in the
+bench's runs and cases (``make bench-lanes8``).
 
 The iteration cycle count of an iteration runs from the first read of its C1
 pass to the first read of the next C1 pass, or to the last write of the set's
@@ -416,16 +438,20 @@ pass mask, iteration count, whether decoding stopped on a clean pass, rows
 failed in the last C1 pass, columns failed in the last C2 pass, words written
 by C1 and by C2 over all iterations, the fusion cycle count, the decoding cycle
 count, the largest iteration cycle count, and the three aligner counters of
-each pass. Each snapshot takes the next sequence number (8 bits, the first set
-after reset is 1), and every status register carries it, so software can
-detect a read that spans two sets.
+each pass. Each snapshot takes the next sequence number as it is taken (8
+bits, the first set after reset is 1), and every status register carries it,
+so software can detect a read that spans two sets, and a gap in the numbers
+shows sets whose status was lost.
 
 The snapshot is complete 21 cycles after decoding ends, once the failed rows
 and columns are counted. The set's first word leaves, and the next set starts
 to decode, only after the register side has acknowledged the transfer that
 carries the snapshot, or 64 cycles after the snapshot is complete if it has
 not (a register domain held in reset). A core reset after a set's first word
-has left therefore never loses that set's status.
+has left therefore loses that set's status only in one case: the transfer was
+the first one after a register reset, which the register side acknowledges
+without copying (section Crossings), and the core is reset before the status
+is sent again.
 
 Crossings
 ~~~~~~~~~
@@ -443,9 +469,20 @@ request/acknowledge through two-flop synchronizers.
   status are resent continuously. A reset of either side therefore needs no
   extra handshake, and a short reset can't be missed.
 * The held registers are not reset. Only the handshake controls are reset, to
-  idle. A reset of one side can't change data that the other side may be
-  sampling, and after the reset the held register is reloaded only once the
-  acknowledge has been seen low.
+  idle. After a reset of the sending side its request stays low and its held
+  register unchanged for longer than three cycles of the receiving clock (3
+  ``clk_reg`` cycles for configuration, 31 ``clk_core`` cycles for status),
+  and the held register is reloaded only once the acknowledge has then been
+  seen low. A reset of one side therefore can't change data that the other
+  side may be sampling.
+* These counts rest on the periods of section Clocks and modes. The status
+  count holds while ``clk_reg`` runs faster than about 13 MHz with ``clk_core``
+  at 133 MHz, and the configuration count while ``clk_core`` runs faster than
+  ``clk_reg``.
+* After a reset of the receiving side, a request that is already high is
+  acknowledged but not copied, because it may carry data loaded before the
+  reset. Copies start once the request has been seen low. The sending side
+  still counts that transfer as delivered.
 
 Resets
 ~~~~~~
@@ -459,12 +496,19 @@ transfer while the logic behind it is in reset.
   dropped until the next ``rc_first``. The next set holds only passes that
   arrive after the reset, and its status shows them. The core's copy of the
   configuration returns to the defaults and is not used. ``rc_ready`` stays low
-  until a configuration has arrived from the register side. The register file
-  is untouched, and the last status is sent to it again.
+  until a configuration sent after the reset has arrived from the register
+  side. The register file is untouched, and the last status is sent to it
+  again.
 * A register reset alone returns the configuration to its defaults and clears
-  the status registers until the core's last status arrives again. The core
-  takes the defaults for the next set that opens. A set in flight keeps the
+  the status registers, which read 0 until the core's latest snapshot arrives.
+  No snapshot from before the reset is shown again. The core takes the
+  defaults for the next set that opens. A set in flight keeps the
   configuration it captured.
+* Sets that end while the register side is held in reset take their sequence
+  numbers as usual. A set's status is lost when the next set starts to decode
+  before the register side has left the reset, so only the latest set's status
+  can arrive after it. When that one is lost too, the status registers read 0
+  until the next set ends.
 
 Clocks and modes
 ----------------
@@ -841,7 +885,10 @@ release 2.0's, and both revisions are signed off at both grades.
   until the first sweep ends (10 root-count steps and the restore), and the
   next group's solve starts after that. A group that needs solving then
   takes at least 37 cycles against 32 before, which costs up to 5 cycles a
-  group where the solver sets the pace. The worst iteration of the sets with
+  group where the solver sets the pace. The copy is removed at 4 lanes only.
+  At 8 lanes C1 and C2 each fill the decode port for a whole pass, the 5
+  cycles a group put the iteration above 1,100 cycles, and the lanes keep the
+  copy (section Cycle budget). The worst iteration of the sets with
   corrections in all 16 groups at a limit of 4 (case all_groups) counts
   2,019 cycles against 1,559 before and the 2,200 allowed, because the next
   C1 pass starts earlier and the iteration count's window moves with it;

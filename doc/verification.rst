@@ -551,29 +551,56 @@ The unit benches in tb/unit drive one unit or a group of units at their
 ports, from vectors of the reference model where they need them
 (``align_gen.py``, ``c1_gen.py``, ``c2_gen.py``). ``make unit`` builds and runs
 each in Verilator at the ``LANES`` of the Makefile (4), four builds at a time,
-and ``make unit LANES=8`` runs them at 8 lanes. The fusion, C1, control and
-top_smoke benches take the lane count as a parameter. The aligner and C2 have
-none, because the block builds C2 with 8 lanes at either lane count. ``make
+and ``make unit LANES=8`` runs them at 8 lanes. The fusion, C1, control,
+crossing and the three whole-block benches take the lane count as a
+parameter. The aligner and C2 have none, because the block builds C2 with 8
+lanes at either lane count. The C2 bench builds C2 without the restore copy
+that the block keeps at 8 lanes, so that copy is covered only by the
+whole-block runs at 8 lanes (``make bench-lanes8``). ``make
 unit-case`` runs the fusion bench on a corrupted stimulus, which must fail.
 
-========== ====================================================================
-bench      what it drives
-========== ====================================================================
-align      the aligner against the model's beats and set records, 12 sets,
-           with ``enable`` dropped for 6 to 40 cycles while about 320 beats
-           inside a pass are presented
-fuse       fusion with stand-in pass stores, random sets, the read-to-write
-           latency, 512 * 8 / ``LANES`` reads and writes a set, and every
-           symbol written once (two half-word writes a word at 4 lanes)
-c1         C1 against the model, three rounds of passes, every word read
-           8 / ``LANES`` times and once more for each correction
-c2         C2 against the model, 51 passes, no write to a failed column,
-           a pass without writes done within 56 cycles of its last read
-control    iteration control, banks, output stage and register file with
-           stand-in fusion and decoders, ``LANES`` in the ID register
-top_smoke  the whole block, two one-pass sets and their status, with the
-           cycle limits of the table above
-========== ====================================================================
+=============== ==============================================================
+bench           what it drives
+=============== ==============================================================
+align           the aligner against the model's beats and set records, 12
+                sets, with ``enable`` dropped for 6 to 40 cycles while about
+                320 beats inside a pass are presented
+fuse            fusion with stand-in pass stores, random sets, the
+                read-to-write latency, 512 * 8 / ``LANES`` reads and writes a
+                set, and every symbol written once (two half-word writes a
+                word at 4 lanes)
+c1              C1 against the model, three rounds of passes, every word read
+                8 / ``LANES`` times and once more for each correction
+c2              C2 against the model, 51 passes, no write to a failed column,
+                a pass without writes done within 56 cycles of its last read
+control         iteration control, banks, output stage and register file with
+                stand-in fusion and decoders, ``LANES`` in the ID register
+top_smoke       the whole block, two one-pass sets and their status, with the
+                cycle limits of the table above
+set_config      the whole block, configuration writes while opening beats wait
+                in the skid buffer: a set whose first beat waits through the
+                fusion of the set before, and a one-beat set followed at once
+                by the next set's first beat, each checked by status and
+                output words
+crossing        both halves of the register file with their reset
+                synchronizers: a register reset 8 ns after the configuration
+                request rises, 300 random resets of either side, and a
+                snapshot withdrawn in the cycle in which the stuck sender
+                could first load it. It fails on a load of held data while the
+                receiver may copy, a copy less than 7.0 ns after a load, a
+                status load after its snapshot was withdrawn, and a status
+                from before a register reset read after it
+status_sequence the whole block, five sets around a register reset held while
+                three of them decode, every sequence number and status read
+=============== ==============================================================
+
+The set_config, crossing and status_sequence benches fail on the RTL of
+release 2.1 (commit 5ae28d8) at 4 and 8 lanes and pass on release 2.2's.
+``make bench-lanes8`` runs the locked bench's twelve runs at 8 lanes on a
+copy of ``rfe.v`` whose lane default is 8, and its workload run on the cases
+all_groups, random_symbols and many_groups. It fails on the RTL of release
+2.1, where the fusion, decode and limits runs end with ITER_CYCLES above
+1,100, and passes on release 2.2's.
 
 All six pass on the RTL of commit 8443ca3 at 4 and at 8 lanes. The C++ is
 compiled without optimisation, which halves the builds. ``make unit`` takes
