@@ -116,3 +116,11 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 027_rfe_133,signoff,0.210,0.0,0.085,,0,1244842
 027_rfe_eco,signoff,1.036,0.0,0.085,,0,1245235
 027_rfe_133_eco,signoff,0.203,0.0,0.085,,0,1245235
+028_fixes_without_8_lanes_rfe,6_final,0.112,0.0,0.077,,0,1246687
+028_fixes_without_8_lanes_rfe_133,signoff,0.106,0.0,0.070,,0,1246687
+028_main_rfe,6_final,0.143,0.0,0.095,,0,1246547
+028_main_rfe_133,signoff,0.152,0.0,0.098,,0,1246547
+028_rfe,signoff,0.976,0.0,0.098,,0,1246547
+028_rfe_133,signoff,0.152,0.0,0.098,,0,1246547
+028_rfe_eco,signoff,0.945,0.0,0.098,,0,1246974
+028_rfe_133_eco,signoff,0.112,0.0,0.098,,0,1246974
