@@ -484,6 +484,11 @@ Clocks, resets and timing
   routes again only the nets of its 74 moved buffers, and its sign-off run
   reads the same two slacks. The buffer manager counts
   390 words a set, so its receive side must be reset with ``rst_core_n``.
+* After a reset of either side, the crossings hold their data for a count of
+  cycles of that side's clock before they load (specification, section
+  Crossings). The counts hold while ``clk_reg`` runs faster than about 13 MHz
+  and ``clk_core`` faster than ``clk_reg``, so both clocks must run in
+  functional mode at or near the periods of the specification.
 * In functional mode ``test_mode`` and ``scan_en`` must be held at 0.
 
 Release 2.0 timing

@@ -544,6 +544,20 @@ with that pass. Coverage is 99.4% of lines (1,576 of 1,585) and 97.8% of
 branches (789 of 807), and the mutant draw catches 27 of 30 and 19 of 20,
 as on release 2.0 (``make bench``, sign-off 1.6d, on commit 36835e4).
 
+Release 2.2 mends four defects of the RTL, and the RTL was frozen again at
+commit 7c8dcc3. The locked bench was not edited, and its runs keep release
+2.1's largest counts at 4 lanes. Each defect has a test of the project's
+own that fails on release 2.1: the unit benches set_config, crossing and
+status_sequence, and ``make bench-lanes8`` (section Unit benches). The
+crossing bench's withdrawn snapshot, written to kill a survivor of the
+mutant draw, found the resend of an older status in the cycle in which a
+pending snapshot is lost, which 7c8dcc3 mends. On 7c8dcc3 coverage is 99.3%
+of lines (1,598 of 1,609) and 97.7% of branches (802 of 821), and the draw
+catches 26 of 30 and 19 of 20 (sign-off 1.6d, runs/028). Two of the four
+survivors lie in the status crossing and are killed by the crossing bench
+alone (tests/cases/mutant_status_withdrawn.diff and
+mutant_request_dropped.diff).
+
 Unit benches
 ------------
 
@@ -602,10 +616,11 @@ all_groups, random_symbols and many_groups. It fails on the RTL of release
 2.1, where the fusion, decode and limits runs end with ITER_CYCLES above
 1,100, and passes on release 2.2's.
 
-All six pass on the RTL of commit 8443ca3 at 4 and at 8 lanes. The C++ is
-compiled without optimisation, which halves the builds. ``make unit`` takes
-1 minute 40 seconds to 1 minute 50 seconds at either lane count, most of it
-the build of top_smoke (100 to 110 s). It runs in CI after ``bench``, and
+All nine pass on the RTL of commit 7c8dcc3 with the benches of bf218af, at 4
+and at 8 lanes. The C++ is compiled without optimisation, which halves the
+builds. ``make unit`` takes about 1 minute 50 seconds at either lane count,
+most of it the three whole-block benches (60 to 110 s each, four builds at a
+time). It runs in CI after ``bench``, and
 ``make unit-case`` fails at word 300, lane 5, as it must.
 
 Scan shift
