@@ -886,9 +886,9 @@ release 2.0's, and both revisions are signed off at both grades.
   next group's solve starts after that. A group that needs solving then
   takes at least 37 cycles against 32 before, which costs up to 5 cycles a
   group where the solver sets the pace. The copy is removed at 4 lanes only.
-  At 8 lanes C1 and C2 each fill the decode port for a whole pass, the 5
-  cycles a group put the iteration above 1,100 cycles, and the lanes keep the
-  copy (section Cycle budget). The worst iteration of the sets with
+  At 8 lanes C1 and C2 each fill the decode port for a whole pass, and the 5
+  cycles a group would put the iteration above 1,100 cycles, so the lanes
+  keep the copy there (section Cycle budget). The worst iteration of the sets with
   corrections in all 16 groups at a limit of 4 (case all_groups) counts
   2,019 cycles against 1,559 before and the 2,200 allowed, because the next
   C1 pass starts earlier and the iteration count's window moves with it;

@@ -548,10 +548,8 @@ Release 2.2 mends four defects of the RTL, and the RTL was frozen again at
 commit 7c8dcc3. The locked bench was not edited, and its runs keep release
 2.1's largest counts at 4 lanes. Each defect has a test of the project's
 own that fails on release 2.1: the unit benches set_config, crossing and
-status_sequence, and ``make bench-lanes8`` (section Unit benches). The
-crossing bench's withdrawn snapshot, written to kill a survivor of the
-mutant draw, found the resend of an older status in the cycle in which a
-pending snapshot is lost, which 7c8dcc3 mends. On 7c8dcc3 coverage is 99.3%
+status_sequence, and ``make bench-lanes8`` (section Unit benches). On
+7c8dcc3 coverage is 99.3%
 of lines (1,598 of 1,609) and 97.7% of branches (802 of 821), and the draw
 catches 26 of 30 and 19 of 20 (sign-off 1.6d, runs/028). Two of the four
 survivors lie in the status crossing and are killed by the crossing bench

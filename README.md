@@ -80,52 +80,43 @@ does so as the footprint's reference.
 
 **Release 2.2** (commit cd85f4f) mends four defects of release 2.1's RTL and
 one of its hand-off views, and lays both revisions out again on release
-2.0's footprint at both grades (runs/028). Each defect has a test that fails
-on release 2.1 and passes on 2.2 (doc/design_review.rst, rows D1 to D5):
+2.0's footprint at both grades (runs/028). Each fix has a test that fails on
+release 2.1 and passes on 2.2 (doc/design_review.rst, rows D1 to D5):
 
-- A set's configuration. An opening beat that waited in the skid buffer
-  while the set before it was fused took every configuration write made in
-  that time. Each skid entry now holds the 12 configuration bits sampled
-  with its beat (24 flops), so two opening beats that wait together keep a
-  copy each (unit bench set_config, and the aligner bench's queued sets).
-- Crossings after a reset. A register reset reloaded the held configuration
-  3.9 ns before the core's copy edge, on a path bounded at 7.0 ns. After its
-  own reset a sender now holds its request low and its held register for 3
-  `clk_reg` cycles (configuration) or 31 `clk_core` cycles (status), longer
-  than three cycles of the other clock, before a low acknowledge lets it
-  load. A receiver acknowledges, but does not copy, a request that is high
-  when it leaves reset. `rc_ready` rises on edge 7 at the earliest after a
-  core reset (edge 6 before). Unit bench crossing.
-- Status numbering. Sets that ended during a register reset took no
-  sequence number, and a status from before the reset was shown again after
-  it. Every snapshot is now numbered as it is taken, the older status is not
+- A set keeps the configuration of the cycle its opening beat was accepted
+  in. Each skid entry holds the 12 configuration bits sampled with its beat
+  (24 flops), so two opening beats that wait together keep a copy each. Unit
+  bench set_config and the aligner bench's queued sets.
+- After its own reset a crossing's sender holds its request low and its held
+  register for 3 `clk_reg` cycles (configuration) or 31 `clk_core` cycles
+  (status), longer than three cycles of the other clock, and loads once the
+  acknowledge is then seen low. A receiver acknowledges, but does not copy,
+  a request that is high when it leaves reset. `rc_ready` rises on edge 7 at
+  the earliest after a core reset. Unit bench crossing.
+- Every status snapshot is numbered as it is taken. The older status is not
   resent while a snapshot is pending, and a snapshot lost to the next set's
-  decoding stops its resend (unit bench status_sequence, and the crossing
-  bench's withdrawn snapshot, which found the resend in the cycle of the
-  loss, mended at 7c8dcc3).
-- The 8-lane iteration budget. At 8 lanes an iteration took up to 1,635
-  cycles, because C1 and C2 each fill the decode port for a whole pass and a
-  solved C2 group took 37 cycles since release 2.1. At 8 lanes the C2 lanes
-  now keep the restore copy and C1 waits for row 0 of C2's last group, and
-  every set of the locked bench's runs and of three cases stays within 1,078
-  cycles (`make bench-lanes8`, now in CI). The 4-lane netlist of this change
-  is byte for byte the one before it.
-- The hand-off period. The views' `func.sdc` took the period from
-  `CORE_PERIOD` wherever that was set. It now states the grade's period and
-  reads nothing from the environment (`make views-period` on the four view
-  folders, `make views-period-cases` in CI).
+  decoding stops its resend, so after a register reset no status from
+  before it is shown. Unit bench status_sequence and the crossing bench's
+  withdrawn snapshot.
+- At 8 lanes the C2 lanes keep the restore copy and C1 waits for row 0 of
+  C2's last group, and every set of the locked bench's runs and of three
+  cases stays within 1,078 of the 1,100 cycles (`make bench-lanes8`, in CI).
+  The 4-lane netlist is unchanged by this.
+- The views' `func.sdc` states the grade's period and reads nothing from the
+  environment (`make views-period` on the four view folders, `make
+  views-period-cases` in CI).
 - The RTL was frozen again at 7c8dcc3, and the locked bench passes
-  unchanged. The new RTL gives sign-off's mutant draw two survivors in the
-  status crossing, which the locked bench does not reach and the crossing
-  bench kills (tests/cases/mutant_status_withdrawn.diff and
-  mutant_request_dropped.diff), so the draw stands at 26 of 30, the bar.
+  unchanged. Sign-off's mutant draw stands at 26 of 30, the bar. Two of its
+  survivors lie in the status crossing, which the locked bench does not
+  reach and the crossing bench kills (tests/cases/mutant_status_withdrawn.diff
+  and mutant_request_dropped.diff).
 - The layouts are built by the flow of release 2.1 unchanged: 1,246,547 um2
   (base) and 1,246,974 um2 (ECO) of standard cells, 53.91% and 53.92%; setup
   at 7.5 ns +0.152 / +0.112 ns, the ECO's below the +0.15 ns aimed at (open
   items); hold +0.098 ns at the fast corner; workload power 39.56 mW at 120
   MHz and 43.87 mW at 133 MHz (base). The clean `make signoff
-  SIGNOFF_ARGS=--record` gave SIGNOFF PASS on all four configurations, 30
-  checks each. The metal-only patches are written again for the 2.2
+  SIGNOFF_ARGS=--record` and the release runs gave SIGNOFF PASS on all four
+  configurations. The metal-only patches are written again for the 2.2
   netlist.
 
 **Release 2.1** (commit 5ae28d8) brings both revisions of release 2.0 to the
