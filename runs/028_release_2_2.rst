@@ -174,6 +174,14 @@ checkout at 221101f (06:43 to 07:18, two at a time) gave::
 Their record check compared each run's figures with runs/signoff.csv (22 of
 22 items), and the mutant draw caught 26 of 30 and 19 of 20 in each.
 
+CI
+--
+
+.ci/run on a clean clone of adc70e1 with an empty HOME passed 20 of 20 steps
+in 13 minutes (07:19 to 07:32), with the machine otherwise idle. The two new
+steps are the bench at 8 lanes (83 s) and the hand-off period cases (12 s);
+the unit step now holds nine benches (121 s).
+
 Tool limit tried again
 ----------------------
 
