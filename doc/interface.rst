@@ -145,7 +145,7 @@ address name            access fields (reset value)
   that clears the register does not cut decoding to one iteration. A write of
   5 to 7 stores 4 as well. Up to release 1.2 a write of 0 stored 1.
 * After a register reset, status registers read 0 until the core's latest
-  status has arrived again, and never show a status from before the reset.
+  status has arrived again, and never show a status older than that one.
 * Every set that ends takes the next sequence number, so a gap in the numbers
   shows sets whose status was lost.
 * The sequence number of the first set after a core reset is 1 more than the

@@ -501,7 +501,7 @@ transfer while the logic behind it is in reset.
   again.
 * A register reset alone returns the configuration to its defaults and clears
   the status registers, which read 0 until the core's latest snapshot arrives.
-  No snapshot from before the reset is shown again. The core takes the
+  No snapshot older than the core's latest is shown again. The core takes the
   defaults for the next set that opens. A set in flight keeps the
   configuration it captured.
 * Sets that end while the register side is held in reset take their sequence

@@ -95,8 +95,8 @@ release 2.1 and passes on 2.2 (doc/design_review.rst, rows D1 to D5):
   the earliest after a core reset. Unit bench crossing.
 - Every status snapshot is numbered as it is taken. The older status is not
   resent while a snapshot is pending, and a snapshot lost to the next set's
-  decoding stops its resend, so after a register reset no status from
-  before it is shown. Unit bench status_sequence and the crossing bench's
+  decoding stops its resend, so after a register reset no status older
+  than the core's latest is shown. Unit bench status_sequence and the crossing bench's
   withdrawn snapshot.
 - At 8 lanes the C2 lanes keep the restore copy and C1 waits for row 0 of
   C2's last group, and every set of the locked bench's runs and of three
