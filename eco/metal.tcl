@@ -23,6 +23,7 @@ puts "metal ECO: [llength $edits] pin changes in $patch_file pass their checks"
 
 # BEFORE
 read_corner_spefs $base_dir/6_final.spef $build_dir
+budgets_on_wires $::env(SDC_FILE) [list read_corner_spefs $base_dir/6_final.spef $build_dir]
 set slack_before [corner_slacks]
 set moved_pins {}
 set pin_slacks [dict create]
@@ -99,6 +100,7 @@ write_verilog $build_dir/6_final.v
 
 # AFTER
 extract_corners $build_dir/6_final.spef
+budgets_on_wires $::env(SDC_FILE) [list read_corner_spefs $build_dir/6_final.spef $build_dir]
 set stage metal
 source flow/report_stage.tcl
 set slack_after [corner_slacks]

@@ -14,6 +14,7 @@ file delete $build_dir/reports/eco_budgets.rpt $build_dir/reports/eco_disturbanc
 # BASE AT THE FINAL BUDGETS
 # Each corner reads the base's extraction at its own capacitance, as the base's final stage does.
 read_corner_spefs $base_dir/6_final.spef $build_dir
+budgets_on_wires $::env(SDC_FILE) [list read_corner_spefs $base_dir/6_final.spef $build_dir]
 report_budgets base
 
 # The base's cells, for the disturbance count of every later stage.
@@ -108,6 +109,7 @@ write_db $build_dir/eco_pins.odb
 
 # TIMING
 extract_corners $build_dir/eco_pins.spef
+budgets_on_wires $::env(SDC_FILE) [list read_corner_spefs $build_dir/eco_pins.spef $build_dir]
 set stage eco_pins
 source flow/report_stage.tcl
 report_budgets pins

@@ -16,6 +16,7 @@ hold_clock_tree
 proc extract_round {round} {
   global build_dir
   extract_corners $build_dir/eco_repair_$round.spef
+  budgets_on_wires $::env(SDC_FILE) [list read_corner_spefs $build_dir/eco_repair_$round.spef $build_dir] {source flow/sram_hold.tcl}
 }
 
 proc repair_round {round} {
@@ -58,8 +59,13 @@ for {set round 0} {$round <= $eco_repair_rounds} {incr round} {
   }
   set hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
   set setup [worst_slack -max -corner slow]
-  puts [format "eco repair round %d: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" $round $setup $hold $misses]
-  if {$setup >= 0 && $hold >= $hold_floor && $misses == 0} break
+  set bus [expr {min([worst_slack_of -to [get_ports {cd_valid cd_data[*] cd_status[*]}]], [worst_slack_of -from [get_ports cd_ready]])}]
+  puts [format "eco repair round %d: setup %.3f ns, moved bus %.3f ns, hold %.3f ns, %d slew or capacitance misses" \
+    $round $setup $bus $hold $misses]
+
+  # The moved bus's paths are new, so they are held to the margin that the
+  # base's paths met in its own repair on extracted wires.
+  if {$setup >= 0 && $bus >= $route_setup_margin && $hold >= $hold_floor && $misses == 0} break
   if {$round == $eco_repair_rounds} {
     puts "eco repair: misses remain after $eco_repair_rounds rounds"
     break

@@ -1,5 +1,17 @@
 # CONSTRAINTS
 # Read an SDC and stop if any of its names matches nothing.
+# PORT BUDGETS ON THE STAGE'S WIRES
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival, picked as the SDC is read, so a stage reads it again once the clock
+# nets carry the stage's parasitics, and the parasitics after it, because a
+# load set later is timed only once they are read again. Picked on bare pins,
+# the register's arrival lay 0.13 ns before the extracted tree's mean.
+proc budgets_on_wires {sdc parasitics {after {}}} {
+  read_constraints $sdc
+  uplevel #0 $after
+  uplevel #0 $parasitics
+}
+
 proc read_constraints {sdc} {
   sta::with_output_to_variable text { read_sdc $sdc }
   puts -nonewline $text

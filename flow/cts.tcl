@@ -157,9 +157,8 @@ source flow/sram_lead.tcl
 # REPAIR
 # Port budgets follow the tree through the SDC's mean clock arrival.
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-source flow/sram_hold.tcl
 estimate_parasitics -placement
+budgets_on_wires $::env(SDC_FILE) {estimate_parasitics -placement} {source flow/sram_hold.tcl}
 with_mode_pins_free { repair_design -slew_margin $repair_margin -cap_margin $capacitance_margin }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -17,5 +17,6 @@ write_verilog $build_dir/6_final.v
 
 # TIMING
 extract_corners $build_dir/6_final.spef
+budgets_on_wires $::env(SDC_FILE) [list read_corner_spefs $build_dir/6_final.spef $build_dir]
 set stage final
 source flow/report_stage.tcl

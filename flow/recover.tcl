@@ -52,6 +52,7 @@ close $channel
 if {[dict size $shift] == 0} { error "buffer removal: the shift report is empty" }
 
 estimate_parasitics -placement
+budgets_on_wires $::env(SDC_FILE) {estimate_parasitics -placement} {source flow/sram_hold.tcl}
 set area_start [cell_area]
 set wns_start [worst_slack -max]
 set report [open $build_dir/reports/6_recover.rpt w]

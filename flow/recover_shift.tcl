@@ -11,6 +11,7 @@ source $wire_rc_script
 source flow/recover_common.tcl
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+budgets_on_wires $::env(SHIFT_SDC_FILE) {estimate_parasitics -placement} {unset_case_analysis [get_ports {scan_en test_mode}]}
 
 set channel [open $build_dir/reports/6_recover_shift.rpt w]
 puts $channel "# shift mode, scan_en and test_mode free: buffer, worst setup slack through it (ns) or the reason it stays"

@@ -16,6 +16,7 @@ global_route -congestion_report_file $build_dir/reports/6_congestion.rpt -verbos
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
+budgets_on_wires $::env(SDC_FILE) {estimate_parasitics -global_routing} {source flow/sram_hold.tcl}
 # Sign-off extracts with maximum RC, about 12% over the flow's nominal wires.
 global_route -start_incremental
 with_mode_pins_free { repair_design -slew_margin $repair_margin -cap_margin $capacitance_margin }

@@ -19,6 +19,7 @@ proc placed_state {inst} {
 proc extract_round {round} {
   global build_dir
   extract_corners $build_dir/6_repair_$round.spef
+  budgets_on_wires $::env(SDC_FILE) [list read_corner_spefs $build_dir/6_repair_$round.spef $build_dir] {source flow/sram_hold.tcl}
 }
 
 proc repair_round {round} {

@@ -9,8 +9,8 @@
 # only if it brings the lead into the range. The capture registers stay where
 # the tree put them.
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
+budgets_on_wires $::env(SDC_FILE) {estimate_parasitics -placement}
 
 proc lead_pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
 proc lead_arrival {iterm} { get_property [get_pins [lead_pin_name $iterm]] arrival_max_rise }

@@ -31,14 +31,23 @@ file mkdir $::env(REPORT_DIR)
 
 read_def $::env(DEF_FILE)
 set ::clock_tree_built 1
+proc read_parasitics {} {
+  if {$::nominal} {
+    read_corner_spefs $::env(SPEF_NOMINAL) $::env(REPORT_DIR)
+  } else {
+    read_spef -corner slow $::env(SPEF_SLOW)
+    read_spef -corner fast $::env(SPEF_FAST)
+  }
+}
+
+# The port budgets' register is picked on the extracted tree, and the loads
+# are timed once the parasitics are read again.
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-if {$nominal} {
-  read_corner_spefs $::env(SPEF_NOMINAL) $::env(REPORT_DIR)
-} else {
-  read_spef -corner slow $::env(SPEF_SLOW)
-  read_spef -corner fast $::env(SPEF_FAST)
-}
+read_parasitics
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_parasitics
 set period [get_property [get_clocks clk_core] period]
 if {abs($period - $::env(CORE_PERIOD)) > 0.0005} { fail "clk_core period $period, not $::env(CORE_PERIOD)" }
 

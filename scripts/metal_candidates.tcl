@@ -25,10 +25,15 @@ set only_clock [env_or CLOCK ""]
 
 read_def $::env(DEF_FILE)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 file mkdir [file dirname $::env(DEF_FILE)]/candidates
-read_corner_spefs $::env(SPEF_NOMINAL) [file dirname $::env(DEF_FILE)]/candidates
+
+# The port budgets' register is picked on the extracted tree, and the loads
+# are timed once the parasitics are read again.
+foreach pass {1 2} {
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  read_corner_spefs $::env(SPEF_NOMINAL) [file dirname $::env(DEF_FILE)]/candidates
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -27,14 +27,22 @@ file mkdir $::env(REPORT_DIR)
 
 read_def $::env(DEF_FILE)
 set ::clock_tree_built [expr {$mode eq "final"}]
-read_sdc $::env(SDC_FILE)
-if {$mode eq "final"} {
-  set_propagated_clock [all_clocks]
-  read_corner_spefs $::env(SPEF_NOMINAL) $::env(REPORT_DIR)
-} else {
-  source $wire_rc_script
-  estimate_parasitics -placement
+proc read_parasitics {} {
+  if {$::mode eq "final"} {
+    set_propagated_clock [all_clocks]
+    read_corner_spefs $::env(SPEF_NOMINAL) $::env(REPORT_DIR)
+  } else {
+    source $::wire_rc_script
+    estimate_parasitics -placement
+  }
 }
+
+# The port budgets' register is picked on the wires, and the loads are timed
+# once the parasitics are read again.
+read_sdc $::env(SDC_FILE)
+read_parasitics
+read_sdc $::env(SDC_FILE)
+read_parasitics
 set block [ord::get_db_block]
 set repair_names {^(rebuffer|fanout|load_slew|wire|max_cap|split)[0-9]+$}
 
