@@ -247,12 +247,16 @@ bench-all-groups:
 # EIGHT LANES
 # The bench's runs at LANES = 8, then its workload test on the case folders
 # that load C2 most: all_groups, one pass of random symbols (every group
-# solved) and sets with corrections in many groups. The bench has no lane
+# solved), sets with corrections in many groups, and 64 sets of scattered
+# errors at an iteration limit of 2, whose first C2 pass still corrects group
+# 15 when the next C1 pass is ready to start. The bench takes at most 8 sets
+# from a folder, so those sets fill eight folders. The bench has no lane
 # parameter, so it runs on a copy of the top whose default is 8.
 LANES8_BUILD := build/bench_lanes8
 LANES8_TOP := $(LANES8_BUILD)/rtl/rfe.v
 LANES8_RTL = $(LANES8_TOP) $(filter-out rtl/rfe.v,$(RTL))
-LANES8_CASES ?= tests/cases/all_groups tests/cases/random_symbols tests/cases/many_groups
+SCATTERED_CASES := $(foreach number,1 2 3 4 5 6 7 8,tests/cases/scattered_errors_$(number))
+LANES8_CASES ?= tests/cases/all_groups tests/cases/random_symbols tests/cases/many_groups $(SCATTERED_CASES)
 LANES8_SIM = SIM_BUILD=$(LANES8_BUILD) SIM_RTL="$(LANES8_RTL)"
 
 $(LANES8_TOP): rtl/rfe.v

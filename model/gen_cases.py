@@ -782,8 +782,64 @@ def many_groups():
     return case
 
 
+# SCATTERED ERRORS
+# At an iteration limit of 2, sets of one pass in which about one symbol in
+# twenty is wrong and the reliabilities are drawn apart from the errors. C1
+# corrects some rows in both iterations, and the first C2 pass corrects words
+# in most groups, group 15 among them, so its last writes can meet the first
+# reads of the next C1 pass. Where those writes fall varies from set to set,
+# so 64 sets are written. The bench takes at most 8 sets from a folder, so
+# they fill eight folders, at threshold 1 and 2 in turn.
+SCATTERED_FOLDERS = 8
+SCATTERED_SETS = 8
+
+
+def scattered_level(rng):
+    draw = rng.random()
+    if draw < 0.02:
+        return 0
+    if draw < 0.12:
+        return rng.randint(1, 7)
+    return rng.randint(8, 15)
+
+
+def first_c2_corrects_group_15(outcome):
+    return any(iteration == 1 and GROUPS - 1 in groups for iteration, groups in c2_groups(outcome))
+
+
+def scattered_folder(number):
+    threshold = 1 if number % 2 else 2
+    case = Case("scattered_errors_%d/workload" % number, 1300 + number,
+                registers=(1, 0x400 | threshold, 2))
+    rng = case.rng
+    for _ in range(SCATTERED_SETS):
+        array = case.data()
+        read = Read(array, 0)
+        levels = [[scattered_level(rng) for _ in range(COLUMNS)] for _ in range(ROWS)]
+        for row in range(ROWS):
+            for column in range(COLUMNS):
+                read.reliability(row, column, levels[row][column])
+        wrong = read.corrupt_random(rng, ROWS * COLUMNS // 20)
+        lost = sum(row.count(0) for row in levels)
+        weak = sum(1 for row in levels for level in row if 1 <= level <= 7)
+        case.add(set_beats([read]), array,
+                 "threshold %d, %d wrong symbols, reliability 0 at %d and 1 to 7 at %d symbols"
+                 % (threshold, len(wrong), lost, weak),
+                 mask=0x1, iterations=2, groups=first_c2_corrects_group_15)
+
+    outcomes = run_case(case.config, case.beats)
+    case.sets = [(array, "%s, C1 writes %d and C2 %d words, %s"
+                  % (note, outcome.result.c1_words, outcome.result.c2_words, groups_note(outcome)), expected)
+                 for (array, note, expected), outcome in zip(case.sets, outcomes)]
+    return case
+
+
+def scattered_errors():
+    return [scattered_folder(number) for number in range(1, SCATTERED_FOLDERS + 1)]
+
+
 CASES = [workload, align_anchors, fusion, decode_capacity, decode_limits, clean, small,
-         limit_zero, enable_pause, all_groups, random_symbols, many_groups]
+         limit_zero, enable_pause, all_groups, random_symbols, many_groups, scattered_errors]
 
 
 def main():
@@ -795,10 +851,11 @@ def main():
     for build in CASES:
         if arguments.names and build.__name__ not in arguments.names:
             continue
-        case = build()
-        outcomes = write_case(case, arguments.out)
-        words = sum(len(outcome.words) for outcome in outcomes)
-        print("%-16s %d sets %6d beats %5d words" % (case.name, len(outcomes), len(case.beats), words))
+        built = build()
+        for case in built if isinstance(built, list) else [built]:
+            outcomes = write_case(case, arguments.out)
+            words = sum(len(outcome.words) for outcome in outcomes)
+            print("%-16s %d sets %6d beats %5d words" % (case.name, len(outcomes), len(case.beats), words))
     return 0
 
 

@@ -331,11 +331,10 @@ module rfe_iter #(
   wire c1_view_hold = (c1_start | c1_busy) & ~c2_behind;
 
   // At 8 lanes each pass keeps the port busy on its own, so C1 is shown none
-  // of C2's rows until C2 has finished row 0 of its last group. A word read
-  // earlier would open the next iteration's cycle count while C1 still waits
-  // for group 15.
-  wire c2_view_closed = (LANES == 8) &
-                        ((c2_written_group < 5'd15) | ((c2_written_group == 5'd15) & (c2_written_row == 6'd0)));
+  // of C2's rows until C2 has written its last word. A word read earlier
+  // would open the next iteration's cycle count while C2 still writes
+  // corrections that its own iteration's count is charged with.
+  wire c2_view_closed = (LANES == 8) & ~c2_written_group[4];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
