@@ -74,19 +74,26 @@ module rfe_regs_core (
   // sender can load it. A snapshot that the next set replaces while still
   // pending is lost, and the older held status is no longer sent, so that the
   // register side shows nothing older than the latest snapshot. After a core
-  // reset the numbering resumes from what the register side last reported,
-  // and the held status is sent again only if it is that report.
+  // reset the numbering follows what the register side reports in every
+  // configuration copied before the first snapshot, and the held status is
+  // sent again once it is that report. The register side can still take a
+  // held status whose transfer it had sampled before the reset after it
+  // loaded the first configuration that the core copies.
   reg  [7:0] last_sequence;
   reg        status_valid;
   reg        status_pending;
   reg        status_unreported;
   reg        status_load_seen;
+  reg        resuming;
   wire       status_loaded;
   wire       status_delivered;
 
-  wire first_copy    = config_copy & ~config_valid;
-  wire snapshot      = status_load & ~status_load_seen;
-  wire snapshot_lost = status_pending & status_load_seen & ~status_load;
+  wire       follow_report = config_copy & resuming;
+  wire       held_reported = reported_valid & (status_held[7:0] == reported_sequence);
+  wire [7:0] reported_base = reported_valid ? reported_sequence : 8'd0;
+  wire [7:0] sequence_base = follow_report ? reported_base : last_sequence;
+  wire       snapshot      = status_load & ~status_load_seen;
+  wire       snapshot_lost = status_pending & status_load_seen & ~status_load;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,13 +101,18 @@ module rfe_regs_core (
       last_sequence    <= 8'd0;
       status_pending   <= 1'b0;
       status_valid     <= 1'b0;
+      resuming         <= 1'b1;
     end else begin
       status_load_seen <= status_load;
 
-      if (first_copy) begin
-        last_sequence <= reported_valid ? reported_sequence : 8'd0;
-      end else if (snapshot) begin
-        last_sequence <= last_sequence + 8'd1;
+      if (snapshot) begin
+        resuming <= 1'b0;
+      end
+
+      if (snapshot) begin
+        last_sequence <= sequence_base + 8'd1;
+      end else if (follow_report) begin
+        last_sequence <= reported_base;
       end
 
       if (snapshot) begin
@@ -109,8 +121,8 @@ module rfe_regs_core (
         status_pending <= 1'b0;
       end
 
-      if (first_copy) begin
-        status_valid <= reported_valid & (status_held[7:0] == reported_sequence);
+      if (follow_report) begin
+        status_valid <= (config_valid & status_valid) | held_reported;
       end else if (status_loaded) begin
         status_valid <= 1'b1;
       end else if (snapshot_lost) begin

@@ -87,7 +87,7 @@ fi
 
 # Every bench runs in the background into a result file of its own, the
 # largest build first, and the results are printed in a fixed order.
-benches="top_smoke set_config status_sequence control crossing c1 c2 fuse align"
+benches="top_smoke set_config status_sequence core_reset_sequence control crossing c1 c2 fuse align"
 for bench in $benches; do
   while [ "$(jobs -r | wc -l)" -ge "$parallel" ]; do
     wait -n
@@ -98,7 +98,7 @@ done
 wait
 
 failed=0
-for bench in align fuse c1 c2 control crossing top_smoke set_config status_sequence; do
+for bench in align fuse c1 c2 control crossing top_smoke set_config status_sequence core_reset_sequence; do
   if [ -s "$build/$bench.result" ]; then
     cat "$build/$bench.result"
   else
