@@ -20,7 +20,15 @@ budgets_on_wires $::env(SDC_FILE) {estimate_parasitics -global_routing} {source 
 # Sign-off extracts with maximum RC, about 12% over the flow's nominal wires.
 global_route -start_incremental
 with_mode_pins_free { repair_design -slew_margin $repair_margin -cap_margin $capacitance_margin }
-repair_timing -setup
+
+# A setup repair here sizes the whole block, and with buffers it resized 720
+# cells and added 1,001 buffers to mend three endpoints 0.2 ns short on
+# release 2.3's layout, after which the faster paths took 814 hold buffers,
+# 20,000 um2 in all. Sizing alone is left to it, and a layout that meets
+# setup is not repaired.
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -skip_buffering
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $detail_max_displacement
 global_route -end_incremental

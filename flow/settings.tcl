@@ -127,16 +127,19 @@ set clock_tap_cell sg13g2_buf_16
 set cts_cluster_size 8                ;# Liberty fanout limit
 set cts_sink_buffer sg13g2_buf_2      ;# drives a cluster of 8 clock pins at under 0.2 ns of slew
 set cts_max_skew 0.2
-# Each SRAM's clock pin leads its capture registers by 0.10 to 0.20 ns: the
-# read path gains it, and the lead plus the registers' spread stays within the
-# 0.7 ns skew limit. A lead that the tree leaves too large takes one of these.
-set lead_low 0.10
-set lead_high 0.20
+# Each SRAM's clock pin leads its capture registers by 0.20 to 0.30 ns on the
+# placement's wires: the read path gains it, and so does the hold of the SRAM's
+# inputs, which took 835 of the 1,736 hold cells with a lead of 0.15 to 0.25
+# ns. The leads read up to 0.08 ns less on extracted wires, and a lead plus the
+# registers' spread stays within the 0.7 ns skew limit. A lead that the tree
+# leaves too large takes one of these.
+set lead_low 0.20
+set lead_high 0.30
 set lead_delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 set setup_margin 0.3                  ;# final target 0.15 ns, global routes read 0.07 ns worse than the tree's estimate
 set route_setup_margin 0.2            ;# on extracted wires: the final target and 0.05 ns for sign-off's parasitics
-set hold_margin 0.05                  ;# hold slack that repairs aim at, fast corner (see flow/sram_hold.tcl)
-set sram_hold_extra 0.06              ;# more at the SRAM inputs: they aim at 0.11 ns and keep 0.10 ns
+set hold_margin 0.04                  ;# hold slack that repairs aim at, fast corner: the stated margin (see flow/sram_hold.tcl)
+set sram_hold_extra 0.06              ;# more at the SRAM inputs: they aim at and keep 0.10 ns
 set sdc_hold_uncertainty 0.05         ;# hold uncertainty of the mode SDCs
 set capture_reach 100.0               ;# SRAM output pin to its capture register
 set port_buffer_cell sg13g2_buf_4

@@ -80,20 +80,57 @@ foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b get
   set lead [lead_of $macro $clocks]
   set how "as built"
   if {$lead < $lead_low} {
+    set nearest ""
+    set nearest_gap [expr {$lead_low - $lead}]
     foreach net [lead_branch_nets $home] {
+      # A one-x driver takes the four-x of its kind with the SRAM's pin: on
+      # extracted wires a one-x inverter took the pin's edge to 0.35 ns and
+      # put the SRAM 0.3 ns behind its capture registers, where the
+      # placement's wires had shown a lead in range.
+      set driver [[$net getFirstOutput] getInst]
+      set master [$driver getMaster]
+      set stronger [$master getName]
+      if {[lead_is_tree_cell $driver]} { set stronger [regsub {_1$} $stronger _4] }
+      if {$stronger ne [$master getName]} { $driver swapMaster [[ord::get_db] findMaster $stronger] }
       $clock disconnect
       $clock connect $net
       estimate_parasitics -placement
       set tried [lead_of $macro $clocks]
+      puts [format "SRAM clock lead %-24s %.3f ns on %s" [$macro getName] $tried [$net getName]]
       if {$tried >= $lead_low && $tried <= $lead_high} {
         set lead $tried
         set how "moved to [$net getName]"
+        if {$stronger ne [$master getName]} { append how ", its driver now $stronger" }
         incr lead_changes
+        set nearest ""
         break
       }
+      set gap [expr {max($lead_low - $tried, $tried - $lead_high)}]
+      if {$gap < $nearest_gap} {
+        set nearest $net
+        set nearest_gap $gap
+      }
+      $driver swapMaster $master
       $clock disconnect
       $clock connect $home
       estimate_parasitics -placement
+    }
+
+    # With no net in the range, the pin takes the one nearest it, if that is
+    # nearer than the pin's own.
+    if {$nearest ne ""} {
+      set driver [[$nearest getFirstOutput] getInst]
+      set master [$driver getMaster]
+      set stronger [$master getName]
+      if {[lead_is_tree_cell $driver]} { set stronger [regsub {_1$} $stronger _4] }
+      if {$stronger ne [$master getName]} { $driver swapMaster [[ord::get_db] findMaster $stronger] }
+      $clock disconnect
+      $clock connect $nearest
+      estimate_parasitics -placement
+      set lead [lead_of $macro $clocks]
+      set how "moved to [$nearest getName], nearest the range"
+      if {$stronger ne [$master getName]} { append how ", its driver now $stronger" }
+      incr lead_changes
     }
   } elseif {$lead > $lead_high} {
     lassign [lmap value [list [[$clock getBBox] xCenter] [[$clock getBBox] yCenter]] { expr {$value / double($dbu)} }] x y
@@ -120,4 +157,9 @@ foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b get
   puts [format "SRAM clock lead %-24s %.3f ns over %3d capture registers, %s" [$macro getName] $lead [llength $clocks] $how]
 }
 puts "SRAM clock lead: $lead_changes pins changed"
+
+# A later change can move an earlier SRAM's lead, so every lead is timed again.
+foreach macro [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }] {
+  puts [format "SRAM clock lead %-24s %.3f ns after every change" [$macro getName] [lead_of $macro [lead_capture_clocks $macro]]]
+}
 detailed_placement -max_displacement $detail_max_displacement
