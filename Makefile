@@ -307,7 +307,7 @@ unit-case:
 # The synthesized netlist of the present RTL against a reference made from the
 # RTL of the freeze, so that a rewrite of the RTL is shown to keep its function.
 # The RTL was frozen again for release 2.2, with its four RTL fixes.
-FROZEN_COMMIT ?= 7c8dcc3
+FROZEN_COMMIT ?= 93170e2
 FROZEN_RTL := $(BUILD)/frozen_rtl
 
 .PHONY: equiv-frozen equiv-frozen-case
