@@ -573,11 +573,14 @@ GRADE_DEF ?= $(BUILD)/6_final.def
 GRADE_SDC ?= $(FUNC_SDC)
 GRADE_RUN ?= build/signoff/rfe
 GRADE_REPORT ?= build/grade/rfe_133
+# Release 2.1's target for setup at 7.5 ns in both revisions, which the
+# release checks hold the layouts to.
+SETUP_TARGET_133 := 0.15
 
 .PHONY: grade-timing
 grade-timing:
 	@mkdir -p $(GRADE_REPORT)
-	CORE_PERIOD=$(GRADE_PERIOD) BUILD_DIR=$(GRADE_REPORT) REPORT_DIR=$(GRADE_REPORT) DEF_FILE=$(GRADE_DEF) SDC_FILE=$(GRADE_SDC) \
+	SETUP_TARGET=$(SETUP_TARGET) CORE_PERIOD=$(GRADE_PERIOD) BUILD_DIR=$(GRADE_REPORT) REPORT_DIR=$(GRADE_REPORT) DEF_FILE=$(GRADE_DEF) SDC_FILE=$(GRADE_SDC) \
 	  SPEF_SLOW=$(GRADE_RUN)/$(SIGNOFF_SPEF_slow) SPEF_FAST=$(GRADE_RUN)/$(SIGNOFF_SPEF_fast) \
 	  $(ROUTER) scripts/grade_timing.tcl 2>&1 | tee $(GRADE_REPORT)/grade_timing.log
 GRADE_PERIOD ?= 7.5
@@ -625,9 +628,9 @@ release-checks:
 	$(MAKE) --no-print-directory views-period
 	$(MAKE) --no-print-directory views-compare-signoff
 	$(MAKE) --no-print-directory views-compare-case
-	$(MAKE) --no-print-directory grade-timing GRADE_PERIOD=7.5 GRADE_REPORT=build/grade/rfe_133
+	$(MAKE) --no-print-directory grade-timing GRADE_PERIOD=7.5 GRADE_REPORT=build/grade/rfe_133 SETUP_TARGET=$(SETUP_TARGET_133)
 	$(MAKE) --no-print-directory grade-timing GRADE_PERIOD=7.5 GRADE_DEF=$(ECO_BUILD)/6_final.def GRADE_SDC=$(ECO_FUNC_SDC) \
-	  GRADE_RUN=build/signoff/rfe_eco GRADE_REPORT=build/grade/rfe_133_eco
+	  GRADE_RUN=build/signoff/rfe_eco GRADE_REPORT=build/grade/rfe_133_eco SETUP_TARGET=$(SETUP_TARGET_133)
 	$(MAKE) --no-print-directory metal-checks
 
 # ECO

@@ -8,7 +8,8 @@
 # read by the SDC. REPORT_DIR receives grade_paths.rpt with the worst path of
 # each class. WINDOW (ns, default 1.0) bounds the slack of the paths read, and
 # SLEW_FLOOR (ns, default 0.6) is the transition above which data nets are
-# listed.
+# listed. With SETUP_TARGET (ns) the run fails, after its reports, when the
+# setup WNS at the slow corner is below it.
 source flow/corners.tcl
 
 proc fail {text} {
@@ -227,4 +228,13 @@ foreach macro [lsort $macros] {
   set inputs [slack_of [find_timing_paths -path_delay max -corner slow -to [get_cells $macro]]]
   set hold [slack_of [find_timing_paths -path_delay min -corner fast -to [get_cells $macro]]]
   puts [format "  %-24s %8s %8s %8s %8.3f %8s %6d" [string map {.u_macro ""} $macro] $read $inputs $hold $arrival $lead $buffers]
+}
+
+# TARGET
+if {[info exists ::env(SETUP_TARGET)] && $::env(SETUP_TARGET) ne ""} {
+  set wns [worst_slack -max -corner slow]
+  if {$wns < $::env(SETUP_TARGET)} {
+    fail [format "setup WNS %.3f ns at the slow corner, below the target of %.3f ns" $wns $::env(SETUP_TARGET)]
+  }
+  puts [format "grade timing: setup WNS %.3f ns meets the target of %.3f ns" $wns $::env(SETUP_TARGET)]
 }
