@@ -17,7 +17,9 @@ findings of the plan's review, section Area recovery (release 2.1), and C2-1
 to C2-5 the hazards found in the review of the C2 change that release 2.1
 makes (the restore copy removed). D1 to D5 are defects found in release
 2.1 and fixed in release 2.2, each with a test that fails on release 2.1 and
-passes on release 2.2. No requirement was eased.
+passes on release 2.2. D6 to D8 are defects found in release 2.2 and fixed in
+release 2.3 in the same way, and D9 is a fault of the flow found in release
+2.3's first layout. No requirement was eased.
 
 The last column names the bench run, assertion or flow run that covers the
 finding. Runs are those of tb/rfe_tb.sv (``+test=NAME``), listed in
@@ -540,3 +542,47 @@ doc/verification.rst.
        and is refused when it would still read the environment.
      - ``make views-period`` on the four view folders; ``make
        views-period-cases``
+   * - D6
+     - At 8 lanes about one set in ten with many corrections counted 1,101 to
+       1,108 cycles in an iteration. The next C1 pass opened its window at
+       row 0 of C2's group 15 while that C2 pass still wrote corrections
+       there, which were charged to the iteration before.
+     - serious
+     - At 8 lanes C1 reads its first word only once C2 has written its last,
+       so each window holds the words of its own iteration alone.
+     - ``make bench-lanes8`` on cases scattered_errors_1 to 8 (6 of the 8
+       fail on release 2.2, largest 1,108; largest 1,087 on release 2.3)
+   * - D7
+     - A core reset just after a status transfer rose let the register side
+       copy that status after the core had taken its first configuration,
+       which still carried the older number. The next set took the number
+       already shown for the set cut by the reset.
+     - serious
+     - Until its first snapshot after a core reset the core numbers from
+       every configuration that arrives, so it follows the last number the
+       register side has taken, and 1 when a register reset leaves none.
+     - unit bench core_reset_sequence, 102 trials (fails on release 2.2 with
+       sequence 46 shown for two sets)
+   * - D8
+     - The ECO revision's setup at 7.5 ns was +0.112 ns, below release 2.1's
+       target of +0.15 ns. Every flow stage read the SDC before any
+       parasitics, so its port budgets counted from a register 0.127 ns
+       earlier than the routed tree's mean arrival, and the flow read the
+       cd_ready paths 0.1 ns better than sign-off.
+     - serious
+     - Each stage reads the SDC again on its own wires. The ECO's repair
+       goes on until the moved bus's paths reach 0.2 ns on extracted wires.
+     - ``make grade-timing`` with the target of 0.15 ns in ``make
+       release-checks`` (fails on release 2.2's ECO layout at +0.111 ns);
+       sign-off's setup at 7.5 ns (run 029)
+   * - D9
+     - The SRAM clock lead stage moved an SRAM clock pin onto the net of a
+       one-x inverter, where the placement's wires showed a lead in range.
+       On extracted wires both SRAMs of pass store 3 trailed their capture
+       registers by 0.3 ns (setup -0.051 ns).
+     - serious
+     - A one-x driver takes the four-x of its kind with an SRAM's pin, a pin
+       with no net in range takes the nearest, and every lead is timed again
+       after the last change.
+     - the lead lines of the clock tree stage's log, and the SRAM table of
+       ``make grade-timing`` (run 029)

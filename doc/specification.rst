@@ -363,9 +363,9 @@ waits for the words it needs.
   row ``r`` in the same iteration.
 * In iterations 2 to 4, C1 reads word (``r``, ``g``) only once the previous C2
   pass has written (or left unchanged) row ``r`` of group ``g``. At 8 lanes it
-  reads no word until the previous C2 pass has finished row 0 of group 15, so
-  that the next C1 pass does not open its iteration window in a gap of the C2
-  reads.
+  reads no word until the previous C2 pass has written its last word, so that
+  the next C1 pass opens its iteration window neither in a gap of the C2 reads
+  nor while that pass still writes corrections.
 * A pass starts only once the pass before it is known to be unclean (the
   first row or column with a non-zero syndrome or a failure shows it), and
   never beyond the iteration limit.
@@ -403,10 +403,13 @@ all_groups and many_groups).
 
 At 8 lanes C1 and C2 each fill the decode port for a whole pass, which leaves
 76 cycles of the 1,100 for every wait. C2 therefore keeps its restore copy,
-so that a solved group takes its 32 reads, and the next C1 pass waits for row
-0 of group 15 before its first read. Every window then holds one C1 pass, one
-C2 pass and group 15's solve and root count, 1,030 to 1,078 cycles in the
-bench's runs and cases (``make bench-lanes8``).
+so that a solved group takes its 32 reads, and the next C1 pass reads its
+first word only once C2 has written its last. Every window then holds one C1
+pass and one C2 pass with all their corrections, and group 15's solve, root
+count and sweeps, and no word of another iteration. The largest window of
+each of the bench's runs and cases counts 1,030 to 1,087 cycles (``make
+bench-lanes8``, with 64 sets of scattered errors in cases scattered_errors_1
+to 8).
 
 The iteration cycle count of an iteration runs from the first read of its C1
 pass to the first read of the next C1 pass, or to the last write of the set's
@@ -497,8 +500,16 @@ transfer while the logic behind it is in reset.
   arrive after the reset, and its status shows them. The core's copy of the
   configuration returns to the defaults and is not used. ``rc_ready`` stays low
   until a configuration sent after the reset has arrived from the register
-  side. The register file is untouched, and the last status is sent to it
-  again.
+  side. The register file is untouched.
+* After a core reset the core numbers sets from the sequence number that the
+  register side reports with each configuration, until the first set after
+  the reset ends, and from 0 when the register side holds no status. The
+  register side can still copy a status transfer that it had sampled before
+  the core reset after the core has taken its first configuration, and the
+  later configurations carry that number. The first set after a core reset
+  is therefore 1 more than the last number the register side has taken, and
+  1 after a reset of both domains. The core sends its held status again once
+  a report names it.
 * A register reset alone returns the configuration to its defaults and clears
   the status registers, which read 0 until the core's latest snapshot arrives.
   No snapshot older than the core's latest is shown again. The core takes the

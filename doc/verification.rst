@@ -564,7 +564,7 @@ ports, from vectors of the reference model where they need them
 (``align_gen.py``, ``c1_gen.py``, ``c2_gen.py``). ``make unit`` builds and runs
 each in Verilator at the ``LANES`` of the Makefile (4), four builds at a time,
 and ``make unit LANES=8`` runs them at 8 lanes. The fusion, C1, control,
-crossing and the three whole-block benches take the lane count as a
+crossing and the four whole-block benches take the lane count as a
 parameter. The aligner and C2 have none, because the block builds C2 with 8
 lanes at either lane count. The C2 bench builds C2 without the restore copy
 that the block keeps at 8 lanes, so that copy is covered only by the
@@ -604,20 +604,31 @@ crossing        both halves of the register file with their reset
                 from before a register reset read after it
 status_sequence the whole block, five sets around a register reset held while
                 three of them decode, every sequence number and status read
+core_reset_     the whole block, 102 trials of a set whose status request
+sequence        rises and a core reset 0 to 12 ``clk_core`` cycles later, 1 to
+                3 cycles long, in every twelfth of the ``clk_reg`` period,
+                after the snapshot, with a second core reset, and with a
+                register reset after the core's first configuration. It fails
+                when the set after a reset is not 1 more than the last number
+                the register side took (or 1 after a reset of both domains),
+                when one number is shown for two sets, and on a word lost
 =============== ==============================================================
 
 The set_config, crossing and status_sequence benches fail on the RTL of
 release 2.1 (commit 5ae28d8) at 4 and 8 lanes and pass on release 2.2's.
-``make bench-lanes8`` runs the locked bench's twelve runs at 8 lanes on a
-copy of ``rfe.v`` whose lane default is 8, and its workload run on the cases
-all_groups, random_symbols and many_groups. It fails on the RTL of release
-2.1, where the fusion, decode and limits runs end with ITER_CYCLES above
-1,100, and passes on release 2.2's.
+The core_reset_sequence bench fails on the RTL of release 2.2 (commit
+cd85f4f) at 4 and 8 lanes with sequence 46 shown for two sets, and passes on
+release 2.3's. ``make bench-lanes8`` runs the locked bench's twelve runs at 8
+lanes on a copy of ``rfe.v`` whose lane default is 8, and its workload run on
+the cases all_groups, random_symbols, many_groups and scattered_errors_1 to
+8. It fails on the RTL of release 2.1, where the fusion, decode and limits
+runs end with ITER_CYCLES above 1,100, and on release 2.2's, where 6 of the 8
+scattered_errors folders end above 1,100 (largest 1,108). It passes on
+release 2.3's, with every set at most 1,087.
 
-All nine pass on the RTL of commit 7c8dcc3 with the benches of bf218af, at 4
-and at 8 lanes. The C++ is compiled without optimisation, which halves the
-builds. ``make unit`` takes about 1 minute 50 seconds at either lane count,
-most of it the three whole-block benches (60 to 110 s each, four builds at a
+All ten pass on the RTL of commit 93170e2, at 4 and at 8 lanes. The C++ is compiled without optimisation, which halves the
+builds. ``make unit`` takes about 2 minutes at either lane count,
+most of it the four whole-block benches (40 to 85 s each, four builds at a
 time). It runs in CI after ``bench``, and
 ``make unit-case`` fails at word 300, lane 5, as it must.
 
