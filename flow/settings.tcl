@@ -130,9 +130,8 @@ set cts_max_skew 0.2
 # Each SRAM's clock pin leads its capture registers by 0.20 to 0.30 ns on the
 # placement's wires: the read path gains it, and so does the hold of the SRAM's
 # inputs, which took 835 of the 1,736 hold cells with a lead of 0.15 to 0.25
-# ns. The leads read up to 0.08 ns less on extracted wires, and a lead plus the
-# registers' spread stays within the 0.7 ns skew limit. A lead that the tree
-# leaves too large takes one of these.
+# ns. A lead plus the registers' spread stays within the 0.7 ns skew limit. A
+# lead that the tree leaves too large takes one of these.
 set lead_low 0.20
 set lead_high 0.30
 set lead_delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
