@@ -41,6 +41,22 @@ default_plusargs() {
   esac
 }
 
+# core_reset_wrap is a second run of the core_reset_sequence bench, with
+# +wrap on every run.
+source_of() {
+  case $1 in
+    core_reset_wrap) echo core_reset_sequence ;;
+    *)               echo "$1" ;;
+  esac
+}
+
+own_plusargs() {
+  case $1 in
+    core_reset_wrap) echo "+wrap" ;;
+    *)               echo "" ;;
+  esac
+}
+
 # The aligner and C2 have no lane count of their own.
 lane_option() {
   case $1 in
@@ -56,6 +72,8 @@ run_bench() {
   local bench=$1
   shift
   local log=$build/$bench.log
+  local source
+  source=$(source_of "$bench")
   local start=$SECONDS
   if ! vectors "$bench"; then
     echo "unit $bench: FAIL (vectors not written)"
@@ -63,13 +81,13 @@ run_bench() {
   fi
   if ! verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
       -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-      $(lane_option "$bench") --top-module "${bench}_tb" --Mdir "$build/$bench" -y rtl $models \
-      "tb/unit/${bench}_tb.sv" > "$build/$bench.build.log" 2>&1; then
+      $(lane_option "$bench") --top-module "${source}_tb" --Mdir "$build/$bench" -y rtl $models \
+      "tb/unit/${source}_tb.sv" > "$build/$bench.build.log" 2>&1; then
     echo "unit $bench: FAIL (build, see $build/$bench.build.log)"
     return 1
   fi
   local status=0
-  timeout 300 "$build/$bench/V${bench}_tb" "$@" > "$log" 2>&1 || status=$?
+  timeout 300 "$build/$bench/V${source}_tb" $(own_plusargs "$bench") "$@" > "$log" 2>&1 || status=$?
   if [ "$status" -eq 0 ] && grep -q -i -E "pass(ed)?\b" "$log" \
       && ! grep -q -E "FAIL|%Error|%Fatal" "$log"; then
     echo "unit $bench: pass, $((SECONDS - start)) s"
@@ -87,7 +105,7 @@ fi
 
 # Every bench runs in the background into a result file of its own, the
 # largest build first, and the results are printed in a fixed order.
-benches="top_smoke set_config status_sequence core_reset_sequence control crossing c1 c2 fuse align"
+benches="top_smoke set_config status_sequence core_reset_sequence core_reset_wrap control crossing c1 c2 fuse align"
 for bench in $benches; do
   while [ "$(jobs -r | wc -l)" -ge "$parallel" ]; do
     wait -n
@@ -98,7 +116,7 @@ done
 wait
 
 failed=0
-for bench in align fuse c1 c2 control crossing top_smoke set_config status_sequence core_reset_sequence; do
+for bench in align fuse c1 c2 control crossing top_smoke set_config status_sequence core_reset_sequence core_reset_wrap; do
   if [ -s "$build/$bench.result" ]; then
     cat "$build/$bench.result"
   else

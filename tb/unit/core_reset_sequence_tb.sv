@@ -577,6 +577,48 @@ module core_reset_sequence_tb #(
     reg_access(1'b1, 8'h03, 32'd1, value);
     repeat (80) @(posedge clk_core);
 
+    // +wrap: 256 sets, so that the last is numbered 0 as at power-up, then a
+    // reset of both domains. The status registers must read 0 until the next
+    // set, which is numbered 1.
+    if ($test$plusargs("wrap")) begin
+      while (sets_done < 256 && errors == 0) begin
+        accepted = '{shown[31:24] + 8'd1};
+        run_set(accepted, number);
+      end
+      if (shown[31:24] != 8'd0) begin
+        fail($sformatf("set 256 shows sequence %0d, not 0", shown[31:24]));
+      end
+      restart_allowed = 1;
+      @(posedge clk_reg);
+      #1;
+      rst_reg_n  = 1'b0;
+      rst_core_n = 1'b0;
+      repeat (4) @(posedge clk_reg);
+      rst_reg_n  = 1'b1;
+      rst_core_n = 1'b1;
+      wait (rc_ready === 1'b1);
+      for (int k = 0; k < 40; k++) begin
+        for (int r = 0; r < 2; r++) begin
+          reg_access(1'b0, 8'h10 + 8'(r), 32'd0, value);
+          if (value !== 32'd0) begin
+            fail($sformatf("read %0d after a reset of both domains: register %h reads %h, a status from before it",
+                           k, 8'(8'h10 + r), value));
+          end
+        end
+      end
+      shown = 32'd0;
+      accepted = '{8'd1};
+      run_set(accepted, number);
+      $display("%0d sets, sequence 0 at set 256, status 0 after the reset of both domains, next set %0d", sets_done,
+               number);
+      if (errors == 0) begin
+        $display("PASS core_reset_sequence_tb: wrap, %0d sets", sets_done);
+      end else begin
+        $display("FAIL core_reset_sequence_tb: wrap, %0d errors", errors);
+      end
+      $finish;
+    end
+
     // sets up to sequence 45
     while (shown[31:24] != 8'd45 && errors == 0) begin
       accepted = '{shown[31:24] + 8'd1};
