@@ -2,76 +2,76 @@ name,figure,value
 rfe,bench_fuse_cycles,1024
 rfe,bench_iteration_cycles,1563
 rfe,bench_lanes,4
-rfe,cell_area_um2,1.24655e+06
+rfe,cell_area_um2,1.24929e+06
 rfe,core_area_um2,4.86999e+06
 rfe,die_area_um2,4.90779e+06
-rfe,excepted_endpoints,3728
+rfe,excepted_endpoints,3730
 rfe,exceptions,18
 rfe,fuse_cycles_at_8_lanes,512
-rfe,hold_slack_ns,0.097614
+rfe,hold_slack_ns,0.073641
 rfe,iteration_cycles_at_8_lanes,781.5
 rfe,max_delays_ns,7
 rfe,period_ns,8.333
-rfe,power_mw,39.5599
-rfe,setup_slack_ns,0.975736
-rfe,synth_cells,60014
-rfe,timed_endpoints,41490
-rfe,wire_length_um,4.53855e+06
+rfe,power_mw,39.5987
+rfe,setup_slack_ns,1.12317
+rfe,synth_cells,60273
+rfe,timed_endpoints,41496
+rfe,wire_length_um,4.58287e+06
 rfe_133,bench_fuse_cycles,1024
 rfe_133,bench_iteration_cycles,1563
 rfe_133,bench_lanes,4
-rfe_133,cell_area_um2,1.24655e+06
+rfe_133,cell_area_um2,1.24929e+06
 rfe_133,core_area_um2,4.86999e+06
 rfe_133,die_area_um2,4.90779e+06
-rfe_133,excepted_endpoints,3728
+rfe_133,excepted_endpoints,3730
 rfe_133,exceptions,18
 rfe_133,fuse_cycles_at_8_lanes,512
-rfe_133,hold_slack_ns,0.097614
+rfe_133,hold_slack_ns,0.073641
 rfe_133,iteration_cycles_at_8_lanes,781.5
 rfe_133,max_delays_ns,7
 rfe_133,period_ns,7.5
-rfe_133,power_mw,43.8723
-rfe_133,setup_slack_ns,0.152002
-rfe_133,synth_cells,60014
-rfe_133,timed_endpoints,41490
-rfe_133,wire_length_um,4.53855e+06
+rfe_133,power_mw,43.9162
+rfe_133,setup_slack_ns,0.290173
+rfe_133,synth_cells,60273
+rfe_133,timed_endpoints,41496
+rfe_133,wire_length_um,4.58287e+06
 rfe_133_eco,bench_fuse_cycles,1024
 rfe_133_eco,bench_iteration_cycles,1563
 rfe_133_eco,bench_lanes,4
-rfe_133_eco,cell_area_um2,1.24697e+06
+rfe_133_eco,cell_area_um2,1.24939e+06
 rfe_133_eco,core_area_um2,4.86999e+06
 rfe_133_eco,die_area_um2,4.90779e+06
-rfe_133_eco,disturbed_cells,134
-rfe_133_eco,disturbed_pct,0.177676
-rfe_133_eco,excepted_endpoints,3728
+rfe_133_eco,disturbed_cells,99
+rfe_133_eco,disturbed_pct,0.130762
+rfe_133_eco,excepted_endpoints,3730
 rfe_133_eco,exceptions,18
 rfe_133_eco,fuse_cycles_at_8_lanes,512
-rfe_133_eco,hold_slack_ns,0.097614
+rfe_133_eco,hold_slack_ns,0.073641
 rfe_133_eco,iteration_cycles_at_8_lanes,781.5
 rfe_133_eco,max_delays_ns,7
 rfe_133_eco,period_ns,7.5
-rfe_133_eco,power_mw,43.8886
-rfe_133_eco,setup_slack_ns,0.111534
-rfe_133_eco,synth_cells,60014
-rfe_133_eco,timed_endpoints,41490
-rfe_133_eco,wire_length_um,4.56772e+06
+rfe_133_eco,power_mw,43.9258
+rfe_133_eco,setup_slack_ns,0.291376
+rfe_133_eco,synth_cells,60273
+rfe_133_eco,timed_endpoints,41496
+rfe_133_eco,wire_length_um,4.6045e+06
 rfe_eco,bench_fuse_cycles,1024
 rfe_eco,bench_iteration_cycles,1563
 rfe_eco,bench_lanes,4
-rfe_eco,cell_area_um2,1.24697e+06
+rfe_eco,cell_area_um2,1.24939e+06
 rfe_eco,core_area_um2,4.86999e+06
 rfe_eco,die_area_um2,4.90779e+06
-rfe_eco,disturbed_cells,134
-rfe_eco,disturbed_pct,0.177676
-rfe_eco,excepted_endpoints,3728
+rfe_eco,disturbed_cells,99
+rfe_eco,disturbed_pct,0.130762
+rfe_eco,excepted_endpoints,3730
 rfe_eco,exceptions,18
 rfe_eco,fuse_cycles_at_8_lanes,512
-rfe_eco,hold_slack_ns,0.097614
+rfe_eco,hold_slack_ns,0.073641
 rfe_eco,iteration_cycles_at_8_lanes,781.5
 rfe_eco,max_delays_ns,7
 rfe_eco,period_ns,8.333
-rfe_eco,power_mw,39.5746
-rfe_eco,setup_slack_ns,0.944534
-rfe_eco,synth_cells,60014
-rfe_eco,timed_endpoints,41490
-rfe_eco,wire_length_um,4.56772e+06
+rfe_eco,power_mw,39.6073
+rfe_eco,setup_slack_ns,1.12438
+rfe_eco,synth_cells,60273
+rfe_eco,timed_endpoints,41496
+rfe_eco,wire_length_um,4.6045e+06
