@@ -6,9 +6,11 @@ specified in the Markdorf-RFE interface, and its floorplan and clocking in
 the Markdorf-RFE specification. These notes cover what the top needs beyond
 them.
 
-Release 2.1 keeps release 2.0's footprint, pins and speed grades and brings
-the cell area down to the outline's 54% (section Release 2.1 below, which
-gives its figures for the top). Release 2.0 builds both revisions again at
+Release 2.3 keeps release 2.0's footprint, pins and speed grades, with two
+RTL fixes and both revisions laid out again (section Release 2.3 below, which
+gives its figures for the top). Release 2.1 keeps release 2.0's footprint,
+pins and speed grades and brings the cell area down to the outline's 54%
+(section Release 2.1 below). Release 2.0 builds both revisions again at
 133 MHz on release 1.3's footprint, with revision 1.3's function in the RTL, and signs the same two
 layouts off at 120 and at 133 MHz (section Release 2.0 below, which gives
 its figures). Release 1.3 is release 1.2's two layouts with revision 1.3
@@ -104,6 +106,33 @@ each layout is signed off at both periods. For the top:
   mean clock arrival at its capture registers (section SRAM clock timing
   below). It lies inside the block and needs nothing from the top beyond the
   block's own insertion delay.
+
+Release 2.3
+~~~~~~~~~~~
+
+Release 2.3 rebuilds both revisions on release 2.0's footprint. For the top:
+
+* Footprint. Die, SRAM places and orientations, pins with their layers,
+  shapes, places and order, and the power grid are release 2.0's (``make
+  footprint-check`` on both revisions). Every cell, net and wire inside is
+  new, so the top takes the new GDS, LEF, netlist, SPEF and timing models.
+* Function at the ports is revision 1.3's, with two fixes (Markdorf-RFE
+  interface, section Registers): the first set after a core reset takes the
+  number after the last one the register side has taken, and at 8 lanes an
+  iteration keeps to its 1,100 cycles. No port's timing or protocol changes.
+* Timing of the clean ``make signoff`` (runs/029): setup +0.290 ns (base)
+  and +0.291 ns (ECO) at 7.5 ns, +1.123 and +1.124 ns at 8.333 ns; hold
+  +0.074 ns at the fast corner, +0.160 ns at the SRAM inputs. Insertion
+  delay 1.927 ns and skew 0.468 ns (clock report), 1.701 ns mean arrival at
+  the slow corner; port registers within 0.134 ns of it (``clk_core``) and
+  0.030 ns (``clk_reg``). Workload power 39.60 mW at 120 MHz and 43.92 mW at
+  133 MHz (base).
+* Views. The timing models stand within 0.0056 ns of flat timing on the
+  block's own extraction and 0.0320 ns on sign-off's parasitics, at both
+  grades and on both revisions, inside the 0.05 ns margin that the top
+  keeps.
+* SRAM clock leads read 0.214 to 0.375 ns on sign-off's parasitics (section
+  SRAM clock timing). They stay inside the block.
 
 Release 2.1
 ~~~~~~~~~~~
@@ -529,34 +558,34 @@ SRAM clock timing
 ~~~~~~~~~~~~~~~~~
 
 The clock script (flow/sram_lead.tcl) gives each SRAM's clock pin a lead on
-the mean clock arrival at its capture registers, planned at 0.10 to 0.20 ns
+the mean clock arrival at its capture registers, planned at 0.20 to 0.30 ns
 on the placement's wires: a pin that leads less moves up its branch, one that
 leads more gets a buffer of its own. The read gains the lead and the inputs
 lose it, so no SRAM input path or hold check of the top is involved. On
-sign-off's parasitics at 7.5 ns (``make grade-timing``, base; the ECO within
-0.033 ns), slow corner for setup and the lead, fast corner for hold:
+sign-off's parasitics at 7.5 ns (``make grade-timing``, base of release 2.3,
+run 029), slow corner for setup and the lead, fast corner for hold:
 
 ========================  ========  =========  =========  ========  ========
 SRAM                      read      inputs,    inputs,    clock     lead
                           setup     setup      hold       arrival
 ========================  ========  =========  =========  ========  ========
-``u_bank0.u_map``         +0.229    +2.421     +0.193     1.575     0.106
-``u_bank0.u_sym``         +0.221    +0.598     +0.168     1.500     0.111
-``u_bank1.u_map``         +0.183    +2.562     +0.185     1.487     0.177
-``u_bank1.u_sym``         +0.242    +0.633     +0.156     1.521     0.178
-``u_pass0.u_rel``         +0.283    +3.736     +0.205     1.414     0.214
-``u_pass0.u_sym``         +0.191    +3.824     +0.182     1.470     0.119
-``u_pass1.u_rel``         +0.271    +3.742     +0.199     1.385     0.115
-``u_pass1.u_sym``         +0.180    +3.655     +0.183     1.365     0.199
-``u_pass2.u_rel``         +0.317    +3.983     +0.159     1.409     0.171
-``u_pass2.u_sym``         +0.279    +4.010     +0.128     1.406     0.174
-``u_pass3.u_rel``         +0.222    +4.061     +0.166     1.504     0.090
-``u_pass3.u_sym``         +0.169    +4.139     +0.108     1.502     0.081
+``u_bank0.u_map``         +0.387    +1.958     +0.257     1.590     0.342
+``u_bank0.u_sym``         +0.357    +0.898     +0.203     1.707     0.280
+``u_bank1.u_map``         +0.490    +2.682     +0.191     1.606     0.375
+``u_bank1.u_sym``         +0.309    +0.892     +0.207     1.657     0.258
+``u_pass0.u_rel``         +0.339    +3.004     +0.171     1.667     0.214
+``u_pass0.u_sym``         +0.303    +2.687     +0.170     1.664     0.215
+``u_pass1.u_rel``         +0.378    +3.147     +0.167     1.545     0.307
+``u_pass1.u_sym``         +0.338    +2.724     +0.168     1.546     0.305
+``u_pass2.u_rel``         +0.469    +3.581     +0.161     1.519     0.363
+``u_pass2.u_sym``         +0.427    +3.311     +0.168     1.531     0.371
+``u_pass3.u_rel``         +0.382    +3.988     +0.160     1.577     0.291
+``u_pass3.u_sym``         +0.330    +4.021     +0.170     1.571     0.276
 ========================  ========  =========  =========  ========  ========
 
-All values in ns. Three leads lie outside the planned range on sign-off's
-parasitics (pass store 3's two below it, pass store 0's reliabilities 14 ps
-above it); every path meets with the margins shown.
+All values in ns. Six leads read above the planned range on sign-off's
+parasitics, up to 0.375 ns; every path meets with the margins shown, and the
+skew, leads included, stays within the 0.7 ns limit.
 
 Views of release 2.0
 ~~~~~~~~~~~~~~~~~~~~

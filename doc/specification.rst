@@ -846,12 +846,14 @@ they are.
   is kept as built. The flow reads the kit's SRAM Liberty, whose output
   capacitance limit is 0.064 pF.
 * SRAM clock lead. The clock script gives each SRAM's clock pin a lead of
-  0.10 to 0.20 ns on the mean clock arrival at its capture registers: a pin
+  0.20 to 0.30 ns on the mean clock arrival at its capture registers: a pin
   that leads less moves up its branch of the tree to a net of the same
   polarity with room for one more load, and a pin that leads more gets a
-  buffer of its own. The script judges the leads on the placement's wires
-  and builds none above 0.20 ns there; after routing, on sign-off's
-  parasitics, release 2.0's read 0.081 to 0.214 ns (run 025). The lead
+  buffer of its own. A one-x driver takes the four-x of its kind when an
+  SRAM pin joins its net, and a pin that no net brings into the range takes
+  the net that comes nearest. The script judges the leads on the
+  placement's wires; after routing, on sign-off's parasitics, release 2.3's
+  read 0.214 to 0.375 ns (run 029). The lead
   comes off the SRAMs' input paths, whose launching registers keep about
   5.9 ns for clock to output, logic and wire; an address whose logic needed
   more would be formed a cycle ahead and registered beside its bank. None

@@ -556,6 +556,17 @@ survivors lie in the status crossing and are killed by the crossing bench
 alone (tests/cases/mutant_status_withdrawn.diff and
 mutant_request_dropped.diff).
 
+Release 2.3 mends two defects of the RTL, and the RTL was frozen again at
+commit 93170e2. The locked bench was not edited. Each defect has a test of
+the project's own that fails on release 2.2: the unit bench
+core_reset_sequence and ``make bench-lanes8`` on cases scattered_errors_1
+to 8 (section Unit benches). On 93170e2 coverage is 99.3% of lines (1,603 of
+1,614) and 97.7% of branches (806 of 825), and the draw catches 26 of 30 and
+18 of 20 (sign-off 1.6d, runs/029). The control draw's new survivor
+``rfe_regs_core.v:92`` shows only where the held number is 0 and the
+register side holds no status, and is killed by the core_reset_wrap run
+(tests/cases/mutant_reported_valid.diff).
+
 Unit benches
 ------------
 
@@ -612,6 +623,11 @@ sequence        rises and a core reset 0 to 12 ``clk_core`` cycles later, 1 to
                 when the set after a reset is not 1 more than the last number
                 the register side took (or 1 after a reset of both domains),
                 when one number is shown for two sets, and on a word lost
+core_reset_     the same bench with ``+wrap``: 256 sets, the last numbered 0,
+wrap            then a reset of both domains, after which the status
+                registers must read 0 until the next set, numbered 1. It
+                kills the draw's survivor ``rfe_regs_core.v:92``
+                (tests/cases/mutant_reported_valid.diff)
 =============== ==============================================================
 
 The set_config, crossing and status_sequence benches fail on the RTL of
@@ -626,11 +642,12 @@ runs end with ITER_CYCLES above 1,100, and on release 2.2's, where 6 of the 8
 scattered_errors folders end above 1,100 (largest 1,108). It passes on
 release 2.3's, with every set at most 1,087.
 
-All ten pass on the RTL of commit 93170e2, at 4 and at 8 lanes. The C++ is compiled without optimisation, which halves the
-builds. ``make unit`` takes about 2 minutes at either lane count,
-most of it the four whole-block benches (40 to 85 s each, four builds at a
-time). It runs in CI after ``bench``, and
-``make unit-case`` fails at word 300, lane 5, as it must.
+All eleven runs pass on the RTL of commit 93170e2, at 4 and at 8 lanes. The
+C++ is compiled without optimisation, which halves the builds. ``make
+unit`` takes about 3 minutes at either lane count, most of it the
+whole-block benches (40 to 150 s each, four builds at a time). It runs in CI
+after ``bench``, and ``make unit-case`` fails at word 300, lane 5, as it
+must.
 
 Scan shift
 ----------

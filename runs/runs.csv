@@ -124,3 +124,17 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 028_rfe_133,signoff,0.152,0.0,0.098,,0,1246547
 028_rfe_eco,signoff,0.945,0.0,0.098,,0,1246974
 028_rfe_133_eco,signoff,0.112,0.0,0.098,,0,1246974
+029_budgets_on_wires_rfe,6_final,-0.051,-1.3,0.079,,0,1247812
+029_lead_no_one_x_rfe,6_final,0.103,0.0,0.072,,0,1246531
+029_lead_nearest_rfe,6_final,0.191,0.0,0.078,,0,1258023
+029_grt_setup_if_failing_rfe,6_final,0.194,0.0,0.079,,0,1250690
+029_final_rtl_rfe,6_final,0.104,0.0,0.074,,0,1252731
+029_lead_015_025_rfe,6_final,0.201,0.0,0.079,,0,1259938
+029_grt_sizing_only_rfe,6_final,0.207,0.0,0.074,,0,1252987
+029_placement_hold_0_rfe,6_final,0.222,0.0,0.084,,0,1252223
+029_hold_margin_004_rfe,6_final,0.202,0.0,0.073,,0,1251428
+029_setup_margin_025_rfe,6_final,0.198,0.0,0.074,,0,1251292
+029_recover_rounds_3_rfe,6_final,0.161,0.0,0.074,,0,1251530
+029_lead_020_030_rfe,6_final,0.183,0.0,0.071,,0,1249289
+029_main_rfe_133,signoff,0.290,0.0,0.074,,0,1249294
+029_main_rfe_133_eco,signoff,0.291,0.0,0.074,,0,1249389

@@ -8,23 +8,24 @@ place with an iterated C1/C2 Reed-Solomon product-code decoder. It is one flat
 block, `rfe`, in IHP SG13G2 at 120 MHz, with twelve single-port SRAMs and 4
 symbol lanes through fusion and the C1 syndromes. From release 2.0 the same
 layouts also meet the 133 MHz speed grade, and from release 2.1 they hold the
-outline's 54% utilization. Release 2.2 mends four defects of the RTL and one
-of the hand-off views, with both revisions laid out again.
+outline's 54% utilization. Release 2.3 mends two defects of the RTL and one
+of the flow, with both revisions laid out again.
 
 ![floorplan: SRAMs, cell density, registers by unit, channels and pin groups](doc/floorplan.png)
 
-The picture is drawn from the final DEF of release 2.2's base revision by
+The picture is drawn from the final DEF of release 2.3's base revision by
 scripts/floorplan_picture.py (`make floorplan-picture`). The red frames are
 the 87 spare groups. The fusion lanes (red dots) stand in boxes on the west
 side of the spine, between the heights of channels A and B.
 
 ## Status
 
-Both revisions of every release are signed off. The latest is release 2.2,
+Both revisions of every release are signed off. The latest is release 2.3,
 signed off at both speed grades.
 
 | release | commit | what changed | base | ECO | record |
 |---|---|---|---|---|---|
+| 2.3 | fd5c2ab | two RTL defects mended (the 8-lane iteration budget in sets with many corrections, sequence numbers after a core reset) and the flow's port budgets read on each stage's wires, so that the ECO meets +0.15 ns at 7.5 ns again; RTL frozen at 93170e2; both revisions laid out again at 53.97% | 120 MHz: SIGNOFF PASS, release run SIGNOFF PASS; 133 MHz: SIGNOFF PASS, release run SIGNOFF PASS | 120 MHz: SIGNOFF PASS, release run SIGNOFF PASS; 133 MHz: SIGNOFF PASS, release run SIGNOFF PASS | runs/029 |
 | 2.2 | cd85f4f | four RTL defects mended (a set's configuration kept with its opening beat, crossings after a reset, status numbering through a register reset, the 8-lane iteration budget) and the hand-off `func.sdc` period; RTL frozen at 7c8dcc3; both revisions laid out again at 53.9% | 120 MHz: SIGNOFF PASS, release run SIGNOFF PASS; 133 MHz: SIGNOFF PASS, release run SIGNOFF PASS | 120 MHz: SIGNOFF PASS, release run SIGNOFF PASS; 133 MHz: SIGNOFF PASS, release run SIGNOFF PASS | runs/028 |
 | 2.1 | 5ae28d8 | release 2.0's footprint and grades at 53.9% utilization (55.7% in 2.0): layout levers, and the C2 restore copy removed | 120 MHz: SIGNOFF PASS, release run SIGNOFF PASS; 133 MHz: SIGNOFF PASS, release run SIGNOFF PASS | 120 MHz: SIGNOFF PASS, release run SIGNOFF PASS; 133 MHz: SIGNOFF PASS, release run SIGNOFF PASS | runs/026, 027 |
 | 2.0 | d2c40b7 | both revisions built again at 133 MHz on release 1.3's footprint, with revision 1.3's function; each layout signed off at 120 and 133 MHz | 120 MHz: SIGNOFF PASS, release run SIGNOFF PASS; 133 MHz: SIGNOFF PASS, release run SIGNOFF PASS | 120 MHz: SIGNOFF PASS, release run SIGNOFF PASS; 133 MHz: SIGNOFF PASS, release run SIGNOFF PASS | runs/023 to 025 |
@@ -63,6 +64,14 @@ commits after d2c40b7 add the recorded figures, run records and documents.
 Release 1.3's revision targets (`make revision` and the patch) left the
 tree with release 2.0, and release 1.3 builds from its own commit.
 
+Release 2.3 is commit fd5c2ab, the commit of its clean `make signoff`
+(runs/029). The commits after it add the recorded figures, run records and
+documents, and the core_reset_wrap run of the unit benches with its mutant
+case; they change no RTL, constraint, flow script, build stage or sign-off
+configuration. Release 2.2's metal-only patches, which name its netlist,
+stay in eco/release_2_2 outside the build and CI, and run on its layouts at
+commit cd85f4f.
+
 Release 2.2 is commit cd85f4f, the commit of its clean `make signoff`
 (runs/028). The commits after it add the recorded figures, run records and
 documents. Release 2.1's metal-only patches, which name its netlist, stay in
@@ -77,6 +86,44 @@ the metal-only stage then passed in the same checkout (runs/027). The
 commits after it add the recorded figures, three CI steps, run records and
 documents. Release 2.0 builds again from d2c40b7, and `make release-2-0`
 does so as the footprint's reference.
+
+**Release 2.3** (commit fd5c2ab) mends two defects of release 2.2's RTL and
+one of its flow, and lays both revisions out again on release 2.0's
+footprint at both grades (runs/029). Each fix has a test that fails on
+release 2.2 and passes on 2.3 (doc/design_review.rst, rows D6 to D8; row D9
+is a fault of the flow found on 2.3's first layout):
+
+- At 8 lanes the next C1 pass reads its first word only once C2 has written
+  its last, so every iteration window holds its own iteration's words alone.
+  Every set of the locked bench's runs and of eleven case folders counts at
+  most 1,087 of the 1,100 cycles (`make bench-lanes8`, in CI), with 64 sets
+  of scattered errors in cases scattered_errors_1 to 8. The 4-lane netlist
+  is unchanged by this, and at 4 lanes those sets count at most 1,670 of
+  2,200.
+- Until the first set after a core reset ends, the core numbers sets from
+  the sequence number that every configuration from the register side
+  carries. The first set after a core reset is then 1 more than the last
+  number the register side has taken, whichever edge the reset falls on,
+  and 1 after a reset of both domains. Unit benches core_reset_sequence (102
+  trials) and core_reset_wrap.
+- Every flow stage reads the SDC again once its wires carry parasitics, so
+  the port budgets count from the mean clock arrival of the tree as built
+  and routed, and the ECO's repair goes on until the moved bus's paths reach
+  0.2 ns on extracted wires. `make release-checks` holds both revisions to
+  +0.15 ns at 7.5 ns (`make grade-timing` with `SETUP_TARGET`).
+- The SRAM clock lead stage no longer hangs an SRAM pin on a one-x driver,
+  and plans the leads at 0.20 to 0.30 ns. On global routes setup is
+  repaired by sizing alone, and hold repairs aim at the stated 0.04 ns.
+- The RTL was frozen again at 93170e2, and the locked bench passes
+  unchanged. Sign-off's draw catches 26 of 30 and 18 of 20. The control
+  draw's new survivor, `rfe_regs_core.v:92`, is killed by the unit bench
+  core_reset_wrap (tests/cases/mutant_reported_valid.diff).
+- The clean `make signoff SIGNOFF_ARGS=--record` and the release runs gave
+  SIGNOFF PASS on all four configurations: 1,249,294 um2 (base) and
+  1,249,389 um2 (ECO) of standard cells, 53.968% and 53.970%; setup at 7.5 ns
+  +0.290 / +0.291 ns; hold +0.074 ns at the fast corner; workload power
+  39.60 mW at 120 MHz and 43.92 mW at 133 MHz (base). The metal-only
+  patches are written again for the 2.3 netlist.
 
 **Release 2.2** (commit cd85f4f) mends four defects of release 2.1's RTL and
 one of its hand-off views, and lays both revisions out again on release
@@ -308,9 +355,10 @@ three things (runs/017):
 **RTL freeze.** Release 1.0 froze the RTL at commit c7cd810, release 1.1 at
 commit be9ed47 after the gates, release 1.3 at commit eae8f0d after the
 specification's revision 1.3, release 2.1 at commit 36835e4 after the C2
-restore copy was removed, and release 2.2 at commit 7c8dcc3 after its four
-RTL fixes. An RTL change needs a reason from a report, a
-review finding, a failing test or a revision of the specification.
+restore copy was removed, release 2.2 at commit 7c8dcc3 after its four
+RTL fixes, and release 2.3 at commit 93170e2 after its two. An RTL change
+needs a reason from a report, a review finding, a failing test or a revision
+of the specification.
 `make equiv-frozen` proves the synthesized netlist against the RTL of the
 last freeze (`FROZEN_COMMIT`). The
 outline was derived at the first freeze from the 4-lane netlist: core
@@ -318,41 +366,41 @@ outline was derived at the first freeze from the 4-lane netlist: core
 
 ## Targets and results
 
-Figures of release 2.2 are from its clean `make signoff` (runs/028: the four
-sign-off runs of commit cd85f4f and `make release-checks`), unless the row
-names another run. runs/signoff.csv holds them. Release 2.1's figures are
-from runs/027, and earlier releases' from their runs and the history of this
+Figures of release 2.3 are from its clean `make signoff` (runs/029: the four
+sign-off runs of commit fd5c2ab and `make release-checks`), unless the row
+names another run. runs/signoff.csv holds them. Release 2.2's figures are
+from runs/028, and earlier releases' from their runs and the history of this
 table.
 
-| target | requirement | 2.2 at 133 MHz (7.5 ns), base / ECO | 2.2 at 120 MHz (8.333 ns), base / ECO | 2.1 at 133 MHz, base / ECO | source |
+| target | requirement | 2.3 at 133 MHz (7.5 ns), base / ECO | 2.3 at 120 MHz (8.333 ns), base / ECO | 2.2 at 133 MHz, base / ECO | source |
 |---|---|---|---|---|---|
-| utilization | at most 54.0% of the core, standard cells at most 1,250,862 um2, counted exactly | 53.91% / 53.92%: 1,246,547 / 1,246,974 um2 | same layouts | 53.88% / 53.88% | `make check-floorplan`, `make area-classes`; sign-off goal `cell_area_um2` |
-| core clock | setup at slow with 5% derates and 0.25 ns uncertainty, at least +0.15 ns at 7.5 ns; hold at slow, typical and fast with 0.05 ns | setup +0.152 / +0.112 ns (func; the ECO below the +0.15 ns aimed at, see open items), +0.976 ns (shift); hold +0.098 ns (fast), +0.167 ns (typical) | setup +0.985 / +0.945 ns (func); hold as at 133 MHz | setup +0.210 / +0.203 ns; hold +0.085 ns | sign-off slack |
-| hold by class | at least +0.10 ns at the SRAM inputs, the stated 0.04 ns elsewhere (fast corner) | SRAM inputs +0.178 ns, elsewhere +0.094 ns | same | +0.174 ns, +0.085 ns | `make grade-timing` |
+| utilization | at most 54.0% of the core, standard cells at most 1,250,862 um2, counted exactly | 53.968% / 53.970%: 1,249,294 / 1,249,389 um2, 1,568 / 1,474 um2 under the bound | same layouts | 53.91% / 53.92% | `make check-floorplan`, `make area-classes`; sign-off goal `cell_area_um2` |
+| core clock | setup at slow with 5% derates and 0.25 ns uncertainty, at least +0.15 ns at 7.5 ns; hold at slow, typical and fast with 0.05 ns | setup +0.290 / +0.291 ns (func), +4.215 ns (shift); hold +0.074 ns (fast), +0.123 ns (typical) | setup +1.123 / +1.124 ns (func); hold as at 133 MHz | setup +0.152 / +0.112 ns; hold +0.098 ns | sign-off slack; `make grade-timing` with the target in `make release-checks` |
+| hold by class | at least +0.10 ns at the SRAM inputs, the stated 0.04 ns elsewhere (fast corner) | SRAM inputs +0.160 ns, elsewhere +0.072 ns | same | +0.178 ns, +0.094 ns | `make grade-timing` |
 | `clk_reg`, shift | 20 ns; both clocks 40 ns in shift | met | met | met | sign-off slack |
 | crossings, resets | bounded at 7.0 ns (133 MHz) and 8.0 ns (120 MHz) | 7.0 ns in every mode, no endpoint within 1.0 ns of a miss | the same 7.0 ns bound | the same | sign-off sdc; `make grade-timing` |
-| port budgets | `rc_*` in 4.2 ns; `cd_*` 3.3 ns (base), 4.0 ns (ECO); `reg_*` 9 ns; `scan_*` 10 ns | met | met | met | sign-off sdc and slack; ECO final stage |
-| transitions | 0.6 ns on every net | met; worst 0.513 ns, no data net above 0.6 ns | met | worst 0.592 ns | sign-off electrical; `make grade-timing` |
-| insertion delay | at most 3.0 ns | 1.913 ns at the latest of 9,032 `clk_core` sinks, 12 SRAM clock pins included; 1.664 ns mean arrival | same tree | 1.956 ns | clock report; sign-off clocks |
-| clock skew | at most 0.7 ns, SRAM lead included | 0.507 ns (clock report), 0.494 / 0.476 ns (sign-off) | same tree | 0.666 ns | clock report; sign-off clocks |
-| SRAM clock lead | 0.10 to 0.20 ns, or each one outside listed | 0.070 to 0.270 ns on sign-off's parasitics; two SRAMs above 0.20 ns and three below 0.10 ns (see below) | same tree | 0.122 to 0.288 ns | `make grade-timing` |
-| port registers | sign-off's bar, at most 0.5 ns (`clk_core`) and 0.6 ns (`clk_reg`) from the mean arrival | 0.101 ns, 0.016 ns | same | 0.240 ns, 0.038 ns | clock report; sign-off clocks |
+| port budgets | `rc_*` in 4.2 ns; `cd_*` 3.3 ns (base), 4.0 ns (ECO); `reg_*` 9 ns; `scan_*` 10 ns | met; counted from the mean clock arrival in the flow's every stage as in sign-off | met | met | sign-off sdc and slack; ECO final stage |
+| transitions | 0.6 ns on every net | met; worst 0.519 / 0.545 ns, no data net above 0.6 ns | met | worst 0.513 ns | sign-off electrical; `make grade-timing` |
+| insertion delay | at most 3.0 ns | 1.927 ns (clock report); mean arrival 1.701 ns at the slow corner (sign-off) | same tree | 1.913 ns | clock report; sign-off clocks |
+| clock skew | at most 0.7 ns, SRAM lead included | 0.468 ns (clock report) | same tree | 0.507 ns | clock report; sign-off clocks |
+| SRAM clock lead | 0.20 to 0.30 ns on the placement's wires, or each one outside listed | 0.214 to 0.375 ns on sign-off's parasitics; six above 0.30 ns (see below) | same tree | 0.070 to 0.270 ns | `make grade-timing` |
+| port registers | sign-off's bar, at most 0.5 ns (`clk_core`) and 0.6 ns (`clk_reg`) from the mean arrival | 0.133 / 0.134 ns, 0.030 ns | same | 0.101 ns, 0.016 ns | sign-off clocks |
 | footprint | release 2.0's die, SRAM places and orientations, pins and order, grid | the same on both revisions | same layouts | release 2.0's | `make footprint-check`; sign-off frozen (base against release 1.2) |
 | ECO clock tree | buffers, gates and sinks as placed | 0 differences | same | 0 differences | `make eco-clock-tree`, sign-off frozen |
-| ECO disturbance | at most 4% of standard cells added or moved | 53 added, 75 moved, 6 resized, 0.18% | same | 0.18% | sign-off frozen |
-| spare cells | the 87 groups and rules of release 1.2 | 87 groups, 1,575 cells (2.09%), farthest row position 159.0 um; three groups under the register file hold `clk_reg` flops | same | 87 groups, 158.2 um | `make check-floorplan` |
-| metal-only stage | works on the release's layouts | patches for the 2.2 netlist on both revisions, 10 nets rerouted, slack unchanged, `base_layers` frozen 8 of 8, masks differ in metal and via only | same | the same on 2.1 | `make metal-checks` |
-| static IR drop | at most 3% per rail | 0.077% | 0.069% | 0.044% | sign-off ir |
-| power on the workload | at most 46.5 mW at 120 MHz and not above release 2.0's (41.44 / 46.00 mW); reported at 133 MHz | 43.87 / 43.89 mW | 39.56 / 39.58 mW | 43.39 / 43.41 mW | sign-off power |
-| size | estimate about 31,000 cells | 60,014 synthesized cells, 75,418 / 75,471 placed | same netlist | 60,258, 75,360 / 75,403 | sign-off size |
+| ECO disturbance | at most 4% of standard cells added or moved | 10 added, 78 moved, 11 resized, 0.13% | same | 0.18% | sign-off frozen |
+| spare cells | the 87 groups and rules of release 1.2 | 87 groups, 1,575 cells (2.08%), farthest row position 159.3 um; three groups under the register file hold `clk_reg` flops | same | 87 groups, 159.0 um | `make check-floorplan` |
+| metal-only stage | works on the release's layouts | patches for the 2.3 netlist on both revisions, 10 nets rerouted, slack unchanged, `base_layers` frozen 8 of 8, masks differ in metal and via only | same | the same on 2.2 | `make metal-checks` |
+| static IR drop | at most 3% per rail | 0.094% (both revisions) | 0.084% | 0.077% | sign-off ir |
+| power on the workload | at most 46.5 mW at 120 MHz and not above release 2.0's (41.44 / 46.00 mW); reported at 133 MHz | 43.92 / 43.93 mW | 39.60 / 39.61 mW | 43.87 / 43.89 mW | sign-off power |
+| size | estimate about 31,000 cells | 60,273 synthesized cells, 75,709 / 75,719 placed | same netlist | 60,014, 75,418 / 75,471 | sign-off size |
 | fusion cycles at 8 lanes | at most 512; 5 cycles from the read of the passes to the fused write | 512; the fusion unit bench checks each write 5 cycles after its read | same RTL | 512 | bench `workload`; unit bench `fuse` |
-| iteration cycles at 8 lanes | at most 1,100 plus 2 per corrected word | 781.5 on the workload; at 8 lanes every set of every run and case within 1,078 (`make bench-lanes8`); at 4 lanes many_groups at 2,148 and all_groups at 2,019 of 2,200 | same RTL | 781.5; 8 lanes up to 1,635 | bench; `make bench-lanes8`, `make bench-all-groups` |
-| C1 key-equation loop | one iteration a cycle, never split | RTL unchanged; worst path +0.63 ns at 7.5 ns | same | +0.373 ns | `make grade-timing` |
-| coverage | 90% of lines and branches | 99.3%, 97.7% | same RTL | 99.4%, 97.8% | sign-off coverage |
-| mutants | 85% of all, 70% in control | 26 of 30, 19 of 20 | same RTL | 27 of 30, 19 of 20 | sign-off mutants |
+| iteration cycles at 8 lanes | at most 1,100 plus 2 per corrected word | 781.5 on the workload; at 8 lanes every set of every run and case within 1,087 (`make bench-lanes8`); at 4 lanes many_groups at 2,148, all_groups at 2,019 and scattered_errors at 1,670 of 2,200 | same RTL | 781.5; 8 lanes up to 1,108 (scattered_errors) | bench; `make bench-lanes8`, `make bench-all-groups` |
+| C1 key-equation loop | one iteration a cycle, never split | RTL unchanged; no path within 1.0 ns of a miss at 7.5 ns | same | +0.63 ns | `make grade-timing` |
+| coverage | 90% of lines and branches | 99.3%, 97.7% | same RTL | 99.3%, 97.7% | sign-off coverage |
+| mutants | 85% of all, 70% in control | 26 of 30, 18 of 20 | same RTL | 26 of 30, 19 of 20 | sign-off mutants |
 | DRC, LVS | clean | clean (the kit's extra rules and density not run) | same layouts | clean | sign-off drc, lvs |
-| scan | 8 chains, no mixed clocks | 403 + 2 x 1,263 + 5 x 1,264 flops, shift passes on both netlists; 180 spare flops off the chains | same | 398 + 1,258 + 6 x 1,259 | `make scan-shift` |
-| timing views | slow and fast, each grade | within 0.0083 ns of flat timing on their own extraction and 0.0290 ns on sign-off's parasitics, inside the 0.05 ns margin; `func.sdc` states the grade's period (`make views-period`) | the same | 0.0082 and 0.0339 ns | `make views-compare`, `make views-compare-signoff`, `make views-period` |
+| scan | 8 chains, no mixed clocks | 403 + 1,263 + 6 x 1,264 flops, shift passes on both netlists; 180 spare flops off the chains | same | 403 + 2 x 1,263 + 5 x 1,264 | `make scan-shift` |
+| timing views | slow and fast, each grade | within 0.0056 ns of flat timing on their own extraction and 0.0320 ns on sign-off's parasitics, inside the 0.05 ns margin; `func.sdc` states the grade's period (`make views-period`) | the same | 0.0083 and 0.0290 ns | `make views-compare`, `make views-compare-signoff`, `make views-period` |
 
 ## Open items and known limits
 
@@ -370,38 +418,33 @@ limits of what was run are known:
   rfe_133_eco.toml whose `func` constraints are
   tests/cases/eco_short_budget.sdc (`cd_data[5]` at 3.3 ns) still passed the
   sdc check, 23 of 23 items (runs/025), as on releases 1.2 and 1.3, and
-  again on the ECOs of releases 2.1 and 2.2 (runs/027, runs/028).
-- Setup of the ECO at 7.5 ns is +0.112 ns in sign-off, below the +0.15 ns
-  aimed at since release 2.1 (base +0.152 ns, release 2.1's ECO +0.203 ns).
-  The worst path runs from the `cd_ready` input to the load enable of
-  `u_out.cd_data[34]`, which the ECO's east-edge bus reaches through one
-  gate. The ECO's final stage reads +0.209 ns on this port and
-  `make grade-timing` +0.247 ns on sign-off's own parasitics, so sign-off
-  times this input about 0.1 ns later than the flow's constraints do. The
-  cause of that difference was not found, and no repair of the ECO was
-  tried in this release.
+  again on the ECOs of releases 2.1, 2.2 and 2.3 (runs/027 to 029).
 - SRAM clock lead. The clock script sets each lead on the placement's wires,
-  within 0.10 to 0.20 ns where a net of the SRAM's branch allows it. On
-  sign-off's parasitics five SRAMs of release 2.2 lie outside that range:
-  bank 0 symbols 0.270 ns and pass store 3's symbols 0.218 ns above it, and
-  pass store 3's reliabilities 0.070 ns, pass store 0's symbols 0.079 ns and
-  reliabilities 0.093 ns below it (release 2.1: 0.122 to 0.288 ns, seven
-  above). Every read keeps +0.150 ns and every input +0.282 ns of setup, and
-  +0.178 ns of hold, at 7.5 ns, and the skew, lead included, stays within
-  0.7 ns (0.507 ns in the clock report).
-- Utilization is 53.91% (base) and 53.92% (ECO) against 54.0%, 4,315 um2 and
-  3,888 um2 under the bound (release 2.1: 6,020 and 5,627 um2). The margin is
-  less than what a new placement draw moves, so a change that places the
-  block again must be checked against the bound; the floorplan check and the
-  sign-off goal do so. At the first global placement the block stands at
-  52.16%, just above the floorplan check's lower bound of 52%.
+  within 0.20 to 0.30 ns where a net of the SRAM's branch allows it. On
+  sign-off's parasitics six SRAMs of release 2.3 lie above that range: both
+  map SRAMs (0.342 and 0.375 ns) and the SRAMs of pass stores 1 (0.307 and
+  0.305 ns) and 2 (0.363 and 0.371 ns); none lies below it (0.214 ns at the
+  least). Every read keeps +0.303 ns and every input +0.892 ns of setup, and
+  +0.160 ns of hold, at 7.5 ns, and the skew, lead included, stays within
+  0.7 ns (0.468 ns in the clock report).
+- Utilization is 53.968% (base) and 53.970% (ECO) against 54.0%, 1,568 um2
+  and 1,474 um2 under the bound (release 2.2: 4,315 and 3,888 um2). The
+  margin is less than what a new placement draw moves: the layouts made
+  while this release's flow changes were sized ran from 1,246,531 to
+  1,259,938 um2 (runs/029). A change that places the block again must be
+  checked against the bound; the floorplan check and the sign-off goal do
+  so. At the first global placement the block stands at 52.16%, just above
+  the floorplan check's lower bound of 52%.
+- The flow's final stage reads setup at 7.5 ns about 0.1 ns below sign-off
+  (+0.183 ns against +0.290 ns on the base), so its repairs aim further than
+  sign-off needs. The cause of that difference was not traced.
 - The C2 restore copy's removal at 4 lanes costs iteration cycles: case
   many_groups counts 2,148 of the 2,200 allowed, all_groups 2,019 (1,559
   with the copy), and the locked bench's fusion run 1,967. The count's window
   moves with the start of the next C1 pass, which at 4 lanes may read its
   first word in a gap of the C2 reads, so the count can rise by far more
   than the cycles that C2 adds. At 8 lanes the copy is kept and the largest
-  count of `make bench-lanes8` is 1,078 of 1,100 (run limits).
+  count of `make bench-lanes8` is 1,087 of 1,100 (case scattered_errors_3).
 - The crossings' reset settling counts cycles of the sending clock, 3
   `clk_reg` cycles for configuration and 31 `clk_core` cycles for status. It
   holds while `clk_reg` runs faster than about 13 MHz with `clk_core` at 133
@@ -414,37 +457,45 @@ limits of what was run are known:
   before the next resend. Of the sets that end while the register side is
   held in reset, only the latest one's status can arrive after it, and the
   sequence numbers show the gap.
+- After a core reset the core follows each report of the register side until
+  its first set ends. A register reset in that time leaves the register side
+  with no status, and the next set then takes 1, as after a reset of both
+  domains, though the core reset came first.
 - The C2 unit bench builds C2 without the restore copy that the block keeps
   at 8 lanes, so the copy is covered by the whole-block runs at 8 lanes
   alone.
-- The SRAM inputs' hold cells grew from 6,704 to 8,762 um2, since the
-  repairs aim them at 0.11 ns so that they keep 0.10 ns after routing.
-- The mutant `rfe_iter.v:647` (`ITER_CYCLES` cleared to 8, line 635 before
+- The SRAM inputs take 835 of the 1,736 hold cells (8,509 um2 of 16,618),
+  since the repairs aim them at 0.10 ns; the SRAM clock leads of 0.20 to
+  0.30 ns give part of that margin (`make repair-report`).
+- The mutant `rfe_iter.v:646` (`ITER_CYCLES` cleared to 8, line 635 before
   release 2.2) is neither proved nor killed. Only its hiding invariant is
   asserted, in the control bench, against that bench's stand-in decoders.
   The survivors killed in unit benches are not proved equal.
-- Sign-off's draw on release 2.2's RTL finds 26 of 30, the bar, and 19 of 20
-  (27 of 30 in release 2.1). Two of its four survivors lie in the status
-  crossing, `rfe_regs_core.v:152` (the load without `status_load`) and
-  `rfe_handshake_send.v:60` (the request falling without the acknowledge).
-  The locked bench does not reach either, since one shows only in the cycle
-  after a pending snapshot is withdrawn and the other only in the time a set
-  waits for its status to be taken. The crossing unit bench kills both
-  (tests/cases/mutant_status_withdrawn.diff, mutant_request_dropped.diff),
-  but unit benches do not count in sign-off. The draw's aligner mutant
-  `rfe_align.v:570` is proved equal in every run on release 2.2's RTL. On the
-  RTL without the 8-lane change, on a loaded machine, its proof stayed
-  undecided and it counted as a survivor (25 of 30, runs/028). Should that
-  happen again, the draw falls below the bar.
+- Sign-off's draw on release 2.3's RTL finds 26 of 30, the bar, and 18 of 20
+  (19 of 20 in release 2.2). The survivors of the whole draw are
+  `rfe_iter.v:646`, `rfe_sram_512x64.v:16` and two in the status crossing,
+  `rfe_regs_core.v:164` (the load without `status_load`) and
+  `rfe_handshake_send.v:60` (the request falling without the acknowledge),
+  which the locked bench does not reach. Those of the control draw are
+  `rfe_fuse.v:73` and the new `rfe_regs_core.v:92` (`reported_valid` stuck
+  at 1 in `held_reported`), which shows only after 256 sets and a reset of
+  both domains. Unit benches kill all four of the crossing and control
+  (tests/cases/mutant_status_withdrawn.diff, mutant_request_dropped.diff,
+  mutant_fuse_request.diff, mutant_reported_valid.diff), but unit benches do
+  not count in sign-off. The draw's aligner mutant `rfe_align.v:570` is
+  proved equal in every run on release 2.3's RTL. On release 2.2's RTL
+  before its 8-lane change, on a loaded machine, its proof stayed undecided
+  and it counted as a survivor (runs/028). Should that happen again, the
+  draw falls below the bar.
 - The proof that the aligner's mutant survivor (`rfe_align.v:570`, line 562
   before release 2.2) is equal
   to the design depends on the equivalence checker's thread count and the
   machine's load: at 4 threads it ran out of its search share on an idle
   machine (three runs), at 8 threads it is proved in 14 to 19 s (four runs).
   CI runs it at 8 (runs/027).
-- The rtl check proves 30,488 of 30,500 compare points. 12 in the C1 Chien
-  search rest on random runs of 20,000 cycles (13 in release 2.1).
-- The farthest row position lies 158.2 um from a spare group, a little over
+- The rtl check proves the next states of 9,244 of 9,256 registers. The
+  other 12, in the C1 Chien search, rest on random runs of 20,000 cycles.
+- The farthest row position lies 159.3 um from a spare group, a little over
   the 150 um aimed at (159.1 um in release 1.2). A finer grid would need
   about 2.5% of the cells (runs/020). A fix that uses a spare flop adds a
   register that is not on a scan chain. The register file spans three
@@ -453,10 +504,15 @@ limits of what was run are known:
   release 1.2 (runs/020) and not measured again.
 - The metal-only stage's patches name the nets of one synthesized netlist,
   which a new synthesis renames, so a patch serves only the layouts it was
-  written for; those of tests/cases are written for release 2.2's
-  (scripts/metal_candidates.tcl), and release 2.1's stay in eco/release_2_1
-  for its commit 5ae28d8. The router may try to cure an antenna fault
-  with a cell, which the stage then refuses.
+  written for; those of tests/cases are written for release 2.3's
+  (scripts/metal_candidates.tcl), release 2.2's stay in eco/release_2_2 for
+  its commit cd85f4f, and release 2.1's in eco/release_2_1 for 5ae28d8. The
+  patch check compares names alone, so a stale patch whose names all happen
+  to exist in a new netlist would pass it; release 2.2's patch fails on the
+  2.3 base on one pin. No `clk_reg` net within 25 um of a spare group met
+  the candidates' floors on the 2.3 layouts, so that edit uses a net 31.2 um
+  away. The router may try to cure an antenna fault with a cell, which the
+  stage then refuses.
 - The change-only proof of revision 1.3 is not one proof of the whole block.
   The equivalence tool did not decide the block in 30 minutes, nor the
   register file as one unit, so the two changed modules are proved apart, the
@@ -484,7 +540,7 @@ limits of what was run are known:
   carry no derate on their delays and no crosstalk, and there is no typical
   model (doc/integration.rst). The models of the two grades are the same
   files; only the period in `func.sdc` differs.
-- The timing views stand within 0.0383 ns of flat timing on sign-off's
+- The timing views stand within 0.0320 ns of flat timing on sign-off's
   parasitics (release 1.3: 0.0495 ns), inside the 0.05 ns margin that the
   integration notes give the top.
 - SRAMs are read on some cycles whose data is not used (a second read of each
@@ -495,8 +551,8 @@ limits of what was run are known:
 - Several gated banks hardly open on the workload, so part of the power
   saving belongs to it. The gates' effect on capture-mode test coverage was
   not measured, and no unit bench checks a gate's enable on its own.
-- The ECO's worst `cd_*` output path keeps +1.568 ns at 4.0 ns and 7.5 ns in
-  the ECO's final stage, and `cd_ready` +0.402 ns.
+- The ECO's worst `cd_*` output path keeps +1.769 ns at 4.0 ns and 7.5 ns in
+  the ECO's final stage, and `cd_ready` +0.251 ns (sign-off: +0.291 ns).
 
 ## Using it
 
@@ -511,26 +567,26 @@ the checkout.
 | `make ci` | the test command: model tests, testbench with coverage and mutants through sign-off, the bench on case all_groups and at 8 lanes, lock and design checks of the other three configurations, unit benches with the mutant and invariant cases and the aligner proof, the change-only proof of revision 1.3 with its lifted holds, flow through global placement, scan shift, equivalence, early sign-off at both grades, floorplan check, the bad inputs of the area and repair reports, the hand-off period cases, four-state reset check |
 | `make place`, `make gds` | synthesis through detailed placement, or through the clock tree, buffer removal (`make recover`), routing, repair on extracted wires and GDS, into build/rfe/, at 7.5 ns (`CORE_PERIOD`) |
 | `make eco` | the ECO revision from the base's final database, into build/rfe_eco/, with its equivalence proof |
-| `make signoff` | release 2.1: releases 1.2 and 2.0 rebuilt from their commits as the references of the frozen pins and the footprint, both revisions to GDS, the four sign-off runs two at a time, then `make release-checks`; `SIGNOFF_ARGS=--record` renews runs/signoff.csv, `SIGNOFF_ARGS=--release` runs the release bars |
+| `make signoff` | from release 2.1 on: releases 1.2 and 2.0 rebuilt from their commits as the references of the frozen pins and the footprint, both revisions to GDS, the four sign-off runs two at a time, then `make release-checks`; `SIGNOFF_ARGS=--record` renews runs/signoff.csv, `SIGNOFF_ARGS=--release` runs the release bars |
 | `make signoff-NAME` | one sign-off run of signoff/NAME.toml into build/signoff/NAME/ |
-| `make release-checks` | the project's checks on both layouts: footprint and its cases, floorplan, clock reports, ECO clock tree, scan shift, four-state reset run, freeze proof, views, their period and their comparisons at both grades, timing by class at 7.5 ns, metal-only stage |
+| `make release-checks` | the project's checks on both layouts: footprint and its cases, floorplan, clock reports, ECO clock tree, scan shift, four-state reset run, freeze proof, views, their period and their comparisons at both grades, timing by class at 7.5 ns against the setup target of +0.15 ns, metal-only stage |
 | `make footprint-check`, `make footprint-check-cases` | die, SRAM places, pins and grid against release 2.0's layout of the same revision, and the bad copies that must fail it |
 | `make release-2-0`, `make check-floorplan-previous` | release 2.0's layouts rebuilt from d2c40b7 and checked byte for byte, and its base failing the utilization bound |
 | `make area-classes`, `make area-classes-cases` | standard cell area of a final netlist by class and by unit, and the bad netlists that must stop it |
 | `make repair-report`, `make repair-report-cases` | the repair buffers by their drivers' slack at placement and on the final layout, and the hold cells by endpoint class and cause |
 | `make bench-all-groups` | the locked bench's workload test on case all_groups, corrections in all 16 C2 groups at an iteration limit of 4 |
-| `make bench-lanes8` | the locked bench's twelve runs at 8 lanes, on a copy of `rfe.v` whose lane default is 8, and its workload test on cases all_groups, random_symbols and many_groups |
+| `make bench-lanes8` | the locked bench's twelve runs at 8 lanes, on a copy of `rfe.v` whose lane default is 8, and its workload test on cases all_groups, random_symbols, many_groups and scattered_errors_1 to 8 |
 | `make pin-places` | flow/pin_places.tcl written again from release 1.2's base layout |
-| `make grade-timing` | a final layout at `GRADE_PERIOD` on a sign-off run's parasitics, misses and worst paths by class, SRAM paths and leads, slow nets |
+| `make grade-timing` | a final layout at `GRADE_PERIOD` on a sign-off run's parasitics, misses and worst paths by class, SRAM paths and leads, slow nets; with `SETUP_TARGET` it fails when setup is below the target |
 | `make metal-checks` | the metal-only stage on both release layouts with the neutral patches, its bad cases, the frozen checks and the masks |
 | `make equiv-change`, `make equiv-change-cases` | the change-only proof of revision 1.3 (commit 43600f2) against release 1.2, and the same with each hold lifted |
 | `make mask-compare` | two GDS files layer by layer (`MASK_OLD`, `MASK_NEW`); fails when a base layer differs |
 | `make tb-verilator`, `make tb-sim` | every testbench run in two or four states |
-| `make unit` | the unit benches at `LANES` lanes |
+| `make unit` | the unit benches at `LANES` lanes, the core_reset_sequence bench twice (trials, and 256 sets to a wrap) |
 | `make unit-invariant-cases`, `make mutant-proofs` | each mutant or broken invariant of tests/cases on a copy of the RTL, against its unit bench or by proof |
 | `make metal-eco`, `make metal-eco-gds` | a metal-only ECO: the patch `METAL_PATCH` on the final database of `METAL_BASE` (the base by default), into `METAL_BUILD` |
 | `make metal-eco-cases` | the bad patches and route faults that must stop the metal-only ECO stage |
-| `make equiv-frozen` | the synthesized netlist against the RTL frozen at commit 36835e4 |
+| `make equiv-frozen` | the synthesized netlist against the RTL frozen at commit 93170e2 (`FROZEN_COMMIT`) |
 | `make views` | the hand-off views of both revisions for both grades, in views_133/ and views_120/ (GDS, LEF, netlist, SDC, and Liberty and SPEF for the slow and the fast corner) |
 | `make views-period`, `make views-period-cases` | each view folder's `func.sdc` read with `CORE_PERIOD` at 10 ns must time `clk_core` at its grade; the copies of both SDCs on the synthesized netlist, and the copy with the period line alone rewritten, which must fail |
 | `make views-compare`, `make views-compare-signoff` | each timing model against flat timing of its layout at its grade, on its own parasitics or on those of the last sign-off runs |
