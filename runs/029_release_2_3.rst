@@ -224,6 +224,23 @@ afresh, passed 20 of 20 steps in 13 minutes (12:36 to 12:50), with the
 machine otherwise idle. The unit step ran its eleven benches, core_reset_wrap
 among them, in 126 s, and the bench at 8 lanes took 84 s.
 
+Rebuilt on a new machine
+------------------------
+
+A fresh clone of f2e9cfd with an empty build folder, on a machine set up
+afresh and with the locked limits reachable beside it, ran ``make signoff``
+(no ``--record``) from 12:50 to 13:36 (46 minutes). Both final DEFs are
+those of the layouts above, byte for byte (sha256 0b03d7ab... base,
+6ffa0f96... ECO), and every configuration passed::
+
+    SIGNOFF PASS rfe: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS rfe_133: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS rfe_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS rfe_133_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The project checks of ``make release-checks`` that the goal runs passed
+again, ending with ``MASK COMPARE PASS: 7 layers differ, all metal or via``.
+
 Not run
 -------
 
