@@ -41,18 +41,19 @@ default_plusargs() {
   esac
 }
 
-# core_reset_wrap is a second run of the core_reset_sequence bench, with
-# +wrap on every run.
+# core_reset_wrap and core_reset_register are further runs of the
+# core_reset_sequence bench, with +wrap or +register on every run.
 source_of() {
   case $1 in
-    core_reset_wrap) echo core_reset_sequence ;;
+    core_reset_wrap|core_reset_register) echo core_reset_sequence ;;
     *)               echo "$1" ;;
   esac
 }
 
 own_plusargs() {
   case $1 in
-    core_reset_wrap) echo "+wrap" ;;
+    core_reset_wrap)     echo "+wrap" ;;
+    core_reset_register) echo "+register" ;;
     *)               echo "" ;;
   esac
 }
@@ -105,7 +106,7 @@ fi
 
 # Every bench runs in the background into a result file of its own, the
 # largest build first, and the results are printed in a fixed order.
-benches="top_smoke set_config status_sequence core_reset_sequence core_reset_wrap control crossing c1 c2 fuse align"
+benches="top_smoke set_config status_sequence core_reset_sequence core_reset_wrap core_reset_register control crossing c1 c2 fuse align"
 for bench in $benches; do
   while [ "$(jobs -r | wc -l)" -ge "$parallel" ]; do
     wait -n
@@ -116,7 +117,7 @@ done
 wait
 
 failed=0
-for bench in align fuse c1 c2 control crossing top_smoke set_config status_sequence core_reset_sequence core_reset_wrap; do
+for bench in align fuse c1 c2 control crossing top_smoke set_config status_sequence core_reset_sequence core_reset_wrap core_reset_register; do
   if [ -s "$build/$bench.result" ]; then
     cat "$build/$bench.result"
   else

@@ -418,14 +418,19 @@ module core_reset_sequence_tb #(
   // request, and lasts LENGTH cycles. The set is lost, and the next set must
   // take the number after the last one the register side took. A follow-up
   // reset of the register side, or of the core again, starts on the first
-  // edge of its clock after the core's first configuration copy.
+  // edge of its clock after the core's first configuration copy. With
+  // RESET_ON_COPY the register side is reset one cycle after it copies the
+  // lost set's status late, before a configuration can carry that number to
+  // the core, and as with REGISTER_RESET where it makes no such copy.
   localparam int ALONE             = 0;
   localparam int REGISTER_RESET    = 1;
   localparam int SECOND_CORE_RESET = 2;
+  localparam int RESET_ON_COPY     = 3;
 
   int trials = 0;
   int failed_trials = 0;
   int late_copies = 0;
+  int resets_on_copy = 0;
   int phase_hits [12];
 
   function automatic string verdict(input bit passed);
@@ -446,10 +451,10 @@ module core_reset_sequence_tb #(
     logic [7:0]  register_last = 8'd0;
     string       lost;
     string       follow;
-    string       also_one;
     string       late = "";
     logic [7:0]  lost_number;
     bit          lost_loaded;
+    bit          copy_seen;
     real         phase;
     int          set;
     int          errors_before;
@@ -491,10 +496,31 @@ module core_reset_sequence_tb #(
     #1;
     rst_core_n = 1'b1;
 
-    @(posedge core_config);
-    copied = core_reported;
     follow = "";
-    if (follow_up == REGISTER_RESET) begin
+    copy_seen = 0;
+    if (follow_up == RESET_ON_COPY && lost_loaded) begin
+      for (int k = 0; k < 40 && !copy_seen; k++) begin
+        @(posedge clk_reg);
+        #1;
+        copy_seen = u_rfe.u_regs.u_port.status_valid === 1'b1 && u_rfe.u_regs.u_port.status[7:0] === lost_number;
+      end
+      if (copy_seen) begin
+        @(posedge clk_reg);
+        #1;
+        register_last = u_rfe.u_regs.u_port.status[7:0];
+        rst_reg_n = 1'b0;
+        repeat (3) @(posedge clk_reg);
+        #1;
+        rst_reg_n = 1'b1;
+        reg_access(1'b1, 8'h03, 32'd1, value);
+        follow = $sformatf(", register side reset a cycle after its late copy of %0d", register_last);
+        resets_on_copy++;
+      end
+    end
+
+    wait (core_config === 1'b1);
+    copied = core_reported;
+    if (follow_up == REGISTER_RESET || (follow_up == RESET_ON_COPY && !copy_seen)) begin
       @(posedge clk_reg);
       #1;
       if (u_rfe.u_regs.u_port.status_valid === 1'b1) begin
@@ -504,7 +530,6 @@ module core_reset_sequence_tb #(
       repeat (3) @(posedge clk_reg);
       #1;
       rst_reg_n = 1'b1;
-      restart_allowed = 1;
       reg_access(1'b1, 8'h03, 32'd1, value);
       follow = $sformatf(", register side reset holding %0d", register_last);
     end else if (follow_up == SECOND_CORE_RESET) begin
@@ -528,16 +553,15 @@ module core_reset_sequence_tb #(
 
     // the register side took the lost set's number after the core copied the older one
     if (lost_loaded && copied !== lost_number
-        && (follow_up == REGISTER_RESET ? register_last : shown_after) === lost_number) begin
+        && (follow_up == REGISTER_RESET || follow_up == RESET_ON_COPY ? register_last : shown_after) === lost_number) begin
       late_copies++;
       late = ", late copy";
     end
 
-    // After both domains were reset the numbering may also start again at 1.
-    also_one = "";
-    if (follow_up == REGISTER_RESET) begin
-      expected = '{register_last + 8'd1, 8'd1};
-      also_one = " or 1";
+    // A register reset after the core's first copy keeps the number that the
+    // register side held; 1 is due only where it held none.
+    if (follow_up == REGISTER_RESET || follow_up == RESET_ON_COPY) begin
+      expected = '{register_last + 8'd1};
     end else begin
       expected = '{shown_after + 8'd1};
     end
@@ -545,9 +569,185 @@ module core_reset_sequence_tb #(
 
     trials++;
     failed_trials += (errors != errors_before);
-    $display("trial %0d %s: offset %0d, length %0d, %0.1f ns after a clk_reg edge: shown %0d, %s, core copied %0d%s%s, shown %0d after the resets, next set %0d, expected %0d%s: %s",
+    $display("trial %0d %s: offset %0d, length %0d, %0.1f ns after a clk_reg edge: shown %0d, %s, core copied %0d%s%s, shown %0d after the resets, next set %0d, expected %0d: %s",
              trials, label, offset, length, phase, shown_before, lost, copied, follow, late, shown_after, next_number,
-             expected[0], also_one, verdict(errors == errors_before));
+             expected[0], verdict(errors == errors_before));
+  endtask
+
+  // SNAPSHOT TIMING
+  // Cycles from the edge that accepts a set's last beat to the rise of its
+  // status snapshot, so that a register reset can be placed a given number
+  // of cycles before the next set's snapshot.
+  localparam real CORE_PERIOD = 8.333;
+
+  realtime last_beat_time = 0.0;
+  int      snapshot_latency = 0;
+
+  always @(posedge clk_core) begin
+    if (rc_valid && rc_ready && rc_last) begin
+      last_beat_time = $realtime;
+    end
+  end
+
+  always @(posedge status_load) begin
+    snapshot_latency = int'(($realtime - last_beat_time) / CORE_PERIOD);
+  end
+
+  // CONFIGURATIONS WITHOUT A NUMBER
+  // Whether the core's last configuration copy before a snapshot, while it
+  // numbers from the register side after a core reset, carried no number, as
+  // after a register reset. Those snapshots are the ones that a count taken
+  // from such a copy numbers wrongly.
+  wire core_copy    = u_rfe.u_regs.u_core.config_copy;
+  wire core_report  = u_rfe.u_regs.u_core.reported_valid;
+  wire core_resumes = u_rfe.u_regs.u_core.resuming;
+
+  bit blank_copy = 0;
+  bit blank_at_snapshot = 0;
+
+  always @(posedge clk_core) begin
+    if (core_copy && core_resumes) begin
+      blank_copy <= !core_report;
+    end
+  end
+
+  always @(posedge status_load) begin
+    blank_at_snapshot = blank_copy;
+  end
+
+  // REGISTER RESETS AROUND A CORE RESET
+  // Sets one after another, a core reset, and the next set with a register
+  // reset released LEAD cycles before its snapshot is due. With LOST the
+  // core reset falls 1 ns after a set's snapshot has been loaded into the
+  // status crossing and its request has risen, before the register side can
+  // sample it, so that set is lost and the register reset comes during the
+  // set after it. The
+  // first set that ends after the core reset must take 1 more than the
+  // number that the register side held when its reset came.
+  int blank_trials = 0;
+  int lost_blank_trials = 0;
+
+  task automatic register_reset_trial(input string label, input bit lost, input int lead, input int phase);
+    logic [31:0] value;
+    logic [7:0]  shown_before;
+    logic [7:0]  register_last;
+    logic [7:0]  expected;
+    logic [7:0]  number;
+    int          set;
+    int          wait_cycles;
+    int          errors_before;
+    string       lost_text;
+
+    errors_before = errors;
+    shown_before = shown[31:24];
+    lost_text = "";
+    repeat (phase) @(posedge clk_core);
+    if (lost) begin
+      set = next_set++;
+      send_pass(set);
+      do begin
+        @(posedge status_request);
+        #1;
+      end while (held_sequence !== shown_before + 8'd1);
+      lost_text = $sformatf(", set %0d lost", set);
+    end else begin
+      @(posedge clk_core);
+      #1;
+    end
+    rst_core_n = 1'b0;
+    repeat (2) @(posedge clk_core);
+    #1;
+    rst_core_n = 1'b1;
+    wait (rc_ready === 1'b1);
+    repeat (8) @(posedge clk_core);
+
+    set = next_set++;
+    wait_cycles = snapshot_latency - lead - 4;
+    if (wait_cycles < 0) begin
+      fail($sformatf("%s: a register reset %0d cycles before a snapshot %0d cycles after the last beat", label,
+                     lead, snapshot_latency));
+      wait_cycles = 0;
+    end
+    send_pass(set);
+    repeat (wait_cycles) @(posedge clk_core);
+    #1;
+    register_last = (u_rfe.u_regs.u_port.status_valid === 1'b1) ? u_rfe.u_regs.u_port.status[7:0] : 8'd0;
+    rst_reg_n = 1'b0;
+    repeat (4) @(posedge clk_core);
+    #1;
+    rst_reg_n = 1'b1;
+    reg_access(1'b1, 8'h03, 32'd1, value);
+
+    sets_done++;
+    wait (sets_out == sets_done);
+    settled_status(value);
+    expected = register_last + 8'd1;
+    number = value[31:24];
+    if (value !== set_status(set, expected)) begin
+      fail($sformatf("%s: set %0d, SET_STATUS reads %h, expected %h", label, set, value, set_status(set, expected)));
+    end
+    reg_expect(8'h11, c1_words(set, number), $sformatf("set %0d", set));
+    shown = value;
+
+    trials++;
+    failed_trials += (errors != errors_before);
+    blank_trials += blank_at_snapshot;
+    lost_blank_trials += (lost && blank_at_snapshot);
+    $display("trial %0d %s: register reset released %0d cycles before the snapshot (%0d after the last beat)%s, shown %0d, register side held %0d, %s, next set %0d, expected %0d: %s",
+             trials, label, lead, snapshot_latency, lost_text, shown_before, register_last,
+             blank_at_snapshot ? "last copy without a number" : "last copy with a number", number, expected,
+             verdict(errors == errors_before));
+  endtask
+
+  // A register reset, then a core reset GAP cycles after its release. The
+  // next set takes 1 more than the number that the register side holds by
+  // then, or, where it holds none, 1 more than the number it held lead its
+  // reset, or 1.
+  int restarts = 0;
+  int continued = 0;
+  int emptied = 0;
+
+  task automatic reverse_trial(input int gap);
+    logic [31:0] value;
+    logic [7:0]  register_last;
+    logic [7:0]  number;
+    logic [7:0]  accepted [$];
+    bit          holds;
+    int          errors_before;
+
+    errors_before = errors;
+    @(posedge clk_core);
+    #1;
+    register_last = (u_rfe.u_regs.u_port.status_valid === 1'b1) ? u_rfe.u_regs.u_port.status[7:0] : 8'd0;
+    rst_reg_n = 1'b0;
+    repeat (4) @(posedge clk_core);
+    #1;
+    rst_reg_n = 1'b1;
+    repeat (gap) @(posedge clk_core);
+    #1;
+    rst_core_n = 1'b0;
+    repeat (2) @(posedge clk_core);
+    #1;
+    rst_core_n = 1'b1;
+    reg_access(1'b1, 8'h03, 32'd1, value);
+    settled_status(value);
+    holds = (u_rfe.u_regs.u_port.status_valid === 1'b1);
+    shown = value;
+    if (holds) begin
+      accepted = '{value[31:24] + 8'd1};
+      continued++;
+    end else begin
+      accepted = '{register_last + 8'd1, 8'd1};
+      restart_allowed = 1;
+      emptied++;
+    end
+    run_set(accepted, number);
+    restarts += (number == 8'd1);
+    trials++;
+    failed_trials += (errors != errors_before);
+    $display("trial %0d register reset, then a core reset %0d cycles after its release: register side held %0d, %s, next set %0d, expected %0d%s: %s",
+             trials, gap, register_last, holds ? $sformatf("holds %0d again", value[31:24]) : "holds no status",
+             number, accepted[0], holds ? "" : " or 1", verdict(errors == errors_before));
   endtask
 
   // SEQUENCE
@@ -556,6 +756,7 @@ module core_reset_sequence_tb #(
     logic [7:0]  number;
     logic [7:0]  accepted [$];
     int          phases;
+    int          far_resets [5] = '{200, 359, 600, 1200, 1500};
 
     rst_core_n = 1'b0;
     rst_reg_n  = 1'b0;
@@ -615,6 +816,66 @@ module core_reset_sequence_tb #(
         $display("PASS core_reset_sequence_tb: wrap, %0d sets", sets_done);
       end else begin
         $display("FAIL core_reset_sequence_tb: wrap, %0d errors", errors);
+      end
+      $finish;
+    end
+
+    // +register: register resets around a core reset, in both orders.
+    if ($test$plusargs("register")) begin
+      while (shown[31:24] != 8'd3 && errors == 0) begin
+        accepted = '{shown[31:24] + 8'd1};
+        run_set(accepted, number);
+      end
+      $display("%0d sets before the trials, sequence %0d shown", sets_done, shown[31:24]);
+
+      // of the defect: released 41 cycles before the first word leaves
+      register_reset_trial("of the defect", 0, 10, 0);
+      for (int lead = 0; lead <= 150; lead += 3) begin
+        register_reset_trial("after a core reset", 0, lead, lead % 12);
+      end
+      foreach (far_resets[i]) begin
+        register_reset_trial("after a core reset", 0, far_resets[i], i);
+      end
+      for (int lead = 0; lead <= 150; lead += 15) begin
+        register_reset_trial("after a lost set", 1, lead, lead % 12);
+      end
+      register_reset_trial("after a lost set", 1, 359, 0);
+      register_reset_trial("after a lost set", 1, 1500, 5);
+
+      for (int gap = 0; gap <= 60; gap += 2) begin
+        reverse_trial(gap);
+      end
+
+      // a register reset just after a late copy of the lost set's status
+      for (int delay = 0; delay < 8; delay++) begin
+        for (int offset = 0; offset <= 2; offset++) begin
+          trial($sformatf("with a register reset after a late copy, %0d cycles late", delay), 0, offset, 1,
+                RESET_ON_COPY, delay);
+        end
+      end
+
+      $display("%0d trials with the last copy before the snapshot without a number, %0d of them after a lost set",
+               blank_trials, lost_blank_trials);
+      $display("reverse order: %0d trials with the register side holding a number again, %0d with none, %0d sets numbered 1",
+               continued, emptied, restarts);
+      if (blank_trials < 10 || lost_blank_trials < 5) begin
+        fail("too few trials had the core copy a configuration without a number just before the snapshot");
+      end
+      if (continued == 0 || restarts == 0) begin
+        fail("the reverse order did not reach both outcomes");
+      end
+      $display("%0d trials with a register reset a cycle after a late copy", resets_on_copy);
+      if (resets_on_copy < 2) begin
+        fail("too few trials had the register side reset just after a late copy");
+      end
+      if (sets_out != sets_done) begin
+        fail($sformatf("%0d sets sent in full, %0d expected", sets_out, sets_done));
+      end
+      if (errors == 0) begin
+        $display("PASS core_reset_sequence_tb: register, %0d trials, %0d sets", trials, next_set);
+      end else begin
+        $display("FAIL core_reset_sequence_tb: register, %0d errors, %0d of %0d trials failed, %0d sets", errors,
+                 failed_trials, trials, next_set);
       end
       $finish;
     end
