@@ -11,6 +11,7 @@ module rfe_handshake_send #(
   input  wire [WIDTH-1:0] data,
   output wire             loaded,
   output wire             delivered,
+  output wire             acknowledged,
   output reg  [WIDTH-1:0] held,
   output reg              request,
   input  wire             acknowledge
@@ -51,6 +52,10 @@ module rfe_handshake_send #(
 
   assign loaded    = idle & load;
   assign delivered = request & acknowledge_sync;
+
+  // The other side has answered a transfer of the held register, with the
+  // request high or after a reset of this side dropped it.
+  assign acknowledged = acknowledge_sync;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -73,12 +73,17 @@ module rfe_regs_core (
   // Each snapshot is numbered as it is taken, and waits as pending until the
   // sender can load it. A snapshot that the next set replaces while still
   // pending is lost, and the older held status is no longer sent, so that the
-  // register side shows nothing older than the latest snapshot. After a core
-  // reset the numbering follows what the register side reports in every
-  // configuration copied before the first snapshot, and the held status is
-  // sent again once it is that report. The register side can still take a
-  // held status whose transfer it had sampled before the reset after it
-  // loaded the first configuration that the core copies.
+  // register side shows nothing older than the latest snapshot.
+  //
+  // After a core reset, until the first snapshot, the held register is the
+  // one status that the register side can still take, and status_valid tells
+  // that it has taken it. The count is the held number once the register side
+  // has acknowledged a transfer since the reset (a copy sampled before the
+  // reset included) or once a configuration reports that number, which also
+  // sends the held status again. Before that the count follows the number that
+  // each configuration reports. A configuration that reports no status, as
+  // after a register reset, leaves the count as it is, so the count is 0 only
+  // while no number has reached the core since its reset.
   reg  [7:0] last_sequence;
   reg        status_valid;
   reg        status_pending;
@@ -87,11 +92,15 @@ module rfe_regs_core (
   reg        resuming;
   wire       status_loaded;
   wire       status_delivered;
+  wire       status_acknowledged;
 
-  wire       follow_report = config_copy & resuming;
-  wire       held_reported = reported_valid & (status_held[7:0] == reported_sequence);
-  wire [7:0] reported_base = reported_valid ? reported_sequence : 8'd0;
-  wire [7:0] sequence_base = follow_report ? reported_base : last_sequence;
+  wire [7:0] held_sequence = status_held[7:0];
+  wire       held_taken    = resuming & status_acknowledged;
+  wire       follow_report = config_copy & resuming & reported_valid & ~status_valid;
+  wire       held_reported = follow_report & (held_sequence == reported_sequence);
+  wire [7:0] sequence_base = held_taken    ? held_sequence :
+                             follow_report ? reported_sequence :
+                             last_sequence;
   wire       snapshot      = status_load & ~status_load_seen;
   wire       snapshot_lost = status_pending & status_load_seen & ~status_load;
 
@@ -111,8 +120,8 @@ module rfe_regs_core (
 
       if (snapshot) begin
         last_sequence <= sequence_base + 8'd1;
-      end else if (follow_report) begin
-        last_sequence <= reported_base;
+      end else begin
+        last_sequence <= sequence_base;
       end
 
       if (snapshot) begin
@@ -121,9 +130,7 @@ module rfe_regs_core (
         status_pending <= 1'b0;
       end
 
-      if (follow_report) begin
-        status_valid <= (config_valid & status_valid) | held_reported;
-      end else if (status_loaded) begin
+      if (held_taken || held_reported || status_loaded) begin
         status_valid <= 1'b1;
       end else if (snapshot_lost) begin
         status_valid <= 1'b0;
@@ -169,6 +176,7 @@ module rfe_regs_core (
                    status_iterations, status_pass_mask, last_sequence}),
     .loaded      (status_loaded),
     .delivered   (status_delivered),
+    .acknowledged(status_acknowledged),
     .held        (status_held),
     .request     (status_request),
     .acknowledge (status_acknowledge)

@@ -151,6 +151,7 @@ module rfe_regs_port #(
     .data        ({status_valid ? set_sequence : 8'd0, status_valid, limit, split, threshold, enable}),
     .loaded      (),
     .delivered   (),
+    .acknowledged(),
     .held        (config_held),
     .request     (config_request),
     .acknowledge (config_acknowledge)
