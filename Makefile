@@ -306,8 +306,9 @@ unit-case:
 # EQUIVALENCE WITH THE FROZEN RTL
 # The synthesized netlist of the present RTL against a reference made from the
 # RTL of the freeze, so that a rewrite of the RTL is shown to keep its function.
-# The RTL was frozen again for release 2.2, with its four RTL fixes.
-FROZEN_COMMIT ?= 93170e2
+# The RTL was frozen again for release 2.4, with its fix of the sequence
+# numbers after a register reset that follows a core reset.
+FROZEN_COMMIT ?= ba86846
 FROZEN_RTL := $(BUILD)/frozen_rtl
 
 .PHONY: equiv-frozen equiv-frozen-case
