@@ -19,7 +19,9 @@ makes (the restore copy removed). D1 to D5 are defects found in release
 2.1 and fixed in release 2.2, each with a test that fails on release 2.1 and
 passes on release 2.2. D6 to D8 are defects found in release 2.2 and fixed in
 release 2.3 in the same way, and D9 is a fault of the flow found in release
-2.3's first layout. No requirement was eased.
+2.3's first layout. D10 is a defect found in release 2.3 and fixed in
+release 2.4, with a test that fails on release 2.3 and passes on release
+2.4. No requirement was eased.
 
 The last column names the bench run, assertion or flow run that covers the
 finding. Runs are those of tb/rfe_tb.sv (``+test=NAME``), listed in
@@ -559,8 +561,8 @@ doc/verification.rst.
        already shown for the set cut by the reset.
      - serious
      - Until its first snapshot after a core reset the core numbers from
-       every configuration that arrives, so it follows the last number the
-       register side has taken, and 1 when a register reset leaves none.
+       the configurations that arrive, so it follows the last number the
+       register side has taken (with D10).
      - unit bench core_reset_sequence, 102 trials (fails on release 2.2 with
        sequence 46 shown for two sets)
    * - D8
@@ -586,3 +588,21 @@ doc/verification.rst.
        after the last change.
      - the lead lines of the clock tree stage's log, and the SRAM table of
        ``make grade-timing`` (run 029)
+   * - D10
+     - A register reset after a core reset, before the first set after it
+       ended, restarted the sequence numbers at 1. The register side sends
+       configurations without a number until the core's held status
+       arrives again, and the core counted from 0 on such a configuration.
+       Where the held status was a set that the register side never took,
+       no number came back at all.
+     - serious
+     - A configuration without a number leaves the core's count as it is.
+       Once the register side has acknowledged the held status since the
+       core reset, or a configuration names its number, the count is that
+       number. The first set is 1 more than the last number the register
+       side has taken, and 1 only when no number has reached the core since
+       its reset.
+     - unit bench run core_reset_register, 125 trials (55 fail on release
+       2.3 at 4 and at 8 lanes, first 'next set 1, expected 11'), and the
+       trials of core_reset_sequence with a register reset, which expect
+       the number the register side held

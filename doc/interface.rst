@@ -149,8 +149,9 @@ address name            access fields (reset value)
 * Every set that ends takes the next sequence number, so a gap in the numbers
   shows sets whose status was lost.
 * The sequence number of the first set after a core reset is 1 more than the
-  last one reported before that set ends, and 1 when the register side holds
-  no status, as after power-up or a reset of both domains.
+  last one the register side has taken, also when a register reset follows,
+  and 1 when no number has reached the core since its reset, as after
+  power-up or a reset of both domains at once.
 * The counters of a pass that is not in the pass mask are 0.
 * The decoding cycle count runs from the first C1 read of the set to the end
   of its decoding, and saturates at 65,535.

@@ -501,15 +501,23 @@ transfer while the logic behind it is in reset.
   configuration returns to the defaults and is not used. ``rc_ready`` stays low
   until a configuration sent after the reset has arrived from the register
   side. The register file is untouched.
-* After a core reset the core numbers sets from the sequence number that the
-  register side reports with each configuration, until the first set after
-  the reset ends, and from 0 when the register side holds no status. The
-  register side can still copy a status transfer that it had sampled before
-  the core reset after the core has taken its first configuration, and the
-  later configurations carry that number. The first set after a core reset
-  is therefore 1 more than the last number the register side has taken, and
-  1 after a reset of both domains. The core sends its held status again once
-  a report names it.
+* After a core reset, until the first set after the reset ends, the core
+  numbers sets from the sequence number that the register side reports with
+  each configuration. A configuration that reports no number, as after a
+  register reset, leaves the core's count as it is; the count starts at 0
+  and stays there only while no number has reached the core. The register
+  side can still copy a status transfer that it had sampled before the core
+  reset, also after the core has taken its first configuration. Once the
+  core sees the register side acknowledge a transfer of its held status
+  since the reset, or a configuration report that status's number, its count
+  is that number, later reports are not followed, and the core sends its
+  held status again. The first set after a core reset is therefore 1 more
+  than the last number the register side has taken, also when a register
+  reset follows, and 1 only when no number has reached the core since its
+  reset, as after power-up or a reset of both domains at once. A register
+  reset that comes before the core has taken its first configuration after
+  a core reset leaves no number for the core, as a reset of both domains at
+  once does.
 * A register reset alone returns the configuration to its defaults and clears
   the status registers, which read 0 until the core's latest snapshot arrives.
   No snapshot older than the core's latest is shown again. The core takes the

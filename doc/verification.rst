@@ -621,20 +621,39 @@ sequence        rises and a core reset 0 to 12 ``clk_core`` cycles later, 1 to
                 after the snapshot, with a second core reset, and with a
                 register reset after the core's first configuration. It fails
                 when the set after a reset is not 1 more than the last number
-                the register side took (or 1 after a reset of both domains),
-                when one number is shown for two sets, and on a word lost
+                the register side took (1 only after a reset of both
+                domains), when one number is shown for two sets, and on a
+                word lost
 core_reset_     the same bench with ``+wrap``: 256 sets, the last numbered 0,
 wrap            then a reset of both domains, after which the status
                 registers must read 0 until the next set, numbered 1. It
-                kills the draw's survivor ``rfe_regs_core.v:92``
-                (tests/cases/mutant_reported_valid.diff)
+                kills ``reported_valid`` stuck at 1 in the core's
+                ``follow_report`` (tests/cases/mutant_reported_valid.diff)
+core_reset_     the same bench with ``+register``, 125 trials: a core reset,
+register        then a register reset released 0 to 1,500 ``clk_core`` cycles
+                before the next set's snapshot, with and without a set lost
+                in the status crossing; a register reset one ``clk_reg``
+                cycle after the register side copies a lost set's status
+                late; and a register reset followed by a core reset 0 to 60
+                cycles later. The first set after the core reset must take 1
+                more than the number the register side held at its reset,
+                and in the reverse order 1 more than the number it holds
+                again, or, where it holds none, 1 more than the number it
+                held before its reset, or 1. It fails unless
+                10 trials have the core's last configuration before the
+                snapshot carry no number (5 of them after a lost set), 2 have
+                the register reset after a late copy, and the reverse order
+                reaches both outcomes
 =============== ==============================================================
 
 The set_config, crossing and status_sequence benches fail on the RTL of
 release 2.1 (commit 5ae28d8) at 4 and 8 lanes and pass on release 2.2's.
 The core_reset_sequence bench fails on the RTL of release 2.2 (commit
 cd85f4f) at 4 and 8 lanes with sequence 46 shown for two sets, and passes on
-release 2.3's. ``make bench-lanes8`` runs the locked bench's twelve runs at 8
+release 2.3's. On the RTL of release 2.3 (commit fd5c2ab) its main run
+fails 25 of 102 trials at 4 lanes (a register reset after the core's first
+copy gives the next set 1) and the core_reset_register run 55 of 125 at 4
+and at 8 lanes; both pass on release 2.4's. ``make bench-lanes8`` runs the locked bench's twelve runs at 8
 lanes on a copy of ``rfe.v`` whose lane default is 8, and its workload run on
 the cases all_groups, random_symbols, many_groups and scattered_errors_1 to
 8. It fails on the RTL of release 2.1, where the fusion, decode and limits
