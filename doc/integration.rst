@@ -6,9 +6,10 @@ specified in the Markdorf-RFE interface, and its floorplan and clocking in
 the Markdorf-RFE specification. These notes cover what the top needs beyond
 them.
 
-Release 2.3 keeps release 2.0's footprint, pins and speed grades, with two
-RTL fixes and both revisions laid out again (section Release 2.3 below, which
-gives its figures for the top). Release 2.1 keeps release 2.0's footprint,
+Release 2.4 keeps release 2.0's footprint, pins and speed grades, with one
+RTL fix and both revisions laid out again (section Release 2.4 below, which
+gives its figures for the top). Release 2.3 did the same with two RTL fixes
+(section Release 2.3). Release 2.1 keeps release 2.0's footprint,
 pins and speed grades and brings the cell area down to the outline's 54%
 (section Release 2.1 below). Release 2.0 builds both revisions again at
 133 MHz on release 1.3's footprint, with revision 1.3's function in the RTL, and signs the same two
@@ -106,6 +107,33 @@ each layout is signed off at both periods. For the top:
   mean clock arrival at its capture registers (section SRAM clock timing
   below). It lies inside the block and needs nothing from the top beyond the
   block's own insertion delay.
+
+Release 2.4
+~~~~~~~~~~~
+
+Release 2.4 rebuilds both revisions on release 2.0's footprint. For the top:
+
+* Footprint. Die, SRAM places and orientations, pins with their layers,
+  shapes, places and order, and the power grid are release 2.0's (``make
+  footprint-check`` on both revisions). Every cell, net and wire inside is
+  new, so the top takes the new GDS, LEF, netlist, SPEF and timing models.
+* Function at the ports is revision 1.3's, with one fix (Markdorf-RFE
+  interface, section Registers): the first set after a core reset takes the
+  number after the last one the register side has taken also when a
+  register reset follows. No port's timing or protocol changes.
+* Timing of the clean ``make signoff`` (runs/030): setup +0.280 ns on both
+  revisions at 7.5 ns, +1.113 ns at 8.333 ns; hold +0.086 ns at the fast
+  corner, +0.163 ns at the SRAM inputs. Insertion delay 1.815 ns and skew
+  0.624 ns (clock report), 1.465 ns mean arrival of the port registers at
+  the slow corner; port registers within 0.147 ns of it (``clk_core``) and
+  0.045 ns (``clk_reg``). Workload power 39.15 mW at 120 MHz and 43.43 mW
+  at 133 MHz (base).
+* Views. The timing models stand within 0.0050 ns of flat timing on the
+  block's own extraction and 0.0391 ns on sign-off's parasitics, at both
+  grades and on both revisions, inside the 0.05 ns margin that the top
+  keeps.
+* SRAM clock leads read 0.212 to 0.367 ns on sign-off's parasitics (section
+  SRAM clock timing). They stay inside the block.
 
 Release 2.3
 ~~~~~~~~~~~
@@ -562,29 +590,29 @@ the mean clock arrival at its capture registers, planned at 0.20 to 0.30 ns
 on the placement's wires: a pin that leads less moves up its branch, one that
 leads more gets a buffer of its own. The read gains the lead and the inputs
 lose it, so no SRAM input path or hold check of the top is involved. On
-sign-off's parasitics at 7.5 ns (``make grade-timing``, base of release 2.3,
-run 029), slow corner for setup and the lead, fast corner for hold:
+sign-off's parasitics at 7.5 ns (``make grade-timing``, base of release 2.4,
+run 030), slow corner for setup and the lead, fast corner for hold:
 
 ========================  ========  =========  =========  ========  ========
 SRAM                      read      inputs,    inputs,    clock     lead
                           setup     setup      hold       arrival
 ========================  ========  =========  =========  ========  ========
-``u_bank0.u_map``         +0.387    +1.958     +0.257     1.590     0.342
-``u_bank0.u_sym``         +0.357    +0.898     +0.203     1.707     0.280
-``u_bank1.u_map``         +0.490    +2.682     +0.191     1.606     0.375
-``u_bank1.u_sym``         +0.309    +0.892     +0.207     1.657     0.258
-``u_pass0.u_rel``         +0.339    +3.004     +0.171     1.667     0.214
-``u_pass0.u_sym``         +0.303    +2.687     +0.170     1.664     0.215
-``u_pass1.u_rel``         +0.378    +3.147     +0.167     1.545     0.307
-``u_pass1.u_sym``         +0.338    +2.724     +0.168     1.546     0.305
-``u_pass2.u_rel``         +0.469    +3.581     +0.161     1.519     0.363
-``u_pass2.u_sym``         +0.427    +3.311     +0.168     1.531     0.371
-``u_pass3.u_rel``         +0.382    +3.988     +0.160     1.577     0.291
-``u_pass3.u_sym``         +0.330    +4.021     +0.170     1.571     0.276
+``u_bank0.u_map``         +0.431    +3.228     +0.166     1.244     0.348
+``u_bank0.u_sym``         +0.366    +0.553     +0.183     1.251     0.334
+``u_bank1.u_map``         +0.297    +1.993     +0.198     1.332     0.212
+``u_bank1.u_sym``         +0.321    +0.596     +0.199     1.295     0.308
+``u_pass0.u_rel``         +0.339    +4.479     +0.169     1.288     0.305
+``u_pass0.u_sym``         +0.297    +4.241     +0.168     1.287     0.299
+``u_pass1.u_rel``         +0.365    +3.995     +0.171     1.336     0.287
+``u_pass1.u_sym``         +0.337    +4.000     +0.163     1.338     0.293
+``u_pass2.u_rel``         +0.436    +2.780     +0.164     1.302     0.350
+``u_pass2.u_sym``         +0.409    +2.054     +0.180     1.299     0.367
+``u_pass3.u_rel``         +0.321    +4.365     +0.196     1.315     0.215
+``u_pass3.u_sym``         +0.280    +4.212     +0.179     1.314     0.218
 ========================  ========  =========  =========  ========  ========
 
 All values in ns. Six leads read above the planned range on sign-off's
-parasitics, up to 0.375 ns; every path meets with the margins shown, and the
+parasitics, up to 0.367 ns; every path meets with the margins shown, and the
 skew, leads included, stays within the 0.7 ns limit.
 
 Views of release 2.0

@@ -567,6 +567,17 @@ to 8 (section Unit benches). On 93170e2 coverage is 99.3% of lines (1,603 of
 register side holds no status, and is killed by the core_reset_wrap run
 (tests/cases/mutant_reported_valid.diff).
 
+Release 2.4 mends one defect of the RTL, and the RTL was frozen again at
+commit ba86846. The locked bench was not edited. The defect has a test of
+the project's own that fails on release 2.3: the core_reset_register run of
+the core_reset_sequence bench, and that bench's trials with a register
+reset (section Unit benches). On ba86846 coverage is 99.3% of lines (1,602
+of 1,613) and 97.7% of branches (804 of 823), and the draw catches 27 of 30
+and 19 of 20 (sign-off 1.6d, runs/030). The case
+tests/cases/mutant_reported_valid.diff now sticks ``reported_valid`` at 1 in
+``follow_report``, where the fix moved it, and the core_reset_wrap run
+still kills it.
+
 Unit benches
 ------------
 

@@ -138,3 +138,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 029_lead_020_030_rfe,6_final,0.183,0.0,0.071,,0,1249289
 029_main_rfe_133,signoff,0.290,0.0,0.074,,0,1249294
 029_main_rfe_133_eco,signoff,0.291,0.0,0.074,,0,1249389
+030_main_rfe,6_final,0.283,0.0,0.084,,0,1240335
+030_main_rfe_eco,6_final,0.267,0.0,0.084,,0,1240431
+030_clean_rfe_133,signoff,0.280,0.0,0.086,,0,1240335
+030_clean_rfe_133_eco,signoff,0.280,0.0,0.086,,0,1240431

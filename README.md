@@ -8,23 +8,25 @@ place with an iterated C1/C2 Reed-Solomon product-code decoder. It is one flat
 block, `rfe`, in IHP SG13G2 at 120 MHz, with twelve single-port SRAMs and 4
 symbol lanes through fusion and the C1 syndromes. From release 2.0 the same
 layouts also meet the 133 MHz speed grade, and from release 2.1 they hold the
-outline's 54% utilization. Release 2.3 mends two defects of the RTL and one
-of the flow, with both revisions laid out again.
+outline's 54% utilization. Release 2.4 mends the sequence numbers of the
+first set after a core reset when a register reset follows, with both
+revisions laid out again.
 
 ![floorplan: SRAMs, cell density, registers by unit, channels and pin groups](doc/floorplan.png)
 
-The picture is drawn from the final DEF of release 2.3's base revision by
+The picture is drawn from the final DEF of release 2.4's base revision by
 scripts/floorplan_picture.py (`make floorplan-picture`). The red frames are
 the 87 spare groups. The fusion lanes (red dots) stand in boxes on the west
 side of the spine, between the heights of channels A and B.
 
 ## Status
 
-Both revisions of every release are signed off. The latest is release 2.3,
+Both revisions of every release are signed off. The latest is release 2.4,
 signed off at both speed grades.
 
 | release | commit | what changed | base | ECO | record |
 |---|---|---|---|---|---|
+| 2.4 | e2fcb08 | the sequence numbers of the first set after a core reset mended where a register reset follows; RTL frozen at ba86846; both revisions laid out again at 53.78% | 120 MHz: SIGNOFF PASS, release run SIGNOFF PASS; 133 MHz: SIGNOFF PASS, release run SIGNOFF PASS | 120 MHz: SIGNOFF PASS, release run SIGNOFF PASS; 133 MHz: SIGNOFF PASS, release run SIGNOFF PASS | runs/030 |
 | 2.3 | fd5c2ab | two RTL defects mended (the 8-lane iteration budget in sets with many corrections, sequence numbers after a core reset) and the flow's port budgets read on each stage's wires, so that the ECO meets +0.15 ns at 7.5 ns again; RTL frozen at 93170e2; both revisions laid out again at 53.97% | 120 MHz: SIGNOFF PASS, release run SIGNOFF PASS; 133 MHz: SIGNOFF PASS, release run SIGNOFF PASS | 120 MHz: SIGNOFF PASS, release run SIGNOFF PASS; 133 MHz: SIGNOFF PASS, release run SIGNOFF PASS | runs/029 |
 | 2.2 | cd85f4f | four RTL defects mended (a set's configuration kept with its opening beat, crossings after a reset, status numbering through a register reset, the 8-lane iteration budget) and the hand-off `func.sdc` period; RTL frozen at 7c8dcc3; both revisions laid out again at 53.9% | 120 MHz: SIGNOFF PASS, release run SIGNOFF PASS; 133 MHz: SIGNOFF PASS, release run SIGNOFF PASS | 120 MHz: SIGNOFF PASS, release run SIGNOFF PASS; 133 MHz: SIGNOFF PASS, release run SIGNOFF PASS | runs/028 |
 | 2.1 | 5ae28d8 | release 2.0's footprint and grades at 53.9% utilization (55.7% in 2.0): layout levers, and the C2 restore copy removed | 120 MHz: SIGNOFF PASS, release run SIGNOFF PASS; 133 MHz: SIGNOFF PASS, release run SIGNOFF PASS | 120 MHz: SIGNOFF PASS, release run SIGNOFF PASS; 133 MHz: SIGNOFF PASS, release run SIGNOFF PASS | runs/026, 027 |
@@ -64,6 +66,13 @@ commits after d2c40b7 add the recorded figures, run records and documents.
 Release 1.3's revision targets (`make revision` and the patch) left the
 tree with release 2.0, and release 1.3 builds from its own commit.
 
+Release 2.4 is commit e2fcb08, the commit of its clean `make signoff`
+(runs/030). The commits after it add the recorded figures, run records and
+documents; they change no RTL, constraint, flow script, build stage or
+sign-off configuration. Release 2.3's metal-only patches, which name its
+netlist, stay in eco/release_2_3 outside the build and CI, and run on its
+layouts at commit fd5c2ab.
+
 Release 2.3 is commit fd5c2ab, the commit of its clean `make signoff`
 (runs/029). The commits after it add the recorded figures, run records and
 documents, and the core_reset_wrap run of the unit benches with its mutant
@@ -87,6 +96,31 @@ commits after it add the recorded figures, three CI steps, run records and
 documents. Release 2.0 builds again from d2c40b7, and `make release-2-0`
 does so as the footprint's reference.
 
+**Release 2.4** (commit e2fcb08) mends one defect of release 2.3's RTL and
+lays both revisions out again on release 2.0's footprint at both grades
+(runs/030). Its test fails on release 2.3 and passes on 2.4
+(doc/design_review.rst, row D10):
+
+- A register reset after a core reset, before the first set after it
+  ended, restarted the sequence numbers at 1. Now a configuration that
+  carries no number leaves the core's count as it is, and once the core
+  sees the register side acknowledge its held status since the reset, or a
+  configuration name that status's number, the count is that number. The
+  first set after a core reset is 1 more than the last number the register
+  side has taken, also when a register reset follows, and 1 only when no
+  number has reached the core since its reset, as after power-up or a reset
+  of both domains at once. Unit bench run core_reset_register (125 trials,
+  55 fail on release 2.3 at 4 and at 8 lanes) and the trials of
+  core_reset_sequence with a register reset, which no longer accept 1.
+- The RTL was frozen again at ba86846, and the locked bench passes
+  unchanged. Sign-off's draw catches 27 of 30 and 19 of 20.
+- The clean `make signoff SIGNOFF_ARGS=--record` and the release runs gave
+  SIGNOFF PASS on all four configurations: 1,240,335 um2 (base) and
+  1,240,431 um2 (ECO) of standard cells, 53.784% and 53.786%; setup at 7.5
+  ns +0.280 ns on both; hold +0.086 ns at the fast corner; workload power
+  39.15 mW at 120 MHz and 43.43 mW at 133 MHz (base). The metal-only
+  patches are written again for the 2.4 netlist.
+
 **Release 2.3** (commit fd5c2ab) mends two defects of release 2.2's RTL and
 one of its flow, and lays both revisions out again on release 2.0's
 footprint at both grades (runs/029). Each fix has a test that fails on
@@ -104,8 +138,8 @@ is a fault of the flow found on 2.3's first layout):
   the sequence number that every configuration from the register side
   carries. The first set after a core reset is then 1 more than the last
   number the register side has taken, whichever edge the reset falls on,
-  and 1 after a reset of both domains. Unit benches core_reset_sequence (102
-  trials) and core_reset_wrap.
+  unless a register reset follows before that set ends (mended in release
+  2.4). Unit benches core_reset_sequence (102 trials) and core_reset_wrap.
 - Every flow stage reads the SDC again once its wires carry parasitics, so
   the port budgets count from the mean clock arrival of the tree as built
   and routed, and the ECO's repair goes on until the moved bus's paths reach
@@ -356,7 +390,8 @@ three things (runs/017):
 commit be9ed47 after the gates, release 1.3 at commit eae8f0d after the
 specification's revision 1.3, release 2.1 at commit 36835e4 after the C2
 restore copy was removed, release 2.2 at commit 7c8dcc3 after its four
-RTL fixes, and release 2.3 at commit 93170e2 after its two. An RTL change
+RTL fixes, release 2.3 at commit 93170e2 after its two, and release 2.4 at
+commit ba86846 after its fix of the sequence numbers. An RTL change
 needs a reason from a report, a review finding, a failing test or a revision
 of the specification.
 `make equiv-frozen` proves the synthesized netlist against the RTL of the
@@ -366,41 +401,41 @@ outline was derived at the first freeze from the 4-lane netlist: core
 
 ## Targets and results
 
-Figures of release 2.3 are from its clean `make signoff` (runs/029: the four
-sign-off runs of commit fd5c2ab and `make release-checks`), unless the row
-names another run. runs/signoff.csv holds them. Release 2.2's figures are
-from runs/028, and earlier releases' from their runs and the history of this
+Figures of release 2.4 are from its clean `make signoff` (runs/030: the four
+sign-off runs of commit e2fcb08 and `make release-checks`), unless the row
+names another run. runs/signoff.csv holds them. Release 2.3's figures are
+from runs/029, and earlier releases' from their runs and the history of this
 table.
 
-| target | requirement | 2.3 at 133 MHz (7.5 ns), base / ECO | 2.3 at 120 MHz (8.333 ns), base / ECO | 2.2 at 133 MHz, base / ECO | source |
+| target | requirement | 2.4 at 133 MHz (7.5 ns), base / ECO | 2.4 at 120 MHz (8.333 ns), base / ECO | 2.3 at 133 MHz, base / ECO | source |
 |---|---|---|---|---|---|
-| utilization | at most 54.0% of the core, standard cells at most 1,250,862 um2, counted exactly | 53.968% / 53.970%: 1,249,294 / 1,249,389 um2, 1,568 / 1,474 um2 under the bound | same layouts | 53.91% / 53.92% | `make check-floorplan`, `make area-classes`; sign-off goal `cell_area_um2` |
-| core clock | setup at slow with 5% derates and 0.25 ns uncertainty, at least +0.15 ns at 7.5 ns; hold at slow, typical and fast with 0.05 ns | setup +0.290 / +0.291 ns (func), +4.215 ns (shift); hold +0.074 ns (fast), +0.123 ns (typical) | setup +1.123 / +1.124 ns (func); hold as at 133 MHz | setup +0.152 / +0.112 ns; hold +0.098 ns | sign-off slack; `make grade-timing` with the target in `make release-checks` |
-| hold by class | at least +0.10 ns at the SRAM inputs, the stated 0.04 ns elsewhere (fast corner) | SRAM inputs +0.160 ns, elsewhere +0.072 ns | same | +0.178 ns, +0.094 ns | `make grade-timing` |
+| utilization | at most 54.0% of the core, standard cells at most 1,250,862 um2, counted exactly | 53.784% / 53.786%: 1,240,335 / 1,240,431 um2, 10,528 / 10,432 um2 under the bound | same layouts | 53.968% / 53.970%, 1,568 / 1,474 um2 under | `make check-floorplan`, `make area-classes`; sign-off goal `cell_area_um2` |
+| core clock | setup at slow with 5% derates and 0.25 ns uncertainty, at least +0.15 ns at 7.5 ns; hold at slow, typical and fast with 0.05 ns | setup +0.280 / +0.280 ns (func), +3.777 ns (shift); hold +0.086 ns (fast), +0.145 ns (typical) | setup +1.113 / +1.113 ns (func); hold as at 133 MHz | setup +0.290 / +0.291 ns; hold +0.074 ns | sign-off slack; `make grade-timing` with the target in `make release-checks` |
+| hold by class | at least +0.10 ns at the SRAM inputs, the stated 0.04 ns elsewhere (fast corner) | SRAM inputs +0.163 ns, elsewhere +0.085 ns | same | +0.160 ns, +0.072 ns | `make grade-timing` |
 | `clk_reg`, shift | 20 ns; both clocks 40 ns in shift | met | met | met | sign-off slack |
 | crossings, resets | bounded at 7.0 ns (133 MHz) and 8.0 ns (120 MHz) | 7.0 ns in every mode, no endpoint within 1.0 ns of a miss | the same 7.0 ns bound | the same | sign-off sdc; `make grade-timing` |
 | port budgets | `rc_*` in 4.2 ns; `cd_*` 3.3 ns (base), 4.0 ns (ECO); `reg_*` 9 ns; `scan_*` 10 ns | met; counted from the mean clock arrival in the flow's every stage as in sign-off | met | met | sign-off sdc and slack; ECO final stage |
-| transitions | 0.6 ns on every net | met; worst 0.519 / 0.545 ns, no data net above 0.6 ns | met | worst 0.513 ns | sign-off electrical; `make grade-timing` |
-| insertion delay | at most 3.0 ns | 1.927 ns (clock report); mean arrival 1.701 ns at the slow corner (sign-off) | same tree | 1.913 ns | clock report; sign-off clocks |
-| clock skew | at most 0.7 ns, SRAM lead included | 0.468 ns (clock report) | same tree | 0.507 ns | clock report; sign-off clocks |
-| SRAM clock lead | 0.20 to 0.30 ns on the placement's wires, or each one outside listed | 0.214 to 0.375 ns on sign-off's parasitics; six above 0.30 ns (see below) | same tree | 0.070 to 0.270 ns | `make grade-timing` |
-| port registers | sign-off's bar, at most 0.5 ns (`clk_core`) and 0.6 ns (`clk_reg`) from the mean arrival | 0.133 / 0.134 ns, 0.030 ns | same | 0.101 ns, 0.016 ns | sign-off clocks |
-| footprint | release 2.0's die, SRAM places and orientations, pins and order, grid | the same on both revisions | same layouts | release 2.0's | `make footprint-check`; sign-off frozen (base against release 1.2) |
+| transitions | 0.6 ns on every net | met; worst 0.529 / 0.512 ns, no data net above 0.6 ns | met | worst 0.519 / 0.545 ns | sign-off electrical; `make grade-timing` |
+| insertion delay | at most 3.0 ns | 1.815 ns (clock report); mean arrival of the port registers 1.465 ns at the slow corner (sign-off) | same tree | 1.927 ns | clock report; sign-off clocks |
+| clock skew | at most 0.7 ns, SRAM lead included | 0.624 ns (clock report) | same tree | 0.468 ns | clock report; sign-off clocks |
+| SRAM clock lead | 0.20 to 0.30 ns on the placement's wires, or each one outside listed | 0.212 to 0.367 ns on sign-off's parasitics; six above 0.30 ns (see below) | same tree | 0.214 to 0.375 ns, six above 0.30 ns | `make grade-timing` |
+| port registers | sign-off's bar, at most 0.5 ns (`clk_core`) and 0.6 ns (`clk_reg`) from the mean arrival | 0.147 / 0.137 ns, 0.045 ns | same | 0.133 / 0.134 ns, 0.030 ns | sign-off clocks |
+| footprint | release 2.0's die, SRAM places and orientations, pins and order, grid | the same on both revisions | same layouts | the same | `make footprint-check`; sign-off frozen (base against release 1.2) |
 | ECO clock tree | buffers, gates and sinks as placed | 0 differences | same | 0 differences | `make eco-clock-tree`, sign-off frozen |
-| ECO disturbance | at most 4% of standard cells added or moved | 10 added, 78 moved, 11 resized, 0.13% | same | 0.18% | sign-off frozen |
-| spare cells | the 87 groups and rules of release 1.2 | 87 groups, 1,575 cells (2.08%), farthest row position 159.3 um; three groups under the register file hold `clk_reg` flops | same | 87 groups, 159.0 um | `make check-floorplan` |
-| metal-only stage | works on the release's layouts | patches for the 2.3 netlist on both revisions, 10 nets rerouted, slack unchanged, `base_layers` frozen 8 of 8, masks differ in metal and via only | same | the same on 2.2 | `make metal-checks` |
-| static IR drop | at most 3% per rail | 0.094% (both revisions) | 0.084% | 0.077% | sign-off ir |
-| power on the workload | at most 46.5 mW at 120 MHz and not above release 2.0's (41.44 / 46.00 mW); reported at 133 MHz | 43.92 / 43.93 mW | 39.60 / 39.61 mW | 43.87 / 43.89 mW | sign-off power |
-| size | estimate about 31,000 cells | 60,273 synthesized cells, 75,709 / 75,719 placed | same netlist | 60,014, 75,418 / 75,471 | sign-off size |
+| ECO disturbance | at most 4% of standard cells added or moved | 6 added, 80 moved, 16 resized, 0.14% | same | 0.13% | sign-off frozen; ECO final stage |
+| spare cells | the 87 groups and rules of release 1.2 | 87 groups, 1,575 cells (2.11%), farthest row position 159.4 um; three groups under the register file hold `clk_reg` flops | same | 87 groups, 159.3 um | `make check-floorplan` |
+| metal-only stage | works on the release's layouts | patches for the 2.4 netlist on both revisions, 10 nets rerouted, slack unchanged, `base_layers` frozen 8 of 8, masks differ in metal and via only | same | the same on 2.3 | `make metal-checks` |
+| static IR drop | at most 3% per rail | 0.053% (both revisions) | 0.048% | 0.094% | sign-off ir |
+| power on the workload | at most 46.5 mW at 120 MHz and not above release 2.0's (41.44 / 46.00 mW); reported at 133 MHz | 43.43 / 43.44 mW | 39.15 / 39.16 mW | 43.92 / 43.93 mW | sign-off power |
+| size | estimate about 31,000 cells | 59,969 synthesized cells, 74,516 / 74,522 placed | same netlist | 60,273, 75,709 / 75,719 | sign-off size |
 | fusion cycles at 8 lanes | at most 512; 5 cycles from the read of the passes to the fused write | 512; the fusion unit bench checks each write 5 cycles after its read | same RTL | 512 | bench `workload`; unit bench `fuse` |
-| iteration cycles at 8 lanes | at most 1,100 plus 2 per corrected word | 781.5 on the workload; at 8 lanes every set of every run and case within 1,087 (`make bench-lanes8`); at 4 lanes many_groups at 2,148, all_groups at 2,019 and scattered_errors at 1,670 of 2,200 | same RTL | 781.5; 8 lanes up to 1,108 (scattered_errors) | bench; `make bench-lanes8`, `make bench-all-groups` |
-| C1 key-equation loop | one iteration a cycle, never split | RTL unchanged; no path within 1.0 ns of a miss at 7.5 ns | same | +0.63 ns | `make grade-timing` |
+| iteration cycles at 8 lanes | at most 1,100 plus 2 per corrected word | 781.5 on the workload; at 8 lanes every set of every run and case within 1,087 (`make bench-lanes8`, CI on ba86846); at 4 lanes many_groups at 2,148, all_groups at 2,019 and scattered_errors at 1,670 of 2,200 (release 2.3's runs; the decoders and iteration control are unchanged) | same RTL | 781.5; 1,087 | bench; `make bench-lanes8`, `make bench-all-groups` |
+| C1 key-equation loop | one iteration a cycle, never split | RTL unchanged; +0.789 ns at 7.5 ns | same | no path within 1.0 ns of a miss | `make grade-timing` |
 | coverage | 90% of lines and branches | 99.3%, 97.7% | same RTL | 99.3%, 97.7% | sign-off coverage |
-| mutants | 85% of all, 70% in control | 26 of 30, 18 of 20 | same RTL | 26 of 30, 19 of 20 | sign-off mutants |
+| mutants | 85% of all, 70% in control | 27 of 30, 19 of 20 | same RTL | 26 of 30, 18 of 20 | sign-off mutants |
 | DRC, LVS | clean | clean (the kit's extra rules and density not run) | same layouts | clean | sign-off drc, lvs |
-| scan | 8 chains, no mixed clocks | 403 + 1,263 + 6 x 1,264 flops, shift passes on both netlists; 180 spare flops off the chains | same | 403 + 2 x 1,263 + 5 x 1,264 | `make scan-shift` |
-| timing views | slow and fast, each grade | within 0.0056 ns of flat timing on their own extraction and 0.0320 ns on sign-off's parasitics, inside the 0.05 ns margin; `func.sdc` states the grade's period (`make views-period`) | the same | 0.0083 and 0.0290 ns | `make views-compare`, `make views-compare-signoff`, `make views-period` |
+| scan | 8 chains, no mixed clocks | 403 + 1,263 + 6 x 1,264 flops, shift passes on both netlists; 180 spare flops off the chains | same | the same | `make scan-shift` |
+| timing views | slow and fast, each grade | within 0.0050 ns of flat timing on their own extraction and 0.0391 ns on sign-off's parasitics, inside the 0.05 ns margin; `func.sdc` states the grade's period (`make views-period`) | the same | 0.0056 and 0.0320 ns | `make views-compare`, `make views-compare-signoff`, `make views-period` |
 
 ## Open items and known limits
 
@@ -418,26 +453,31 @@ limits of what was run are known:
   rfe_133_eco.toml whose `func` constraints are
   tests/cases/eco_short_budget.sdc (`cd_data[5]` at 3.3 ns) still passed the
   sdc check, 23 of 23 items (runs/025), as on releases 1.2 and 1.3, and
-  again on the ECOs of releases 2.1, 2.2 and 2.3 (runs/027 to 029).
+  again on the ECOs of releases 2.1 to 2.4 (runs/027 to 030).
 - SRAM clock lead. The clock script sets each lead on the placement's wires,
   within 0.20 to 0.30 ns where a net of the SRAM's branch allows it. On
-  sign-off's parasitics six SRAMs of release 2.3 lie above that range: both
-  map SRAMs (0.342 and 0.375 ns) and the SRAMs of pass stores 1 (0.307 and
-  0.305 ns) and 2 (0.363 and 0.371 ns); none lies below it (0.214 ns at the
-  least). Every read keeps +0.303 ns and every input +0.892 ns of setup, and
-  +0.160 ns of hold, at 7.5 ns, and the skew, lead included, stays within
-  0.7 ns (0.468 ns in the clock report).
-- Utilization is 53.968% (base) and 53.970% (ECO) against 54.0%, 1,568 um2
-  and 1,474 um2 under the bound (release 2.2: 4,315 and 3,888 um2). The
-  margin is less than what a new placement draw moves: the layouts made
-  while this release's flow changes were sized ran from 1,246,531 to
-  1,259,938 um2 (runs/029). A change that places the block again must be
-  checked against the bound; the floorplan check and the sign-off goal do
-  so. At the first global placement the block stands at 52.16%, just above
-  the floorplan check's lower bound of 52%.
-- The flow's final stage reads setup at 7.5 ns about 0.1 ns below sign-off
-  (+0.183 ns against +0.290 ns on the base), so its repairs aim further than
-  sign-off needs. The cause of that difference was not traced.
+  sign-off's parasitics six SRAMs of release 2.4 lie above that range: both
+  SRAMs of decode bank 0 (map 0.348, symbols 0.334 ns), the symbol SRAM of
+  bank 1 (0.308 ns), the reliability SRAM of pass store 0 (0.305 ns) and
+  both of pass store 2 (0.350 and 0.367 ns); none lies below it (0.212 ns at
+  the least). Every read keeps +0.280 ns and every input +0.553 ns of setup,
+  and +0.163 ns of hold, at 7.5 ns, and the skew, lead included, stays
+  within 0.7 ns (0.624 ns in the clock report, 0.468 ns in release 2.3).
+- Utilization is 53.784% (base) and 53.786% (ECO) against 54.0%, 10,528
+  um2 and 10,432 um2 under the bound (release 2.3: 1,568 and 1,474 um2).
+  The flow is release 2.3's; only the netlist changed, and the new draw
+  came out 8,959 um2 smaller (74,516 placed cells against 75,709, 1,083
+  hold cells and 10,736 um2 against 1,736 and 16,618 um2, `make
+  repair-report`). The layouts made while release 2.3's flow was sized ran
+  from 1,246,531 to 1,259,938 um2 (runs/029), so a new placement draw can
+  still move the area by more than this margin. A change that places the
+  block again must be checked against the bound; the floorplan check and
+  the sign-off goal do so. At the first global placement the block stands
+  at 52.19%, just above the floorplan check's lower bound of 52%.
+- The flow's final stage read setup at 7.5 ns about 0.1 ns below sign-off
+  on release 2.3 (+0.183 ns against +0.290 ns). On release 2.4 it reads
+  +0.283 ns against sign-off's +0.280 ns. The cause of the earlier
+  difference was not traced.
 - The C2 restore copy's removal at 4 lanes costs iteration cycles: case
   many_groups counts 2,148 of the 2,200 allowed, all_groups 2,019 (1,559
   with the copy), and the locked bench's fusion run 1,967. The count's window
@@ -457,36 +497,39 @@ limits of what was run are known:
   before the next resend. Of the sets that end while the register side is
   held in reset, only the latest one's status can arrive after it, and the
   sequence numbers show the gap.
-- After a core reset the core follows each report of the register side until
-  its first set ends. A register reset in that time leaves the register side
-  with no status, and the next set then takes 1, as after a reset of both
-  domains, though the core reset came first.
+- After a core reset the core counts on from its held status once it sees
+  the register side acknowledge a transfer of it. A register side that
+  leaves its reset with the status request high acknowledges without
+  copying, and where a core reset follows within a few cycles the core can
+  take that acknowledge as the held status taken. The next set then takes 1
+  more than the held number while the register side shows no status, a gap
+  in the numbers where 1 would also be due. This was found by reading the
+  RTL; no trial of the core_reset_register run reached it (its reverse-order
+  trials accept either number).
 - The C2 unit bench builds C2 without the restore copy that the block keeps
   at 8 lanes, so the copy is covered by the whole-block runs at 8 lanes
   alone.
-- The SRAM inputs take 835 of the 1,736 hold cells (8,509 um2 of 16,618),
+- The SRAM inputs take 706 of the 1,083 hold cells (7,127 um2 of 10,736),
   since the repairs aim them at 0.10 ns; the SRAM clock leads of 0.20 to
   0.30 ns give part of that margin (`make repair-report`).
 - The mutant `rfe_iter.v:646` (`ITER_CYCLES` cleared to 8, line 635 before
   release 2.2) is neither proved nor killed. Only its hiding invariant is
   asserted, in the control bench, against that bench's stand-in decoders.
   The survivors killed in unit benches are not proved equal.
-- Sign-off's draw on release 2.3's RTL finds 26 of 30, the bar, and 18 of 20
-  (19 of 20 in release 2.2). The survivors of the whole draw are
-  `rfe_iter.v:646`, `rfe_sram_512x64.v:16` and two in the status crossing,
-  `rfe_regs_core.v:164` (the load without `status_load`) and
-  `rfe_handshake_send.v:60` (the request falling without the acknowledge),
-  which the locked bench does not reach. Those of the control draw are
-  `rfe_fuse.v:73` and the new `rfe_regs_core.v:92` (`reported_valid` stuck
-  at 1 in `held_reported`), which shows only after 256 sets and a reset of
-  both domains. Unit benches kill all four of the crossing and control
-  (tests/cases/mutant_status_withdrawn.diff, mutant_request_dropped.diff,
-  mutant_fuse_request.diff, mutant_reported_valid.diff), but unit benches do
-  not count in sign-off. The draw's aligner mutant `rfe_align.v:570` is
-  proved equal in every run on release 2.3's RTL. On release 2.2's RTL
-  before its 8-lane change, on a loaded machine, its proof stayed undecided
-  and it counted as a survivor (runs/028). Should that happen again, the
-  draw falls below the bar.
+- Sign-off's draw on release 2.4's RTL finds 27 of 30 and 19 of 20 (26 of
+  30, the bar, and 18 of 20 in release 2.3). The survivors of the whole draw
+  are `rfe_iter.v:646`, `rfe_sram_512x64.v:16` and, in the status crossing,
+  `rfe_handshake_send.v:65` (the request falling without the acknowledge),
+  which the locked bench does not reach; the control draw's one survivor is
+  `rfe_fuse.v:73`. Unit benches kill the crossing's and the control's
+  (tests/cases/mutant_request_dropped.diff, mutant_fuse_request.diff), and
+  those of release 2.3's survivors that the new draw did not take
+  (mutant_status_withdrawn.diff, mutant_reported_valid.diff, the latter now
+  on `follow_report`), but unit benches do not count in sign-off. The draw's
+  aligner mutant `rfe_align.v:570` is proved equal in every run on release
+  2.4's RTL. On release 2.2's RTL before its 8-lane change, on a loaded
+  machine, its proof stayed undecided and it counted as a survivor
+  (runs/028).
 - The proof that the aligner's mutant survivor (`rfe_align.v:570`, line 562
   before release 2.2) is equal
   to the design depends on the equivalence checker's thread count and the
@@ -504,15 +547,16 @@ limits of what was run are known:
   release 1.2 (runs/020) and not measured again.
 - The metal-only stage's patches name the nets of one synthesized netlist,
   which a new synthesis renames, so a patch serves only the layouts it was
-  written for; those of tests/cases are written for release 2.3's
-  (scripts/metal_candidates.tcl), release 2.2's stay in eco/release_2_2 for
-  its commit cd85f4f, and release 2.1's in eco/release_2_1 for 5ae28d8. The
-  patch check compares names alone, so a stale patch whose names all happen
-  to exist in a new netlist would pass it; release 2.2's patch fails on the
-  2.3 base on one pin. No `clk_reg` net within 25 um of a spare group met
-  the candidates' floors on the 2.3 layouts, so that edit uses a net 31.2 um
-  away. The router may try to cure an antenna fault with a cell, which the
-  stage then refuses.
+  written for; those of tests/cases are written for release 2.4's
+  (scripts/metal_candidates.tcl), release 2.3's stay in eco/release_2_3 for
+  its commit fd5c2ab, release 2.2's in eco/release_2_2 for cd85f4f, and
+  release 2.1's in eco/release_2_1 for 5ae28d8. The patch check compares
+  names alone, so a stale patch whose names all happen to exist in a new
+  netlist would pass it; release 2.3's patch fails on the 2.4 base on two
+  pins (`_085480_ has no pin C`). Every `clk_reg` candidate within 60 um of
+  group spare_03_00 on the 2.4 layouts fed a repair buffer, so that edit
+  uses group spare_04_01, 45.9 um away. The router may try to cure an
+  antenna fault with a cell, which the stage then refuses.
 - The change-only proof of revision 1.3 is not one proof of the whole block.
   The equivalence tool did not decide the block in 30 minutes, nor the
   register file as one unit, so the two changed modules are proved apart, the
@@ -551,8 +595,9 @@ limits of what was run are known:
 - Several gated banks hardly open on the workload, so part of the power
   saving belongs to it. The gates' effect on capture-mode test coverage was
   not measured, and no unit bench checks a gate's enable on its own.
-- The ECO's worst `cd_*` output path keeps +1.769 ns at 4.0 ns and 7.5 ns in
-  the ECO's final stage, and `cd_ready` +0.251 ns (sign-off: +0.291 ns).
+- The ECO's worst `cd_*` output path keeps +1.865 ns at 4.0 ns and 7.5 ns in
+  the ECO's final stage, and `cd_ready` +0.267 ns (sign-off's worst port
+  path: +0.310 ns, `make grade-timing`).
 
 ## Using it
 
@@ -582,7 +627,7 @@ the checkout.
 | `make equiv-change`, `make equiv-change-cases` | the change-only proof of revision 1.3 (commit 43600f2) against release 1.2, and the same with each hold lifted |
 | `make mask-compare` | two GDS files layer by layer (`MASK_OLD`, `MASK_NEW`); fails when a base layer differs |
 | `make tb-verilator`, `make tb-sim` | every testbench run in two or four states |
-| `make unit` | the unit benches at `LANES` lanes, the core_reset_sequence bench twice (trials, and 256 sets to a wrap) |
+| `make unit` | the unit benches at `LANES` lanes, the core_reset_sequence bench three times (trials, 256 sets to a wrap, and register resets around a core reset) |
 | `make unit-invariant-cases`, `make mutant-proofs` | each mutant or broken invariant of tests/cases on a copy of the RTL, against its unit bench or by proof |
 | `make metal-eco`, `make metal-eco-gds` | a metal-only ECO: the patch `METAL_PATCH` on the final database of `METAL_BASE` (the base by default), into `METAL_BUILD` |
 | `make metal-eco-cases` | the bad patches and route faults that must stop the metal-only ECO stage |
