@@ -197,6 +197,10 @@ empty HOME passed 20 of 20 steps in 14 minutes (16:37 to 16:51), beside the
 main checkout's layout and sign-off runs. The unit step ran its twelve
 benches, core_reset_register among them, in 156 s.
 
+.ci/run on a clean clone of 37a467b (the release's documents) with an empty
+HOME, on an otherwise idle machine, passed 20 of 20 steps in 17 minutes
+(19:43 to 20:00); the unit step took 186 s.
+
 Not run
 -------
 
